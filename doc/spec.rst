@@ -1,8 +1,194 @@
 Waikato-DHP specification
 =========================
 
-.. The sections on rates, sizes, floorplan, clocking and resets are filled in
-   around the unit boundaries below.
+Waikato-DHP is the data handling chip of a pixel-detector module. It reads one
+ADC companion chip that digitizes 256 sensor channels per rolling-shutter row,
+subtracts a pedestal from every pixel, removes each row's common mode, keeps
+the pixels above threshold in a hit ring of about two frames, and sends the
+frames that a trigger asks for over six 8b/10b links. Configuration, pedestal
+uploads and triggers arrive on one command lane. A module carries four chips.
+The chip is built in IHP SG13G2 with a 120 MHz core clock. What is seen at the
+pins is in the interface document (Waikato-DHP interface). This document is the
+plan: the rates and sizes behind it, the units and their boundaries, the
+clocking and the resets. The floorplan and power grid are derived in the
+floorplan document (Waikato-DHP floorplan).
+
+Rates and the row slot
+----------------------
+
+The ADC sends eight pixels per 20 ns cycle, four on each edge, so it delivers
+400 Mpixel/s and a 256-pixel row in 32 cycles (640 ns). At 8.333 ns that is
+76.8 core cycles. We size the chip for one row every 76 core cycles (633 ns),
+which leaves 0.8 cycles of margin a row at the nominal ADC rate. To make the
+76-cycle case a timed one, ``clk_adc`` is constrained at 19.75 ns, where a row
+takes 632 ns or 75.8 core cycles, and the rate run drives the ADC at that
+period.
+
+The core takes four pixels a cycle, so a row occupies the ingest path for 64 of
+its 76 cycles. The receiver's FIFO is written at most once per ADC cycle
+(50.6 M words/s at 19.75 ns) and read at most once every two core cycles
+(60 M words/s), so it drains faster than it fills and eight words absorb the
+synchronizer latency and the clock phase. A frame is 64 rows, 16,384 pixels,
+and takes 41.0 us at 20 ns.
+
+Common-mode latency
+-------------------
+
+The median of row ``n`` must be ready no more than 48 cycles after the row's
+last word is written to the row buffer. In that time the coarse search ranks
+the finished histogram, the fine pass reads the 32 words of the row on port B
+of the row buffer (one a cycle, three cycles of read latency) and counts the
+values inside the median's coarse bin, and the fine search gives the exact
+value. The 32 reads take 32 of the 48 cycles, so the searches, the read
+latency and the registers share 16. The measured split is in the common-mode
+unit's section below. An assertion in the RTL checks the bound on every row in
+every bench run.
+
+The second pass reads the same 32 words again in the port-B cycles that the
+fine pass leaves free. Per 76-cycle slot the row buffer sees 32 writes on port
+A and 64 reads on port B. The fine pass always has priority, because a second
+pass that took the port first would delay each median by a few cycles a row,
+and the delay would grow without bound at full rate.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macros
+     - Size
+     - Derivation
+   * - pedestal table
+     - 4 x RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 16,384 pedestals
+     - 256 channels by 64 rows; bank ``row[5:4]``, word ``{row[3:0], column[7:3]}``, eight pedestals a word
+   * - row buffer
+     - 2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 8 rows of 32 words
+     - a row's second pass ends about 110 cycles after its last word, so at most three rows are in flight
+   * - hit ring
+     - 2 x RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 512 words
+     - a row at the hit limit of 12 is 1 + 3 words, a frame 256 words, so the ring holds two frames
+   * - triggered-frame FIFO
+     - 2 x RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 512 words
+     - two frames at the hit limit
+   * - receiver FIFO
+     - flip-flops
+     - 8 words
+     - 64 data bits, column and markers
+
+The hit limit of 12 follows from the links. Six lanes at 60 Mb/s carry
+288 Mb/s of payload. A frame at the hit limit is an 8-byte header, 256 words
+and a 2-byte CRC, 2,058 bytes, which with its start beat is 344 beats of
+20 core cycles, 57.3 us. A frame of data arrives every 41.0 us, so saturated
+links drain one triggered frame for every 1.40 frames of data. The peak
+workload therefore paces its triggers by the frames that it sees on the links.
+
+Every macro's read access at the slow corner (5.3 ns for 256x32, 6.7 ns for
+512x32 and 512x64, of the 8.333 ns period) leaves no room for logic, so the
+wrappers register all macro inputs and register ``DOUT`` with nothing in front.
+
+``COARSE_BINS`` sets the histogram's size (16 to 64 bins, 32 planned). It moves
+the cell count and leaves the throughput alone. Its value is set at the first
+synthesis to come nearest 31,000 cells as placed, and the run record says which
+value was taken.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Reaches
+   * - ``clk_core``
+     - pad ``core_clk``
+     - 8.333 ns; 40 ns in scan shift
+     - every unit but the capture side of the receiver
+   * - ``clk_adc``
+     - pad ``adc_clk`` through ``u_adc_clk_mux``
+     - 19.75 ns as constrained, asynchronous to ``clk_core``
+     - DDR capture and the write side of the receiver FIFO, both edges
+   * - ``clk_link``
+     - divide-by-2 of ``clk_core`` in ``dhp_link``, generated on the link clock mux
+     - 16.667 ns
+     - the six serializers and the BIST status flops
+   * - ``clk_link_out``
+     - generated on port ``lnk_clk``
+     - 16.667 ns
+     - forwarded link clock
+
+In test mode both muxes select ``clk_core``, so all six scan chains shift on
+one clock. The receiver's DDR capture sits at the middle of the south edge,
+next to the ``adc_clk`` pad, to keep its tree small. The link's output flops
+sit next to the north pads and the forwarded clock leaves through a matching
+output pad, so data and clock share their pad delay.
+
+The core-to-link handoff is synchronous. The link's core side holds the six
+10-bit symbols for twenty core cycles and the serializers load them at a
+symbol boundary that the core side knows from its own phase counter.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Minimum length
+   * - ``rst_n``
+     - everything
+     - nothing
+     - 100 ns with ``core_clk`` and ``adc_clk`` running
+   * - ``CONTROL.rx_reset``
+     - both sides of the receiver FIFO, the DDR capture, row assembly and frame state
+     - pedestals, the rows already past the receiver, the hit ring, the link
+     - 200 ns with ``adc_clk`` running
+   * - ``CONTROL.link_reset``
+     - framer, CRC, encoders, serializers, read-back queue, descriptor queue, triggered-frame FIFO, the copy in progress
+     - trigger queue, hit ring and its index, receiver, registers
+     - 100 ns
+   * - ``bist_en``
+     - holds the receiver, pedestal, common-mode, frame and link units in reset while high
+     - registers, command lane, BIST result
+     - the test's own length (about 6,200 cycles)
+
+``rst_n`` is asserted asynchronously everywhere and released by a two-flop
+synchronizer in each domain. The 100 ns minimum covers two edges of the
+slowest clock (``adc_clk``) for the synchronizers to fill, plus the divider
+that makes ``clk_link``, which restarts with ``clk_core``.
+
+The receiver reset comes from a register bit in the core domain. It asserts
+the ADC-side reset asynchronously through a reset synchronizer on
+``clk_adc``, and holds the core side at once. When the bit falls, the ADC side
+is released after two ``clk_adc`` edges and then raises an acknowledge, which
+crosses back through a two-flop synchronizer. Only then does the core side
+leave reset, so it never reads a FIFO whose write side is still being cleared.
+Two ``clk_adc`` edges plus two core cycles is about 60 ns, and 200 ns leaves
+margin for the ADC clock's phase. If ``adc_clk`` stops, the receiver stays in
+reset until it runs again. When the reset hits an open frame, the open row
+gets a row end with the bad flag and the frame a frame end with the short flag,
+so the common-mode unit and the frame manager close what they hold.
+
+The link reset is a level in the core domain. It clears the framer, both
+pointers of the triggered-frame FIFO, its descriptors and the copy in progress
+in one cycle, and resets the serializers through a synchronizer on
+``clk_link``. Two ``clk_link`` cycles are 33 ns, and 100 ns leaves margin.
+After release the link sends idle beats and starts only whole frames.
+
+Resets that overlap act as the wider reset: ``rst_n`` during a soft reset
+clears everything, and a receiver and a link reset together clear both units
+independently. In test mode every domain takes ``rst_n`` through the bypass of
+its synchronizer and the soft resets are masked, so shifted data never resets a
+flop.
 
 Unit boundaries
 ---------------

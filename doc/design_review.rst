@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the case that failed on the plan as first written,
+its severity, the change now in the specification, and the bench run or flow
+run that covers it. Bench runs are named by their ``+test=`` argument.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A row with a common mode of -4 ADU: unsigned saturating subtraction
+       clamps most pixels to 0, the median reads 0, and a 9 ADU hit comes out
+       as 5 and is lost at a threshold of 6.
+     - high
+     - The corrected value is ``clamp(pixel - pedestal + PED_OFFSET, 0, 255)``
+       with ``PED_OFFSET`` 32 by default; the median removes the offset.
+     - ``commonmode`` (rows from -24 to +24 ADU against the model's frame)
+   * - With the FIFO full, a copy paced by the link is overtaken by the ring
+       writer at word 187, and words of a later frame go out with a good CRC.
+     - high
+     - A copy starts only with room for a whole frame and then moves a word a
+       cycle; it never reads an unfinished record; a frame whose first record
+       is overwritten before the copy starts is sent as a miss.
+     - ``overwrite``
+   * - A receiver reset with two words in the FIFO drops the write pointer
+       alone; the read side reads stale words and the write side reports full.
+       The link reset has the same fault with the framer.
+     - high
+     - The receiver reset clears both FIFO sides and the row assembly, and
+       releases the read side after the write side acknowledges; the link
+       reset clears the framer, both FIFO pointers and the copy.
+     - ``rxreset``, ``linkreset``
+   * - A late frame marker gives a 65-row frame that overwrites row 0 of an
+       indexed frame; a row cut at word 20 makes both passes read stale words.
+     - high
+     - Every FIFO word carries its column; a row of other than 32 words leaves
+       a header-only record with the bad-length flag; a frame closes at 64
+       rows and later rows are counted until the next marker.
+     - ``framing``
+   * - Soft-reset bits and reset synchronizers are scan cells, so a flush
+       pattern resets receiver and link flops in mid-chain.
+     - medium
+     - In test mode every domain reset comes from ``rst_n`` through a bypass
+       and the soft resets are masked.
+     - scan shift flush of every chain on the final netlist (first full pass)
+   * - BIST enable and the first march access change together, and a
+       row-buffer write can land in the cycle before; STA has no arc for it.
+     - medium
+     - The controller holds the functional units in reset, registers
+       ``BIST_EN`` and leaves an idle cycle with the enables low on each side.
+     - ``bist`` on RTL; BIST simulation on the final netlist (first full pass)
+   * - BIST done and fail launched on ``clk_core`` against ``clk_link_out``
+       miss by about 0.3 ns; with only ``clk_core`` in bist mode the capture
+       registers are unclocked.
+     - high
+     - Done and fail are registered on ``clk_link`` next to the output mux,
+       and bist mode defines all four clocks.
+     - early sign-off in bist mode now; full timing in bist mode later
+   * - At a 20 ns ADC clock rows come every 76.8 cycles and the 76-cycle case
+       is never timed or shown.
+     - medium
+     - ``clk_adc`` is constrained at 19.75 ns and the rate run drives the ADC
+       at that period.
+     - ``rate`` (``FIGURE row_cycles``, goal at most 76)
+   * - Triggers at a fixed 1.4 frames outrun the links by about four words a
+       trigger, and after some 120 triggers every copy is overrun.
+     - medium
+     - The peak workload paces triggers by the frames seen on the links and
+       prints the miss and overrun counts.
+     - ``peak``
+   * - Ten SRAMs with 40 um channels and about 1,400 live macro inputs that
+       each need hold cells crowd the macro edges.
+     - medium
+     - Channels of at least 80 um with soft blockages, room for hold cells in
+       the pin-edge bands, and mask pins tied to all ones.
+     - floorplan check in CI; global route in the first full pass
+   * - Without priority on the row buffer's read port, each median slips a few
+       cycles a row without bound.
+     - medium
+     - The fine pass always has priority over the second pass on port B.
+     - ``rate`` and the 48-cycle assertion in every run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A receiver reset or a lost row strobe leaves a frame that never reaches
+       64 rows; its copy waits for a record that never comes, and every later
+       trigger queues behind it.
+     - high
+     - A receiver reset or an early frame marker closes the open frame as a
+       short frame; its copy ends at its last finished record, and the next
+       frame starts at row 0.
+     - ``rxreset``, ``framing``
+   * - A link reset that clears only the read pointer makes the FIFO look full
+       and frame A is sent again with a good CRC; setting the read pointer to
+       the write pointer breaks a copy in progress.
+     - high
+     - The link reset clears both FIFO pointers, the descriptor queue and the
+       copy in progress together; discarded frames are counted; queued
+       triggers are kept.
+     - ``linkreset``
+   * - Every fixed sampling phase decodes commas with a constant delay, so
+       training may pick the phase 8.33 ns after the bit start, which fails
+       once the arrival moves.
+     - high
+     - Training samples every cycle, counts transitions per phase and picks
+       the phase with none after the last phase with some; this is always 2
+       or 3 cycles after the bit start, which the multicycle constraint
+       covers for any arrival from 0 to 12 ns.
+     - ``cmdlane`` (arrival moved over 0 to 12 ns after training)
+   * - A fill takes at least 17 us in address order, and uploads that follow
+       it are overwritten by the fill.
+     - medium
+     - A fill writes all four banks together and ends within 1,024 cycles
+       under full traffic; a pedestal row packet that starts during a fill is
+       rejected and counted.
+     - ``pedestal``
