@@ -131,7 +131,8 @@ mark the word:
      - the first word of a row that starts a frame (frame marker)
 
 Rows may follow each other with no idle cycle. An idle cycle or the first word
-of the next row ends a row. A row is accepted when it has exactly 32 words. A
+of the next row ends a row, so the ADC must send at least one idle cycle after
+the last row it sends. A continuing word with no row open is ignored. A row is accepted when it has exactly 32 words. A
 row with fewer or more words is dropped: its pixels are not used, and it leaves
 a row record with the bad-length flag and no hits. A frame is 64 rows and opens
 at a frame marker. It closes after its 64th row. A frame marker that arrives
@@ -271,12 +272,16 @@ payload bytes, and K29.7.
 A packet is discarded and ``CMD_ERRORS`` counts one when any of these occurs: a
 code violation or disparity error inside it, a K character other than K29.7
 before its last payload byte, a payload of the wrong length, an unknown opcode,
-or a row index above 63. A data character outside a packet also counts one.
+or a row index above 63. A data character outside a packet also counts one. A K28.5 inside a packet
+ends it and a K27.7 inside a packet discards it and starts a new one, each
+counting one. After an error the rest of the packet is ignored until the next
+K29.7, K28.5 or K27.7. Code violations between packets are not counted.
 The words of a pedestal row packet that were complete before its error stay
 written. A write to a read-only or unused address has no effect. A read of an
 unused address returns 0.
 
-A pedestal fill takes at most 1,024 core cycles (8.5 us) under full ADC
+The pedestal table is not cleared by ``rst_n``, so its contents after power-up
+are unknown until a fill or an upload. A pedestal fill takes at most 1,024 core cycles (8.5 us) under full ADC
 traffic, and ``STATUS.fill_busy`` is set meanwhile. A pedestal row packet whose
 opcode arrives while a fill is busy is discarded and counted in
 ``PED_REJECTS``. A packet needs 1 us to arrive, so a row packet sent 8 us after
@@ -291,7 +296,9 @@ Registers
 ---------
 
 Registers are 16 bits. Counters are 16 bits, saturate at ``0xFFFF``, and clear
-on ``rst_n`` and on ``CONTROL.clear_counters``.
+on ``rst_n`` and on ``CONTROL.clear_counters``. An event in the cycle of the
+clear is lost. A write to ``PED_OFFSET`` or ``THRESHOLD`` applies to the rows
+that reach the unit after it, and a row in progress may see either value.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +451,7 @@ left over in the last beat carry K28.5. Idle beats follow until the next frame.
      - frame number
      - bits 59:52 register address, 51:44 data high byte
    * - 43:36
-     - trigger number, counted from 0 after ``rst_n``
+     - trigger number: the count of triggers accepted into the queue before this one, from 0 after ``rst_n``
      - data low byte
    * - 35
      - miss
@@ -465,8 +472,8 @@ reflection, no final XOR) over the header and payload bytes, sent high byte
 first.
 
 A read-back frame is sent at the next frame boundary ahead of any data frame.
-Read-back requests wait in a queue of four. A request that finds it full is
-dropped and counted in ``LINK_DISCARDS``. A data frame is never interrupted.
+Read-back requests wait in a queue of four. A request that finds it full, or that arrives
+while the link is in reset, is dropped and counted in ``LINK_DISCARDS``. A data frame is never interrupted.
 
 A frame at the hit limit is 2,058 bytes and its start beat, 344 beats or 6,880
 core cycles (57.3 us).
@@ -508,7 +515,9 @@ least one cycle with every macro enable low, raises the macros' BIST enables,
 and runs a March C- test on port A of every macro in parallel, with all-zero
 and all-one words, followed by a read of port B of the two-port macros. It
 then leaves one idle cycle, lowers the BIST enables and leaves another. The test
-takes about 6,200 core cycles. While ``bist_en`` is high, ``lnk_data[0]`` is
+takes about 5,700 core cycles. While ``bist_en`` is high, ``lnk_data[0]`` is
 done and ``lnk_data[1]`` is fail. The result stays in ``STATUS`` and
 ``BIST_FAIL`` until ``rst_n``. If ``bist_en`` falls before the end, the test
-stops with the same guard cycles and ``bist_done`` stays 0.
+stops with the same guard cycles and ``bist_done`` stays 0. The test runs once
+after each ``rst_n``: raising ``bist_en`` again only holds the units in reset
+and shows the kept result.
