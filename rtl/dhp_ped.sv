@@ -1,0 +1,386 @@
+// Pedestal subtraction.
+// Each word event reads its eight pedestals from one of four banks, and three cycles later the
+// word leaves as two halves of four corrected pixels, clamp(pixel - pedestal + offset, 0, 255).
+// The other events pass through a delay line of the same length, so that they stay in stream
+// order with the pixels. Uploads and fills write the banks in cycles in which they are not read.
+module dhp_ped (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        rx_valid,
+    output logic        rx_ready,
+    input  logic [1:0]  rx_kind,
+    input  logic [5:0]  rx_row,
+    input  logic [4:0]  rx_col,
+    input  logic [63:0] rx_data,
+    input  logic        rx_flag,
+    input  logic [15:0] rx_frame,
+
+    output logic        px_valid,
+    output logic [31:0] px_data,
+    output logic        px_half,
+    output logic [4:0]  px_col,
+    output logic [5:0]  px_row,
+    output logic        ev_valid,
+    output logic [1:0]  ev_kind,
+    output logic        ev_flag,
+    output logic [5:0]  ev_row,
+    output logic [15:0] ev_frame,
+
+    input  logic        ped_wr_valid,
+    input  logic [5:0]  ped_wr_row,
+    input  logic [4:0]  ped_wr_col,
+    input  logic [63:0] ped_wr_data,
+    input  logic        ped_fill_start,
+    input  logic [7:0]  ped_fill_value,
+    output logic        ped_fill_busy,
+    input  logic [7:0]  ped_offset,
+
+    input  logic        bist_en,
+    input  logic        bist_a_men,
+    input  logic        bist_a_wen,
+    input  logic        bist_a_ren,
+    input  logic        bist_b_men,
+    input  logic        bist_b_ren,
+    input  logic [8:0]  bist_addr,
+    input  logic        bist_data,
+    output logic [63:0] ped_bist_rdata_0,
+    output logic [63:0] ped_bist_rdata_1,
+    output logic [63:0] ped_bist_rdata_2,
+    output logic [63:0] ped_bist_rdata_3
+);
+
+    // A word taken in cycle t is read from its bank in the same cycle and its pedestals arrive at
+    // t + 3. Half 0 is staged at t + 3 and half 1 at t + 4, and the pixels leave at t + 5 and t + 6.
+    // Events taken in cycle t leave at t + 5. Nothing is taken in the cycle after a word, so an
+    // event never lands on the second half of a word.
+    localparam int EVENT_DELAY = 5;
+
+    logic word_take;
+    logic event_take;
+
+    assign word_take = rx_valid & rx_ready & (rx_kind == 2'd0);
+    assign event_take = rx_valid & rx_ready & (rx_kind != 2'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rx_ready <= 1'b0;
+        end else begin
+            rx_ready <= ~word_take;
+        end
+    end
+
+    // upload buffer
+    logic        upload_pending;
+    logic [1:0]  upload_bank;
+    logic [8:0]  upload_addr;
+    logic [63:0] upload_data;
+    logic        upload_write;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            upload_pending <= 1'b0;
+            upload_bank <= '0;
+            upload_addr <= '0;
+            upload_data <= '0;
+        end else begin
+            if (ped_wr_valid) begin
+                upload_pending <= 1'b1;
+                upload_bank <= ped_wr_row[5:4];
+                upload_addr <= {ped_wr_row[3:0], ped_wr_col};
+                upload_data <= ped_wr_data;
+            end else if (upload_write || ped_fill_start) begin
+                // a fill overwrites every pedestal, so an upload that is still waiting is dropped
+                upload_pending <= 1'b0;
+            end
+        end
+    end
+
+    // fill sequencer
+    logic [8:0] fill_addr;
+    logic [7:0] fill_value;
+    logic       fill_write;
+
+    assign fill_write = ped_fill_busy & ~word_take;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ped_fill_busy <= 1'b0;
+            fill_addr <= '0;
+            fill_value <= '0;
+        end else if (ped_fill_start) begin
+            ped_fill_busy <= 1'b1;
+            fill_addr <= '0;
+            fill_value <= ped_fill_value;
+        end else if (fill_write) begin
+            fill_addr <= fill_addr + 9'd1;
+            if (fill_addr == 9'd511) begin
+                ped_fill_busy <= 1'b0;
+            end
+        end
+    end
+
+    // bank access
+    logic [1:0]  read_bank;
+    logic [8:0]  read_addr;
+    logic [3:0]  bank_men;
+    logic [3:0]  bank_wen;
+    logic [8:0]  bank_addr [4];
+    logic [63:0] bank_wdata;
+    logic [63:0] bank_rdata [4];
+
+    assign read_bank = rx_row[5:4];
+    assign read_addr = {rx_row[3:0], rx_col};
+    assign upload_write = upload_pending & ~ped_fill_busy & ~(word_take & (read_bank == upload_bank));
+    assign bank_wdata = ped_fill_busy ? {8{fill_value}} : upload_data;
+
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            bank_men[b] = 1'b0;
+            bank_wen[b] = 1'b0;
+            bank_addr[b] = read_addr;
+            if (word_take && read_bank == 2'(b)) begin
+                bank_men[b] = 1'b1;
+            end else if (fill_write) begin
+                bank_men[b] = 1'b1;
+                bank_wen[b] = 1'b1;
+                bank_addr[b] = fill_addr;
+            end else if (upload_write && upload_bank == 2'(b)) begin
+                bank_men[b] = 1'b1;
+                bank_wen[b] = 1'b1;
+                bank_addr[b] = upload_addr;
+            end
+        end
+    end
+
+    dhp_sram_ped u_bank_0 (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .bist_en    (bist_en),
+        .bist_a_men (bist_a_men),
+        .bist_a_wen (bist_a_wen),
+        .bist_a_ren (bist_a_ren),
+        .bist_b_men (bist_b_men),
+        .bist_b_ren (bist_b_ren),
+        .bist_addr  (bist_addr),
+        .bist_data  (bist_data),
+        .men        (bank_men[0]),
+        .wen        (bank_wen[0]),
+        .addr       (bank_addr[0]),
+        .wdata      (bank_wdata),
+        .rdata      (bank_rdata[0])
+    );
+
+    dhp_sram_ped u_bank_1 (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .bist_en    (bist_en),
+        .bist_a_men (bist_a_men),
+        .bist_a_wen (bist_a_wen),
+        .bist_a_ren (bist_a_ren),
+        .bist_b_men (bist_b_men),
+        .bist_b_ren (bist_b_ren),
+        .bist_addr  (bist_addr),
+        .bist_data  (bist_data),
+        .men        (bank_men[1]),
+        .wen        (bank_wen[1]),
+        .addr       (bank_addr[1]),
+        .wdata      (bank_wdata),
+        .rdata      (bank_rdata[1])
+    );
+
+    dhp_sram_ped u_bank_2 (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .bist_en    (bist_en),
+        .bist_a_men (bist_a_men),
+        .bist_a_wen (bist_a_wen),
+        .bist_a_ren (bist_a_ren),
+        .bist_b_men (bist_b_men),
+        .bist_b_ren (bist_b_ren),
+        .bist_addr  (bist_addr),
+        .bist_data  (bist_data),
+        .men        (bank_men[2]),
+        .wen        (bank_wen[2]),
+        .addr       (bank_addr[2]),
+        .wdata      (bank_wdata),
+        .rdata      (bank_rdata[2])
+    );
+
+    dhp_sram_ped u_bank_3 (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .bist_en    (bist_en),
+        .bist_a_men (bist_a_men),
+        .bist_a_wen (bist_a_wen),
+        .bist_a_ren (bist_a_ren),
+        .bist_b_men (bist_b_men),
+        .bist_b_ren (bist_b_ren),
+        .bist_addr  (bist_addr),
+        .bist_data  (bist_data),
+        .men        (bank_men[3]),
+        .wen        (bank_wen[3]),
+        .addr       (bank_addr[3]),
+        .wdata      (bank_wdata),
+        .rdata      (bank_rdata[3])
+    );
+
+    assign ped_bist_rdata_0 = bank_rdata[0];
+    assign ped_bist_rdata_1 = bank_rdata[1];
+    assign ped_bist_rdata_2 = bank_rdata[2];
+    assign ped_bist_rdata_3 = bank_rdata[3];
+
+    // pixel slots
+    // Words come at most every two cycles and each slot is used until t + 4, so two slots
+    // alternate.
+    logic [63:0] slot_data [2];
+    logic [5:0]  slot_row [2];
+    logic [4:0]  slot_col [2];
+    logic [1:0]  slot_bank [2];
+    logic        slot_next;
+    logic [3:0]  take_delay;
+    logic [3:0]  slot_delay;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_next <= 1'b0;
+            take_delay <= '0;
+            slot_delay <= '0;
+            for (int s = 0; s < 2; s++) begin
+                slot_data[s] <= '0;
+                slot_row[s] <= '0;
+                slot_col[s] <= '0;
+                slot_bank[s] <= '0;
+            end
+        end else begin
+            if (word_take) begin
+                slot_data[slot_next] <= rx_data;
+                slot_row[slot_next] <= rx_row;
+                slot_col[slot_next] <= rx_col;
+                slot_bank[slot_next] <= read_bank;
+                slot_next <= ~slot_next;
+            end
+            take_delay <= {take_delay[2:0], word_take};
+            slot_delay <= {slot_delay[2:0], slot_next};
+        end
+    end
+
+    // stage A: select the half, add the offset to the pixels
+    logic        stage_half_0;
+    logic        stage_half_1;
+    logic        stage_slot;
+    logic [63:0] stage_ped_word;
+    logic [31:0] stage_ped_half;
+    logic [31:0] stage_pixel_half;
+
+    logic        a_valid;
+    logic        a_half;
+    logic [5:0]  a_row;
+    logic [4:0]  a_col;
+    logic [35:0] a_biased;
+    logic [31:0] a_ped;
+
+    assign stage_half_0 = take_delay[2];
+    assign stage_half_1 = take_delay[3];
+    assign stage_slot = stage_half_0 ? slot_delay[2] : slot_delay[3];
+    assign stage_ped_word = bank_rdata[slot_bank[stage_slot]];
+    assign stage_ped_half = stage_half_1 ? stage_ped_word[63:32] : stage_ped_word[31:0];
+    assign stage_pixel_half = stage_half_1 ? slot_data[stage_slot][63:32] : slot_data[stage_slot][31:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_valid <= 1'b0;
+            a_half <= 1'b0;
+            a_row <= '0;
+            a_col <= '0;
+            a_biased <= '0;
+            a_ped <= '0;
+        end else begin
+            a_valid <= stage_half_0 | stage_half_1;
+            a_half <= stage_half_1;
+            a_row <= slot_row[stage_slot];
+            a_col <= slot_col[stage_slot];
+            a_ped <= stage_ped_half;
+            for (int j = 0; j < 4; j++) begin
+                a_biased[9*j +: 9] <= {1'b0, stage_pixel_half[8*j +: 8]} + {1'b0, ped_offset};
+            end
+        end
+    end
+
+    // stage B: subtract and clamp
+    logic [9:0]  diff [4];
+    logic [31:0] corrected;
+
+    always_comb begin
+        for (int j = 0; j < 4; j++) begin
+            diff[j] = {1'b0, a_biased[9*j +: 9]} - {2'b00, a_ped[8*j +: 8]};
+            if (diff[j][9]) begin
+                corrected[8*j +: 8] = 8'd0;
+            end else if (diff[j][8]) begin
+                corrected[8*j +: 8] = 8'd255;
+            end else begin
+                corrected[8*j +: 8] = diff[j][7:0];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            px_valid <= 1'b0;
+            px_data <= '0;
+            px_half <= 1'b0;
+            px_col <= '0;
+            px_row <= '0;
+        end else begin
+            px_valid <= a_valid;
+            px_data <= corrected;
+            px_half <= a_half;
+            px_col <= a_col;
+            px_row <= a_row;
+        end
+    end
+
+    // event delay line
+    logic        event_valid [EVENT_DELAY];
+    logic [1:0]  event_kind [EVENT_DELAY];
+    logic        event_flag [EVENT_DELAY];
+    logic [5:0]  event_row [EVENT_DELAY];
+    logic [15:0] event_frame [EVENT_DELAY];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int d = 0; d < EVENT_DELAY; d++) begin
+                event_valid[d] <= 1'b0;
+                event_kind[d] <= '0;
+                event_flag[d] <= 1'b0;
+                event_row[d] <= '0;
+                event_frame[d] <= '0;
+            end
+        end else begin
+            event_valid[0] <= event_take;
+            event_kind[0] <= rx_kind;
+            event_flag[0] <= rx_flag;
+            event_row[0] <= rx_row;
+            event_frame[0] <= rx_frame;
+            for (int d = 1; d < EVENT_DELAY; d++) begin
+                event_valid[d] <= event_valid[d-1];
+                event_kind[d] <= event_kind[d-1];
+                event_flag[d] <= event_flag[d-1];
+                event_row[d] <= event_row[d-1];
+                event_frame[d] <= event_frame[d-1];
+            end
+        end
+    end
+
+    assign ev_valid = event_valid[EVENT_DELAY-1];
+    assign ev_kind = event_kind[EVENT_DELAY-1];
+    assign ev_flag = event_flag[EVENT_DELAY-1];
+    assign ev_row = event_row[EVENT_DELAY-1];
+    assign ev_frame = event_frame[EVENT_DELAY-1];
+
+    // one access per bank and cycle
+    a_bank_single: assert property (@(posedge clk) !(word_take && upload_write && read_bank == upload_bank));
+    a_fill_free: assert property (@(posedge clk) !(word_take && fill_write));
+    a_no_overlap: assert property (@(posedge clk) !(px_valid && ev_valid));
+
+endmodule
