@@ -498,8 +498,8 @@ must run for the receiver to come out of reset.
 
 ``CONTROL.link_reset`` resets the link alone: the framer, CRC, encoders and
 serializers, the read-back queue, the descriptor queue, both pointers of the
-triggered-frame FIFO and the copy in progress. Every frame in the FIFO or being
-copied is discarded and counted in ``LINK_DISCARDS``. Queued triggers are kept
+triggered-frame FIFO and the copy in progress. Every frame in the FIFO, being
+copied or being sent is discarded and counted in ``LINK_DISCARDS``. Queued triggers are kept
 and served after release. The link then sends idle beats and starts only whole
 frames. The bit must be held for at least 100 ns.
 

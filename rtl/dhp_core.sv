@@ -86,6 +86,8 @@ module dhp_core #(
     logic        word_ready;
     logic [63:0] word_data;
     logic [2:0]  discard_count;
+    logic        frame_cut;
+    logic [2:0]  discard_total;
 
     // command lane and registers
     logic        reg_wr;
@@ -349,6 +351,7 @@ module dhp_core #(
         .word_ready    (word_ready),
         .word_data     (word_data),
         .link_in_reset (link_in_reset),
+        .frame_cut     (frame_cut),
         .bist_active   (bist_active),
         .bist_done     (bist_done),
         .bist_fail     (bist_fail),
@@ -383,6 +386,9 @@ module dhp_core #(
     );
 
     // registers
+    // frames lost to a link reset: queued, being copied, or being sent
+    assign discard_total = discard_count + {2'b00, frame_cut};
+
     dhp_regs u_regs (
         .clk              (clk_core),
         .rst_n            (rst_core_n),
@@ -417,7 +423,7 @@ module dhp_core #(
         .trigger_overrun  (trigger_overrun),
         .cmd_error        (cmd_error),
         .ped_reject       (ped_reject),
-        .discard_count    (discard_count),
+        .discard_count    (discard_total),
         .rb_drop          (rb_drop)
     );
 

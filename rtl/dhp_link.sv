@@ -27,6 +27,7 @@ module dhp_link (
     input  logic [63:0] word_data,
 
     output logic        link_in_reset,
+    output logic        frame_cut,
 
     input  logic        bist_active,
     input  logic        bist_done,
@@ -72,6 +73,7 @@ module dhp_link (
     logic        rb_drop_q;
 
     logic        in_frame_q;
+    logic        link_reset_q;
     logic        start_readback;
     logic        start_data;
     logic        frame_start;
@@ -135,6 +137,17 @@ module dhp_link (
     end
 
     assign rst_link_in_n = rst_raw_n && (test_mode || !hold_q);
+
+    // frame cut by a link reset
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            link_reset_q <= 1'b0;
+        end else begin
+            link_reset_q <= link_reset;
+        end
+    end
+
+    assign frame_cut = link_reset && !link_reset_q && in_frame_q;
 
     dhp_reset_sync u_rst_link (
         .clk(clk_link),
