@@ -100,6 +100,7 @@ module dhp_link (
     logic [5:0]  lane_bit;
     logic        done_q;
     logic        fail_q;
+    logic        active_q;
 
     // link clock
     dhp_reset_sync u_rst_divider (
@@ -432,9 +433,11 @@ module dhp_link (
         if (!rst_status_n) begin
             done_q <= 1'b0;
             fail_q <= 1'b0;
+            active_q <= 1'b0;
         end else begin
             done_q <= bist_done;
             fail_q <= bist_fail;
+            active_q <= bist_active;
         end
     end
 
@@ -443,7 +446,7 @@ module dhp_link (
         for (int i = 0; i < 6; i++) begin
             if (test_mode) begin
                 lnk_data[i] = scan_out[i];
-            end else if (bist_active) begin
+            end else if (active_q) begin
                 lnk_data[i] = (i == 0) ? done_q : ((i == 1) ? fail_q : 1'b0);
             end else begin
                 lnk_data[i] = lane_bit[i];

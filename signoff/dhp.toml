@@ -1,0 +1,98 @@
+# Waikato-DHP chip, one flat level
+include = "signoff/dhp.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# modes of the interface document, each with its own constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# the kit's default corners, with the pad cells' Liberty
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[files]
+synth = "build/dhp/synth.v"
+odb = "build/dhp/final.odb"
+gds = "build/dhp/final.gds"
+
+# Scan insertion after synthesis swaps the flops for scan flops that read scan_en, and stitches
+# the six chains from adc_data[5:0] to scan_out in dhp_link, which reaches lnk_data[5:0] only
+# while test_mode is high. The netlist is compared with the RTL in functional mode.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops and chain wiring are added after synthesis"
+
+# crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "chip reset, asserted asynchronously and released in each domain by its dhp_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode every dhp_reset_sync passes rst_n straight to its domain, and the tester changes it only while the clock is stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_en"]
+reason = "the memory BIST request is asynchronous to every clock and enters through u_bist_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx.wr_gray", "u_core.u_rx.rd_gray", "u_core.u_rx.rd_bin[3]"]
+reason = "Gray-coded pointers of the receiver FIFO, each into a two-flop dhp_sync on the other clock. The read pointer's top bit equals the binary count's, and synthesis keeps it as rd_bin[3]"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx.fifo_mem*"]
+reason = "receiver FIFO words, written on clk_adc and read on clk_core only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx.adc_alive"]
+reason = "receiver reset handshake: the ADC side reports that it has left reset, and the core side releases its own side only then"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_rx.adc_reset_req", "u_core.u_mbist.bist_hold"]
+reason = "receiver soft reset and BIST hold from the core domain assert the ADC side's reset through its dhp_reset_sync"
+
+# The board's load is above the output pads' own capacitance limit, inside their delay tables.
+[[timing.macro_pin]]
+name = ["u_pad_lnk_data_*/pad", "u_pad_lnk_clk/pad"]
+reason = "the board's 5 pF load on each link output exceeds the 2.1 pF max_capacitance of sg13g2_IOPadOut16mA, whose delay tables reach 15 pF"
