@@ -28,17 +28,51 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "adc_clk", "period_ns": 19.75, "target_ns": 19.75}
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 19.75,
+      "target_ns": 19.75
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "dhp_tb",
-    "files": ["tb/dhp_tb.sv"],
+    "files": [
+      "tb/dhp_tb_pkg.sv",
+      "tb/dhp_tb_adc.sv",
+      "tb/dhp_tb_cmd.sv",
+      "tb/dhp_tb_link.sv",
+      "tb/dhp_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/commonmode"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=peak"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=peak",
+      "+test=rate",
+      "+test=commonmode",
+      "+test=overwrite",
+      "+test=rxreset",
+      "+test=linkreset",
+      "+test=framing",
+      "+test=resets",
+      "+test=pedestal",
+      "+test=registers",
+      "+test=cmdlane",
+      "+test=bist"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/dhp_model.py",
@@ -48,7 +82,18 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_row_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_row_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

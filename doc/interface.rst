@@ -417,11 +417,14 @@ order. The frame manager starts a copy only when the triggered-frame FIFO has
 room for 256 words and the descriptor queue has room, then moves one word a
 cycle. A copy never reads a record that the writer has not finished, so the
 copy of the frame being written waits for each record. A frame that is not in
-the index, is newer than the newest frame, or whose first record has been
-overwritten when its copy would start is answered by a miss frame (no words,
-miss flag). A frame closed short is sent with the short flag and the records it
+the index, is newer than the newest frame, or whose first word is fewer than
+eight words ahead of the ring writer when its copy would start is answered by
+a miss frame (no words, miss flag). The eight words cover the cycles between
+that test and the copy's first read, in which the writer may still write a
+record. A frame closed short is sent with the short flag and the records it
 has. The ring holds 512 words, two frames at the hit limit and more when rows
-have fewer hits.
+have fewer hits. Of two frames at the hit limit, the older can be copied until
+the last two rows of the newer one are written.
 
 Link frames
 -----------
