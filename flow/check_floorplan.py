@@ -1,0 +1,128 @@
+# Holds the placed database and the flow's settings to the floorplan and scan targets.
+# Run inside OpenROAD: openroad -no_init -python -exit flow/check_floorplan.py PLACED.odb
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+FLOW = Path(__file__).resolve().parent
+UTILIZATION = (49.0, 55.0)
+CHANNEL_UM = 80.0
+HALO_UM = 10.0
+
+# Pad order of the interface document, west to east and south to north
+SOUTH = [f"adc_data_{i}" for i in range(31, 15, -1)] + ["iovss_s", "adc_strobe", "adc_clk", "iovdd_s"] \
+    + [f"adc_data_{i}" for i in range(15, -1, -1)]
+NORTH = ["vdd_n0", "vss_n0", "iovdd_n"] + [f"lnk_data_{i}" for i in range(6)] \
+    + ["lnk_clk", "core_clk", "cmd_in", "iovss_n", "vss_n1", "vdd_n1"]
+WEST = ["vdd_w0", "vss_w0", "iovdd_w", "rst_n", "test_mode", "iovss_w", "vss_w1", "vdd_w1"]
+EAST = ["vdd_e0", "vss_e0", "iovdd_e", "scan_en", "bist_en", "iovss_e", "vss_e1", "vdd_e1"]
+
+failures = []
+
+
+def check(ok, message):
+    print(("ok   " if ok else "FAIL ") + message)
+    if not ok:
+        failures.append(message)
+
+
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+block = db.getChip().getBlock()
+dbu = block.getDefUnits()
+core = block.getCoreArea()
+die = block.getDieArea()
+insts = list(block.getInsts())
+
+
+def um(value):
+    return value / dbu
+
+
+# Utilization: cells and macros over the core
+cell_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in insts
+                if i.getMaster().isCore())
+macros = [i for i in insts if i.getMaster().getType() == "BLOCK"]
+macro_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in macros)
+utilization = 100.0 * (cell_area + macro_area) / (core.dx() * core.dy())
+check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
+      f"utilization {utilization:.1f}% within {UTILIZATION[0]}..{UTILIZATION[1]}%")
+
+# Macros: count, orientation, grid, channels and halos
+check(len(macros) == 10, f"{len(macros)} macros placed")
+grid = db.getTech().getManufacturingGrid()
+for macro in macros:
+    box = macro.getBBox()
+    name = macro.getName()
+    check(macro.getOrient() == "R0", f"{name} faces south (R0), is {macro.getOrient()}")
+    check(box.xMin() % grid == 0 and box.yMin() % grid == 0, f"{name} on the manufacturing grid")
+    check(macro.getPlacementStatus() in ("FIRM", "LOCKED"), f"{name} fixed")
+    edges = [box.xMin() - core.xMin(), core.xMax() - box.xMax(), box.yMin() - core.yMin(), core.yMax() - box.yMax()]
+    check(all(e >= 0 and (um(e) < 1.0 or um(e) >= CHANNEL_UM) for e in edges),
+          f"{name} flush with the core edge or {CHANNEL_UM:.0f} um from it")
+    halo = any(not b.isSoft() and b.getBBox().xMin() <= box.xMin() - min(HALO_UM * dbu, box.xMin() - core.xMin())
+               and b.getBBox().xMax() >= box.xMax() - 1 and b.getBBox().yMin() <= box.yMin()
+               and b.getBBox().yMax() >= box.yMax() for b in block.getBlockages())
+    check(halo, f"{name} has a placement halo")
+for i, first in enumerate(macros):
+    a = first.getBBox()
+    for second in macros[i + 1:]:
+        b = second.getBBox()
+        gap_x = max(b.xMin() - a.xMax(), a.xMin() - b.xMax())
+        gap_y = max(b.yMin() - a.yMax(), a.yMin() - b.yMax())
+        gap = max(gap_x, gap_y)
+        check(um(gap) >= CHANNEL_UM,
+              f"channel {um(gap):.1f} um between {first.getName()} and {second.getName()}")
+soft = [b for b in block.getBlockages() if b.isSoft()]
+check(len(soft) >= 6, f"{len(soft)} soft blockages in the macro channels")
+
+# Bands: pedestal banks lowest, row buffer above them, ring and FIFO highest
+def lowest(pattern):
+    return min(um(m.getBBox().yMin()) for m in macros if re.search(pattern, m.getName()))
+
+
+check(lowest(r"u_ped") < lowest(r"u_rowbuf") < lowest(r"u_(ring|fifo)"),
+      "pedestal banks below the row buffer, row buffer below ring and FIFO")
+
+# Pads on their edges in the written order
+def pad_edge(inst):
+    box = inst.getBBox()
+    distance = {"south": box.yMin() - die.yMin(), "north": die.yMax() - box.yMax(),
+                "west": box.xMin() - die.xMin(), "east": die.xMax() - box.xMax()}
+    return min(distance, key=distance.get)
+
+
+pads = [i for i in insts if i.getMaster().getName().startswith("sg13g2_IOPad")]
+for edge, order in (("south", SOUTH), ("north", NORTH), ("west", WEST), ("east", EAST)):
+    placed = [i for i in pads if pad_edge(i) == edge]
+    key = (lambda i: i.getBBox().xMin()) if edge in ("south", "north") else (lambda i: i.getBBox().yMin())
+    names = [i.getName().removeprefix("u_pad_") for i in sorted(placed, key=key)]
+    check(names == order, f"{edge} pads in the written order ({len(names)} pads)")
+
+# Scan flop replacement
+flops = [i for i in insts if re.match(r"sg13g2_s?df", i.getMaster().getName())]
+plain = [i for i in flops if i.getMaster().getName() != "sg13g2_sdfrbp_1"]
+check(len(flops) > 0 and not plain,
+      f"{len(flops) - len(plain)} flops are sg13g2_sdfrbp_1, {len(plain)} are not")
+
+# Layers: signals on Metal1 to Metal5, the grid on Metal5 and the top metals
+setup = (FLOW / "setup.tcl").read_text()
+match = re.search(r"set_routing_layers -signal (\S+)-(\S+)", setup)
+metals = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+check(bool(match) and match.group(1) in metals and match.group(2) == "Metal5",
+      f"signal routing layers {match.group(1)}-{match.group(2) if match else '?'}")
+grid_layers = {}
+for name in ("VDD", "VSS"):
+    for swire in block.findNet(name).getSWires():
+        for box in swire.getWires():
+            if not box.isVia():
+                kind = "rail" if box.getWireShapeType() == "FOLLOWPIN" else "grid"
+                grid_layers.setdefault(kind, set()).add(box.getTechLayer().getName())
+check(grid_layers.get("grid") == {"Metal5", "TopMetal1", "TopMetal2"},
+      f"grid layers {sorted(grid_layers.get('grid', []))}")
+check(grid_layers.get("rail") == {"Metal1"}, f"rail layers {sorted(grid_layers.get('rail', []))}")
+
+print(f"{len(failures)} failed")
+sys.exit(1 if failures else 0)

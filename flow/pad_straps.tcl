@@ -1,0 +1,184 @@
+# Straps from the core ring to each of the twelve core supply pads
+
+source $::env(FLOW_DIR)/setup.tcl
+read_stage 4_grid
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set die_width [$die xMax]
+set die_height [$die yMax]
+set io_offset [expr {140 * $dbu}]
+set strap_width [expr {40 * $dbu}]
+set keep_apart [expr {3 * $dbu}]
+
+# Ring lines of a net on one side of the core
+proc ring_line {net side} {
+  global block
+  set best {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] != "RING"} {
+        continue
+      }
+      set line [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
+      set long [expr {[$box getDX] > [$box getDY]}]
+      if {($side == "north" || $side == "south") != $long} {
+        continue
+      }
+      if {$best == ""} {
+        set best $line
+      }
+      switch $side {
+        south { if {[lindex $line 1] < [lindex $best 1]} { set best $line } }
+        north { if {[lindex $line 3] > [lindex $best 3]} { set best $line } }
+        west { if {[lindex $line 0] < [lindex $best 0]} { set best $line } }
+        east { if {[lindex $line 2] > [lindex $best 2]} { set best $line } }
+      }
+    }
+  }
+  return $best
+}
+
+# Depth range of the pad pin nearest the core, counted from the bond side
+proc pin_depth {inst pin layer} {
+  set best {}
+  foreach mpin [[[$inst findITerm $pin] getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] == $layer && ($best == "" || [$box yMax] > [lindex $best 1])} {
+        set best [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  return $best
+}
+
+# Shapes of the other net on a layer, to keep the strap clear of them
+proc other_boxes {net layer} {
+  global block
+  set other [expr {$net == "VDD" ? "VSS" : "VDD"}]
+  set boxes {}
+  foreach swire [[$block findNet $other] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] == $layer} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# Widest free span along the edge between low and high, clear of the boxes
+# that reach into the strap's depth range
+proc free_span {low high boxes along depth0 depth1} {
+  global keep_apart strap_width
+  set blocked {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$along == "x"} {
+      if {$y1 <= $depth0 || $y0 >= $depth1} { continue }
+      lappend blocked [list [expr {$x0 - $keep_apart}] [expr {$x1 + $keep_apart}]]
+    } else {
+      if {$x1 <= $depth0 || $x0 >= $depth1} { continue }
+      lappend blocked [list [expr {$y0 - $keep_apart}] [expr {$y1 + $keep_apart}]]
+    }
+  }
+  set best [list $low $low]
+  set start $low
+  foreach span [concat [lsort -integer -index 0 $blocked] [list [list $high $high]]] {
+    lassign $span b0 b1
+    set stop [expr {min($b0, $high)}]
+    if {$stop - $start > [lindex $best 1] - [lindex $best 0]} {
+      set best [list $start $stop]
+    }
+    set start [expr {max($start, $b1)}]
+  }
+  lassign $best s0 s1
+  if {$s1 - $s0 > $strap_width} {
+    set middle [expr {($s0 + $s1) / 2}]
+    set best [list [expr {$middle - $strap_width / 2}] [expr {$middle + $strap_width / 2}]]
+  }
+  return $best
+}
+
+proc add_box {net layer x0 y0 x1 y1} {
+  global block tech
+  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 STRIPE
+}
+
+# Each strap starts on the ring line of its net and ends on the pad's rail.
+# VDD is the outer ring line. Its straps run on TopMetal2 to the pad's
+# TopMetal2 pin, over the VSS rail of the pad ring. VSS straps on the north
+# and south run on TopMetal1 under the VDD line to the pad's TopMetal1 rail; on
+# the east and west the ring lines are TopMetal1, so VSS goes over the VDD line
+# on TopMetal2 and drops onto a TopMetal1 patch on the rail.
+set straps 0
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    sg13g2_IOPadVdd { set net VDD; set pin vdd }
+    sg13g2_IOPadVss { set net VSS; set pin vss }
+    default { continue }
+  }
+  set box [$inst getBBox]
+  set distance [dict create \
+    south [$box yMin] north [expr {$die_height - [$box yMax]}] \
+    west [$box xMin] east [expr {$die_width - [$box xMax]}]]
+  set side [lindex [lsort -stride 2 -index 1 -integer $distance] 0]
+  set layer [expr {$net == "VDD" || $side == "east" || $side == "west" ? "TopMetal2" : "TopMetal1"}]
+  set rail_layer [expr {$net == "VDD" ? "TopMetal2" : "TopMetal1"}]
+  lassign [pin_depth $inst $pin $rail_layer] rail0 rail1
+  lassign [ring_line $net $side] rx0 ry0 rx1 ry1
+  switch $side {
+    south {
+      set depth0 [expr {$io_offset + $rail0}]
+      set depth1 $ry1
+      set span [free_span [$box xMin] [$box xMax] [other_boxes $net $layer] x $depth0 $depth1]
+      lassign $span a0 a1
+      add_box $net $layer $a0 $depth0 $a1 $depth1
+    }
+    north {
+      set depth0 $ry0
+      set depth1 [expr {$die_height - $io_offset - $rail0}]
+      set span [free_span [$box xMin] [$box xMax] [other_boxes $net $layer] x $depth0 $depth1]
+      lassign $span a0 a1
+      add_box $net $layer $a0 $depth0 $a1 $depth1
+    }
+    west {
+      set depth0 [expr {$io_offset + $rail0}]
+      set depth1 $rx1
+      set span [free_span [$box yMin] [$box yMax] [other_boxes $net $layer] y $depth0 $depth1]
+      lassign $span a0 a1
+      add_box $net $layer $depth0 $a0 $depth1 $a1
+      if {$net == "VSS"} {
+        add_box $net TopMetal1 $depth0 $a0 [expr {$io_offset + $rail1}] $a1
+      }
+    }
+    east {
+      set depth0 $rx0
+      set depth1 [expr {$die_width - $io_offset - $rail0}]
+      set span [free_span [$box yMin] [$box yMax] [other_boxes $net $layer] y $depth0 $depth1]
+      lassign $span a0 a1
+      add_box $net $layer $depth0 $a0 $depth1 $a1
+      if {$net == "VSS"} {
+        add_box $net TopMetal1 [expr {$die_width - $io_offset - $rail1}] $a0 $depth1 $a1
+      }
+    }
+  }
+  if {$a1 - $a0 < 10 * $dbu} {
+    error "no room for the strap to [$inst getName]"
+  }
+  puts [format "pad strap: %-14s %-5s %s %s %.1f um wide" [$inst getName] $side $net $layer [expr {($a1 - $a0) / double($dbu)}]]
+  incr straps
+}
+if {$straps != 12} {
+  error "$straps pad straps, expected 12"
+}
+
+# Vias where the straps cross ring lines and patches of their own net
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name pad_straps -existing
+add_pdn_connect -grid pad_straps -layers {TopMetal1 TopMetal2}
+pdngen
+
+write_stage 4_pdn
