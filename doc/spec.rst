@@ -159,7 +159,7 @@ Resets
    * - ``bist_en``
      - holds the receiver, pedestal, common-mode, frame and link units in reset while high
      - registers, command lane, BIST result
-     - the test's own length (about 6,200 cycles)
+     - the test's own length (about 5,700 cycles)
 
 ``rst_n`` is asserted asynchronously everywhere and released by a two-flop
 synchronizer in each domain. The 100 ns minimum covers two edges of the

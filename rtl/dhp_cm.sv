@@ -364,10 +364,10 @@ module dhp_cm #(
         end
     end
 
-    median_budget: assert property (@(posedge clk) !median_pending || median_age < 6'(MEDIAN_BUDGET));
-    median_order: assert property (@(posedge clk) !(px_last && median_pending));
-    queue_overflow: assert property (@(posedge clk) !(ev_valid_q && queue_count == 4'(QUEUE_DEPTH)));
-    row_without_job: assert property (@(posedge clk) !(queue_pop && head.kind == KIND_ROW_END && !head.job && !head.flag));
-    double_row_end: assert property (@(posedge clk) !(px_last && row_job));
+    median_budget: assert property (@(posedge clk) disable iff (!rst_n) !median_pending || median_age < 6'(MEDIAN_BUDGET));
+    median_order: assert property (@(posedge clk) disable iff (!rst_n) !(px_last && median_pending));
+    queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(ev_valid_q && queue_count == 4'(QUEUE_DEPTH)));
+    row_without_job: assert property (@(posedge clk) disable iff (!rst_n) !(queue_pop && head.kind == KIND_ROW_END && !head.job && !head.flag));
+    double_row_end: assert property (@(posedge clk) disable iff (!rst_n) !(px_last && row_job));
 
 endmodule

@@ -291,8 +291,8 @@ module dhp_cm_hits (
     assign result_hits = entry_hits[read_entry];
 
     // Overflow checks
-    job_overflow: assert property (@(posedge clk) !(job_write && job_full[job_write_sel]));
-    result_overflow: assert property (@(posedge clk) !(s2_valid && s2_first && entry_full[write_entry]));
-    result_underflow: assert property (@(posedge clk) !(result_pop && !entry_full[read_entry]));
+    job_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(job_write && job_full[job_write_sel]));
+    result_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(s2_valid && s2_first && entry_full[write_entry]));
+    result_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(result_pop && !entry_full[read_entry]));
 
 endmodule

@@ -194,6 +194,6 @@ module dhp_cm_median #(
     end
 
     // A new row may not start while the fine pass of the previous one is reading
-    fine_overlap: assert property (@(posedge clk) !(start && (fine_rd_en || search)));
+    fine_overlap: assert property (@(posedge clk) disable iff (!rst_n) !(start && (fine_rd_en || search)));
 
 endmodule

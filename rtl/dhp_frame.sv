@@ -478,9 +478,9 @@ module dhp_frame (
     assign discard_count = (link_reset & ~link_reset_q) ? (dq_count + {2'b00, copy_active}) : 3'd0;
 
     // two-port macros have no collision handling
-    a_ring_collision: assert property (@(posedge clk) !(rec_valid && ring_rd_en && wr_abs[8:0] == cp_read[8:0]));
-    a_fifo_collision: assert property (@(posedge clk) !(fifo_wr_en && fifo_rd_en && fifo_wr[8:0] == fifo_rd[8:0]));
-    a_ring_committed: assert property (@(posedge clk) !(ring_rd_en && (wr_abs - cp_read) > PTR_W'(511)));
-    a_fifo_bound: assert property (@(posedge clk) fifo_used <= 10'd512);
+    a_ring_collision: assert property (@(posedge clk) disable iff (!rst_n) !(rec_valid && ring_rd_en && wr_abs[8:0] == cp_read[8:0]));
+    a_fifo_collision: assert property (@(posedge clk) disable iff (!rst_n) !(fifo_wr_en && fifo_rd_en && fifo_wr[8:0] == fifo_rd[8:0]));
+    a_ring_committed: assert property (@(posedge clk) disable iff (!rst_n) !(ring_rd_en && (wr_abs - cp_read) > PTR_W'(511)));
+    a_fifo_bound: assert property (@(posedge clk) disable iff (!rst_n) fifo_used <= 10'd512);
 
 endmodule

@@ -397,7 +397,7 @@ module dhp_link (
     end
 
     // An incomplete beat at its handoff would put stale bytes on the lanes.
-    beat_complete: assert property (@(posedge clk) !(rst_n && handoff && in_frame_q && !halt) || slot_q == 3'd6);
+    beat_complete: assert property (@(posedge clk) disable iff (!rst_n) !(rst_n && handoff && in_frame_q && !halt) || slot_q == 3'd6);
 
     // lanes
     always_comb begin

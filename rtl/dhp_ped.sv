@@ -379,8 +379,8 @@ module dhp_ped (
     assign ev_frame = event_frame[EVENT_DELAY-1];
 
     // one access per bank and cycle
-    a_bank_single: assert property (@(posedge clk) !(word_take && upload_write && read_bank == upload_bank));
-    a_fill_free: assert property (@(posedge clk) !(word_take && fill_write));
-    a_no_overlap: assert property (@(posedge clk) !(px_valid && ev_valid));
+    a_bank_single: assert property (@(posedge clk) disable iff (!rst_n) !(word_take && upload_write && read_bank == upload_bank));
+    a_fill_free: assert property (@(posedge clk) disable iff (!rst_n) !(word_take && fill_write));
+    a_no_overlap: assert property (@(posedge clk) disable iff (!rst_n) !(px_valid && ev_valid));
 
 endmodule

@@ -179,6 +179,6 @@ module dhp_sram_rowbuf (
     assign rd_data = select_a ? a_dout_q : b_dout_q;
 
     // Collision check at the macro pins
-    rowbuf_collision: assert property (@(posedge clk) bist_en_q || !(wr_en_q && rd_en_q && wr_addr_q == rd_addr_q));
+    rowbuf_collision: assert property (@(posedge clk) disable iff (!rst_n) bist_en_q || !(wr_en_q && rd_en_q && wr_addr_q == rd_addr_q));
 
 endmodule

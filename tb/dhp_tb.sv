@@ -1525,7 +1525,12 @@ module dhp_tb;
 
   initial begin
     real period;
-    rst_n = 1'b0;
+    // rst_n falls just after time 0, so that flops start from their random state and the
+    // asynchronous resets see an edge
+    rst_n = 1'b1;
+    fork
+      #0.1 rst_n = 1'b0;
+    join_none
     test_mode = 1'b0;
     scan_en = 1'b0;
     bist_en = 1'b0;
