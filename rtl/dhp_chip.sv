@@ -1,6 +1,6 @@
 // Pad ring of the Waikato-DHP chip around the core
 module dhp_chip #(
-    parameter int COARSE_BINS = 32
+    parameter int COARSE_BINS = 16
 ) (
     input  wire [31:0] adc_data,
     input  wire        adc_strobe,

@@ -4,7 +4,7 @@
 // second pass. Row ends and frame events enter one queue in stream order, and the record writer
 // sends each row's record as soon as the row's result is there.
 module dhp_cm #(
-    parameter int COARSE_BINS = 32
+    parameter int COARSE_BINS = 16
 ) (
     input  logic        clk,
     input  logic        rst_n,

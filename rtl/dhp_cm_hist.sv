@@ -4,7 +4,7 @@
 // cycle, each counter adding 0 to 4. The first pixel of a row loads the fill bank instead of adding,
 // and the last pixel of a complete row hands the bank over to the search and fills the other one.
 module dhp_cm_hist #(
-    parameter int COARSE_BINS = 32
+    parameter int COARSE_BINS = 16
 ) (
     input  logic                        clk,
     input  logic                        rst_n,

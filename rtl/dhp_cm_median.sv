@@ -6,7 +6,7 @@
 // 38 cycles after the last word is written: 1 to let the write land, 32 reads, 3 of read latency,
 // 2 of counting and 1 of fine search.
 module dhp_cm_median #(
-    parameter int COARSE_BINS = 32
+    parameter int COARSE_BINS = 16
 ) (
     input  logic                        clk,
     input  logic                        rst_n,

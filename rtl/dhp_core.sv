@@ -1,6 +1,6 @@
 // Core of the Waikato-DHP chip: clock muxes, reset synchronizers and unit wiring
 module dhp_core #(
-    parameter int COARSE_BINS = 32
+    parameter int COARSE_BINS = 16
 ) (
     input  logic [31:0] adc_data,
     input  logic        adc_strobe,
