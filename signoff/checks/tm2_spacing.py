@@ -99,7 +99,9 @@ def from_gds(path, top):
     index = layout.find_layer(*TOPMETAL2)
     if index is None:
         fail(f"{path} has no TopMetal2 drawing layer {TOPMETAL2[0]}/{TOPMETAL2[1]}")
-    return kdb.Region(cell.begin_shapes_rec(index)), layout.dbu
+    region = kdb.Region(cell.begin_shapes_rec(index))
+    region.merge()
+    return region, layout.dbu
 
 
 if len(sys.argv) not in (2, 3):
@@ -125,12 +127,20 @@ half = units(WIDE_UM / 2)
 wide = metal.sized(-half).sized(half) & metal
 
 # Neighbours along a wide line, with a parallel run of more than 50 um
-pairs = metal.separation_check(wide, units(SEEN_UM), False, kdb.Region.Projection, None,
-                               units(RUN_UM) + 1, None)
-gaps = sorted((pair.distance() * dbu, pair) for pair in pairs)
+# A two-layer check skips pairs where both lines are wide, so every space is checked and
+# pairs with no run of over 50 um along a wide line are dropped.
+pairs = metal.space_check(units(SEEN_UM), False, kdb.Region.Projection, None, units(RUN_UM) + 1, None)
+
+
+def on_wide(edge):
+    return (kdb.Edges([edge]) & wide).length() > units(RUN_UM)
+
+
+gaps = sorted(((pair.distance() * dbu, pair) for pair in pairs if on_wide(pair.first) or on_wide(pair.second)),
+              key=lambda entry: entry[0])
 close = [(gap, pair) for gap, pair in gaps if gap < SPACE_UM - 1e-6]
 
-widest = max((min(p.bbox().width(), p.bbox().height()) * dbu for p in wide.each()), default=0.0)
+widest = max((min(p.bbox().width(), p.bbox().height()) * dbu for p in wide.decompose_trapezoids()), default=0.0)
 print(f"TopMetal2 {TOPMETAL2[0]}/{TOPMETAL2[1]} in {source.name}")
 print(f"{'polygons':>9} {'wide':>5} {'widest um':>10} {'pairs':>6} {'closest um':>11} {'under 5 um':>11}")
 print(f"{metal.count():9d} {wide.count():5d} {widest:10.2f} {len(gaps):6d} "
