@@ -447,9 +447,10 @@ module dhp_rx (
     end
 
     // At full rate the core side drains a word every two cycles, faster than the ADC writes them.
+    // In test mode the write side runs on clk_core, which is faster, so the bound does not hold.
     // The pointer checks are off while a reset clears the pointers, and in the reset cycle itself,
     // which starts from an unknown state.
-    a_no_overflow: assert property (@(posedge clk_adc) disable iff (!adc_rst_n) !(push && full));
+    a_no_overflow: assert property (@(posedge clk_adc) disable iff (!adc_rst_n || test_mode) !(push && full));
     a_wr_gray_step: assert property (@(posedge clk_adc) disable iff (!adc_rst_n || !adc_alive)
         $countones(wr_gray ^ $past(wr_gray)) <= 1);
     a_rd_gray_step: assert property (@(posedge clk) disable iff (!rst_n || state == WAKE)

@@ -951,6 +951,26 @@ module dhp_tb;
     reg_check(REG_TRIGGERS, 16'd5);
     reg_check(REG_MISSES, 16'd0);
     check(discards_seen == 4, $sformatf("%0d frames discarded, expected 4", discards_seen));
+
+    // Test mode masks the soft resets. A copy that link_reset holds back runs while test_mode
+    // is high, and the reset discards the copied frame once test_mode falls again.
+    wait_closed(3, 1000.0);
+    quiet_link(1'b1);
+    reg_write(REG_CONTROL, 16'h0002);
+    send_trigger(3, EXPECT_DISCARD);
+    cmd.wait_sent();
+    #2000.0;
+    test_mode = 1'b1;
+    #10000.0;
+    test_mode = 1'b0;
+    #2000.0;
+    reg_write(REG_CONTROL, 16'h0000);
+    cmd.wait_sent();
+    quiet_link(1'b0);
+    wait_frames_done(100_000.0);
+    reg_check(REG_LINK_DISCARDS, 16'd5);
+    reg_check(REG_TRIGGERS, 16'd6);
+    check(discards_seen == 5, $sformatf("%0d frames discarded, expected 5", discards_seen));
   endtask
 
   // rows and frames of the wrong length
