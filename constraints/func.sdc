@@ -4,13 +4,13 @@
 create_clock -name clk_core -period 8.333 [get_ports core_clk]
 
 # ADC clock, asynchronous to the core
-create_clock -name adc_clk -period 19.75 [get_ports adc_clk]
+# The clock is declared on its pin, so that the ADC bus budgets count from the pin edge.
+create_clock -name clk_adc -period 19.75 [get_ports adc_clk]
 
-# receiver clock
-# The receiver's clock is declared again on its clock mux, so that the core clock on the mux's
-# deselected input does not also reach the receiver registers as a second clock.
-create_generated_clock -name clk_adc -source [get_ports adc_clk] -master_clock adc_clk \
-    -combinational [get_pins u_core.u_adc_clk_mux.u_cell/X]
+# receiver clock mux
+# With test_mode at 0 the mux passes adc_clk alone. Its arc from the clk_core input is cut so
+# that clk_core does not reach the receiver registers as a second clock.
+set_disable_timing -from A1 -to X [get_cells u_core.u_adc_clk_mux.u_cell]
 
 # link clock
 # The divided clock is declared on the clock mux after the divider flop, because a generated
@@ -35,6 +35,10 @@ set_case_analysis 0 [get_ports test_mode]
 # shift in its own mode.
 if {![info exists ::env(DHP_SCAN_EN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en itself changes only between shift and capture, many tester cycles apart, so the
+    # flow does not time it at the functional period.
+    set_false_path -from [get_ports scan_en]
 }
 
 # clock uncertainty
@@ -54,10 +58,10 @@ set_load 5.0 [all_outputs]
 # ADC bus, double data rate against the forwarded adc_clk
 # The rising half is captured on the falling edge and the falling half on the next rising edge.
 set adc_inputs [get_ports {adc_data[*] adc_strobe}]
-set_input_delay -clock adc_clk -max 4.0 $adc_inputs
-set_input_delay -clock adc_clk -min 0.0 $adc_inputs
-set_input_delay -clock adc_clk -clock_fall -max 4.0 -add_delay $adc_inputs
-set_input_delay -clock adc_clk -clock_fall -min 0.0 -add_delay $adc_inputs
+set_input_delay -clock clk_adc -max 4.0 $adc_inputs
+set_input_delay -clock clk_adc -min 0.0 $adc_inputs
+set_input_delay -clock clk_adc -clock_fall -max 4.0 -add_delay $adc_inputs
+set_input_delay -clock clk_adc -clock_fall -min 0.0 -add_delay $adc_inputs
 
 # command lane, system-synchronous to core_clk
 set_input_delay -clock clk_core -max 12.0 [get_ports cmd_in]

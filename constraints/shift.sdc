@@ -37,12 +37,14 @@ set tester_outputs [get_ports {lnk_data[*] lnk_clk}]
 set_output_delay -clock clk_core -max 10.0 $tester_outputs
 set_output_delay -clock clk_core -min 0.0 $tester_outputs
 
-# asynchronous inputs
-# rst_n reaches every flop's reset through the synchronizer bypass and is changed only while
-# the clock is stopped, and bist_en reaches only its synchronizer. Both are bounded in delay
-# and have no hold check.
-set async_inputs [get_ports {rst_n bist_en}]
-set_input_delay -clock clk_core -max 2.0 $async_inputs
-set_input_delay -clock clk_core -min 0.0 $async_inputs
-set_max_delay 6.0 -ignore_clock_latency -from $async_inputs
-set_false_path -hold -from $async_inputs
+# reset held during shift
+# rst_n reaches every flop's reset through the synchronizer bypass, so the tester holds it high
+# for the whole shift, or the chains would be cleared.
+set_case_analysis 1 [get_ports rst_n]
+
+# asynchronous input
+# bist_en reaches only its synchronizer, so it is bounded in delay and has no hold check.
+set_input_delay -clock clk_core -max 2.0 [get_ports bist_en]
+set_input_delay -clock clk_core -min 0.0 [get_ports bist_en]
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports bist_en]
+set_false_path -hold -from [get_ports bist_en]

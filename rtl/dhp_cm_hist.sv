@@ -1,8 +1,10 @@
 // Coarse histogram of a row, double-buffered.
 // We keep the histogram in cumulative form: counter i holds the number of pixels whose coarse bin is
 // at most i, so the median search needs no prefix adders. Four pixels update every counter in one
-// cycle, each counter adding 0 to 4. The first pixel of a row loads the fill bank instead of adding,
-// and the last pixel of a complete row hands the bank over to the search and fills the other one.
+// cycle, each counter adding 0 to 4. The first pixel of a row loads the counters instead of adding,
+// and the last pixel of a complete row also loads the finished counts into the search copy, which
+// holds them until the next row completes. The search copy is a register of its own rather than
+// the other half of a bank pair, so the search reads it with no bank select in front.
 module dhp_cm_hist #(
     parameter int COARSE_BINS = 16
 ) (
@@ -19,8 +21,8 @@ module dhp_cm_hist #(
 
     localparam int BIN_BITS = $clog2(COARSE_BINS);
 
-    logic [1:0][COARSE_BINS-1:0][8:0] count;
-    logic                             fill_bank;
+    logic [COARSE_BINS-1:0][8:0]      count;
+    logic [COARSE_BINS-1:0][8:0]      search_count;
 
     logic [3:0][BIN_BITS-1:0]         bin;
     logic [COARSE_BINS-1:0][2:0]      increment;
@@ -45,23 +47,23 @@ module dhp_cm_hist #(
 
     always_comb begin
         for (int i = 0; i < COARSE_BINS; i++) begin
-            next_count[i] = (px_first ? 9'd0 : count[fill_bank][i]) + {6'd0, increment[i]};
+            next_count[i] = (px_first ? 9'd0 : count[i]) + {6'd0, increment[i]};
         end
     end
 
-    // Bank update
+    // Counter update and search copy
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count <= '0;
-            fill_bank <= 1'b0;
+            search_count <= '0;
         end else if (px_valid) begin
-            count[fill_bank] <= next_count;
+            count <= next_count;
             if (px_last) begin
-                fill_bank <= ~fill_bank;
+                search_count <= next_count;
             end
         end
     end
 
-    assign cum_count = count[~fill_bank];
+    assign cum_count = search_count;
 
 endmodule
