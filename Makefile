@@ -20,8 +20,10 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 SDC := $(PROJECT)/constraints/func.sdc
 ORFS_WORK := $(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/dhp/base
+# The stages leave scan_en free in the functional constraints, so that shift
+# paths get hold repair on the functional clock trees.
 STAGE_ENV := FLOW_DIR=$(PROJECT)/flow BUILD_DIR=$(BUILD) FLOW_THREADS=$(FLOW_THREADS) \
-  SDC_FILE=$(SDC) NETLIST=$(BUILD)/synth.v
+  SDC_FILE=$(SDC) NETLIST=$(BUILD)/synth.v DHP_SCAN_EN_FREE=1
 OPENROAD := $(STAGE_ENV) $(PIN) openroad -no_init -exit
 
 # Runs one stage script into its log and records its run time.
@@ -32,7 +34,8 @@ define run_stage
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: synth floorplan macros scan pdn place dplace report check-floorplan early ci-flow clean-flow
+.PHONY: synth floorplan macros scan pdn place stitch dplace cts cts-repair report check-floorplan early ci-flow clean-flow
+.PHONY: route final gds
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -40,7 +43,10 @@ macros: $(BUILD)/2_macros.odb
 scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb
+stitch: $(BUILD)/5_stitch.odb
 dplace: $(BUILD)/6_dplace.odb
+cts: $(BUILD)/7_1_tree.odb
+cts-repair: $(BUILD)/7_cts.odb
 report: $(BUILD)/reports/6_dplace.txt
 
 $(BUILD)/synth.v: $(RTL) design.json flow/config.mk $(SDC)
@@ -70,8 +76,17 @@ $(BUILD)/4_pdn.odb: $(BUILD)/4_grid.odb flow/pad_straps.tcl
 $(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl $(SDC)
 	$(call run_stage,place,5_place)
 
-$(BUILD)/6_dplace.odb: $(BUILD)/5_place.odb flow/dplace.tcl
+$(BUILD)/5_stitch.odb: $(BUILD)/5_place.odb flow/stitch.tcl $(SDC)
+	$(call run_stage,stitch,5_stitch)
+
+$(BUILD)/6_dplace.odb: $(BUILD)/5_stitch.odb flow/dplace.tcl
 	$(call run_stage,dplace,6_dplace)
+
+$(BUILD)/7_1_tree.odb: $(BUILD)/6_dplace.odb flow/cts.tcl $(SDC)
+	$(call run_stage,cts,7_1_tree)
+
+$(BUILD)/7_cts.odb: $(BUILD)/7_1_tree.odb flow/cts_repair.tcl $(SDC)
+	$(call run_stage,cts_repair,7_cts)
 
 # The report stage fails on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal placement or an unconnected supply.
@@ -89,5 +104,51 @@ ci-flow: report
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
 
+# Routing and layout
+# Routing starts from the clock tree's database once it exists, so that the
+# route stage can be brought up on the placed design before it.
+ROUTE_INPUT ?= $(if $(wildcard $(BUILD)/7_cts.odb),7_cts,6_dplace)
+KLAYOUT := $(PIN) env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout
+
+route: $(BUILD)/8_route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+$(BUILD)/8_route.odb: export ROUTE_INPUT := $(ROUTE_INPUT)
+$(BUILD)/8_route.odb: $(BUILD)/$(ROUTE_INPUT).odb flow/route.tcl
+	$(call run_stage,route,8_route)
+
+$(BUILD)/final.odb: $(BUILD)/8_route.odb flow/final.tcl
+	$(call run_stage,final,9_final)
+
+# The kit's sealring.py takes its width along y and its height along x, so the
+# die's height goes in as the width.
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	@start=$$(date +%s); \
+	$(KLAYOUT) -n sg13g2 -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd output=$(BUILD)/10_fill.gds \
+	  > $(LOGS)/10_gds.log 2>&1 || { tail -20 $(LOGS)/10_gds.log; exit 1; }; \
+	read x0 y0 x1 y1 < <(sed -n 's/^DIEAREA ( \([0-9]*\) \([0-9]*\) ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2 \3 \4/p' $(BUILD)/final.def); \
+	$(KLAYOUT) -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+	  -rd width=$$(echo "($$y1 - $$y0) / 1000" | bc -l) -rd height=$$(echo "($$x1 - $$x0) / 1000" | bc -l) \
+	  -rd input=$(BUILD)/10_fill.gds -rd output=$@ >> $(LOGS)/10_gds.log 2>&1 || { tail -20 $(LOGS)/10_gds.log; exit 1; }; \
+	echo "10_gds: $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/synth.v $(BUILD)/orfs $(BUILD)/reports $(LOGS)
+
+# Landing checks
+# The bench, coverage and mutants in sign-off, the model's own tests, and the
+# flow through global placement with its checks and the early sign-off.
+.PHONY: ci ci-deps model-test bench
+SIGNOFF_CORES ?= 8
+
+ci: ci-deps model-test bench ci-flow
+
+ci-deps:
+	python3 -m pip install --quiet --disable-pip-version-check pytest
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+bench:
+	signoff run signoff/dhp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)

@@ -148,6 +148,176 @@ Scan
 ----
 
 Every flop is rebuilt as ``sg13g2_sdfrbp_1`` before the power grid is built,
-since ``scan_replace`` fails on this netlist. Scan data and scan enable stay
-open until the chains are stitched, and the report stage allows those pins
-alone as unconstrained endpoints.
+since ``scan_replace`` fails on this netlist. The chains are stitched after
+placement by ``flow/stitch.tcl``, which orders the flops by location. Chain
+``i`` enters from the pad of ``adc_data[i]`` through a buffer at the pad and
+leaves through a ``sg13g2_mux2_1`` in front of the pad of ``lnk_data[i]``,
+whose select is ``test_mode``. Synthesis folds the link unit's tied
+``scan_out`` away, so the multiplexer is added in the layout. With
+``test_mode`` low it passes the functional lane unchanged. Every ``SCE`` pin
+hangs on the ``scan_en`` pad's net, which the stage then buffers to the
+fanout limit of 8. Only the nets that stitching adds or loads are repaired,
+since a second pass over the functional nets would split the large buffers
+that setup repair chose.
+
+The current netlist has 6,036 scan flops, so every chain holds 1,006. They
+come from four clock trees, which the tester runs from ``clk_core`` in test
+mode through the two clock muxes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Flops
+     - Place in the chains
+   * - ``clk_adc``, falling edge
+     - 33
+     - first, in each chain's share of the receiver
+   * - ``clk_adc``, rising edge
+     - 666
+     - next, 116 or 117 flops per chain
+   * - ``clk_core``
+     - 5,270
+     - the body of every chain, in vertical strips
+   * - ``clk_link``
+     - 67
+     - last, in the chain whose strip holds the serializers
+
+Each chain starts with ADC-domain flops, which line the south edge next to
+the scan inputs, so that the path from ``adc_data[i]`` stays on ``adc_clk``
+in the functional constraints. The receiver's flops are shared out west to
+east, and within each share the falling-edge flops come first, because a
+falling-edge flop captures a rising-edge neighbour's bit in the same cycle.
+The core flops are cut into six vertical strips, each wide enough to fill its
+chain to 1,006 flops and ordered west to east like the link pads, and each strip is walked in rows of 30 um
+from south to north, alternately west to east and back. The link flops sit by
+the north pads and all go to the end of one chain.
+
+A ``sg13g2_dllrq_1`` lockup latch with ``RESET_B`` tied high stands wherever
+a chain passes from one clock tree to another. It is open while the launching
+clock is low, so it holds the last bit of one domain for half a cycle and
+the next domain may be clocked up to half a period early or late. That gives
+one latch per chain from ``clk_adc`` to ``clk_core`` and one from
+``clk_core`` to ``clk_link``, seven in all. The step from falling-edge to
+rising-edge flops of ``clk_adc`` needs none.
+
+No chain begins or ends a domain's run on a synchronizer stage
+(``dhp_sync`` or ``dhp_reset_sync``), so no first stage takes its scan bit
+from a port or another clock and none feeds a port. A hop longer than 60 um,
+or one from a flop that already drives 8 loads, leaves through a buffer of
+its own, so the functional nets keep their load.
+
+The stage writes the order of every chain to ``build/dhp/scan_chains.json``
+for the scan shift simulation. Each chain lists its ports, its length in
+flops and its cells from the scan input to the scan output. A cell is a flop
+or a lockup latch, with its clock domain, and the names are spelled as in the
+netlist. The flops' ``SCE`` pins are free in the flow's functional
+constraints (``DHP_SCAN_EN_FREE``), so that the shift paths get hold repair
+on the functional trees.
+
+Clock trees
+-----------
+
+Three trees are built after detailed placement by ``flow/cts.tcl``. Each one
+starts at a pad or a clock mux and is sized from the placed sinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Root
+     - Sinks
+     - Plan
+   * - ``clk_core``
+     - ``core_clk`` pad, north middle
+     - 5,270 flops, the 32 clock and BIST clock pins of the ten macros, the
+       test-mode inputs of both clock muxes
+     - one tree over the whole core, with the macros on a branch of their own
+   * - ``clk_adc``
+     - ``adc_clk`` pad, south middle, through ``u_adc_clk_mux``
+     - 666 rising-edge and 33 falling-edge receiver flops, six lockup latches
+     - a small tree in the receiver band next to the pad
+   * - ``clk_link``
+     - divider flop and ``u_link.u_clk_mux``
+     - 67 serializer and status flops by the north pads, the ``lnk_clk`` pad
+     - a small tree under the link pads, with ``lnk_clk`` forwarded from its
+       root
+
+The kit's Liberty limits every net to a fanout of 8, clock nets included, so
+leaf clusters hold at most 8 sinks within 100 um, and macro pins at most 4
+within 100 um, which gives each macro its own leaf. A ``sg13g2_buf_16`` leaf
+then drives about 15 fF of wire and 8 clock pins with a slew well under
+0.1 ns. The trunk is buffered every 200 um. A first tree with buffers every
+100 um and clusters of 60 um had 17 buffers on a path and 4.8 ns of
+insertion delay. Non-default rules are left
+off, because timing repair after the tree stops on them (ODB-0445). The
+falling-edge capture flops hang on one inverter behind the ADC mux, which is
+copied next to each of them before the tree is built.
+
+The divider flop that makes ``clk_link`` is clocked from its own buffer on
+the core clock's root net rather than from a leaf. Clocked from a leaf, the
+link flops lagged the core flops by the flop and the mux, about 1.4 ns at
+the slow corner, which every path from the framer into the serializers had
+to make up in hold cells. From the root they arrive with the latest core
+flops.
+
+The tree builder balances the macros' branch against the register branch
+with the macros' own clock insertion, so the macro clock pins are clocked
+about 0.8 ns before the mean flop. That leaves the read path from ``DOUT`` to
+its register more time and eases the macros' input hold, while the inputs,
+which come straight from registers, have several nanoseconds of setup to
+spare.
+
+Once the tree exists, ``flow/cts_repair.tcl`` reads the constraints again
+with ``::clock_tree_built`` set to 1 and propagated clocks, loads the slow
+and fast views of cells, pads and macros as two corners, and repairs
+electrical limits, setup with a 0.05 ns margin, hold with a 0.1 ns margin at
+both corners, and setup again, before a last detailed placement. The
+macros' inputs need about 1 ns of hold at the slow corner, which hold repair
+meets with ``sg13g2_dlygate4sd3_1`` delay cells. Two kinds of path are left
+out of repair in that session, each for a reason that sign-off does not
+share:
+
+* The paths from ``scan_en`` to the ``SCE`` pins. Every sign-off mode holds
+  ``scan_en`` by case analysis, and the flow frees it only so that the scan
+  data paths get hold repair.
+* The hold checks at ``lnk_data``. With two corners in one session the
+  forwarded clock takes the slow latency up to the divider at the fast corner
+  too, and its hold reads several nanoseconds short. The link outputs are
+  judged one corner at a time instead.
+
+The figures below come from one session per corner on ``7_cts.odb``, as
+sign-off reads them, with placement estimates of the wires. Latencies are
+from the ``core_clk`` or ``adc_clk`` port to the clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - ``clk_core`` flops, latency (mean, range)
+     - 3.40 ns, 3.08 to 4.20 ns
+     - 1.88 ns, 1.29 to 2.50 ns
+   * - ``clk_core`` macro clock pins
+     - 2.12 to 3.00 ns
+     - 1.22 to 1.90 ns
+   * - ``clk_link`` flops
+     - 4.17 to 4.27 ns
+     - 2.10 to 2.20 ns
+   * - ``clk_adc`` rising-edge flops
+     - 1.66 to 1.93 ns
+     - 0.77 to 0.96 ns
+   * - setup WNS, TNS
+     - +0.06 ns, 0
+     - +2.44 ns, 0
+   * - hold WHS
+     - +0.17 ns
+     - +0.09 ns
+
+The trees take 1,186 buffers and hold repair adds 1,533 cells, 1,501 of them
+``sg13g2_dlygate4sd3_1``. The design then holds 41,310 standard cells. The
+core flops still spread over about 1.1 ns at the slow corner, mostly between
+the pedestal banks' read registers in the south-east, farthest from the pad,
+and the flops near it. That spread is the main source of the hold cells on
+short scan hops, and the first thing to improve in the tree.

@@ -1,7 +1,7 @@
 # Detailed placement
 
 source $::env(FLOW_DIR)/setup.tcl
-read_stage 5_place
+read_stage 5_stitch
 read_constraints
 set_parasitics_model
 set_cell_restrictions

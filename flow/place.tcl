@@ -16,8 +16,95 @@ global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -p
 # small gate at the slow corner.
 estimate_parasitics -placement
 repair_design -max_wire_length 300
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+
+# Shared tie cells
+# Most tied pins are the macros' mask and DLY pins, side by side along the
+# macro edges, so each tie cell serves up to 8 neighbouring pins (the kit's
+# fanout limit) instead of one. Pins are grouped in horizontal bands of 20 um
+# and split where a gap exceeds 40 um. The legalizer moves each new cell off
+# the pins' centroid to the nearest free site.
+proc share_tie_cells {master_name port_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [$block getDefUnits]
+  set band [expr {20 * $dbu}]
+  set gap [expr {40 * $dbu}]
+
+  set loads {}
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] != $master} {
+      continue
+    }
+    incr removed
+    set net [[$inst findITerm $port_name] getNet]
+    if {$net != "NULL"} {
+      if {[llength [$net getBTerms]] > 0} {
+        error "tie net [$net getName] reaches a port"
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] != $inst} {
+          lassign [$iterm getAvgXY] found x y
+          dict lappend loads [expr {$y / $band}] [list $x $y $iterm]
+          $iterm disconnect
+        }
+      }
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+  }
+
+  set groups {}
+  foreach row [lsort -integer [dict keys $loads]] {
+    set group {}
+    foreach load [lsort -integer -index 0 [dict get $loads $row]] {
+      if {[llength $group] == 8 || ([llength $group] > 0 && [lindex $load 0] - [lindex $group end 0] > $gap)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $load
+    }
+    lappend groups $group
+  }
+
+  set index 0
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach load $group {
+      incr x [lindex $load 0]
+      incr y [lindex $load 1]
+    }
+    set count [llength $group]
+    set tie [odb::dbInst_create $block $master ${master_name}_shared_$index]
+    set net [odb::dbNet_create $block ${master_name}_shared_net_$index]
+    $tie setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $tie setPlacementStatus PLACED
+    [$tie findITerm $port_name] connect $net
+    foreach load $group {
+      [lindex $load 2] connect $net
+    }
+    incr index
+  }
+  set pins [llength [concat {*}[dict values $loads]]]
+  puts "$master_name: $index cells for $pins tied pins"
+  return [expr {$pins - $removed}]
+}
+
+proc count_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isCore]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set cells_before [count_cells]
+set extra_ties [share_tie_cells sg13g2_tiehi L_HI]
+incr extra_ties [share_tie_cells sg13g2_tielo L_LO]
+puts "placed cells: [expr {$cells_before + $extra_ties}] with a tie cell for each tied pin, [count_cells] with shared tie cells"
 
 # Setup repair
 # repair_design buffers long nets with small cells, which leaves the slow

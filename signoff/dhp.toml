@@ -46,12 +46,19 @@ odb = "build/dhp/final.odb"
 gds = "build/dhp/final.gds"
 
 # Scan insertion after synthesis swaps the flops for scan flops that read scan_en, and stitches
-# the six chains from adc_data[5:0] to scan_out in dhp_link, which reaches lnk_data[5:0] only
-# while test_mode is high. The netlist is compared with the RTL in functional mode.
+# the six chains from adc_data[5:0] to lnk_data[5:0]. Synthesis folds dhp_link's tied scan_out
+# away, so the layout puts a multiplexer on test_mode in front of each lnk_data pad. With
+# test_mode low it passes the functional lane, so no port is added and none differs in
+# functional mode.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
-reason = "scan flops and chain wiring are added after synthesis"
+reason = "scan flops, chain wiring, lockup latches and the scan output multiplexers are added after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, open while the launching clock is low"
 
 # crossings
 
