@@ -107,6 +107,70 @@ plain = [i for i in flops if i.getMaster().getName() != "sg13g2_sdfrbp_1"]
 check(len(flops) > 0 and not plain,
       f"{len(flops) - len(plain)} flops are sg13g2_sdfrbp_1, {len(plain)} are not")
 
+# Scan chains
+# Each chain is traced in the database from its adc_data pad through the scan
+# data pins, lockup latches and buffers to the test-mode mux of its lnk_data
+# pad. Every scan flop must sit on exactly one chain, and the chains must be of
+# about equal length.
+PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate)")
+
+
+def pad_net(port, pin):
+    pad = block.findInst(f"u_pad_{port}")
+    return pad.findITerm(pin).getNet() if pad else None
+
+
+def scan_targets(net, seen):
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        pin = iterm.getMTerm().getName()
+        if master == "sg13g2_sdfrbp_1" and pin == "SCD":
+            found.append((inst, "Q"))
+        elif master == "sg13g2_dllrq_1" and pin == "D":
+            found.append((inst, "Q"))
+        elif master.startswith("sg13g2_mux2") and pin == "A1" and inst.findITerm("X").getNet() in scan_outputs:
+            found.append((inst, "X"))
+        elif PASS_THROUGH.match(master) and inst.getName() not in seen:
+            seen.add(inst.getName())
+            out = inst.findITerm("X").getNet()
+            if out:
+                found.extend(scan_targets(out, seen))
+    return found
+
+
+scan_outputs = [pad_net(f"lnk_data_{chain}", "c2p") for chain in range(6)]
+chained = set()
+lengths = []
+for chain in range(6):
+    net = pad_net(f"adc_data_{chain}", "p2c")
+    end = pad_net(f"lnk_data_{chain}", "c2p")
+    length = 0
+    closed = False
+    while net is not None and length < 5000:
+        targets = scan_targets(net, set())
+        if len(targets) != 1:
+            break
+        inst, out = targets[0]
+        if out == "X":
+            closed = inst.findITerm("X").getNet() == end
+            break
+        if inst.getMaster().getName() == "sg13g2_sdfrbp_1":
+            if inst.getName() in chained:
+                break
+            chained.add(inst.getName())
+            length += 1
+        net = inst.findITerm(out).getNet()
+    lengths.append(length)
+    check(closed, f"chain {chain} runs from adc_data[{chain}] to lnk_data[{chain}] ({length} flops)")
+scan_flops = {i.getName() for i in flops if i.getMaster().getName() == "sg13g2_sdfrbp_1"}
+check(chained == scan_flops, f"{len(chained)} of {len(scan_flops)} scan flops on a chain")
+check(len(lengths) == 6 and max(lengths) - min(lengths) <= max(lengths) // 10,
+      f"chain lengths {lengths} within 10% of each other")
+
 # Layers: signals on Metal1 to Metal5, the grid on Metal5 and the top metals
 setup = (FLOW / "setup.tcl").read_text()
 match = re.search(r"set_routing_layers -signal (\S+)-(\S+)", setup)
