@@ -152,3 +152,48 @@ model-test:
 
 bench:
 	signoff run signoff/dhp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
+
+# Sign-off
+# make signoff builds the GDS, runs the sign-off command on it, then the
+# project's own checks of what sign-off does not judge. Every check runs even
+# when one before it fails, and any failure fails the target.
+SIGNOFF_DIR := build/signoff/dhp
+OPENROAD_PY := $(PIN) openroad -no_init -python -exit
+OWN_CHECKS := check-reset check-reset-netlist check-scan check-bist check-current \
+  check-tm2 check-utilization check-port-skew
+.PHONY: signoff signoff-run own-checks $(OWN_CHECKS)
+
+signoff: $(BUILD)/final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run signoff/dhp.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)
+
+own-checks: $(OWN_CHECKS)
+
+check-reset:
+	python3 signoff/checks/reset_xcheck.py
+
+check-reset-netlist: $(BUILD)/final.odb
+	python3 signoff/checks/reset_xcheck.py --netlist $(BUILD)/final.v
+
+check-scan: $(BUILD)/final.odb
+	python3 signoff/checks/scan_shift.py $(BUILD)/final.v --simulator verilator
+
+check-bist: $(BUILD)/final.odb
+	python3 signoff/checks/mbist.py --netlist $(BUILD)/final.v
+
+check-current: $(BUILD)/final.odb
+	$(OPENROAD_PY) signoff/checks/current_density.py $(SIGNOFF_DIR)/ir $(BUILD)/final.odb
+
+check-tm2: $(BUILD)/final.gds
+	$(PYTHON_EXE) signoff/checks/tm2_spacing.py $(BUILD)/final.gds
+
+check-utilization: $(BUILD)/final.odb
+	$(OPENROAD_PY) signoff/checks/utilization.py $(BUILD)/1_floorplan.odb $(BUILD)/final.odb
+
+check-port-skew: $(BUILD)/7_cts.odb
+	python3 signoff/checks/port_skew.py $(BUILD)/7_cts.odb

@@ -103,7 +103,18 @@ puts "final: [llength [$block getInsts]] instances, $fill fill cells, $diodes di
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+# The netlist for simulation leaves out the cells that have no function:
+# fill, I/O fill, corners and bond pads.
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_Filler* [$master getName]]
+        || [$master getName] in {sg13g2_Corner bondpad_70x70}} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $build_dir/final.v
 
 # Timing from the extracted wires, slow corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -72,6 +72,22 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 
+# Repair on global-route parasitics
+# Routed nets run longer than placement estimated. The first routed sign-off
+# found weak gates driving up to 184 fF with slews of several nanoseconds and
+# setup misses behind them, so slew, capacitance, fanout, setup and hold are
+# repaired again here and the changed nets are routed incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 # Antennas before detailed route
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement
