@@ -45,6 +45,93 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
+# Falling-edge branch of clk_adc
+# The ADC clock pad passes a falling edge about 0.7 ns later than a rising one
+# at the slow corner. Behind the whole tree and an inverter each, the 33
+# falling-edge capture flops sat 0.8 ns after the clock's mean arrival, over
+# the port skew bar. They get a short branch of their own instead: one
+# inverter at the clock mux's output, then one buffer for each group of up to
+# seven flops, taken in order along the row of ADC pads.
+proc rebuild_falling_branch {} {
+  global block
+  set mux [$block findInst u_core.u_adc_clk_mux.u_cell]
+  set root [[$mux findITerm X] getNet]
+  set falling {}
+  foreach inst [$block getInsts] {
+    if {[string match {u_core.u_rx.lead_cap*_DFF_NN0_} [$inst getName]]} {
+      lappend falling $inst
+    }
+  }
+  set old_inverters {}
+  foreach flop $falling {
+    set clock_pin [$flop findITerm CLK]
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend old_inverters [$iterm getInst]
+      }
+    }
+    $clock_pin disconnect
+  }
+
+  # inverters and leaf buffers left without loads
+  foreach inverter [lsort -unique $old_inverters] {
+    set out_net [[$inverter findITerm Y] getNet]
+    set in_net [[$inverter findITerm A] getNet]
+    if {[llength [$out_net getITerms]] > 1} {
+      continue
+    }
+    odb::dbInst_destroy $inverter
+    odb::dbNet_destroy $out_net
+    set loads 0
+    set driver {}
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && $driver != {} && [string match clkbuf* [$driver getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $in_net
+    }
+  }
+
+  set location [$mux getLocation]
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_8] clk_adc_fall_inverter]
+  $inverter setLocation {*}$location
+  $inverter setPlacementStatus PLACED
+  [$inverter findITerm A] connect $root
+  set fall_net [odb::dbNet_create $block clk_adc_fall]
+  $fall_net setSigType CLOCK
+  [$inverter findITerm Y] connect $fall_net
+
+  set ordered [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $falling]
+  set group 0
+  for {set first 0} {$first < [llength $ordered]} {incr first 7} {
+    set flops [lrange $ordered $first [expr {$first + 6}]]
+    set x 0
+    set y 0
+    foreach flop $flops {
+      incr x [lindex [$flop getLocation] 0]
+      incr y [lindex [$flop getLocation] 1]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clk_adc_fall_buffer_$group]
+    $buffer setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $fall_net
+    set leaf [odb::dbNet_create $block clk_adc_fall_$group]
+    $leaf setSigType CLOCK
+    [$buffer findITerm X] connect $leaf
+    foreach flop $flops {
+      [$flop findITerm CLK] connect $leaf
+    }
+    incr group
+  }
+  puts "cts: falling-edge branch of [llength $falling] flops on $group buffers"
+}
+rebuild_falling_branch
+
 # Port budgets count from the clock arrival at the registers, so the
 # constraints are read again once the tree exists.
 set ::clock_tree_built 1

@@ -12,4 +12,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 2 -display_option {Misc/Instances/Names false} -display_option {Instances/StdCells/* true} $::env(PNG)
+save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 2}] -display_option {Misc/Instances/Names false} -display_option {Instances/StdCells/* true} $::env(PNG)

@@ -78,7 +78,7 @@ report_tns
 # setup misses behind them, so slew, capacitance, fanout, setup and hold are
 # repaired again here and the changed nets are routed incrementally.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 detailed_placement

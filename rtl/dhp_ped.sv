@@ -51,10 +51,11 @@ module dhp_ped (
 );
 
     // A word taken in cycle t is read from its bank in the same cycle and its pedestals arrive at
-    // t + 3. Half 0 is staged at t + 3 and half 1 at t + 4, and the pixels leave at t + 5 and t + 6.
-    // Events taken in cycle t leave at t + 5. Nothing is taken in the cycle after a word, so an
+    // t + 3, where the read bank's word and the pixel word are registered. Half 0 is staged at
+    // t + 4 and half 1 at t + 5, and the pixels leave at t + 6 and t + 7. Events taken in cycle t
+    // leave at t + 6. Nothing is taken in the cycle after a word, so an
     // event never lands on the second half of a word.
-    localparam int EVENT_DELAY = 5;
+    localparam int EVENT_DELAY = 6;
 
     logic word_take;
     logic event_take;
@@ -231,15 +232,15 @@ module dhp_ped (
     assign ped_bist_rdata_3 = bank_rdata[3];
 
     // pixel slots
-    // Words come at most every two cycles and each slot is used until t + 4, so two slots
+    // Words come at most every two cycles and each slot is used until t + 3, so two slots
     // alternate.
     logic [63:0] slot_data [2];
     logic [5:0]  slot_row [2];
     logic [4:0]  slot_col [2];
     logic [1:0]  slot_bank [2];
     logic        slot_next;
-    logic [3:0]  take_delay;
-    logic [3:0]  slot_delay;
+    logic [4:0]  take_delay;
+    logic [2:0]  slot_delay;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -260,16 +261,53 @@ module dhp_ped (
                 slot_bank[slot_next] <= read_bank;
                 slot_next <= ~slot_next;
             end
-            take_delay <= {take_delay[2:0], word_take};
-            slot_delay <= {slot_delay[2:0], slot_next};
+            take_delay <= {take_delay[3:0], word_take};
+            slot_delay <= {slot_delay[1:0], slot_next};
+        end
+    end
+
+    // stage P: the pedestal word of the read bank and the pixel word
+    // The four banks span the die, so the bank select would fan out over millions of square
+    // microns in front of the adders. Each bank's enable is registered a cycle ahead, the
+    // banks' words are combined by AND and OR, and the result is registered before any
+    // arithmetic.
+    logic [3:0]  bank_enable;
+    logic [63:0] selected_ped;
+    logic [63:0] p_ped;
+    logic [63:0] p_pixel;
+    logic [5:0]  p_row;
+    logic [4:0]  p_col;
+
+    always_comb begin
+        selected_ped = '0;
+        for (int b = 0; b < 4; b++) begin
+            selected_ped = selected_ped | (bank_rdata[b] & {64{bank_enable[b]}});
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_enable <= '0;
+            p_ped <= '0;
+            p_pixel <= '0;
+            p_row <= '0;
+            p_col <= '0;
+        end else begin
+            for (int b = 0; b < 4; b++) begin
+                bank_enable[b] <= take_delay[1] && slot_bank[slot_delay[1]] == 2'(b);
+            end
+            if (take_delay[2]) begin
+                p_ped <= selected_ped;
+                p_pixel <= slot_data[slot_delay[2]];
+                p_row <= slot_row[slot_delay[2]];
+                p_col <= slot_col[slot_delay[2]];
+            end
         end
     end
 
     // stage A: select the half, add the offset to the pixels
     logic        stage_half_0;
     logic        stage_half_1;
-    logic        stage_slot;
-    logic [63:0] stage_ped_word;
     logic [31:0] stage_ped_half;
     logic [31:0] stage_pixel_half;
 
@@ -280,12 +318,10 @@ module dhp_ped (
     logic [35:0] a_biased;
     logic [31:0] a_ped;
 
-    assign stage_half_0 = take_delay[2];
-    assign stage_half_1 = take_delay[3];
-    assign stage_slot = stage_half_0 ? slot_delay[2] : slot_delay[3];
-    assign stage_ped_word = bank_rdata[slot_bank[stage_slot]];
-    assign stage_ped_half = stage_half_1 ? stage_ped_word[63:32] : stage_ped_word[31:0];
-    assign stage_pixel_half = stage_half_1 ? slot_data[stage_slot][63:32] : slot_data[stage_slot][31:0];
+    assign stage_half_0 = take_delay[3];
+    assign stage_half_1 = take_delay[4];
+    assign stage_ped_half = stage_half_1 ? p_ped[63:32] : p_ped[31:0];
+    assign stage_pixel_half = stage_half_1 ? p_pixel[63:32] : p_pixel[31:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -298,8 +334,8 @@ module dhp_ped (
         end else begin
             a_valid <= stage_half_0 | stage_half_1;
             a_half <= stage_half_1;
-            a_row <= slot_row[stage_slot];
-            a_col <= slot_col[stage_slot];
+            a_row <= p_row;
+            a_col <= p_col;
             a_ped <= stage_ped_half;
             for (int j = 0; j < 4; j++) begin
                 a_biased[9*j +: 9] <= {1'b0, stage_pixel_half[8*j +: 8]} + {1'b0, ped_offset};

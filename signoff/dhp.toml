@@ -1,6 +1,8 @@
 # Waikato-DHP chip, one flat level
 include = "signoff/dhp.limits.toml"
 design = "design.json"
+# a full chip of 44,000 cells: every tool gets four times its usual time-out
+patience = 4
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -69,20 +71,14 @@ modes = ["func", "bist"]
 reason = "chip reset, asserted asynchronously and released in each domain by its dhp_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in test mode every dhp_reset_sync passes rst_n straight to its domain, and the tester changes it only while the clock is stopped"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["bist_en"]
 reason = "the memory BIST request is asynchronous to every clock and enters through u_bist_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_rx.wr_gray", "u_core.u_rx.rd_gray", "u_core.u_rx.rd_bin[3]"]
-reason = "Gray-coded pointers of the receiver FIFO, each into a two-flop dhp_sync on the other clock. The read pointer's top bit equals the binary count's, and synthesis keeps it as rd_bin[3]"
+from = ["u_core.u_rx.wr_gray", "u_core.u_rx.rd_gray", "u_core.u_rx.rd_bin[3]", "u_core.u_rx.wr_bin[3]"]
+reason = "Gray-coded pointers of the receiver FIFO, each into a two-flop dhp_sync on the other clock. A pointer's top Gray bit equals the binary count's, and synthesis keeps it as rd_bin[3] and wr_bin[3]"
 
 [[crossing]]
 scheme = "qualified"
@@ -96,8 +92,8 @@ reason = "receiver reset handshake: the ADC side reports that it has left reset,
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_rx.adc_reset_req", "u_core.u_mbist.bist_hold"]
-reason = "receiver soft reset and BIST hold from the core domain assert the ADC side's reset through its dhp_reset_sync"
+from = ["u_core.u_rx.adc_reset_req", "u_core.u_mbist.bist_active"]
+reason = "receiver soft reset and BIST hold from the core domain assert the ADC side's reset through its dhp_reset_sync. bist_hold and bist_active are one register after synthesis, kept under the name bist_active"
 
 # The board's load is above the output pads' own capacitance limit, inside their delay tables.
 [[timing.macro_pin]]
