@@ -51,20 +51,20 @@ Plan review
      - medium
      - In test mode every domain reset comes from ``rst_n`` through a bypass
        and the soft resets are masked.
-     - scan shift flush of every chain on the final netlist (first full pass)
+     - scan shift flush of every chain on the final netlist (``signoff/checks/scan_shift.py``, six chains of 1,006 flops, 0, 1, 0011 and random)
    * - BIST enable and the first march access change together, and a
        row-buffer write can land in the cycle before; STA has no arc for it.
      - medium
      - The controller holds the functional units in reset, registers
        ``BIST_EN`` and leaves an idle cycle with the enables low on each side.
-     - ``bist`` on RTL; BIST simulation on the final netlist (first full pass)
+     - ``bist`` on RTL; ``signoff/checks/mbist.py`` on the final netlist with the ADC streaming
    * - BIST done and fail launched on ``clk_core`` against ``clk_link_out``
        miss by about 0.3 ns; with only ``clk_core`` in bist mode the capture
        registers are unclocked.
      - high
      - Done and fail are registered on ``clk_link`` next to the output mux,
        and bist mode defines all four clocks.
-     - early sign-off in bist mode now; full timing in bist mode later
+     - sign-off timing in bist mode at every corner (``runs/r03-early-signoff.rst``)
    * - At a 20 ns ADC clock rows come every 76.8 cycles and the 76-cycle case
        is never timed or shown.
      - medium
@@ -82,7 +82,7 @@ Plan review
      - medium
      - Channels of at least 80 um with soft blockages, room for hold cells in
        the pin-edge bands, and mask pins tied to all ones.
-     - floorplan check in CI; global route in the first full pass
+     - floorplan check in CI; global route with no overflow (``runs/r07-second-pass.rst``)
    * - Without priority on the row buffer's read port, each median slips a few
        cycles a row without bound.
      - medium
@@ -132,3 +132,35 @@ Second review
        under full traffic; a pedestal row packet that starts during a fill is
        rejected and counted.
      - ``pedestal``
+
+Found while building
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Two frames at the hit limit fill the ring exactly. A copy of the older
+       one started when its first word is not yet overwritten can still read
+       a word that the writer overwrites in the cycles before the copy's
+       first read.
+     - medium
+     - A copy starts only if the frame's first word is at least eight words
+       ahead of the writer; otherwise the trigger is answered by a miss. The
+       interface states the margin.
+     - ``overwrite``
+   * - A link reset while the link sends a frame lost that frame without a
+       count, although the interface counts every discarded frame.
+     - low
+     - The link reports the cut frame and ``LINK_DISCARDS`` counts it.
+     - ``linkreset``
+   * - No run checked that test mode masks the soft resets (a surviving
+       mutant showed it).
+     - medium
+     - The linkreset run holds a copy back with ``link_reset`` and raises
+       ``test_mode``.
+     - ``linkreset``

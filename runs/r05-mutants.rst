@@ -39,3 +39,11 @@ After the change (commit ``64a1791``, 16 bins) the run gave::
 
 with survivors 12, 17, 29 and 104 as read above: 27 of 30 caught over all
 modules and 19 of 20 in control logic.
+
+The pedestal unit's extra stage (commit ``f73e42e``) moved the draw. The run
+on that commit passed with 26 of 30 over all modules and the same control
+figure. The new survivor, 18, makes the comparison ``bin <= i`` of the
+histogram increment always true; with 16 bins a 4-bit bin index is at most 15,
+so at ``i = 15`` the comparison is always true anyway and no output can
+differ. The proof did not settle within its time, so the tool counts it as a
+survivor. The bar is met exactly, with no margin.

@@ -42,10 +42,14 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# the flow's build folder; another one is given with -D layout=FOLDER
+[vars]
+layout = "build/dhp"
+
 [files]
-synth = "build/dhp/synth.v"
-odb = "build/dhp/final.odb"
-gds = "build/dhp/final.gds"
+synth = "$layout/synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 # Scan insertion after synthesis swaps the flops for scan flops that read scan_en, and stitches
 # the six chains from adc_data[5:0] to lnk_data[5:0]. Synthesis folds dhp_link's tied scan_out
