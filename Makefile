@@ -157,7 +157,7 @@ bench:
 # make signoff builds the GDS, runs the sign-off command on it, then the
 # project's own checks of what sign-off does not judge. Every check runs even
 # when one before it fails, and any failure fails the target.
-SIGNOFF_DIR := build/signoff/dhp
+SIGNOFF_DIR ?= build/signoff/dhp
 OPENROAD_PY := $(PIN) openroad -no_init -python -exit
 OWN_CHECKS := check-reset check-reset-netlist check-scan check-bist check-current \
   check-tm2 check-utilization check-port-skew
@@ -169,8 +169,11 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff-run:
-	signoff run signoff/dhp.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)
+	signoff run signoff/dhp.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) \
+	  -D layout=$(patsubst $(PROJECT)/%,%,$(BUILD)) $(SIGNOFF_FLAGS)
 
 own-checks: $(OWN_CHECKS)
 

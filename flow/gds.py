@@ -112,7 +112,7 @@ pad_cells = cells_named(["sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bond
 # keep off every standard cell, so that no device layer lies over a cell.
 dbu = chip.dbu
 die = chip_top.bbox()
-seal_margin = int(50.0 / dbu)
+seal_margin = int(round(50.0 / dbu))
 fill_area = pya.Region(die.enlarged(-seal_margin, -seal_margin))
 pad_keepout = pya.Region()
 macro_keepout = pya.Region()
@@ -126,9 +126,9 @@ for instance in chip_top.each_inst():
         macro_keepout.insert(box)
     elif not chip.cell(index).name.startswith("VIA_"):
         cell_keepout.insert(box)
-pad_keepout = pad_keepout.sized(int(3.0 / dbu))
-macro_keepout = macro_keepout.sized(int(1.5 / dbu))
-cell_keepout = cell_keepout.sized(int(1.1 / dbu))
+pad_keepout = pad_keepout.sized(int(round(3.0 / dbu)))
+macro_keepout = macro_keepout.sized(int(round(1.5 / dbu)))
+cell_keepout = cell_keepout.sized(int(round(1.1 / dbu)))
 for region in (pad_keepout, macro_keepout, cell_keepout):
     region.merge()
 log("keep-outs built")
@@ -182,10 +182,12 @@ for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
 
 
 def grid_boxes(tile, size, pitch, offset):
-    width, height = int(size[0] / dbu), int(size[1] / dbu)
+    width, height = int(round(size[0] / dbu)), int(round(size[1] / dbu))
     step_x, step_y = int(round(pitch[0] / dbu)), int(round(pitch[1] / dbu))
-    origin_x = die.left + int(round(offset[0] / dbu))
-    origin_y = die.bottom + int(round(offset[1] / dbu))
+    # origins on the kit's 5 nm drawing grid
+    grid = int(round(0.005 / dbu))
+    origin_x = die.left + grid * int(round(offset[0] / dbu / grid))
+    origin_y = die.bottom + grid * int(round(offset[1] / dbu / grid))
     x0 = origin_x + ((tile.left - origin_x) // step_x) * step_x
     y0 = origin_y + ((tile.bottom - origin_y) // step_y) * step_y
     boxes = pya.Region()
@@ -205,8 +207,8 @@ def shapes_near(layer_spec, tile, margin, skip_macros):
 
 
 # Fill in tiles
-tile_size = int(400.0 / dbu)
-halo = int(10.0 / dbu)
+tile_size = int(round(400.0 / dbu))
+halo = int(round(10.0 / dbu))
 fill_boxes = {pattern["name"]: pya.Region() for pattern in patterns}
 for tile_y in range(die.bottom, die.top, tile_size):
     for tile_x in range(die.left, die.right, tile_size):
@@ -217,19 +219,23 @@ for tile_y in range(die.bottom, die.top, tile_size):
         near = pya.Region(tile.enlarged(halo, halo))
         for pattern in patterns:
             blocked = pad_keepout & near
+            # fill of the tiles done before, which this tile's boxes must keep clear of
+            earlier = fill_boxes[pattern["name"]] & near
+            if not earlier.is_empty():
+                blocked += earlier.sized(int(round(pattern["space"] / dbu)) - 1)
             if pattern["macros_block"]:
                 blocked += macro_keepout & near
             if pattern["name"] in ("Activ", "GatPoly"):
                 blocked += cell_keepout & near
             for blocker, space in pattern["blockers"]:
-                margin = int(space / dbu)
+                margin = int(round(space / dbu))
                 shapes = shapes_near(blocker, tile, margin, pattern["macros_block"])
                 if not shapes.is_empty():
                     blocked += shapes.sized(margin)
             placed = pya.Region()
             for size, pitch, offset in pattern["passes"]:
                 if not placed.is_empty():
-                    blocked += placed.sized(int(pattern["space"] / dbu) - 1)
+                    blocked += placed.sized(int(round(pattern["space"] / dbu)) - 1)
                 boxes = grid_boxes(tile, size, pitch, offset)
                 placed += boxes.inside(tile_region).not_interacting(blocked)
             fill_boxes[pattern["name"]] += placed
