@@ -195,8 +195,11 @@ check-current: $(BUILD)/final.odb
 check-tm2: $(BUILD)/final.gds
 	$(PYTHON_EXE) signoff/checks/tm2_spacing.py $(BUILD)/final.gds
 
-check-utilization: $(BUILD)/final.odb
-	$(OPENROAD_PY) signoff/checks/utilization.py $(BUILD)/1_floorplan.odb $(BUILD)/final.odb
+# The target is the specification's 52% for the frozen netlist on its floorplan,
+# scan flops included; the placed figure, with repair and hold buffers, is
+# sign-off's utilisation_pct.
+check-utilization: $(BUILD)/4_pdn.odb
+	$(OPENROAD_PY) signoff/checks/utilization.py $(BUILD)/4_pdn.odb
 
 check-port-skew: $(BUILD)/7_cts.odb
 	python3 signoff/checks/port_skew.py $(BUILD)/7_cts.odb

@@ -76,3 +76,14 @@ column.
      - 806,849
      - 43,157
      - r07
+   * - s3 third pass, full sign-off
+     - ``f73e42e`` RTL, ``8c8de9e`` fill
+     - GDS, every check
+     - -2.10 (func)
+     - -98.0 (func)
+     - -0.376 (shift), -0.166 (func)
+     - 0
+     - 0 (router), 6 rules of the kit's deck
+     - 822,390
+     - 43,702
+     - r08
