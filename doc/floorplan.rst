@@ -21,7 +21,8 @@ smallest round figure that puts the four pedestal banks (784.48 um each) in one
 row with channels over 80 um: 4 x 784.48 + 3 x 80 = 3378 um needs a 95.8 um
 pitch.
 
-The height comes from the measured area. Synthesis gives 6,220 flops, and the
+The height comes from the measured area. For the RTL at commit ``f73e42e``
+(run ``s3``) synthesis gives 6,193 flops, and the
 area is counted after they become ``sg13g2_sdfrbp_1`` and after the synthesis
 buffers are removed:
 
@@ -31,15 +32,16 @@ buffers are removed:
    * - Item
      - Area (um2)
    * - standard cells, scan flops included
-     - 637,785
+     - 622,878
    * - ten macros
      - 1,395,543
    * - core at 52%
-     - 3,910,000
+     - 3,881,600
 
-3,910,000 / 3529.44 gives 1108 um, which rounds up to 294 rows of 3.78 um, a
-core of 3529.44 x 1111.32 um (3.2:1) and a die of 4240.00 x 1821.96 um.
-Placement repair adds buffers and tie cells, so the placed design reads 54.6%.
+3,881,600 / 3529.44 gives 1099.8 um, which rounds up to 291 rows of 3.78 um, a
+core of 3529.44 x 1099.98 um (3.2:1) and a die of 4240.00 x 1810.62 um.
+Placement repair, the clock trees and hold repair add buffers, so the routed
+design reads 57.1%.
 
 Pads
 ----
@@ -55,8 +57,8 @@ Bands and macros
 ----------------
 
 All macros have their pins on the lower edge and are placed R0, so every macro
-faces south. The height beside the macro stack (1111.32 - 191.34 - 136.97 -
-219.77 = 563.2 um) is shared out as 25% receiver band, 20% common-mode band,
+faces south. The height beside the macro stack (1099.98 - 191.34 - 136.97 -
+219.77 = 551.9 um) is shared out as 25% receiver band, 20% common-mode band,
 35% frame band and 20% link band.
 
 .. list-table::
@@ -66,16 +68,16 @@ faces south. The height beside the macro stack (1111.32 - 191.34 - 136.97 -
      - Band, lower edge above the core
      - Horizontal place
    * - pedestal banks 0 to 3 (1P 512x64)
-     - 139.9 um, above the receiver band
+     - 136.1 um, above the receiver band
      - banks 0 and 3 flush with the core edges, 130.4 um channels
    * - row buffer 0, 1 (2P 256x32)
-     - 442.3 um, above the common-mode band
+     - 434.7 um, above the common-mode band
      - east end, 99.7 um channel
    * - hit ring 0, 1 (2P 512x32)
-     - 778.7 um, below the link band
+     - 767.3 um, below the link band
      - west end, 99.8 um channel
    * - triggered-frame FIFO 0, 1 (2P 512x32)
-     - 778.7 um, below the link band
+     - 767.3 um, below the link band
      - east end, 99.8 um channel
 
 The pedestal banks face the receiver band, where the read registers, the
