@@ -247,7 +247,20 @@ Pedestal unit to common-mode unit
 
 ``dhp_ped`` delivers four corrected pixels a cycle with no back-pressure. The
 two halves of a word arrive in consecutive cycles, half 0 first. Events travel
-in stream order with the pixels and never share a cycle with them.
+in stream order with the pixels and never share a cycle with them. A word taken
+in cycle ``t`` leaves as half 0 in cycle ``t + 6`` and half 1 in cycle
+``t + 7``, and an event taken in cycle ``t`` leaves in cycle ``t + 6``.
+
+The four pedestal banks sit in one row along the core, so the unit has no
+multiplexer whose select would have to reach all four. A word's pedestals
+arrive from the read bank's registers three cycles after the word is taken.
+Each bank's read data is masked by enable flops of its own, one per byte, and
+banks 0 and 1, and banks 2 and 3, are ORed and registered between the two banks
+of each pair. Since only the read bank is enabled, the pair registers are zero
+between words, and the stage in front of the subtractors ORs the two pairs into
+half 0 and, a cycle later, into half 1. The pixel word waits in a line of three
+registers, each of which holds a word until the next word reaches it. Words
+come at least two cycles apart, so neither path needs a select.
 
 .. list-table::
    :header-rows: 1

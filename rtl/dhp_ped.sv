@@ -1,5 +1,5 @@
 // Pedestal subtraction.
-// Each word event reads its eight pedestals from one of four banks, and three cycles later the
+// Each word event reads its eight pedestals from one of four banks, and six cycles later the
 // word leaves as two halves of four corrected pixels, clamp(pixel - pedestal + offset, 0, 255).
 // The other events pass through a delay line of the same length, so that they stay in stream
 // order with the pixels. Uploads and fills write the banks in cycles in which they are not read.
@@ -51,10 +51,10 @@ module dhp_ped (
 );
 
     // A word taken in cycle t is read from its bank in the same cycle and its pedestals arrive at
-    // t + 3, where the read bank's word and the pixel word are registered. Half 0 is staged at
-    // t + 4 and half 1 at t + 5, and the pixels leave at t + 6 and t + 7. Events taken in cycle t
-    // leave at t + 6. Nothing is taken in the cycle after a word, so an
-    // event never lands on the second half of a word.
+    // t + 3, where they are registered per pair of banks and the pixel word is registered. Half 0
+    // is staged at t + 4 and half 1 at t + 5, and the pixels leave at t + 6 and t + 7. Events taken
+    // in cycle t leave at t + 6. Nothing is taken in the cycle after a word, so an event never
+    // lands on the second half of a word.
     localparam int EVENT_DELAY = 6;
 
     logic word_take;
@@ -231,85 +231,104 @@ module dhp_ped (
     assign ped_bist_rdata_2 = bank_rdata[2];
     assign ped_bist_rdata_3 = bank_rdata[3];
 
-    // pixel slots
-    // Words come at most every two cycles and each slot is used until t + 3, so two slots
-    // alternate.
-    logic [63:0] slot_data [2];
-    logic [5:0]  slot_row [2];
-    logic [4:0]  slot_col [2];
-    logic [1:0]  slot_bank [2];
-    logic        slot_next;
-    logic [4:0]  take_delay;
-    logic [2:0]  slot_delay;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            slot_next <= 1'b0;
-            take_delay <= '0;
-            slot_delay <= '0;
-            for (int s = 0; s < 2; s++) begin
-                slot_data[s] <= '0;
-                slot_row[s] <= '0;
-                slot_col[s] <= '0;
-                slot_bank[s] <= '0;
-            end
-        end else begin
-            if (word_take) begin
-                slot_data[slot_next] <= rx_data;
-                slot_row[slot_next] <= rx_row;
-                slot_col[slot_next] <= rx_col;
-                slot_bank[slot_next] <= read_bank;
-                slot_next <= ~slot_next;
-            end
-            take_delay <= {take_delay[3:0], word_take};
-            slot_delay <= {slot_delay[1:0], slot_next};
-        end
-    end
-
-    // stage P: the pedestal word of the read bank and the pixel word
-    // The four banks span the die, so the bank select would fan out over millions of square
-    // microns in front of the adders. Each bank's enable is registered a cycle ahead, the
-    // banks' words are combined by AND and OR, and the result is registered before any
-    // arithmetic.
-    logic [3:0]  bank_enable;
-    logic [63:0] selected_ped;
-    logic [63:0] p_ped;
+    // pixel word line
+    // Each stage holds its word until the next word reaches it, at least two cycles later, so the
+    // line needs no select. p_pixel is loaded at t + 3, with the pair registers.
+    logic [63:0] line_data [2];
+    logic [5:0]  line_row [2];
+    logic [4:0]  line_col [2];
     logic [63:0] p_pixel;
     logic [5:0]  p_row;
     logic [4:0]  p_col;
-
-    always_comb begin
-        selected_ped = '0;
-        for (int b = 0; b < 4; b++) begin
-            selected_ped = selected_ped | (bank_rdata[b] & {64{bank_enable[b]}});
-        end
-    end
+    logic [4:0]  take_delay;
+    logic [1:0]  bank_delay [2];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bank_enable <= '0;
-            p_ped <= '0;
+            take_delay <= '0;
+            for (int s = 0; s < 2; s++) begin
+                line_data[s] <= '0;
+                line_row[s] <= '0;
+                line_col[s] <= '0;
+                bank_delay[s] <= '0;
+            end
             p_pixel <= '0;
             p_row <= '0;
             p_col <= '0;
         end else begin
-            for (int b = 0; b < 4; b++) begin
-                bank_enable[b] <= take_delay[1] && slot_bank[slot_delay[1]] == 2'(b);
+            take_delay <= {take_delay[3:0], word_take};
+            bank_delay[0] <= read_bank;
+            bank_delay[1] <= bank_delay[0];
+            if (word_take) begin
+                line_data[0] <= rx_data;
+                line_row[0] <= rx_row;
+                line_col[0] <= rx_col;
+            end
+            if (take_delay[0]) begin
+                line_data[1] <= line_data[0];
+                line_row[1] <= line_row[0];
+                line_col[1] <= line_col[0];
             end
             if (take_delay[2]) begin
-                p_ped <= selected_ped;
-                p_pixel <= slot_data[slot_delay[2]];
-                p_row <= slot_row[slot_delay[2]];
-                p_col <= slot_col[slot_delay[2]];
+                p_pixel <= line_data[1];
+                p_row <= line_row[1];
+                p_col <= line_col[1];
             end
         end
     end
 
+    // read enables, one per bank and byte
+    // A copy for every byte of every bank keeps each enable next to the eight read bits that it
+    // gates. The copies are equal, so each is a flop of its own marked keep, which stops
+    // synthesis from merging them back into one flop that fans out along the whole bank.
+    logic [7:0] read_enable [4];
+
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+        for (genvar k = 0; k < 8; k++) begin : g_byte
+            (* keep *)
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    read_enable[b][k] <= 1'b0;
+                end else begin
+                    read_enable[b][k] <= take_delay[1] && bank_delay[1] == 2'(b);
+                end
+            end
+        end
+    end
+
+    // pair combine
+    // Banks 0 and 1, and banks 2 and 3, are combined and registered between the two banks of each
+    // pair, so that no path crosses more than about half the row of banks. Only the read bank's
+    // enable is high, and only in the one cycle of its data, so a pair register is zero in every
+    // other cycle.
+    logic [63:0] masked_ped [4];
+    logic [63:0] pair_ped [2];
+
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            for (int k = 0; k < 8; k++) begin
+                masked_ped[b][8*k +: 8] = bank_rdata[b][8*k +: 8] & {8{read_enable[b][k]}};
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_ped[0] <= '0;
+            pair_ped[1] <= '0;
+        end else begin
+            pair_ped[0] <= masked_ped[0] | masked_ped[1];
+            pair_ped[1] <= masked_ped[2] | masked_ped[3];
+        end
+    end
+
     // stage A: select the half, add the offset to the pixels
+    // The pedestal halves need no select. The pairs are ORed into the staged half directly, and
+    // the upper half waits a cycle in ped_upper. Both are zero when no word is due.
     logic        stage_half_0;
     logic        stage_half_1;
-    logic [31:0] stage_ped_half;
     logic [31:0] stage_pixel_half;
+    logic [31:0] ped_upper;
 
     logic        a_valid;
     logic        a_half;
@@ -320,7 +339,6 @@ module dhp_ped (
 
     assign stage_half_0 = take_delay[3];
     assign stage_half_1 = take_delay[4];
-    assign stage_ped_half = stage_half_1 ? p_ped[63:32] : p_ped[31:0];
     assign stage_pixel_half = stage_half_1 ? p_pixel[63:32] : p_pixel[31:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -331,12 +349,14 @@ module dhp_ped (
             a_col <= '0;
             a_biased <= '0;
             a_ped <= '0;
+            ped_upper <= '0;
         end else begin
             a_valid <= stage_half_0 | stage_half_1;
             a_half <= stage_half_1;
             a_row <= p_row;
             a_col <= p_col;
-            a_ped <= stage_ped_half;
+            a_ped <= pair_ped[0][31:0] | pair_ped[1][31:0] | ped_upper;
+            ped_upper <= pair_ped[0][63:32] | pair_ped[1][63:32];
             for (int j = 0; j < 4; j++) begin
                 a_biased[9*j +: 9] <= {1'b0, stage_pixel_half[8*j +: 8]} + {1'b0, ped_offset};
             end
@@ -415,6 +435,8 @@ module dhp_ped (
     assign ev_frame = event_frame[EVENT_DELAY-1];
 
     // one access per bank and cycle
+    // The pair registers and ped_upper rely on words being at least two cycles apart.
+    a_word_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(word_take && take_delay[0]));
     a_bank_single: assert property (@(posedge clk) disable iff (!rst_n) !(word_take && upload_write && read_bank == upload_bank));
     a_fill_free: assert property (@(posedge clk) disable iff (!rst_n) !(word_take && fill_write));
     a_no_overlap: assert property (@(posedge clk) disable iff (!rst_n) !(px_valid && ev_valid));

@@ -51,8 +51,12 @@ module dhp_sram_ped (
         end
     end
 
+    // BIST inputs
     // The functional reset is held low for the whole BIST run, so the BIST inputs and the read
-    // data register have no reset.
+    // data register have no reset. The four banks' BIST registers are equal and are marked keep,
+    // because synthesis would otherwise merge them into one set that drives all four macros
+    // along the core.
+    (* keep *)
     always_ff @(posedge clk) begin
         bist_en_q <= bist_en;
         bist_men_q <= bist_a_men;
@@ -60,6 +64,10 @@ module dhp_sram_ped (
         bist_ren_q <= bist_a_ren;
         bist_addr_q <= bist_addr;
         bist_data_q <= bist_data;
+    end
+
+    // read data, with nothing but this register on DOUT
+    always_ff @(posedge clk) begin
         rdata <= dout;
     end
 

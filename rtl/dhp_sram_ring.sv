@@ -63,6 +63,9 @@ module dhp_sram_ring (
     // The functional reset is held low for the whole BIST run, so the BIST inputs and the read
     // data registers have no reset. Port A data is kept only for the BIST, which reads port A
     // except while bist_b_ren is used.
+    // Every wrapper keeps its own BIST registers next to its macro, since merged copies drove
+    // the BIST pins of all ten macros from one set.
+    (* keep *)
     always_ff @(posedge clk) begin
         bist_en_q <= bist_en;
         bist_a_men_q <= bist_a_men;

@@ -70,6 +70,9 @@ module dhp_sram_rowbuf (
     // The unit reset is held for the whole BIST run, so the BIST registers, the output registers and
     // the port select have no reset. They follow their inputs from the first clock edge. The upper
     // half of the BIST address space does not exist here, so its enables are dropped.
+    // Every wrapper keeps its own BIST registers next to its macro, since merged copies drove
+    // the BIST pins of all ten macros from one set.
+    (* keep *)
     always_ff @(posedge clk) begin
         bist_en_q <= bist_en;
         bist_a_men_q <= bist_a_men & ~bist_addr[8];

@@ -50,9 +50,10 @@ module dhp_ped_tb;
 
     always #4.1665 clk = ~clk;
 
-    // expected output items: kind 4 is a pixel half
+    // expected output items: kind 4 is a pixel half, due is the cycle that it must leave in
     typedef struct {
         int          kind;
+        int          due;
         int          row;
         int          col;
         int          half;
@@ -68,6 +69,9 @@ module dhp_ped_tb;
     bit          either = 1'b0;
     int          errors = 0;
     int          items = 0;
+    int          cycle = 0;
+
+    always @(posedge clk) cycle <= cycle + 1;
 
     task automatic check(input bit condition, input string text);
         if (!condition) begin
@@ -106,6 +110,7 @@ module dhp_ped_tb;
         if (kind == 2'd0) begin
             for (int h = 0; h < 2; h++) begin
                 it.kind = 4;
+                it.due = cycle + 6 + h;
                 it.row = row;
                 it.col = col;
                 it.half = h;
@@ -115,6 +120,7 @@ module dhp_ped_tb;
             end
         end else begin
             it.kind = int'(kind);
+            it.due = cycle + 6;
             it.row = row;
             it.flag = int'(flag);
             it.frame = frame;
@@ -142,6 +148,7 @@ module dhp_ped_tb;
                     check(1'b0, "unexpected output");
                 end else begin
                     want = expected.pop_front();
+                    check(cycle == want.due, $sformatf("output in cycle %0d, due in %0d", cycle, want.due));
                     if (px_valid) begin
                         check(want.kind == 4 && want.row == int'(px_row) && want.col == int'(px_col)
                               && want.half == int'(px_half), $sformatf("pixel order row %0d col %0d half %0d",
