@@ -20,22 +20,20 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 SDC := $(PROJECT)/constraints/func.sdc
 ORFS_WORK := $(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/dhp/base
-# The stages leave scan_en free in the functional constraints, so that shift
-# paths get hold repair on the functional clock trees.
 STAGE_ENV := FLOW_DIR=$(PROJECT)/flow BUILD_DIR=$(BUILD) FLOW_THREADS=$(FLOW_THREADS) \
-  SDC_FILE=$(SDC) NETLIST=$(BUILD)/synth.v DHP_SCAN_EN_FREE=1
+  SDC_FILE=$(SDC) NETLIST=$(BUILD)/synth.v
 OPENROAD := $(STAGE_ENV) $(PIN) openroad -no_init -exit
 
 # Runs one stage script into its log and records its run time.
 define run_stage
 	@mkdir -p $(LOGS)
 	@start=$$(date +%s); \
-	$(OPENROAD) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }; \
+	$(3) $(OPENROAD) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
 .PHONY: synth floorplan macros scan pdn place stitch dplace cts cts-repair report check-floorplan early ci-flow clean-flow
-.PHONY: route final gds
+.PHONY: route eco final gds
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -111,6 +109,7 @@ ROUTE_INPUT ?= $(if $(wildcard $(BUILD)/7_cts.odb),7_cts,6_dplace)
 KLAYOUT := $(PIN) env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout
 
 route: $(BUILD)/8_route.odb
+eco: $(BUILD)/9_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -118,7 +117,17 @@ $(BUILD)/8_route.odb: export ROUTE_INPUT := $(ROUTE_INPUT)
 $(BUILD)/8_route.odb: $(BUILD)/$(ROUTE_INPUT).odb flow/route.tcl
 	$(call run_stage,route,8_route)
 
-$(BUILD)/final.odb: $(BUILD)/8_route.odb flow/final.tcl
+# Hold in every mode at every corner, and what detailed routing left of slew
+# and capacitance, repaired on the routed database: func (shared by bist)
+# first, then shift
+ECO_DEPS := flow/eco.tcl flow/setup.tcl flow/rc_calibrated.tcl
+$(BUILD)/9_1_eco_func.odb: $(BUILD)/8_route.odb $(ECO_DEPS) constraints/func.sdc
+	$(call run_stage,eco,9_1_eco_func,FLOW_CORNERS='slow typ fast' ECO_MODE=func ECO_INPUT=8_route ECO_OUTPUT=9_1_eco_func)
+
+$(BUILD)/9_eco.odb: $(BUILD)/9_1_eco_func.odb $(ECO_DEPS) constraints/shift.sdc
+	$(call run_stage,eco,9_eco,FLOW_CORNERS='slow typ fast' ECO_MODE=shift ECO_INPUT=9_1_eco_func ECO_OUTPUT=9_eco)
+
+$(BUILD)/final.odb: $(BUILD)/9_eco.odb flow/final.tcl
 	$(call run_stage,final,9_final)
 
 # The kit's sealring.py takes its width along y and its height along x, so the
@@ -177,6 +186,18 @@ signoff-run:
 
 own-checks: $(OWN_CHECKS)
 
+# Power by unit and the IR-drop map of a sign-off run
+.PHONY: power-report
+POWER_REPORT := $(BUILD)/power
+power-report:
+	@mkdir -p $(POWER_REPORT)
+	$(OPENROAD_PY) flow/power_units.py $(SIGNOFF_DIR) $(POWER_REPORT) > $(POWER_REPORT)/units.log 2>&1 \
+	  || { tail -20 $(POWER_REPORT)/units.log; exit 1; }
+	$(OPENROAD_PY) flow/ir_map.py $(SIGNOFF_DIR) $(POWER_REPORT)/ir_map.png > $(POWER_REPORT)/ir_map.log 2>&1 \
+	  || { tail -20 $(POWER_REPORT)/ir_map.log; exit 1; }
+	cp $(POWER_REPORT)/ir_map.png doc/images/ir_map.png
+	@cat $(POWER_REPORT)/units.txt
+
 check-reset:
 	python3 signoff/checks/reset_xcheck.py
 
@@ -203,3 +224,5 @@ check-utilization: $(BUILD)/4_pdn.odb
 
 check-port-skew: $(BUILD)/7_cts.odb
 	python3 signoff/checks/port_skew.py $(BUILD)/7_cts.odb
+
+include flow/views.mk
