@@ -29,17 +29,8 @@ create_generated_clock -name clk_link_out -source $link_mux -master_clock clk_li
 # test_mode selects the functional clocks at both clock muxes and the synchronized resets.
 set_case_analysis 0 [get_ports test_mode]
 
-# The flow implements with this file and DHP_SCAN_EN_FREE set, which leaves scan_en free, so
-# that the scan paths get hold repair on the functional clock trees. Scan links between clk_adc
-# and clk_core keep only the crossing bounds below. Sign-off holds scan_en low here and times
-# shift in its own mode.
-if {![info exists ::env(DHP_SCAN_EN_FREE)]} {
-    set_case_analysis 0 [get_ports scan_en]
-} else {
-    # scan_en itself changes only between shift and capture, many tester cycles apart, so the
-    # flow does not time it at the functional period.
-    set_false_path -from [get_ports scan_en]
-}
+# Scan enable is held low. Shift mode times it against the tester cycle.
+set_case_analysis 0 [get_ports scan_en]
 
 # clock uncertainty
 set_clock_uncertainty -setup 0.25 [all_clocks]

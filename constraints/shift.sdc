@@ -7,9 +7,9 @@ create_clock -name clk_core -period 40.0 [get_ports core_clk]
 
 # shift pin settings
 # test_mode selects clk_core at both clock muxes and passes rst_n around every reset
-# synchronizer. scan_en selects the scan inputs of every scan flop.
+# synchronizer. scan_en is left free under its tester budget, so that the enable network, the
+# shift paths and the capture paths are all timed at the tester cycle.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # clock uncertainty
 set_clock_uncertainty -setup 0.25 [all_clocks]

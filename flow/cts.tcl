@@ -30,7 +30,9 @@ $divider_clock setSigType CLOCK
 
 # Trees
 # The kit's fanout limit of 8 binds clock nets too, so leaf clusters take at
-# most 8 sinks within 100 um, and the trunk is buffered every 200 um. Non-default
+# most 8 sinks within 60 um, and the trunk is buffered every 200 um. Clusters
+# of 100 um let a leaf under a pedestal bank reach 215 ps of slew at typ in
+# run s3, over the 150 ps limit. Non-default
 # rules are left off, since timing repair after the tree stops on them
 # (ODB-0445).
 clock_tree_synthesis \
@@ -38,7 +40,7 @@ clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 100 \
+  -sink_clustering_max_diameter 60 \
   -macro_clustering_size 4 \
   -macro_clustering_max_diameter 100 \
   -distance_between_buffers 200 \

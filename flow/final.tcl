@@ -1,7 +1,7 @@
 # Final database and DEF
 
 source $::env(FLOW_DIR)/setup.tcl
-read_stage 8_route
+read_stage 9_eco
 read_constraints
 set_parasitics_model
 set block [ord::get_db_block]
@@ -116,7 +116,13 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_cells $build_dir/final.v
 
-# Timing from the extracted wires, slow corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_worst_slack -max
+# Timing from the extracted wires
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+extract_routed final
+foreach corner $flow_corners {
+  set scene [sta::find_scene $corner]
+  puts [format "final: %s setup %.3f ns hold %.3f ns" $corner \
+    [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+}
 report_tns

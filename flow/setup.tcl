@@ -22,13 +22,30 @@ proc read_physical_views {} {
   }
 }
 
-# Setup is judged at the slow corner, so the stages time against its views alone.
+# Corners
+# Setup binds at the slow corner and hold at the fast one, so the stages time
+# both. FLOW_CORNERS can add typ, which sign-off also judges. The macros' fast
+# view is characterized at -55 C, the cells' at -40 C.
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+  typ  {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+set flow_corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set flow_corners $::env(FLOW_CORNERS)
+}
+
 proc read_timing_views {} {
-  global platform_dir sram_dir sram_masters
-  read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-  foreach master $sram_masters {
-    read_liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  global platform_dir sram_dir sram_masters corner_views flow_corners
+  define_corners {*}$flow_corners
+  foreach corner $flow_corners {
+    lassign [dict get $corner_views $corner] cells pads macros
+    read_liberty -corner $corner $platform_dir/lib/$cells.lib
+    read_liberty -corner $corner $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/$pads.lib
+    foreach master $sram_masters {
+      read_liberty -corner $corner $sram_dir/lib/${master}_$macros.lib
+    }
   }
 }
 
@@ -52,13 +69,58 @@ proc set_routing_settings {} {
   set_global_routing_layer_adjustment Metal5 0.15
 }
 
+# Wire model
+# The platform's wire model reads Metal5 at 0.086 fF/um, where the kit's
+# extraction finds 0.20, so repair sized long nets for a third of their load.
+# The model is fitted to an extracted routed database (flow/fit_rc.py).
+source $::env(FLOW_DIR)/rc_calibrated.tcl
+
 proc set_parasitics_model {} {
-  global platform_dir
-  source $platform_dir/setRC.tcl
+  global flow_corners
+  foreach corner $flow_corners {
+    set_wire_model_$corner -corner $corner
+  }
 }
 
+# Routed parasitics
+# The kit's OpenRCX rules with the technology LEF's cut resistances, extracted
+# once at nominal and scaled per corner by the wire capacitance factors that
+# the model above carries.
+
+proc extract_routed {name} {
+  global build_dir flow_corners wire_scale
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set nominal $build_dir/$name.spef
+  write_spef $nominal
+  foreach corner $flow_corners {
+    set scaled $build_dir/${name}_$corner.spef
+    set in [open $nominal]
+    set out [open $scaled w]
+    while {[gets $in line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        set line "*C_UNIT [dict get $wire_scale $corner] PF"
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    read_spef -corner $corner $scaled
+  }
+}
+
+# The link clock is divided from the core clock, and with several corners in
+# one session OpenSTA gives it the slow corner's latency up to the divider at
+# every corner. Hold of every path that it or the forwarded clock captures
+# then reads up to 2 ns short at typ and fast, and repair would delay the
+# lanes by as much. Those paths stay out of hold repair in the flow. Sign-off
+# judges them one corner at a time.
 proc read_constraints {} {
+  global flow_corners
   read_sdc $::env(SDC_FILE)
+  if {[llength $flow_corners] > 1} {
+    set_false_path -hold -to [get_clocks {clk_link clk_link_out}]
+  }
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
 }

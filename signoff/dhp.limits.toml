@@ -95,3 +95,8 @@ load_ff = 5000
 [[goal]]
 figure = "bench_row_cycles"
 max = 76
+
+# outline at RTL freeze: die 4240.00 x 1810.62 um from the south pad pitch and 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7677100

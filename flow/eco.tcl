@@ -1,0 +1,127 @@
+# Hold and electrical ECO on the routed database, one mode at every corner
+# ECO_MODE names the mode and its SDC, ECO_INPUT and ECO_OUTPUT the databases.
+# The stage runs once for func (which bist shares) and then for shift, each
+# time on the extracted wires of the database before.
+
+source $::env(FLOW_DIR)/setup.tcl
+set mode $::env(ECO_MODE)
+set name $::env(ECO_OUTPUT)
+read_stage $::env(ECO_INPUT)
+set ::env(SDC_FILE) [file dirname $::env(FLOW_DIR)]/constraints/$mode.sdc
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitics_model
+set_routing_settings
+set_cell_restrictions
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+
+proc report_corners {label} {
+  global flow_corners mode
+  foreach corner $flow_corners {
+    set scene [sta::find_scene $corner]
+    puts [format "eco %s: %-5s %-5s setup %7.3f ns  hold %7.3f ns" $label $mode $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+  }
+}
+
+# Global routes of every net, which the repairs rebuild changed nets from
+global_route -congestion_iterations 50
+
+extract_routed ${name}_before
+report_corners routed
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Placement before the edits
+# Cells present now are locked during legalisation, so that only new and
+# resized cells move, and the nets whose pins changed lose their wires.
+remove_fillers
+set before_nets {}
+foreach net [$block getNets] {
+  dict set before_nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+set before_insts {}
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repairs
+# Slew and capacitance first, then hold at every corner without giving up
+# setup, then setup where the edits took it. Rebuffering can stop on a net
+# whose global route misses a pin (RSZ-0074, seen on a row buffer select), so
+# each repair ends there with what it has done, and the log says so.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+foreach repair {
+  {repair_timing -hold -hold_margin 0.05}
+  {repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal}
+} {
+  if {[catch $repair message]} {
+    puts "eco: [lindex $repair 1] stopped: $message"
+  }
+}
+
+foreach inst [$block getInsts] {
+  set inst_name [$inst getName]
+  if {[dict exists $before_insts $inst_name]
+      && [lindex [dict get $before_insts $inst_name] 0] == [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+# The locked cells already stand closer than the flow's one-site padding in
+# places (fill and diodes went in without it), so the ECO cells go in without.
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+set changed_nets 0
+foreach net [$block getNets] {
+  set net_name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  set changed [expr {![dict exists $before_nets $net_name] || [dict get $before_nets $net_name] != $pins}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[list [[$inst getMaster] getName] {*}[$inst getLocation]] != [dict get $before_insts [$inst getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr changed_nets
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $before_insts]}]
+puts "eco: $mode, $added cells added, $changed_nets nets rerouted"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_$name.rpt
+
+# Routing of the changed nets
+repair_antennas -iterations 5 -ratio_margin 20
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement
+set route_args [list -output_drc $report_dir/${name}_drc.rpt -save_guide_updates -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas -report_file $report_dir/${name}_antenna_$round.rpt] > 0 && $round < 3} {
+  incr round
+  remove_fillers
+  repair_antennas -iterations 5 -ratio_margin 10
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_args
+}
+global_connect
+
+write_stage $name
