@@ -97,6 +97,15 @@ the cell count and leaves the throughput alone. Its value is set at the first
 synthesis to come nearest 31,000 cells as placed, and the run record says which
 value was taken.
 
+The RTL was frozen at commit ``f73e42e`` with ``COARSE_BINS`` at 16. Its size
+is 28,640 logic cells as synthesized and about 43,700 cells as placed (run
+``s3``), well above the 31,000 that were planned, because every flop carries a
+reset and a scan twin and the repair and clock buffers come on top. That is
+the design's size. It is neither padded nor cut to meet the plan. The outline
+was fixed at freeze from the south pad pitch and 52% utilization: a die of
+4240.00 x 1810.62 um (7,677,100 um2). Changes after the freeze each name the
+report, review or failing test that asked for them in their commit message.
+
 Clocking
 --------
 

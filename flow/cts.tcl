@@ -1,5 +1,8 @@
 # Clock tree synthesis
 
+# The tree builder finds no master for its dummy loads with more than one
+# corner loaded (CTS-0118), so it runs at the slow corner alone.
+set ::env(FLOW_CORNERS) slow
 source $::env(FLOW_DIR)/setup.tcl
 read_stage 6_dplace
 read_constraints

@@ -72,8 +72,17 @@ foreach inst [$block getInsts] {
   }
 }
 # The locked cells already stand closer than the flow's one-site padding in
-# places (fill and diodes went in without it), so the ECO cells go in without.
+# places (fill and diodes went in without it), so only the new and resized
+# cells get it. Abutting a kept flop, a hold cell took the access to its SCD
+# pin (DRT-1231).
 set_placement_padding -global -left 0 -right 0
+set moving {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "PLACED"} {
+    lappend moving $inst
+  }
+}
+set_placement_padding -instances $moving -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] == "LOCKED"} {
@@ -111,8 +120,73 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
 check_placement
+# Wires that the edits left with a diagonal step, where a pin moved under a
+# kept wire, stop the router from reading the net (DRT-1010), so those nets
+# are routed again too.
+proc has_diagonal {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+      if {$last != {} && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
+        return 1
+      }
+      set last $point
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set last {}
+    }
+  }
+  return 0
+}
+set diagonal 0
+set unrouted 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getSigType] in {SIGNAL CLOCK}} {
+      incr unrouted
+    }
+  } elseif {[has_diagonal $wire]} {
+    odb::dbWire_destroy $wire
+    incr diagonal
+  }
+}
+puts "eco: $unrouted nets without wires, $diagonal nets with a diagonal step rerouted"
+
+# A pin that the router finds no access to (DRT-1231) stops it. Its net is
+# routed again from scratch, up to three times.
 set route_args [list -output_drc $report_dir/${name}_drc.rpt -save_guide_updates -verbose 1]
-detailed_route {*}$route_args
+proc route_changed {} {
+  global route_args block
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    # The error carries only its number, so the pin is read from the log.
+    set pin {}
+    if {[string match *DRT-1231* $message] && $attempt < 3} {
+      set log [open $::build_dir/logs/$::name.log]
+      foreach line [split [read $log] \n] {
+        regexp {Pin (\S+) does not have access point} $line -> pin
+      }
+      close $log
+    }
+    if {$pin == {}} {
+      error "eco: detailed route stopped: $message"
+    }
+    set pin [string map {\\ {}} $pin]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts "eco: no access to $pin, [$net getName] routed again"
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+route_changed
 set round 0
 while {[check_antennas -report_file $report_dir/${name}_antenna_$round.rpt] > 0 && $round < 3} {
   incr round
@@ -120,7 +194,7 @@ while {[check_antennas -report_file $report_dir/${name}_antenna_$round.rpt] > 0 
   repair_antennas -iterations 5 -ratio_margin 10
   filler_placement $fill_cells
   global_connect
-  detailed_route {*}$route_args
+  route_changed
 }
 global_connect
 
