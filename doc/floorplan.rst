@@ -246,8 +246,10 @@ starts at a pad or a clock mux and is sized from the placed sinks:
        root
 
 The kit's Liberty limits every net to a fanout of 8, clock nets included, so
-leaf clusters hold at most 8 sinks within 100 um, and macro pins at most 4
-within 100 um, which gives each macro its own leaf. A ``sg13g2_buf_16`` leaf
+leaf clusters hold at most 8 sinks within 60 um, and macro pins at most 4
+within 100 um, which gives each macro its own leaf. With clusters of 100 um,
+one leaf under pedestal bank 1 reached 215 ps of slew at the typical corner
+in run ``s3``, over the 150 ps limit. A ``sg13g2_buf_16`` leaf
 then drives about 15 fF of wire and 8 clock pins with a slew well under
 0.1 ns. The trunk is buffered every 200 um. A first tree with buffers every
 100 um and clusters of 60 um had 17 buffers on a path and 4.8 ns of
@@ -276,17 +278,19 @@ and fast views of cells, pads and macros as two corners, and repairs
 electrical limits, setup with a 0.05 ns margin, hold with a 0.1 ns margin at
 both corners, and setup again, before a last detailed placement. The
 macros' inputs need about 1 ns of hold at the slow corner, which hold repair
-meets with ``sg13g2_dlygate4sd3_1`` delay cells. Two kinds of path are left
-out of repair in that session, each for a reason that sign-off does not
-share:
+meets with ``sg13g2_dlygate4sd3_1`` delay cells. With two corners in one
+session OpenSTA gives the divided link clock the slow corner's latency up to
+its divider at the fast corner too, and the hold of every path that
+``clk_link`` or ``clk_link_out`` captures reads up to 2 ns short. Those paths
+stay out of hold repair in every multi-corner session of the flow and are
+judged by sign-off one corner at a time.
 
-* The paths from ``scan_en`` to the ``SCE`` pins. Every sign-off mode holds
-  ``scan_en`` by case analysis, and the flow frees it only so that the scan
-  data paths get hold repair.
-* The hold checks at ``lnk_data``. With two corners in one session the
-  forwarded clock takes the slow latency up to the divider at the fast corner
-  too, and its hold reads several nanoseconds short. The link outputs are
-  judged one corner at a time instead.
+After detailed routing, the ECO stage (``flow/eco.tcl``) extracts the routed
+wires with the kit's OpenRCX rules and repairs slew, capacitance, setup and
+hold at the slow, typical and fast corners, once with the functional
+constraints (which BIST mode shares) and once with the shift-mode ones, in
+which ``scan_en`` is free under its tester budget. Each round routes the
+changed nets again.
 
 The figures below come from one session per corner on ``7_cts.odb``, as
 sign-off reads them, with placement estimates of the wires. Latencies are

@@ -79,11 +79,12 @@ set_placement_padding -global -left 0 -right 0
 set moving {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] == "PLACED"} {
-    lappend moving $inst
+    lappend moving [sta::find_instance [$inst getName]]
   }
 }
 set_placement_padding -instances $moving -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $moving -left 0 -right 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] == "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -120,69 +121,54 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
 check_placement
-# Wires that the edits left with a diagonal step, where a pin moved under a
-# kept wire, stop the router from reading the net (DRT-1010), so those nets
-# are routed again too.
-proc has_diagonal {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set last {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_POINT} {
-      set point [$decoder getPoint]
-      if {$last != {} && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
-        return 1
-      }
-      set last $point
-    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-      set last {}
-    }
-  }
-  return 0
-}
-set diagonal 0
 set unrouted 0
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire == "NULL"} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getSigType] in {SIGNAL CLOCK}} {
-      incr unrouted
-    }
-  } elseif {[has_diagonal $wire]} {
-    odb::dbWire_destroy $wire
-    incr diagonal
+  if {[$net getWire] == "NULL" && [$net getSigType] in {SIGNAL CLOCK}
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
   }
 }
-puts "eco: $unrouted nets without wires, $diagonal nets with a diagonal step rerouted"
+puts "eco: $unrouted nets to route"
 
-# A pin that the router finds no access to (DRT-1231) stops it. Its net is
-# routed again from scratch, up to three times.
+# The router stops on a pin that it finds no access to (DRT-1231), and on
+# kept wires that it reads as diagonal (DRT-1010: the short stubs into the
+# FIFO macros' pins, which it drew itself). The error carries only its number,
+# so the nets are read from the log, lose their wires, and the route runs
+# again, up to three times.
 set route_args [list -output_drc $report_dir/${name}_drc.rpt -save_guide_updates -verbose 1]
 proc route_changed {} {
-  global route_args block
+  global route_args block build_dir name
+  set log_file $build_dir/logs/$name.log
   for {set attempt 0} {$attempt < 4} {incr attempt} {
+    flush stdout
+    set start [file size $log_file]
     if {![catch {detailed_route {*}$route_args} message]} {
       return
     }
-    # The error carries only its number, so the pin is read from the log.
-    set pin {}
-    if {[string match *DRT-1231* $message] && $attempt < 3} {
-      set log [open $::build_dir/logs/$::name.log]
-      foreach line [split [read $log] \n] {
-        regexp {Pin (\S+) does not have access point} $line -> pin
+    flush stdout
+    set log [open $log_file]
+    seek $log $start
+    set nets {}
+    foreach line [split [read $log] \n] {
+      if {[regexp {DRT-1010.* on net (\S+)} $line -> net_name]} {
+        lappend nets [$block findNet [string map {\\ {}} $net_name]]
+      } elseif {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        set pin [string map {\\ {}} $pin]
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        lappend nets [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
       }
-      close $log
     }
-    if {$pin == {}} {
+    close $log
+    set nets [lsort -unique [lsearch -all -inline -not $nets NULL]]
+    if {$nets == {} || $attempt == 3} {
       error "eco: detailed route stopped: $message"
     }
-    set pin [string map {\\ {}} $pin]
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    puts "eco: no access to $pin, [$net getName] routed again"
-    if {[$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    puts "eco: detailed route stopped ($message), [llength $nets] nets routed again"
+    foreach net $nets {
+      if {[$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
 }

@@ -77,9 +77,11 @@ report_tns
 # found weak gates driving up to 184 fF with slews of several nanoseconds and
 # setup misses behind them, so slew, capacitance, fanout, setup and hold are
 # repaired again here and the changed nets are routed incrementally.
+# Detailed routing lost up to 0.7 ns against the global routes on the common-
+# mode unit's paths in run p4, so setup is repaired here with 0.3 ns to spare.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt

@@ -261,12 +261,10 @@ module dhp_mbist (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_fail_map <= 10'd0;
-            bist_fail <= 1'b0;
             bist_done <= 1'b0;
         end else begin
             if (check_valid[3]) begin
                 bist_fail_map <= bist_fail_map | mismatch;
-                bist_fail <= bist_fail || (|mismatch);
             end
             if ((state == FINISHED) && done_run) begin
                 bist_done <= 1'b1;
@@ -284,5 +282,9 @@ module dhp_mbist (
     end
 
     assign bist_active = bist_hold;
+
+    // The fail flag is the OR of the map, so that no path ORs the compares of
+    // all ten macros in front of one register.
+    assign bist_fail = |bist_fail_map;
 
 endmodule
