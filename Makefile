@@ -103,9 +103,9 @@ ci-flow: report
 	$(MAKE) --no-print-directory early
 
 # Routing and layout
-# Routing starts from the clock tree's database once it exists, so that the
-# route stage can be brought up on the placed design before it.
-ROUTE_INPUT ?= $(if $(wildcard $(BUILD)/7_cts.odb),7_cts,6_dplace)
+# Routing starts from the clock tree's database. ROUTE_INPUT=6_dplace brings
+# the route stage up on the placed design alone.
+ROUTE_INPUT ?= 7_cts
 KLAYOUT := $(PIN) env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout
 
 route: $(BUILD)/8_route.odb

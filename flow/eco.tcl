@@ -116,21 +116,31 @@ puts "eco: $mode, $added cells added, $changed_nets nets rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_$name.rpt
 
 # Routing of the changed nets
-repair_antennas -iterations 5 -ratio_margin 20
+# Antenna repair on kept detailed wires inserts diodes only: its jumpers
+# rewrite kept wires into steps that the router cannot read back (DRT-1010).
+repair_antennas -diode_only -ratio_margin 20
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
 check_placement
+# Nets whose drivers the repairs resized keep their wires but lose their
+# wiring type, which the router refuses (DRT-0310), so they are routed again.
 set unrouted 0
+set untyped 0
 foreach net [$block getNets] {
+  if {[$net getWire] != "NULL" && [$net getWireType] == "NONE"} {
+    odb::dbWire_destroy [$net getWire]
+    incr untyped
+  }
   if {[$net getWire] == "NULL" && [$net getSigType] in {SIGNAL CLOCK}
       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr unrouted
   }
 }
-puts "eco: $unrouted nets to route"
+puts "eco: $unrouted nets to route, $untyped of them without a wiring type"
 
-# The router stops on a pin that it finds no access to (DRT-1231), and on
+# The router stops on a pin that it finds no access to (DRT-1231), on a net
+# without a wiring type (DRT-0310), and on
 # kept wires that it reads as diagonal (DRT-1010: the short stubs into the
 # FIFO macros' pins, which it drew itself). The error carries only its number,
 # so the nets are read from the log, lose their wires, and the route runs
@@ -150,17 +160,30 @@ proc route_changed {} {
     seek $log $start
     set nets {}
     foreach line [split [read $log] \n] {
-      if {[regexp {DRT-1010.* on net (\S+)} $line -> net_name]} {
-        lappend nets [$block findNet [string map {\\ {}} $net_name]]
+      if {[regexp {DRT-1010.* on net (\S+)} $line -> net_name]
+          || [regexp {DRT-0310\] Unsupported net wiring \S+ for net (\S+)} $line -> net_name]} {
+        set net [$block findNet [string map {\\ {}} $net_name]]
+        if {$net == "NULL"} {
+          set net [$block findNet $net_name]
+        }
+        if {$net != "NULL"} {
+          lappend nets $net
+        } else {
+          puts "eco: net $net_name not found"
+        }
       } elseif {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
         set pin [string map {\\ {}} $pin]
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        lappend nets [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$inst != "NULL"} {
+          lappend nets [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        } else {
+          puts "eco: instance of $pin not found"
+        }
       }
     }
     close $log
-    set nets [lsort -unique [lsearch -all -inline -not $nets NULL]]
+    set nets [lsort -unique [lsearch -all -inline -exact -not $nets NULL]]
     if {$nets == {} || $attempt == 3} {
       error "eco: detailed route stopped: $message"
     }
@@ -177,7 +200,7 @@ set round 0
 while {[check_antennas -report_file $report_dir/${name}_antenna_$round.rpt] > 0 && $round < 3} {
   incr round
   remove_fillers
-  repair_antennas -iterations 5 -ratio_margin 10
+  repair_antennas -diode_only -ratio_margin 10
   filler_placement $fill_cells
   global_connect
   route_changed

@@ -48,7 +48,7 @@ module dhp_sram_rowbuf (
     logic        bist_b_read;
     logic        bist_a_read_q;
     logic        bist_b_read_q;
-    logic        select_a;
+    logic [7:0]  select_a;
 
     // Input registers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -172,14 +172,23 @@ module dhp_sram_rowbuf (
     always_ff @(posedge clk) begin
         bist_a_read_q <= bist_a_read;
         bist_b_read_q <= bist_b_read;
-        if (bist_a_read_q) begin
-            select_a <= 1'b1;
-        end else if (bist_b_read_q || !bist_en_q) begin
-            select_a <= 1'b0;
-        end
     end
 
-    assign rd_data = select_a ? a_dout_q : b_dout_q;
+    // One select for every byte of the read word, so that no select runs
+    // along both macros. The copies are equal, and each is a flop of its own
+    // marked keep, which stops synthesis from merging them.
+    for (genvar k = 0; k < 8; k++) begin : g_select
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (bist_a_read_q) begin
+                select_a[k] <= 1'b1;
+            end else if (bist_b_read_q || !bist_en_q) begin
+                select_a[k] <= 1'b0;
+            end
+        end
+
+        assign rd_data[8*k +: 8] = select_a[k] ? a_dout_q[8*k +: 8] : b_dout_q[8*k +: 8];
+    end
 
     // Collision check at the macro pins
     rowbuf_collision: assert property (@(posedge clk) disable iff (!rst_n) bist_en_q || !(wr_en_q && rd_en_q && wr_addr_q == rd_addr_q));
