@@ -67,7 +67,7 @@
       "+test=rxreset",
       "+test=linkreset",
       "+test=framing",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=pedestal",
       "+test=registers",
       "+test=cmdlane",

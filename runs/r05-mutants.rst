@@ -43,7 +43,173 @@ modules and 19 of 20 in control logic.
 The pedestal unit's extra stage (commit ``f73e42e``) moved the draw. The run
 on that commit passed with 26 of 30 over all modules and the same control
 figure. The new survivor, 18, makes the comparison ``bin <= i`` of the
-histogram increment always true; with 16 bins a 4-bit bin index is at most 15,
-so at ``i = 15`` the comparison is always true anyway and no output can
-differ. The proof did not settle within its time, so the tool counts it as a
-survivor. The bar is met exactly, with no margin.
+histogram increment always true. It was first read as the comparison at
+``i = 15``, which is always true anyway, but that reading was wrong (see
+below). The bar was met exactly, with no margin.
+
+Tests for the survivors
+-----------------------
+
+On the RTL of commit ``d035376`` (pedestal read path) the same mutants
+survive, numbered 12, 16, 18, 29 and 103. The proof for mutant 1
+(``u_cm.queue`` never reset) now stops at its frame limit (``Reached limit on
+the number of timeframes (8)``), so the tool counts 1 as a survivor too, and
+with the bench of that commit the check fails::
+
+    FAIL  mutants      1 of 2 items passed, 313 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+We read every survivor again in the netlist that the check simulates
+(``mutants/mutated.v``), where the mutant's select bit shows the exact signal,
+and gave the bench a run wherever an output can differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reading
+     - Answer
+   * - 18: ``bin[p] <= i`` stuck at 1 in ``dhp_cm_hist``
+     - In the netlist it is pixel 1's bin against 5 (``_02555_[15:12] <= 3'h5``),
+       not against 15. Bin 5's cumulative count then takes pixel 1 of every
+       group whatever its bin, 64 pixels a row. A row whose median lies in
+       coarse bin 6 or above (96 ADU and up) gets a fine-pass base 64 too high
+       and a wrong median. Every bench row had a common mode of 40 to 63 ADU.
+     - The commonmode run ends with a frame whose row levels step from 0 to
+       252 ADU by 4, so that some median falls in every coarse bin. Caught:
+       ``frame 1 word 53: a000161860030000, expected a000161861030000``
+       (median 0x60 for 0x61).
+   * - 103 (104 before): write enable of bit 116 of the common-mode token
+       queue stuck at 1
+     - Bit 116 is bit 12 of the frame number in queue entry 4, which then
+       follows the incoming token in every cycle. It shows only when a token
+       of a frame below 4096 waits in entry 4 while one of frame 4096 or
+       above arrives, and no run came near frame 4096.
+     - The framing run counts frames up to 4095 with frames of one short row
+       (about 245 us of ADC time). Frame 4095 ends with a full row and three
+       short rows whose tokens wait in entries 2 to 6 for the full row's median
+       while frame 4096 opens, and frames 4094 to 4096 are triggered. Caught:
+       ``frame 4095 word 6: a1fff14100000000, expected a0fff14100000000``.
+   * - 12: ``u_frame.u_ring.bist_a_wen_q`` inverted
+     - Every march write on port A of the hit ring becomes no access, and
+       every march read becomes a write of the expected word, which the kit's
+       model returns on ``A_DOUT``. The last element (r0) writes 0 to every
+       word before the port B pass reads 0. With good macros the result, the
+       contents after the test and every output stay the same. Only a bad cell
+       shows the difference, and the top-level bench cannot plant one, since it
+       may not reach into the design.
+     - The BIST unit bench (``tb/unit/dhp_mbist_tb.sv``) now also plants a
+       stuck-at-0 cell in the ring, which the port B pass cannot see. It passes
+       on the RTL and fails with the mutation made by hand in a copy of
+       ``dhp_sram_ring.sv`` (fail map ``0100100010`` for ``0101100010``).
+       Sign-off runs no unit bench, so 12 stays a survivor there.
+   * - 16 (17 before): ``u_rx.u_alive_sync.meta`` never reset
+     - The flop carries ``adc_alive`` into the receiver's core side. Whatever
+       resets the core side (``rst_n``, the BIST hold) also resets the ADC side
+       at once, which clears ``adc_alive``, and ``adc_alive`` rises again only
+       at the third ``adc_clk`` edge after the reset ends, later than the core
+       side's release at the second core edge. So with ``core_clk`` running
+       the flop samples 0 in the reset and holds 0 at its end, as a reset
+       would leave it. It differs only for a reset shorter than one core cycle
+       or with ``core_clk`` stopped, which the interface rules out.
+     - Equivalent under the interface's reset rule; listed.
+   * - 29: ``u_link.next_valid_q`` never reset
+     - Only the word prefetch reads it, and only while ``in_frame_q`` is set.
+       A reset sets ``in_reset_q``, so ``halt`` is high at the first core edge
+       after any reset and clears the flop before a frame can start. No output
+       can differ, whatever the reset's length.
+     - Equivalent; listed.
+   * - 1: ``u_cm.queue`` never reset
+     - Entries are read only while ``queue_count`` is not zero, so every entry
+       read after a reset has been written since.
+     - Equivalent; listed.
+
+Other bench changes in the same pass:
+
+- The resets run starts with ``rst_n`` high and both clocks running, so the
+  chip runs from its start state before its first reset. The bench turns the
+  RTL assertions off at time 0 and on once ``rst_n`` has been applied. Then
+  every reset is applied at its minimum length in mid-traffic, while a frame
+  is on the links and the next one streams in: ``rst_n`` alone, the two soft
+  resets alone and together, and all three together. After ``rst_n`` every
+  register reads its reset value and the first link beat must be K28.5 coded
+  for a negative disparity. A soft reset lasts one write packet (about
+  1.75 us), the shortest the command lane can give, against 200 ns and
+  100 ns in the interface.
+- The registers run drives ``EXTRA_ROWS`` with 65,534 one-word rows outside a
+  frame and reads 0xFFFE, then 0xFFFF after three more rows and again after
+  three more, and 0 after ``clear_counters``.
+- With bench seeds other than 1 the linkreset run could stop on the
+  receiver's ``a_no_overflow`` assertion (seed 3 at 254.5 us, also with the
+  bench of ``d035376``). While ``test_mode`` is high the capture flops run on
+  ``core_clk`` and caught the ADC model's glitches before each half settles
+  as words. The ADC bus is now held at 0 in that window.
+
+Each new check was seen to fail on a copy of the RTL with a planted fault:
+a serializer that starts at positive disparity (``lane 0 starts with
+1100000101 after reset``), a counter that wraps (``register 08 reads 0001,
+expected ffff``), and ``last_median`` without a reset (``register 11 reads
+00a4, expected 0000``). The last one passes from the zero state and fails only
+from a random one.
+
+Sign-off's bench step starts a run from the zero state unless the run asks
+otherwise, and the mutant check from all ones. The resets run carries
+``+verilator+rand+reset+2 +verilator+seed+7`` in ``design.json``, so sign-off
+runs it from a random start. Further random starts were run by hand: every
+run with bench seeds 1 to 6, each with its own Verilator seed, and the resets
+run with five more Verilator seeds, all passing.
+
+With these tests, on ``d035376``, ``signoff run signoff/dhp.toml --only
+lock,design,bench,coverage,mutants`` gave::
+
+    PASS  bench        16 of 16 items passed, 117 s
+    PASS  coverage     3 of 3 items passed, 118 s
+    PASS  mutants      2 of 2 items passed, 316 s
+            note: survivor 1 (all): rtl/dhp_cm.sv:258: u_core.u_cm.queue is never reset
+            note: survivor 12 (all): rtl/dhp_sram_ring.sv:69: u_core.u_frame.u_ring.bist_a_wen_q inverted
+            note: survivor 16 (all): rtl/dhp_sync.sv:13: u_core.u_rx.u_alive_sync.meta is never reset
+            note: survivor 29 (all): rtl/dhp_link.sv:329: u_core.u_link.next_valid_q is never reset
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bench of ``d035376``
+     - With these tests
+   * - Mutants over all modules
+     - 25 of 30 (fail)
+     - 26 of 30
+   * - Mutants in control logic
+     - 19 of 20
+     - 20 of 20
+   * - Line coverage
+     - 99.2% (1,735 of 1,749)
+     - 99.2% (1,735 of 1,749)
+   * - Branch coverage
+     - 97.6% (724 of 742)
+     - 97.6% (724 of 742)
+   * - Simulated time, twelve runs
+     - 3.9 ms
+     - 6.0 ms
+   * - Wall time of the twelve runs in the mutant check
+     - 6.1 s
+     - 9.1 s
+
+The new runs reach no line or branch that was not reached before.
+
+The same command on the RTL of commit ``f32561b`` (BIST fail flag and row
+buffer read select changed since) settled the proof for mutant 1 again::
+
+    PASS  bench        16 of 16 items passed, 108 s
+    PASS  coverage     3 of 3 items passed, 109 s
+    PASS  mutants      2 of 2 items passed, 421 s
+            note: survivor 12 (all): rtl/dhp_sram_ring.sv:69: u_core.u_frame.u_ring.bist_a_wen_q inverted
+            note: survivor 16 (all): rtl/dhp_sync.sv:13: u_core.u_rx.u_alive_sync.meta is never reset
+            note: survivor 29 (all): rtl/dhp_link.sv:329: u_core.u_link.next_valid_q is never reset
+
+with ``90 % (at least 85), 27 of 30 caught (1 others proved equivalent)``
+over all modules, 20 of 20 in control logic, and 99.2% of lines (1,733 of
+1,747) and 97.6% of branches (724 of 742). The margin is one mutant, and it
+depends on a proof that settled on one RTL and not on the other. The
+survivors left are equivalent or need a bad macro cell, so no top-level run
+can catch them.

@@ -133,12 +133,15 @@ module dhp_tb;
   int count_short_frames = 0;
   int ring_written = 0;
   logic [7:0] last_median = 8'd0;
+  // frame starts, row ends in a frame and frame ends, as they enter the common-mode token queue
+  int stream_events = 0;
 
   function automatic void close_frame(input bit short_frame);
     open_record.closed = 1'b1;
     open_record.short_frame = short_frame;
     open_record.close_index = adc.queued;
     rx_open = 1'b0;
+    stream_events++;
     if (short_frame) count_short_frames++;
   endfunction
 
@@ -151,6 +154,7 @@ module dhp_tb;
       return;
     end
     record = new();
+    stream_events++;
     if (row_words == 32) begin
       for (int ch = 0; ch < 256; ch++) row_pedestal[ch] = pedestal[rows_in_frame][ch];
       record.compute(row_pixels, row_pedestal, offset, threshold, 16'(open_record.number), 6'(rows_in_frame));
@@ -178,6 +182,7 @@ module dhp_tb;
     rows_in_frame = 0;
     rx_open = 1'b1;
     count_frames++;
+    stream_events++;
   endfunction
 
   function automatic void model_cycle(input logic sa, input logic sb, input logic [63:0] data);
@@ -238,6 +243,7 @@ module dhp_tb;
     count_short_frames = 0;
     ring_written = 0;
     last_median = 8'd0;
+    stream_events = 0;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -595,14 +601,21 @@ module dhp_tb;
     training_arrival();
     quiet_link(1'b1);
     cmd.flush();
+
+    // rst_n falls after time 0, so that the asynchronous resets see an edge and act at once
+    if ($realtime == 0.0) #0.1;
     rst_n = 1'b0;
     #(length);
     rst_n = 1'b1;
+
+    // the RTL assertions watch the chip once every flop has been through a reset
+    $asserton;
     trigger_queue.delete();
     readback_queue.delete();
     outstanding_words = 0;
     trigger_count = 0;
     quiet_link(1'b0);
+    link.expect_reset_start();
   endtask
 
   task automatic wait_training();
@@ -802,6 +815,20 @@ module dhp_tb;
     end else begin
       fail("no data frame for the common mode case");
     end
+
+    // a frame whose rows have their common mode in every coarse bin, 0 to 252 in steps of 4
+    fill_and_wait(8'h20);
+    wait_adc_idle();
+    number = next_frame;
+    for (int r = 0; r < 64; r++) begin
+      make_row(r, 4 * r, $urandom_range(6), pixels);
+      adc_row(pixels, r == 0, 32);
+    end
+    adc_idle(8);
+    wait_closed(number, 500.0);
+    send_trigger(number, EXPECT_DATA);
+    wait_frames_done(200_000.0);
+    reg_check(REG_LAST_MEDIAN, 16'(last_median));
   endtask
 
   // triggers with the FIFO full, late enough for the ring writer to overwrite the frame
@@ -953,17 +980,22 @@ module dhp_tb;
     check(discards_seen == 4, $sformatf("%0d frames discarded, expected 4", discards_seen));
 
     // Test mode masks the soft resets. A copy that link_reset holds back runs while test_mode
-    // is high, and the reset discards the copied frame once test_mode falls again.
+    // is high, and the reset discards the copied frame once test_mode falls again. The ADC bus is
+    // held at 0 meanwhile, since test mode clocks the capture flops with core_clk, which would
+    // catch the bus glitches as words.
     wait_closed(3, 1000.0);
     quiet_link(1'b1);
     reg_write(REG_CONTROL, 16'h0002);
     send_trigger(3, EXPECT_DISCARD);
     cmd.wait_sent();
+    wait_adc_idle();
+    adc.quiet = 1'b1;
     #2000.0;
     test_mode = 1'b1;
     #10000.0;
     test_mode = 1'b0;
     #2000.0;
+    adc.quiet = 1'b0;
     reg_write(REG_CONTROL, 16'h0000);
     cmd.wait_sent();
     quiet_link(1'b0);
@@ -977,6 +1009,7 @@ module dhp_tb;
   task automatic run_framing();
     logic [7:0] pixels [256];
     int number;
+    int first;
     start(200.0);
     fill_and_wait(8'h50);
 
@@ -1037,38 +1070,156 @@ module dhp_tb;
     reg_check(REG_SHORT_FRAMES, 16'(count_short_frames));
     reg_check(REG_STATUS, 16'h0004, 16'h0004);
     reg_check(REG_LAST_MEDIAN, 16'(last_median));
+
+    // frame numbers past 4095, counted up with frames of one short row
+    wait_adc_idle();
+    while (next_frame < 4095) begin
+      adc_row(pixels, 1'b1, 1);
+      adc_idle(2);
+    end
+
+    // Frame 4095 ends with a full row and three short rows, whose records wait for the full row's
+    // median while frame 4096 opens, so the frame number's bit 12 changes under queued row ends.
+    // The short rows in front place the full row's token at entry 2 of the eight-entry token queue
+    // of the common-mode unit, and the tokens behind it fill entries 3 to 6.
+    first = (8 - stream_events % 8) % 8;
+    for (int r = 0; r < first; r++) begin
+      adc_row(pixels, r == 0, 1);
+      adc_idle(1);
+    end
+    make_row(first, 40, 3, pixels);
+    adc_row(pixels, first == 0, 32);
+    for (int r = 0; r < 3; r++) begin
+      adc_row(pixels, 1'b0, 1);
+      adc_idle(1);
+    end
+    push_frame(3, 2, 4);
+    push_frame(1, 0, 0);
+    adc_idle(8);
+    for (int f = 4094; f <= 4096; f++) begin
+      wait_closed(f, 500.0);
+      send_trigger(f, EXPECT_DATA);
+    end
+    wait_frames_done(100_000.0);
+    reg_check(REG_FRAMES, 16'(count_frames));
+    reg_check(REG_BAD_ROWS, 16'(count_bad_rows));
+    reg_check(REG_SHORT_FRAMES, 16'(count_short_frames));
   endtask
 
-  // chip reset at its minimum length in mid-traffic, with and without both soft resets
+  // rst_n high from time 0 with both clocks running, so the chip runs from its start state and
+  // takes some raw ADC cycles and line noise before its first reset
+  task automatic power_up();
+    link.clock_period = 2.0 * core_period;
+    link.enabled = 1'b1;
+    quiet_link(1'b1);
+    adc.running = 1'b1;
+    model_on = 1'b0;
+    for (int i = 0; i < 12; i++) adc_cycle(1'($urandom()), 1'($urandom()), {$urandom(), $urandom()});
+    model_on = 1'b1;
+    wait_adc_idle();
+    wait_ns(real'($urandom_range(200, 100)));
+  endtask
+
+  // every register at its reset value, before any ADC traffic
+  task automatic check_reset_values();
+    logic [15:0] value;
+    reg_check(REG_ID, 16'hD4B1);
+    reg_check(REG_CONTROL, 16'h0000);
+    reg_check(REG_PED_OFFSET, 16'd32);
+    reg_check(REG_THRESHOLD, 16'd10);
+    reg_check(REG_STATUS, 16'h0002);
+    reg_read(REG_CMD_PHASE, value);
+    check(value <= 16'd2, $sformatf("CMD_PHASE %h after reset", value));
+    for (int a = REG_FRAMES; a <= REG_BIST_FAIL; a++) reg_check(8'(a), 16'h0000);
+  endtask
+
+  // Every reset at its minimum length, alone and together, first from the start state and then in
+  // mid-traffic: while a frame is on the links and the next one streams in. A soft reset lasts
+  // one write packet, the shortest that the command lane can give.
   task automatic run_resets();
     logic [7:0] pixels [256];
     logic [7:0] repeated_rows [3][256];
     logic [15:0] value;
     int number;
+    int discards;
+    bit chip;
+    bit rx;
+    bit lnk;
+
+    power_up();
     start(100.0);
+    check_reset_values();
     fill_and_wait(8'h50);
+    discards = 0;
 
-    for (int j = 0; j < 6; j++) begin
-      // traffic: a frame on its way out, a frame streaming, a command in flight
-      number = next_frame;
-      push_frame(6, 3, 6);
-      push_frame(8, 3, 6);
-      wait_closed(number, 300.0);
-      send_trigger(number, EXPECT_DATA);
-      cmd.wait_sent();
-      core_cycles(300 + 37 * j);
-      if (j % 2 == 1) begin
-        quiet_link(1'b1);
-        reg_write(REG_CONTROL, 16'h0003);
+    // rst_n alone, all three together, rx_reset, link_reset, both soft resets, then the first two again
+    for (int j = 0; j < 7; j++) begin
+      chip = (j == 0) || (j == 1) || (j == 5) || (j == 6);
+      rx = (j == 1) || (j == 2) || (j == 4) || (j == 6);
+      lnk = (j == 1) || (j == 3) || (j == 4) || (j == 6);
+
+      // values that rst_n must clear, written before the traffic so that its rows see them
+      if (chip) begin
+        reg_write(REG_PED_OFFSET, 16'd40);
+        reg_write(REG_THRESHOLD, 16'd12);
+        reg_write(REG_SCRATCH, 16'h1234);
         cmd.wait_sent();
-        core_cycles(50);
+        core_cycles(20);
       end
-      reg_write(REG_SCRATCH, 16'h1234);
 
-      // reset at a swept phase of the ADC clock
+      // traffic: a frame on its way out, a frame streaming
+      wait_adc_idle();
+      number = next_frame;
+      push_frame(6, 12, 12);
+      push_frame(24, 3, 6);
+      wait_closed(number, 300.0);
+      send_trigger(number, (lnk && !chip) ? EXPECT_DISCARD : EXPECT_DATA);
+      cmd.wait_sent();
+      while (!(link.in_frame && link.current_is_data)) @(posedge core_clk);
+      core_cycles(15 * j);
+
+      $display("%0t: reset case %0d: rst_n %0d, rx_reset %0d, link_reset %0d", $realtime, j, chip, rx, lnk);
+
+      // soft resets, held for one packet or until rst_n
+      if (rx || lnk) begin
+        if (lnk) quiet_link(1'b1);
+        reg_write(REG_CONTROL, {14'd0, lnk, rx});
+        if (chip) begin
+          cmd.wait_sent();
+          core_cycles(50);
+        end else begin
+          reg_write(REG_CONTROL, 16'h0000);
+          cmd.wait_sent();
+        end
+      end
+
+      if (!chip) begin
+        if (rx) model_cut();
+        if (lnk) begin
+          quiet_link(1'b0);
+          outstanding_words = 0;
+          discards++;
+        end
+        void'(reg_read_expect(REG_CONTROL, 16'h0000, 16'hFFFF));
+        void'(reg_read_expect(REG_STATUS, 16'h0002, 16'h0062));
+
+        // the next frame goes through whole
+        wait_adc_idle();
+        number = next_frame;
+        push_frame(5, 2, 6);
+        push_frame(1, 0, 0);
+        adc_idle(4);
+        wait_closed(number, 300.0);
+        send_trigger(number, EXPECT_DATA);
+        wait_frames_done(100_000.0);
+        reg_check(REG_LINK_DISCARDS, 16'(discards));
+        continue;
+      end
+
+      // rst_n at a swept phase of the ADC clock
       @(posedge adc_clk);
       #(3.3 * j + 0.2);
-      adc.queue.delete();
+      adc.flush();
       quiet_link(1'b1);
       cmd.flush();
       training_arrival();
@@ -1080,6 +1231,9 @@ module dhp_tb;
       readback_queue.delete();
       outstanding_words = 0;
       trigger_count = 0;
+      discards = 0;
+      offset = 8'd32;
+      threshold = 8'd10;
       model_reset();
 
       // first ADC cycle after release is a frame marker; the same rows follow a second marker,
@@ -1094,22 +1248,33 @@ module dhp_tb;
           adc_row(pixels, r == 0, 32);
         end
       end
+      // a third marker closes frame 0; its row repeats the last one, so LAST_MEDIAN stays
       model_on = 1'b0;
-      make_row(0, 40, 4, pixels);
       adc_row(pixels, 1'b1, 32);
       model_on = 1'b1;
       adc_idle(4);
       quiet_link(1'b0);
+      link.expect_reset_start();
 
+      // the state after a clean reset, with the rows above counted
       wait_training();
       reg_check(REG_CONTROL, 16'h0000);
+      reg_check(REG_PED_OFFSET, 16'd32);
+      reg_check(REG_THRESHOLD, 16'd10);
       reg_check(REG_STATUS, 16'h0006, 16'h007F);
-      reg_check(REG_TRIGGERS, 16'h0000);
       reg_check(REG_SCRATCH, 16'h0000);
       reg_read(REG_FRAMES, value);
       check(value == 16'd2 || value == 16'd3, $sformatf("FRAMES %0d after reset", value));
+      reg_check(REG_EXTRA_ROWS, value == 16'd2 ? 16'd2 : 16'd0);
+      reg_check(REG_SHORT_FRAMES, value - 16'd1);
+      for (int a = REG_BAD_ROWS; a <= REG_LINK_DISCARDS; a++) begin
+        if (a != REG_EXTRA_ROWS && a != REG_SHORT_FRAMES) reg_check(8'(a), 16'h0000);
+      end
+      reg_check(REG_LAST_MEDIAN, 16'(last_median));
+      reg_check(REG_BIST_FAIL, 16'h0000);
       send_trigger(0, EXPECT_DATA);
       wait_frames_done(100_000.0);
+      reg_check(REG_TRIGGERS, 16'd1);
     end
   endtask
 
@@ -1340,6 +1505,26 @@ module dhp_tb;
     retrain();
     reg_check(REG_CONTROL, 16'h0000);
     reg_check(REG_SCRATCH, 16'h0BAD);
+
+    // EXTRA_ROWS counts to 0xFFFE, stops at 0xFFFF and clears: rows of one word, back to back,
+    // with no frame open
+    wait_adc_idle();
+    for (int i = count_extra_rows; i < 16'hFFFE; i++) adc_cycle(1'b1, 1'b1, {$urandom(), $urandom()});
+    adc_idle(2);
+    wait_adc_idle();
+    core_cycles(20);
+    reg_check(REG_EXTRA_ROWS, 16'hFFFE);
+    for (int step = 0; step < 2; step++) begin
+      for (int i = 0; i < 3; i++) adc_cycle(1'b1, 1'b1, {$urandom(), $urandom()});
+      adc_idle(2);
+      wait_adc_idle();
+      core_cycles(20);
+      reg_check(REG_EXTRA_ROWS, 16'hFFFF);
+    end
+    check(count_extra_rows == 65540, $sformatf("bench sent %0d extra rows", count_extra_rows));
+    reg_check(REG_BAD_ROWS, 16'd0);
+    reg_write(REG_CONTROL, 16'h0008);
+    reg_check(REG_EXTRA_ROWS, 16'h0000);
   endtask
 
   // training phases and arrival delays, then the packet errors
@@ -1545,12 +1730,11 @@ module dhp_tb;
 
   initial begin
     real period;
-    // rst_n falls just after time 0, so that flops start from their random state and the
-    // asynchronous resets see an edge
+    // Flops start in Verilator's state (random with +verilator+rand+reset+2), and an asynchronous
+    // reset that is already low at time 0 would only act at the next clock edge. So rst_n starts
+    // high, and the assertions stay off until chip_reset has applied it.
+    $assertoff;
     rst_n = 1'b1;
-    fork
-      #0.1 rst_n = 1'b0;
-    join_none
     test_mode = 1'b0;
     scan_en = 1'b0;
     bist_en = 1'b0;

@@ -16,6 +16,8 @@ module dhp_tb_adc (
   realtime period = 20.0;
   realtime settle = 4.0;
   bit running = 1'b0;
+  // bus held at 0, with no glitches before it settles
+  bit quiet = 1'b0;
 
   cycle_t queue [$];
   realtime stop_before [$];
@@ -38,6 +40,12 @@ module dhp_tb_adc (
     queued++;
   endfunction
 
+  // drop the cycles not sent yet, keeping the stream position of those that were
+  function automatic void flush();
+    queued -= queue.size();
+    queue.delete();
+  endfunction
+
   // hold the clock low for a while before the next queued cycle
   function automatic void pause(input realtime length);
     stop_before.push_back(length);
@@ -49,6 +57,11 @@ module dhp_tb_adc (
   endfunction
 
   task automatic drive_half(input logic [31:0] value, input logic strobe);
+    if (quiet) begin
+      adc_data = '0;
+      adc_strobe = 1'b0;
+      return;
+    end
     #0.25;
     adc_data = $urandom();
     adc_strobe = 1'($urandom());

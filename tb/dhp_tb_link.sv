@@ -13,6 +13,8 @@ module dhp_tb_link
   realtime clock_period = 16.666;
   int errors = 0;
   int aborted = 0;
+  // the first beat after a chip reset must be coded for a negative running disparity
+  bit reset_start = 1'b0;
 
   LinkFrame data_frames [$];
   LinkFrame readback_frames [$];
@@ -55,8 +57,13 @@ module dhp_tb_link
   // after a reset the lanes start over with a negative disparity
   function automatic void restart();
     aligned = 1'b0;
+    reset_start = 1'b0;
     for (int i = 0; i < 6; i++) rd_known[i] = 1'b0;
     abort_frame("restart");
+  endfunction
+
+  function automatic void expect_reset_start();
+    reset_start = 1'b1;
   endfunction
 
   function automatic void finish_frame();
@@ -101,6 +108,12 @@ module dhp_tb_link
     last_beat_time = $realtime;
     for (int i = 0; i < 6; i++) begin
       symbol[i] = decode_table[lane_shift[i]];
+      // counted even in the lenient time after a restart, which covers this beat
+      if (reset_start && !(symbol[i].valid && symbol[i].k && symbol[i].value == K28_5 && symbol[i].rd_neg)) begin
+        errors++;
+        $display("BENCH ERROR %0t: link: lane %0d starts with %b after reset, not K28.5 at negative disparity",
+                 $realtime, i, lane_shift[i]);
+      end
       if (!symbol[i].valid) begin
         fail($sformatf("lane %0d code violation %b", i, lane_shift[i]));
         bad = 1'b1;
@@ -115,6 +128,7 @@ module dhp_tb_link
       all_idle &= symbol[i].valid && symbol[i].k && symbol[i].value == K28_5;
       all_start &= symbol[i].valid && symbol[i].k && symbol[i].value == K27_7;
     end
+    reset_start = 1'b0;
     if (bad) begin
       abort_frame("code error");
       return;

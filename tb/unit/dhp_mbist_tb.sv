@@ -27,6 +27,7 @@ module dhp_mbist_tb;
     logic        func_rst_n;
     logic        stuck_ped;
     logic        stuck_rowbuf;
+    logic        stuck_ring;
     int          errors = 0;
 
     always #4.1665 clk = ~clk;
@@ -137,13 +138,17 @@ module dhp_mbist_tb;
         .rd_data    (fifo_rdata)
     );
 
-    // planted cell faults: bank 1 word 137 bit 40 stuck at 1, row buffer word 200 bit 50 stuck at 0
+    // planted cell faults: bank 1 word 137 bit 40 stuck at 1, row buffer word 200 bit 50 stuck at 0,
+    // hit ring word 300 bit 7 stuck at 0
     always @(negedge clk) begin
         if (stuck_ped) begin
             g_ped[1].u_bank.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[137][40] = 1'b1;
         end
         if (stuck_rowbuf) begin
             u_rowbuf.u_macro_1.i_SRAM_2P_behavioral_bm_bist.mem_arr[200][18] = 1'b0;
+        end
+        if (stuck_ring) begin
+            u_ring.u_macro_0.i_SRAM_2P_behavioral_bm_bist.mem_arr[300][7] = 1'b0;
         end
     end
 
@@ -241,19 +246,24 @@ module dhp_mbist_tb;
     initial begin
         stuck_ped = 1'b0;
         stuck_rowbuf = 1'b0;
+        stuck_ring = 1'b0;
 
         // clean macros
         reset_chip();
         full_run(10'd0, "clean");
 
-        // planted faults: bank 1 stuck at 1, row buffer macro 1 stuck at 0, FIFO macro 0 port B read bit 3
+        // Planted faults: bank 1 stuck at 1, row buffer macro 1 stuck at 0, hit ring macro 0 stuck at 0,
+        // FIFO macro 0 port B read bit 3. The port B pass reads 0 from every word, so the ring's
+        // cell shows only in the r1 reads of the march on port A.
         reset_chip();
         stuck_ped = 1'b1;
         stuck_rowbuf = 1'b1;
+        stuck_ring = 1'b1;
         force u_fifo.b_dout[3] = 1'b1;
-        full_run(10'b01_00_10_0010, "faults");
+        full_run(10'b01_01_10_0010, "faults");
         stuck_ped = 1'b0;
         stuck_rowbuf = 1'b0;
+        stuck_ring = 1'b0;
         release u_fifo.b_dout[3];
 
         // request withdrawn in mid-march
