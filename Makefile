@@ -122,12 +122,12 @@ $(BUILD)/8_route.odb: $(BUILD)/$(ROUTE_INPUT).odb flow/route.tcl
 # first, then shift
 ECO_DEPS := flow/eco.tcl flow/setup.tcl flow/rc_calibrated.tcl
 $(BUILD)/9_1_eco_func.odb: $(BUILD)/8_route.odb $(ECO_DEPS) constraints/func.sdc
-	$(call run_stage,eco,9_1_eco_func,FLOW_CORNERS='slow typ fast' ECO_MODE=func ECO_INPUT=8_route ECO_OUTPUT=9_1_eco_func)
+	$(call run_stage,eco,9_1_eco_func,FLOW_CORNERS='slow typ fast' ECO_MODE=func ECO_INPUT=8_route ECO_OUTPUT=9_1_eco_func ECO_ROUTE=0)
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_1_eco_func.odb $(ECO_DEPS) constraints/shift.sdc
-	$(call run_stage,eco,9_eco,FLOW_CORNERS='slow typ fast' ECO_MODE=shift ECO_INPUT=9_1_eco_func ECO_OUTPUT=9_eco)
+	$(call run_stage,eco,9_eco,FLOW_CORNERS='slow typ fast' ECO_MODE=shift ECO_INPUT=9_1_eco_func ECO_OUTPUT=9_eco ECO_ROUTE=1)
 
-$(BUILD)/final.odb: $(BUILD)/9_eco.odb flow/final.tcl
+$(BUILD)/final.odb: $(BUILD)/9_eco.odb flow/final.tcl flow/notch_fill.tcl
 	$(call run_stage,final,9_final)
 
 # The kit's sealring.py takes its width along y and its height along x, so the
@@ -151,13 +151,33 @@ clean-flow:
 .PHONY: ci ci-deps model-test bench
 SIGNOFF_CORES ?= 8
 
-ci: ci-deps model-test bench ci-flow
+ci: ci-deps model-test unit bench ci-flow
 
 ci-deps:
 	python3 -m pip install --quiet --disable-pip-version-check pytest
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
+
+# Unit benches, each with the kit's models of the three macros, the pads and
+# the cells that the RTL instantiates
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+  RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+UNIT_DIR := build/unit
+.PHONY: unit
+unit: $(addprefix $(UNIT_DIR)/,$(addsuffix .pass,$(UNIT_BENCHES)))
+
+$(UNIT_DIR)/%.pass: tb/unit/%.sv $(RTL)
+	@mkdir -p $(UNIT_DIR)/$*
+	verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --top-module $* -Mdir $(UNIT_DIR)/$* \
+	  $(SRAM_MODELS) $(RTL) $< > $(UNIT_DIR)/$*.log 2>&1 || { tail -20 $(UNIT_DIR)/$*.log; exit 1; }
+	$(UNIT_DIR)/$*/V$* > $(UNIT_DIR)/$*.run 2>&1; grep -q "BENCH PASS" $(UNIT_DIR)/$*.run || { tail -20 $(UNIT_DIR)/$*.run; exit 1; }
+	@touch $@
 
 bench:
 	signoff run signoff/dhp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)

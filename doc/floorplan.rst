@@ -108,7 +108,7 @@ stay under 70% of the technology LEF's DC current limits.
      - Sizing
    * - pad straps
      - TopMetal2, TopMetal1 for VSS on the north
-     - 40 um
+     - two straps of 20 um, 5 um apart
      - a quarter of the total (29 mA) needs 2.6 um at 11.2 mA/um
    * - core ring
      - TopMetal1 east and west, TopMetal2 north and south
@@ -141,7 +141,10 @@ The ring's VDD line is the outer one. A VDD pad strap therefore runs on
 TopMetal2 straight onto the pad's TopMetal2 pin. A VSS strap crosses the VDD
 line on the other layer: on TopMetal1 under the north ring, and on TopMetal2
 over the east and west rings, where it drops onto a TopMetal1 patch on the
-pad's VSS rail. TopMetal2 lines wider than 5 um keep 5 um from any neighbour
+pad's VSS rail. Each pad connection is a pair of 20 um straps 5 um apart,
+since the kit wants a slot wherever a 30 um square fits in TopMetal1 or
+TopMetal2 (Slt.c), and each rail position is taken from the pad's own outline.
+TopMetal2 lines wider than 5 um keep 5 um from any neighbour
 that runs beside them for more than 50 um (TM2.bR). The straps are 5 um wide so
 that the rule does not apply between them, and the report stage measures it
 on the whole grid.

@@ -49,6 +49,7 @@ dict for {y cells} $rows {
   }
 }
 puts "final: $removed fill cells removed from runs of 10 um and more"
+source $::env(FLOW_DIR)/notch_fill.tcl
 
 # Signal ports
 # The bond pads carry the ports' pins on TopMetal2, above the signal layers.

@@ -206,6 +206,25 @@ def shapes_near(layer_spec, tile, margin, skip_macros):
     return pya.Region(iterator)
 
 
+def blocked_near(pattern, tile):
+    near = pya.Region(tile.enlarged(halo, halo))
+    blocked = pad_keepout & near
+    # fill placed before, which new boxes must keep clear of
+    earlier = fill_boxes[pattern["name"]] & near
+    if not earlier.is_empty():
+        blocked += earlier.sized(int(round(pattern["space"] / dbu)) - 1)
+    if pattern["macros_block"]:
+        blocked += macro_keepout & near
+    if pattern["name"] in ("Activ", "GatPoly"):
+        blocked += cell_keepout & near
+    for blocker, space in pattern["blockers"]:
+        margin = int(round(space / dbu))
+        shapes = shapes_near(blocker, tile, margin, pattern["macros_block"])
+        if not shapes.is_empty():
+            blocked += shapes.sized(margin)
+    return blocked
+
+
 # Fill in tiles
 tile_size = int(round(400.0 / dbu))
 halo = int(round(10.0 / dbu))
@@ -216,22 +235,8 @@ for tile_y in range(die.bottom, die.top, tile_size):
         tile_region = fill_area & pya.Region(tile)
         if tile_region.is_empty():
             continue
-        near = pya.Region(tile.enlarged(halo, halo))
         for pattern in patterns:
-            blocked = pad_keepout & near
-            # fill of the tiles done before, which this tile's boxes must keep clear of
-            earlier = fill_boxes[pattern["name"]] & near
-            if not earlier.is_empty():
-                blocked += earlier.sized(int(round(pattern["space"] / dbu)) - 1)
-            if pattern["macros_block"]:
-                blocked += macro_keepout & near
-            if pattern["name"] in ("Activ", "GatPoly"):
-                blocked += cell_keepout & near
-            for blocker, space in pattern["blockers"]:
-                margin = int(round(space / dbu))
-                shapes = shapes_near(blocker, tile, margin, pattern["macros_block"])
-                if not shapes.is_empty():
-                    blocked += shapes.sized(margin)
+            blocked = blocked_near(pattern, tile)
             placed = pya.Region()
             for size, pitch, offset in pattern["passes"]:
                 if not placed.is_empty():
@@ -241,12 +246,80 @@ for tile_y in range(die.bottom, die.top, tile_size):
             fill_boxes[pattern["name"]] += placed
 log("fill computed")
 
+# Density windows
+# The kit wants 25% of each metal in every 800 um window on a 400 um step, the
+# last row and column flush with the die edge. Over the macros only the gaps
+# between the logic's wires are left, where the fixed grid misses much of the
+# room, so a window under 27% gets a last pass of boxes that KLayout lines up
+# with each open gap, largest first.
+window_size = int(round(800.0 / dbu))
+window_step = int(round(400.0 / dbu))
+window_target = 0.27
+gap_sizes = [(2.0, 2.0), (1.0, 2.0), (2.0, 1.0), (1.0, 1.0)]
+
+
+def window_starts(low, high):
+    starts = list(range(low, high - window_size + 1, window_step))
+    if starts[-1] + window_size < high:
+        starts.append(high - window_size)
+    return starts
+
+
+def gap_fill(pattern, region):
+    scratch_layout = pya.Layout()
+    scratch_layout.dbu = dbu
+    scratch = scratch_layout.create_cell("gaps")
+    fill_layer = scratch_layout.layer(*pattern["fill"])
+    half_space = int(round(pattern["space"] / dbu / 2))
+    # KLayout starts each gap's boxes at a corner of the gap, so the gaps are
+    # first shrunk onto the kit's 5 nm grid.
+    grid = int(round(0.005 / dbu))
+    room = region.sized(half_space).sized(1 - grid).snapped(grid, grid)
+    for width, height in gap_sizes:
+        box = pya.Box(0, 0, int(round(width / dbu)), int(round(height / dbu)))
+        cell = scratch_layout.create_cell(f"gap_{width}_{height}")
+        cell.shapes(fill_layer).insert(box)
+        left = pya.Region()
+        scratch.fill_region(room, cell.cell_index(), box.enlarged(half_space, half_space), None, left,
+                            pya.Vector(), None)
+        room = left
+    # copied out, since a region read from a layout follows that layout
+    boxes = pya.Region()
+    boxes.insert(scratch.begin_shapes_rec(fill_layer))
+    return boxes
+
+
+def drawn_region(pattern):
+    drawn = pya.Region(chip_top.begin_shapes_rec(layer(*pattern["drawn"])))
+    drawn.merge()
+    return drawn
+
+
+drawn_regions = {}
+for pattern in patterns:
+    name = pattern["name"]
+    if not name.startswith("Metal"):
+        continue
+    drawn_regions[name] = drawn_region(pattern)
+    for window_y in window_starts(die.bottom, die.top):
+        for window_x in window_starts(die.left, die.right):
+            window = pya.Box(window_x, window_y, window_x + window_size, window_y + window_size)
+            inside = pya.Region(window)
+            material = (drawn_regions[name] & inside) + (fill_boxes[name] & inside)
+            before = material.merged().area() / window.area()
+            if before >= window_target:
+                continue
+            added = gap_fill(pattern, (fill_area & inside) - blocked_near(pattern, window))
+            fill_boxes[name] += added
+            print(f"gds: {name} window ({window_x * dbu:.0f}, {window_y * dbu:.0f}) {100 * before:.2f}% "
+                  f"+ {100 * added.area() / window.area():.2f}% in {added.count()} gap boxes")
+log("density windows filled")
+
 # Densities over the die, for the record
 die_area = die.area()
 for pattern in patterns:
     name = pattern["name"]
-    drawn = pya.Region(chip_top.begin_shapes_rec(layer(*pattern["drawn"])))
-    drawn.merge()
+    drawn = drawn_regions.pop(name) if name in drawn_regions else drawn_region(pattern)
     fill = fill_boxes[name]
     chip_top.shapes(layer(*pattern["fill"])).insert(fill)
     print(f"gds: {name:10s} drawn {100 * drawn.area() / die_area:5.1f}%  fill {100 * fill.area() / die_area:5.1f}%  "

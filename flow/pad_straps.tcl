@@ -8,8 +8,13 @@ set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
 set die_width [$die xMax]
 set die_height [$die yMax]
-set io_offset [expr {140 * $dbu}]
-set strap_width [expr {40 * $dbu}]
+
+# Each pad gets two straps of 20 um, 5 um apart, rather than one of 40 um,
+# because the kit wants a slit in any top metal wider than 30 um (Slt.c). The
+# two run side by side for over 50 um, so the gap is held at TM2.bR's 5 um.
+set strap_width [expr {20 * $dbu}]
+set strap_gap [expr {5 * $dbu}]
+set strap_span [expr {2 * $strap_width + $strap_gap}]
 set keep_apart [expr {3 * $dbu}]
 
 # Ring lines of a net on one side of the core
@@ -71,7 +76,7 @@ proc other_boxes {net layer} {
 # Widest free span along the edge between low and high, clear of the boxes
 # that reach into the strap's depth range
 proc free_span {low high boxes along depth0 depth1} {
-  global keep_apart strap_width
+  global keep_apart strap_span
   set blocked {}
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
@@ -94,11 +99,18 @@ proc free_span {low high boxes along depth0 depth1} {
     set start [expr {max($start, $b1)}]
   }
   lassign $best s0 s1
-  if {$s1 - $s0 > $strap_width} {
+  if {$s1 - $s0 > $strap_span} {
     set middle [expr {($s0 + $s1) / 2}]
-    set best [list [expr {$middle - $strap_width / 2}] [expr {$middle + $strap_width / 2}]]
+    set best [list [expr {$middle - $strap_span / 2}] [expr {$middle + $strap_span / 2}]]
   }
   return $best
+}
+
+# The pair of straps across a span, as ranges along the edge
+proc strap_pair {span} {
+  global strap_width
+  lassign $span a0 a1
+  return [list [list $a0 [expr {$a0 + $strap_width}]] [list [expr {$a1 - $strap_width}] $a1]]
 }
 
 proc add_box {net layer x0 y0 x1 y1} {
@@ -113,6 +125,8 @@ proc add_box {net layer x0 y0 x1 y1} {
 # and south run on TopMetal1 under the VDD line to the pad's TopMetal1 rail; on
 # the east and west the ring lines are TopMetal1, so VSS goes over the VDD line
 # on TopMetal2 and drops onto a TopMetal1 patch on the rail.
+# The rail is found from the pad's own outline, since the north row of pads
+# sits 0.62 um further from the die edge than the others.
 set straps 0
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
@@ -131,48 +145,56 @@ foreach inst [$block getInsts] {
   lassign [ring_line $net $side] rx0 ry0 rx1 ry1
   switch $side {
     south {
-      set depth0 [expr {$io_offset + $rail0}]
+      set depth0 [expr {[$box yMin] + $rail0}]
       set depth1 $ry1
       set span [free_span [$box xMin] [$box xMax] [other_boxes $net $layer] x $depth0 $depth1]
-      lassign $span a0 a1
-      add_box $net $layer $a0 $depth0 $a1 $depth1
     }
     north {
       set depth0 $ry0
-      set depth1 [expr {$die_height - $io_offset - $rail0}]
+      set depth1 [expr {[$box yMax] - $rail0}]
       set span [free_span [$box xMin] [$box xMax] [other_boxes $net $layer] x $depth0 $depth1]
-      lassign $span a0 a1
-      add_box $net $layer $a0 $depth0 $a1 $depth1
     }
     west {
-      set depth0 [expr {$io_offset + $rail0}]
+      set depth0 [expr {[$box xMin] + $rail0}]
       set depth1 $rx1
       set span [free_span [$box yMin] [$box yMax] [other_boxes $net $layer] y $depth0 $depth1]
-      lassign $span a0 a1
-      add_box $net $layer $depth0 $a0 $depth1 $a1
-      if {$net == "VSS"} {
-        add_box $net TopMetal1 $depth0 $a0 [expr {$io_offset + $rail1}] $a1
-      }
     }
     east {
       set depth0 $rx0
-      set depth1 [expr {$die_width - $io_offset - $rail0}]
+      set depth1 [expr {[$box xMax] - $rail0}]
       set span [free_span [$box yMin] [$box yMax] [other_boxes $net $layer] y $depth0 $depth1]
-      lassign $span a0 a1
-      add_box $net $layer $depth0 $a0 $depth1 $a1
-      if {$net == "VSS"} {
-        add_box $net TopMetal1 [expr {$die_width - $io_offset - $rail1}] $a0 $depth1 $a1
+    }
+  }
+  lassign $span a0 a1
+  if {$a1 - $a0 < $strap_span} {
+    error "no room for the straps to [$inst getName]: [expr {($a1 - $a0) / double($dbu)}] um free"
+  }
+  foreach pair [strap_pair $span] {
+    lassign $pair b0 b1
+    switch $side {
+      south - north {
+        add_box $net $layer $b0 $depth0 $b1 $depth1
+      }
+      west {
+        add_box $net $layer $depth0 $b0 $depth1 $b1
+        if {$net == "VSS"} {
+          add_box $net TopMetal1 $depth0 $b0 [expr {[$box xMin] + $rail1}] $b1
+        }
+      }
+      east {
+        add_box $net $layer $depth0 $b0 $depth1 $b1
+        if {$net == "VSS"} {
+          add_box $net TopMetal1 [expr {[$box xMax] - $rail1}] $b0 $depth1 $b1
+        }
       }
     }
   }
-  if {$a1 - $a0 < 10 * $dbu} {
-    error "no room for the strap to [$inst getName]"
-  }
-  puts [format "pad strap: %-14s %-5s %s %s %.1f um wide" [$inst getName] $side $net $layer [expr {($a1 - $a0) / double($dbu)}]]
+  puts [format "pad strap: %-14s %-5s %s %s 2 x %.1f um, %.1f to %.1f" [$inst getName] $side $net $layer \
+    [expr {$strap_width / double($dbu)}] [expr {$a0 / double($dbu)}] [expr {$a1 / double($dbu)}]]
   incr straps
 }
 if {$straps != 12} {
-  error "$straps pad straps, expected 12"
+  error "$straps pads with straps, expected 12"
 }
 
 # Vias where the straps cross ring lines and patches of their own net
