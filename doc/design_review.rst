@@ -164,3 +164,33 @@ Found while building
      - The linkreset run holds a copy back with ``link_reset`` and raises
        ``test_mode``.
      - ``linkreset``
+   * - The pedestal word of the read bank and the pixel word were selected
+       over 64 bits by one register each, with the four banks spread along
+       the core, so the selects fanned out over 3.5 mm in front of the
+       adders (setup -2.10 ns in run ``s3``).
+     - high
+     - The pixel word runs through a line of registers loaded one cycle
+       apart, each bank has a read enable per byte, and the banks are
+       combined in pairs into registers between them. The latency is
+       unchanged.
+     - unit bench ``dhp_ped_tb``, every bench run, the release run's timing
+   * - Synthesis merged the equal BIST input registers of all ten macro
+       wrappers into one set that drove every macro's BIST pins (BIST
+       address slew at bank 1 in run ``s3``).
+     - medium
+     - Each wrapper's BIST registers are kept.
+     - ``bist`` run, the release run's electrical check
+   * - The BIST fail flag ORed the compares of all ten macros in front of one
+       register, and the row buffer's read select drove all 64 bits of its
+       read word along both macros (setup -0.68 ns in run ``p4``).
+     - medium
+     - The fail flag is the OR of the registered fail map, and the row
+       buffer's select is copied per byte. Both keep their outputs cycle for
+       cycle.
+     - unit benches ``dhp_mbist_tb`` and ``dhp_cm_tb``, ``bist`` run
+   * - A status counter was never driven to its saturation, and no run
+       started from a random state.
+     - medium
+     - The registers run drives ``EXTRA_ROWS`` to 0xFFFF, and the resets run
+       starts from a random state with every reset at its shortest.
+     - ``registers``, ``resets``

@@ -30,6 +30,23 @@ foreach row [$block getRows] {
   dict lappend edge_lines [$box yMax] $y
 }
 
+# Row pieces of each line, since macros cut the rows
+set row_pieces {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_pieces [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc in_row {x width y} {
+  global row_pieces
+  foreach piece [dict get $row_pieces $y] {
+    if {$x >= [lindex $piece 0] && $x + $width <= [lindex $piece 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Occupied stretches of each line
 set spans {}
 foreach inst [$block getInsts] {
@@ -87,7 +104,7 @@ dict for {edge lines} $edge_lines {
         }
         set x $x_end
         foreach master $fill_masters {
-          while {$x + [$master getWidth] <= $x_start} {
+          while {$x + [$master getWidth] <= $x_start && [in_row $x [$master getWidth] $y]} {
             set inst [odb::dbInst_create $block $master "notch_fill_$added"]
             $inst setOrient [dict get $orients $y]
             $inst setLocation $x $y
