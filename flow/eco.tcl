@@ -1,7 +1,7 @@
 # Hold and electrical ECO on the routed database, one mode at every corner
 # ECO_MODE names the mode and its SDC, ECO_INPUT and ECO_OUTPUT the databases.
-# The stage runs once for func (which bist shares) and then for shift, each
-# time on the extracted wires of the database before.
+# The stage runs once for func (which bist shares) and then for shift, which
+# also routes (ECO_ROUTE).
 
 source $::env(FLOW_DIR)/setup.tcl
 set mode $::env(ECO_MODE)
@@ -112,99 +112,42 @@ foreach net [$block getNets] {
   }
 }
 set added [expr {[llength [$block getInsts]] - [dict size $before_insts]}]
-puts "eco: $mode, $added cells added, $changed_nets nets rerouted"
+puts "eco: $mode, $added cells added, $changed_nets nets lost their wires"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_$name.rpt
 
-# Routing of the changed nets
-# Antenna repair on kept detailed wires inserts diodes only: its jumpers
-# rewrite kept wires into steps that the router cannot read back (DRT-1010).
-repair_antennas -diode_only -ratio_margin 20
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
-global_connect
-check_placement
-# Nets whose drivers the repairs resized keep their wires but lose their
-# wiring type, which the router refuses (DRT-0310), so they are routed again.
-set unrouted 0
-set untyped 0
-foreach net [$block getNets] {
-  if {[$net getWire] != "NULL" && [$net getWireType] == "NONE"} {
-    odb::dbWire_destroy [$net getWire]
-    incr untyped
-  }
-  if {[$net getWire] == "NULL" && [$net getSigType] in {SIGNAL CLOCK}
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
-}
-puts "eco: $unrouted nets to route, $untyped of them without a wiring type"
-
-# The router stops on a pin that it finds no access to (DRT-1231), on a net
-# without a wiring type (DRT-0310), and on
-# kept wires that it reads as diagonal (DRT-1010: the short stubs into the
-# FIFO macros' pins, which it drew itself). The error carries only its number,
-# so the nets are read from the log, lose their wires, and the route runs
-# again, up to three times.
-set route_args [list -output_drc $report_dir/${name}_drc.rpt -save_guide_updates -verbose 1]
-proc route_changed {} {
-  global route_args block build_dir name
-  set log_file $build_dir/logs/$name.log
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    flush stdout
-    set start [file size $log_file]
-    if {![catch {detailed_route {*}$route_args} message]} {
-      return
-    }
-    flush stdout
-    set log [open $log_file]
-    seek $log $start
-    set nets {}
-    foreach line [split [read $log] \n] {
-      if {[regexp {DRT-1010.* on net (\S+)} $line -> net_name]
-          || [regexp {DRT-0310\] Unsupported net wiring \S+ for net (\S+)} $line -> net_name]} {
-        set net [$block findNet [string map {\\ {}} $net_name]]
-        if {$net == "NULL"} {
-          set net [$block findNet $net_name]
-        }
-        if {$net != "NULL"} {
-          lappend nets $net
-        } else {
-          puts "eco: net $net_name not found"
-        }
-      } elseif {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-        set pin [string map {\\ {}} $pin]
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst != "NULL"} {
-          lappend nets [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        } else {
-          puts "eco: instance of $pin not found"
-        }
-      }
-    }
-    close $log
-    set nets [lsort -unique [lsearch -all -inline -exact -not $nets NULL]]
-    if {$nets == {} || $attempt == 3} {
-      error "eco: detailed route stopped: $message"
-    }
-    puts "eco: detailed route stopped ($message), [llength $nets] nets routed again"
-    foreach net $nets {
-      if {[$net getWire] != "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+# Routing
+# A round that is not the last leaves its changed nets unrouted. The next
+# round extracts the rest, so those nets count without wire there, which
+# shortens hold paths and errs on the safe side. The last round routes every
+# net again on the global routes: detailed routing of the changed nets alone
+# stopped on kept wires that it read back as diagonal steps (DRT-1010), on
+# nets whose wiring type the repairs had cleared (DRT-0310) and on pins that
+# it found no access to (DRT-1231), and a second call in the same session
+# crashed.
+if {$::env(ECO_ROUTE)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-}
-route_changed
-set round 0
-while {[check_antennas -report_file $report_dir/${name}_antenna_$round.rpt] > 0 && $round < 3} {
-  incr round
-  remove_fillers
-  repair_antennas -diode_only -ratio_margin 10
+  repair_antennas -iterations 5 -ratio_margin 20
+  set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   filler_placement $fill_cells
   global_connect
-  route_changed
+  check_placement
+  set route_args [list -output_drc $report_dir/${name}_drc.rpt -save_guide_updates -verbose 1]
+  detailed_route {*}$route_args
+  set round 0
+  while {[check_antennas -report_file $report_dir/${name}_antenna_$round.rpt] > 0 && $round < 3} {
+    incr round
+    remove_fillers
+    repair_antennas -iterations 5 -ratio_margin 10
+    filler_placement $fill_cells
+    global_connect
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $report_dir/${name}_antenna.rpt
+  global_connect
 }
-global_connect
 
 write_stage $name
