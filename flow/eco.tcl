@@ -53,6 +53,7 @@ foreach inst [$block getInsts] {
 # whose global route misses a pin (RSZ-0074, seen on a row buffer select), so
 # each repair ends there with what it has done, and the log says so.
 global_route -start_incremental
+remove_rebuffer_chains
 repair_design -slew_margin 10 -cap_margin 10
 foreach repair {
   {repair_timing -hold -hold_margin 0.05}
