@@ -225,7 +225,33 @@ check-reset-netlist: $(BUILD)/final.odb
 	python3 signoff/checks/reset_xcheck.py --netlist $(BUILD)/final.v
 
 check-scan: $(BUILD)/final.odb
-	python3 signoff/checks/scan_shift.py $(BUILD)/final.v --simulator verilator
+	python3 signoff/checks/scan_shift.py $(BUILD)/final.v --chains $(BUILD)/scan_chains.json --simulator verilator
+
+# Gate-level runs with the routed SDF of the slow and fast corners, in Icarus
+# (Verilator reads no SDF). They take about 80 minutes one after another, so
+# make signoff leaves them out and make check-sdf -j 4 runs them.
+SIM_SDF := $(BUILD)/sdf
+SDF_CHECKS := check-scan-slow check-scan-fast check-bist-slow check-bist-fast
+.PHONY: check-sdf $(SDF_CHECKS)
+check-sdf: $(SDF_CHECKS)
+
+$(SIM_SDF)/%.sdf: $(BUILD)/final.odb $(SIGNOFF_DIR)/parasitics/%.spef signoff/checks/scan_shift_sdf.py \
+    signoff/checks/scan_shift_sdf.tcl
+	$(PIN) python3 signoff/checks/scan_shift_sdf.py $(BUILD)/final.v $(SIGNOFF_DIR)/parasitics/$*.spef $* $@
+
+check-scan-slow: $(SIM_SDF)/slow_1p08V_125C.sdf
+	$(PIN) python3 signoff/checks/scan_shift.py $(BUILD)/final.v --chains $(BUILD)/scan_chains.json \
+	  --sdf $< --delay max --patterns random --flush-cycles 1100
+
+check-scan-fast: $(SIM_SDF)/fast_1p32V_m40C.sdf
+	$(PIN) python3 signoff/checks/scan_shift.py $(BUILD)/final.v --chains $(BUILD)/scan_chains.json \
+	  --sdf $< --delay min --patterns random --flush-cycles 1100
+
+check-bist-slow: $(SIM_SDF)/slow_1p08V_125C.sdf
+	$(PIN) python3 signoff/checks/mbist.py --netlist $(BUILD)/final.v --sdf $< --delay max
+
+check-bist-fast: $(SIM_SDF)/fast_1p32V_m40C.sdf
+	$(PIN) python3 signoff/checks/mbist.py --netlist $(BUILD)/final.v --sdf $< --delay min
 
 check-bist: $(BUILD)/final.odb
 	python3 signoff/checks/mbist.py --netlist $(BUILD)/final.v

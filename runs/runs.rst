@@ -87,3 +87,37 @@ column.
      - 822,390
      - 43,702
      - r08
+   * - p4 closure pass, fitted wire model, ECO stage
+     - ``d035376`` RTL, flow to ``c78ecfd``
+     - final database (GDS stopped)
+     - -0.643 (func, flow extraction)
+     -
+     - 0.006 (func, fast), shift repaired in the ECO
+     - 0
+     - 0 (router)
+     -
+     -
+     - r11
+   * - wire model fit on the ``s3`` database
+     - ``63266ff``
+     - extraction only
+     - -2.095 (equal to sign-off)
+     -
+     - -0.166 (equal to sign-off)
+     -
+     -
+     -
+     -
+     - r09
+   * - DRC rebuild from the ``s3`` grid
+     - ``e1b6773``
+     - GDS, sign-off's drc step
+     -
+     -
+     -
+     - 0
+     - the six rules of ``s3`` clean, ``pSD.b`` 1
+     -
+     -
+     - r10
+

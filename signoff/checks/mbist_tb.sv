@@ -39,6 +39,14 @@ module mbist_tb;
     .bist_en   (bist_en)
   );
 
+  // routed delays when the runner gives an SDF
+  initial begin
+    string sdf_file;
+    if ($value$plusargs("sdf=%s", sdf_file)) begin
+      $sdf_annotate(sdf_file, dut);
+    end
+  end
+
   always #(CORE_PERIOD_NS / 2.0) core_clk = !core_clk;
 
   initial begin
@@ -89,7 +97,9 @@ module mbist_tb;
   initial begin
     int cycles;
     int seed = 1;
+    logic [1:0] expected = 2'b01;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("expected=%b", expected));
     void'($urandom(seed));
 
     #50.0;
@@ -130,8 +140,8 @@ module mbist_tb;
     // result holds while bist_en stays high
     repeat (HOLD_CYCLES) begin
       @(negedge core_clk);
-      if (lnk_data[1:0] !== 2'b01) begin
-        error($sformatf("done and fail read %b after the test, expected 01", lnk_data[1:0]));
+      if (lnk_data[1:0] !== expected) begin
+        error($sformatf("done and fail read %b after the test, expected %b", lnk_data[1:0], expected));
       end
     end
 

@@ -23,6 +23,16 @@ module scan_shift_tb #(
   int length [CHAINS];
   int errors = 0;
 
+  // routed delays when the runner gives an SDF (Icarus only)
+`ifndef VERILATOR
+  initial begin
+    string sdf_file;
+    if ($value$plusargs("sdf=%s", sdf_file)) begin
+      $sdf_annotate(sdf_file, dut.chip);
+    end
+  end
+`endif
+
   // Inputs change 5 ns after the rising edge and outputs are read 5 ns before the next one,
   // so that chains holding falling-edge flops are read when stable.
   task automatic cycle(input logic [CHAINS-1:0] value, output logic [CHAINS-1:0] sample);
@@ -51,6 +61,8 @@ module scan_shift_tb #(
     logic [CHAINS-1:0] sample;
     int found;
     int longest;
+    int flush_cycles;
+    logic [PATTERNS-1:0] patterns = '1;
     int seed = 1;
     void'($value$plusargs("seed=%d", seed));
     clk = 1'b1;
@@ -90,11 +102,18 @@ module scan_shift_tb #(
     end
 
     // flush every pattern through every chain at once
+    flush_cycles = 2 * longest + 32;
+    void'($value$plusargs("flush_cycles=%d", flush_cycles));
+    void'($value$plusargs("patterns=%b", patterns));
     if (errors == 0) begin
       for (int p = 0; p < PATTERNS; p++) begin
         int mismatches = 0;
         logic [CHAINS-1:0] value;
-        for (int t = 0; t < 2 * longest + 32; t++) begin
+        if (!patterns[p]) begin
+          $display("SCAN_SHIFT %s: not run", pattern_name[p]);
+          continue;
+        end
+        for (int t = 0; t < flush_cycles; t++) begin
           for (int c = 0; c < CHAINS; c++) begin
             value[c] = pattern_bit(p, c, t, seed);
           end
@@ -109,7 +128,7 @@ module scan_shift_tb #(
             end
           end
         end
-        $display("SCAN_SHIFT %s: %0d mismatches", pattern_name[p], mismatches);
+        $display("SCAN_SHIFT %s: %0d mismatches in %0d cycles", pattern_name[p], mismatches, flush_cycles);
         errors += mismatches;
       end
     end

@@ -1,0 +1,391 @@
+Integration notes
+=================
+
+Waikato-DHP is a pad-limited chip of 4240 x 1810.62 um with 67 bond pads. A
+module carries four of them, each next to its ADC companion chip, which it
+reads over the south edge, while the links, the command lane and the core
+clock use the north edge. The pins and their protocols are specified in the
+Waikato-DHP interface, and the bond pads with their positions are listed in
+the pad order table (Pad order).
+
+**The design is not signed off.** The figures here are from the last full
+sign-off, run ``s3`` (RTL at commit ``f73e42e``), which ended in
+``SIGNOFF FAIL``. The open items are listed at the end. The release run will
+update every figure.
+
+Supplies
+--------
+
+The core runs from ``VDD`` and ``VSS`` at 1.2 V (1.08 V to 1.32 V over the
+corners), and the pad ring from ``IOVDD`` and ``IOVSS`` at 3.3 V. The core is
+fed only through its twelve core supply pads, two ``VDD`` and two ``VSS`` on
+each of the north, east and west edges, and none on the south. Every edge
+carries one ``IOVDD`` and one ``IOVSS`` pad.
+
+At the peak workload (ADC at full rate, every row at the hit limit, triggers
+paced by the links) the chip draws 79.30 mW at the typical corner. The core
+grid carries 67.24 mW of it, or 56.0 mA at 1.2 V. The table gives each core
+supply pad's share from sign-off's static IR analysis of run ``s3``, as the
+current through the pad's connection to the grid, and the same at the
+specification's design point of 1.25 times the peak power. The analysis is
+described in the power document (Power and IR drop).
+
+.. list-table:: Core supply pad currents, run ``s3``
+   :header-rows: 1
+
+   * - Pad
+     - Net
+     - Edge
+     - Bond pad centre (um)
+     - At peak (mA)
+     - At 1.25 x peak (mA)
+   * - ``u_pad_vdd_w0``
+     - ``VDD``
+     - west
+     - 105, 393
+     - 11.06
+     - 13.83
+   * - ``u_pad_vdd_w1``
+     - ``VDD``
+     - west
+     - 105, 1417
+     - 4.73
+     - 5.91
+   * - ``u_pad_vdd_n0``
+     - ``VDD``
+     - north
+     - 440, 1705
+     - 11.74
+     - 14.67
+   * - ``u_pad_vdd_n1``
+     - ``VDD``
+     - north
+     - 3800, 1705
+     - 11.21
+     - 14.01
+   * - ``u_pad_vdd_e0``
+     - ``VDD``
+     - east
+     - 4135, 393
+     - 12.07
+     - 15.08
+   * - ``u_pad_vdd_e1``
+     - ``VDD``
+     - east
+     - 4135, 1417
+     - 5.23
+     - 6.54
+   * - ``u_pad_vss_w0``
+     - ``VSS``
+     - west
+     - 105, 539
+     - 9.40
+     - 11.75
+   * - ``u_pad_vss_w1``
+     - ``VSS``
+     - west
+     - 105, 1271
+     - 8.21
+     - 10.26
+   * - ``u_pad_vss_n0``
+     - ``VSS``
+     - north
+     - 680, 1705
+     - 10.16
+     - 12.69
+   * - ``u_pad_vss_n1``
+     - ``VSS``
+     - north
+     - 3560, 1705
+     - 9.73
+     - 12.16
+   * - ``u_pad_vss_e0``
+     - ``VSS``
+     - east
+     - 4135, 539
+     - 10.42
+     - 13.02
+   * - ``u_pad_vss_e1``
+     - ``VSS``
+     - east
+     - 4135, 1271
+     - 8.13
+     - 10.16
+
+Each net totals 56.0 mA (70.0 mA at 1.25 times). The ``VDD`` pads on the
+north edge and the lower pads of the east and west edges, nearest the receiver
+and the pedestal banks, carry 11 to 12 mA each, and the upper ``VDD`` pads of
+the east and west edges about 5 mA. The ``VSS`` pads share more evenly. The
+static drop on the chip at the peak workload is 7.40 mV on ``VDD`` and 7.19 mV
+on ``VSS`` (0.62% and 0.60% of 1.2 V). The specification's 2% covers the
+chip's grid alone, so any drop on the module comes on top of it.
+
+The currents are split by the solver from a static load, so they say nothing
+about transients, and a module's decoupling should allow for the clock's
+edges. The pad ring's own 12.06 mW (11.91 mW of it in the seven link outputs
+into 5 pF each) is drawn from the pad supplies and is not split by pad. Neither
+``IOVDD`` nor ``IOVSS`` was analysed for drop.
+
+Clocks at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Frequency
+     - Relation
+   * - ``core_clk``
+     - in
+     - 120 MHz (8.333 ns); 25 MHz (40 ns) in scan shift
+     - the reference of the command lane and of every core register
+   * - ``adc_clk``
+     - in
+     - 50 MHz from the ADC (timed at 19.75 ns)
+     - asynchronous to ``core_clk``; ``adc_data`` and ``adc_strobe`` are double data rate against it
+   * - ``lnk_clk``
+     - out
+     - 60 MHz (16.667 ns), ``core_clk`` divided by two; ``core_clk`` itself in test mode
+     - forwarded with the six ``lnk_data`` lanes
+
+The ADC launches each half of its word on an ``adc_clk`` edge, and the data
+must settle within 4 ns of that edge and hold until the next one. The chip
+captures the rising half on the falling edge and the falling half on the next
+rising edge, so the module must route ``adc_clk`` and the 33 data and strobe
+lines to within that budget of each other.
+
+``lnk_clk`` is the chip's ``clk_link``, the divided core clock, and leaves
+through the same kind of output pad as the data. Every lane changes after a
+rising edge of ``lnk_clk`` and is sampled by the receiving end at the next
+rising edge, a full period later. The constraints time the lanes for 7.5 ns of
+set-up before that edge (the specification's link output budget), with the
+board's 5 pF on every output. The divider restarts when ``rst_n`` is
+released, so the phase of ``lnk_clk`` against ``core_clk`` is fixed after
+reset: its rising edges follow the core edges at which the divider is low.
+
+``cmd_in`` is system-synchronous to ``core_clk``. Each bit lasts exactly three
+core periods with its boundary on a rising ``core_clk`` edge, and the line
+must settle within 12 ns of the boundary. The chip finds the sampling phase by
+training, so the module only has to keep the skew between ``core_clk`` and
+``cmd_in`` at the chip within that 12 ns.
+
+Reset and start-up
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Minimum length
+     - Condition
+   * - ``rst_n``
+     - pin, low active, asynchronous
+     - 100 ns
+     - ``core_clk`` and ``adc_clk`` running
+   * - ``CONTROL.rx_reset``
+     - register write over the command lane
+     - 200 ns
+     - ``adc_clk`` running
+   * - ``CONTROL.link_reset``
+     - register write over the command lane
+     - 100 ns
+     -
+   * - ``bist_en``
+     - pin, asynchronous
+     - the test's own length (about 5,700 core cycles)
+     - holds the functional units in reset while high
+
+The minimum lengths are derived in the specification (Waikato-DHP
+specification, Resets). A module starts a chip as follows:
+
+1. Power both supplies, hold ``test_mode``, ``scan_en`` and ``bist_en`` low,
+   and start ``core_clk`` and ``adc_clk``.
+2. Hold ``rst_n`` low for at least 100 ns, then release it. The links start
+   sending idle beats, and ``lnk_clk`` runs.
+3. Send idle commas (K28.5) on ``cmd_in`` for at least 1,536 core cycles
+   (12.8 us) while the command lane trains. ``STATUS.trained`` reads 1 once a
+   phase is chosen and the first comma has aligned the symbols.
+4. Load the pedestal table, which ``rst_n`` does not clear: a pedestal fill
+   packet sets every pedestal in at most 1,024 core cycles, and pedestal row
+   packets then upload the rows that differ. A full upload takes about 4 ms.
+5. Write ``PED_OFFSET`` and ``THRESHOLD`` if the defaults (32 and 10) do not
+   suit, then let the ADC send. The receiver opens the first frame at the
+   first frame marker.
+
+Training repeats by itself until a phase qualifies, and ``CONTROL.retrain``
+starts it again at any time. The interface document gives the phase choice
+and the packet formats (Waikato-DHP interface, Command lane).
+
+Scan test
+---------
+
+Scan uses six chains that share the ADC and link pads. The tester drives
+``core_clk`` at 25 MHz at most, and ``test_mode`` puts the ADC and link clock
+domains on ``core_clk`` and passes ``rst_n`` around every reset synchronizer.
+
+.. list-table:: Scan chains of run ``s3``
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+     - Lockup latches
+     - Shift cycles
+   * - 0
+     - ``adc_data[0]``
+     - ``lnk_data[0]``
+     - 1,033
+     - 1
+     - 1,032
+   * - 1
+     - ``adc_data[1]``
+     - ``lnk_data[1]``
+     - 1,032
+     - 1
+     - 1,031
+   * - 2
+     - ``adc_data[2]``
+     - ``lnk_data[2]``
+     - 1,032
+     - 1
+     - 1,031
+   * - 3
+     - ``adc_data[3]``
+     - ``lnk_data[3]``
+     - 1,032
+     - 2
+     - 1,031
+   * - 4
+     - ``adc_data[4]``
+     - ``lnk_data[4]``
+     - 1,032
+     - 1
+     - 1,031
+   * - 5
+     - ``adc_data[5]``
+     - ``lnk_data[5]``
+     - 1,032
+     - 1
+     - 1,031
+
+Every chain starts with falling-edge flops of the receiver's capture stage.
+The first of them takes a bit on the falling edge of the cycle in which the
+tester drives it, so a chain shifts in one cycle fewer than it has flops. The flow writes the
+chains with every cell in order to ``scan_chains.json`` in the build folder.
+
+To shift, the tester holds ``bist_en`` low and ``rst_n`` high, sets
+``test_mode`` and ``scan_en`` to 1, and clocks ``core_clk``. It drives the scan
+inputs after a rising edge and reads the scan outputs before the next one.
+The shift constraints give the tester 10 ns of the 40 ns period at the inputs
+and 10 ns at the outputs. A capture
+cycle is one ``core_clk`` period with ``scan_en`` low and ``test_mode`` still
+high. Every other input pin should be held steady through the test. To leave
+scan, the tester lowers ``scan_en`` and ``test_mode`` and then resets the chip
+with ``rst_n``, since the registers hold scan data.
+
+The project has no test patterns yet. The chains are checked by flushing
+them, which the test results record (Test simulations on the final netlist).
+
+Memory BIST
+-----------
+
+BIST runs at speed in the functional setting: ``test_mode`` and ``scan_en``
+low, ``core_clk`` at 120 MHz, and ``rst_n`` released at least once since power
+up.
+
+1. Raise ``bist_en``. It is synchronized inside, so its edge may come at any
+   time. The ADC may keep streaming, since the functional units are held in
+   reset while ``bist_en`` is high.
+2. Watch ``lnk_data[0]`` (done) and ``lnk_data[1]`` (fail). Both read 0 while
+   the test runs, and the other four lanes stay at 0. Done rises about 5,700 core cycles (48 us) after
+   ``bist_en`` (5,650 in the netlist simulation). Fail rises during the test
+   at the first mismatch and stays high. Both come from registers on
+   ``clk_link``, so they can be sampled with ``lnk_clk``.
+3. Lower ``bist_en``. The links go back to idle beats, and the result stays
+   in ``STATUS`` (bit 3 ``bist_done``, bit 4 ``bist_fail``) and in
+   ``BIST_FAIL`` (one bit a macro) until the next ``rst_n``. A register read
+   packet on ``cmd_in`` returns them in a read-back frame.
+
+The test runs once after each ``rst_n``. Raising ``bist_en`` again only holds
+the units and shows the kept result. If ``bist_en`` falls before done, the
+test stops and ``bist_done`` stays 0. ``test_mode`` and ``bist_en`` must never
+be high together.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the final database and sign-off's
+parasitics into ``views/`` in the build folder, and reads each back with the
+tool that would use it. Nothing of it is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corners or modes
+   * - Layout with pad ring, seal ring and fill
+     - ``dhp_chip.gds``
+     -
+   * - Abstract with the bond pads as pins
+     - ``dhp_chip.lef``
+     -
+   * - Timing model of the ports
+     - ``dhp_chip_<corner>.lib``
+     - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
+   * - Final netlist without and with supply pins
+     - ``dhp_chip.v``, ``dhp_chip.pg.v``
+     -
+   * - Parasitics
+     - ``dhp_chip_<corner>.spef``
+     - the same three corners
+   * - Constraints
+     - ``dhp_chip_<mode>.sdc``
+     - ``func``, ``shift``, ``bist``
+   * - Pad order
+     - ``pad_order.rst``
+     - checked against the committed table
+
+Each timing model is written in a session with only its corner loaded, from
+the functional constraints without the board's driving cell. The corners are
+the kit's: slow at 1.08 V and 125 C, typical at 1.2 V and 25 C, fast at 1.32 V
+and -40 C (the SRAMs' fast view is at -55 C). The SDF for gate-level
+simulation is not a view. The simulations write their own from the same
+netlist and parasitics.
+
+Open items
+----------
+
+Run ``s3`` left these misses, each with its figure in ``signoff/pending``. The
+last column says what they mean on the module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Effect for integration
+   * - Setup at the slow corner
+     - -2.095 ns, 130 endpoints in the pedestal unit
+     - the core may not run at 120 MHz at 1.08 V and 125 C
+   * - Hold
+     - -0.376 ns worst, ``adc_data`` to the capture flops in shift mode and FIFO write data into the macro, at the fast corner
+     - scan shift and the triggered-frame FIFO may fail at the fast corner
+   * - Scan chain 1 at the fast corner
+     - two scan links in the pedestal unit miss hold by 8 ps and 1 ps, and the chain loses two bits in the simulation with routed delays
+     - scan shift of chain 1 fails at the fast corner until they are repaired
+   * - Slew and capacitance
+     - 45 pins over slew (worst 3.91 ns), pedestal ``DOUT`` up to 79 fF against 64
+     - timing figures on those nets are uncertain
+   * - Clock slew
+     - 215 ps against 150 ps at two clock pins of a pedestal bank's read registers
+     -
+   * - DRC
+     - six rules: ``M2Fil.h`` and ``M3Fil.h`` (one density window each), ``NW.b`` (24 notches), ``Slt.c.TM1`` (2) and ``Slt.c.TM2`` (10) pad straps without slits, ``TM1.b`` (2 notches)
+     - the GDS is not ready for tape-out
+
+The gate-level simulations list their own limits in the test results (Test
+simulations on the final netlist).

@@ -1,0 +1,297 @@
+Test simulations on the final netlist
+=====================================
+
+Three of the project's own checks simulate the chip from its pins: the scan
+shift check flushes the six scan chains, the memory BIST check runs the march
+test to done, and the reset check looks for unknown outputs after reset in a
+four-state simulation. They run in ``make signoff`` after the sign-off
+command. This page gives their results on the final netlist of run ``s3`` (RTL
+at commit ``f73e42e``, flow at ``8c8de9e``), with the routed delays from that
+run's extracted parasitics where the simulator can use them.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Simulator and models
+     - Delays
+     - Result
+   * - Scan shift
+     - Verilator, cells built from the kit Liberty
+     - none
+     - PASS: six chains, lengths as the flow's chain list, 0, 1, 0011 and random flushed with 0 mismatches in 4 x 2,096 cycles
+   * - Scan shift
+     - Icarus, the kit's cell models
+     - SDF, slow corner (max)
+     - PASS: six chains, lengths as the flow's chain list, random flush with 0 mismatches in 1,100 cycles, no SDF error
+   * - Scan shift
+     - Icarus, the kit's cell models
+     - SDF, fast corner (min)
+     - FAIL: chain 1 shifts in 1,029 cycles for 1,031 and shows 10 mismatches in the random flush, the other five chains pass (see below)
+   * - Memory BIST
+     - Icarus, cells built from the kit Liberty, the kit's SRAM models
+     - none
+     - PASS: done 5,650 core cycles after ``bist_en`` rose, fail 0
+   * - Memory BIST
+     - Icarus, the kit's cell and SRAM models
+     - SDF, slow corner (max)
+     - PASS: done 5,653 core cycles after ``bist_en`` rose, fail 0, no SDF error
+   * - Memory BIST
+     - Icarus, the kit's cell and SRAM models
+     - SDF, fast corner (min)
+     - PASS: done 5,652 core cycles after ``bist_en`` rose, fail 0, no SDF error
+   * - Reset, four-state
+     - Icarus, RTL as Yosys reads it
+     - none
+     - PASS: no unknown on ``lnk_clk`` from 1 ns after ``rst_n`` falls, nor on ``lnk_data`` from 16 cycles after release, 300 ``lnk_clk`` edges in 600 cycles
+   * - Reset, four-state
+     - Icarus, the kit's cell models
+     - none
+     - PASS: as on the RTL
+
+Scan chains
+-----------
+
+The flow writes every chain with its cells in order into ``scan_chains.json``
+in the build folder, and the scan check reads the chains from it. It works out
+from the cells' clock edges how many shift cycles each chain must take, and
+fails when a chain shows another length. A chain starts with falling-edge
+flops of the receiver's capture stage. The first of them takes a bit on the
+falling edge of the cycle in which the testbench drives it, so every chain
+shifts in one cycle fewer than it has flops. A lockup latch adds no cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops (falling edge)
+     - Lockup latches
+     - Shift cycles expected
+     - Measured
+   * - 0
+     - ``adc_data[0]``
+     - ``lnk_data[0]``
+     - 1,033 (7)
+     - 1
+     - 1,032
+     - 1,032
+   * - 1
+     - ``adc_data[1]``
+     - ``lnk_data[1]``
+     - 1,032 (4)
+     - 1
+     - 1,031
+     - 1,031
+   * - 2
+     - ``adc_data[2]``
+     - ``lnk_data[2]``
+     - 1,032 (3)
+     - 1
+     - 1,031
+     - 1,031
+   * - 3
+     - ``adc_data[3]``
+     - ``lnk_data[3]``
+     - 1,032 (7)
+     - 2
+     - 1,031
+     - 1,031
+   * - 4
+     - ``adc_data[4]``
+     - ``lnk_data[4]``
+     - 1,032 (6)
+     - 1
+     - 1,031
+     - 1,031
+   * - 5
+     - ``adc_data[5]``
+     - ``lnk_data[5]``
+     - 1,032 (6)
+     - 1
+     - 1,031
+     - 1,031
+
+The check first fills every chain with zeros for the longest length and 16
+cycles more, then shifts ones until each output turns, which measures the
+length. It then shifts four patterns through all chains at once (all 0, all 1,
+0011 and a random pattern from the seed) and compares every bit that comes
+out with the bit shifted in one length earlier. Shift mode is held with
+``test_mode``, ``scan_en`` and ``rst_n`` at 1 and every other input at 0.
+``core_clk`` runs at 40 ns, the inputs change 5 ns after a rising edge, and
+the outputs are read 5 ns before the next one.
+
+Routed delays
+-------------
+
+The SDF of each corner is written by OpenSTA from the final netlist, the
+corner's Liberty (standard cells, pads and SRAMs) and the SPEF that sign-off
+extracted from the same database. The writer refuses parasitics that
+sign-off extracted from another layout. The slow corner annotates the
+maximum of each delay and the fast corner the minimum.
+
+Verilator cannot use an SDF. It has no timing simulation of cells: it ignores
+specify blocks and has no ``$sdf_annotate``, so its runs have no delays, and
+the flops come from the Liberty as nonblocking processes to keep the clock
+tree from racing. Icarus reads the SDF with ``$sdf_annotate`` into the kit's
+own cell models, which have the specify paths that the SDF names. Four
+limits of Icarus shape what we annotate:
+
+- Icarus drops an ``ifnone`` on an edge-sensitive path, which leaves every
+  flop without a clock-to-output delay while ``SCE`` is low. The check
+  therefore simulates a copy of the kit's model, generated into the build
+  folder, in which those paths are unconditional. The SDF gives both the same
+  values.
+- Icarus splits an SDF port path at every dot, escaped or not, and the flat
+  netlist's register names hold dots and brackets. The check generates a copy
+  of the netlist and of the SDF in which every escaped name is made a plain
+  one.
+- Icarus cannot parse the SDF's conditional paths, its paths to single bits
+  of an SRAM output bus, or a cell left with no path, and it does not
+  evaluate timing checks. The copy leaves all of them out. OpenSTA writes
+  every conditional path also without its condition, and that one stays. The
+  SRAM models keep their own clock-to-output of 1 ns in place of the
+  Liberty's 5.3 to 6.7 ns at the slow corner and 1.9 to 2.4 ns at the fast
+  one.
+- Icarus finds no net for the interconnects from the 47 ports to their pads,
+  and cannot place those from tie cells (2,952, on the reset pins of flops
+  without a reset and on the SRAMs' mask, spare data and delay pins). Both
+  are left out. Tie nets never switch, and the port wires are the 0.2 to
+  0.3 ns of board-side wire in front of each pad.
+
+A check fails when Icarus reports any SDF error in the annotation. With
+no timing checks, a setup or hold miss shows only where it changes a
+captured bit. Setup and hold are judged by sign-off's static timing.
+
+The runs take these times on one core of this machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Time
+   * - SDF of one corner (OpenSTA)
+     -
+     - 14 s
+   * - Memory BIST without delays (Icarus)
+     - about 7,100 at 8.333 ns
+     - 2.1 min
+   * - Memory BIST with the SDF (Icarus)
+     - the same
+     - 18 min slow, 24 min fast
+   * - Scan shift, lengths and four flushes without delays (Verilator)
+     - about 10,500 at 40 ns
+     - 100 s to compile, under 1 s to run
+   * - Scan shift, lengths and the random flush without delays (Icarus)
+     - about 3,200 at 40 ns
+     - 1.3 min
+   * - Scan shift, lengths and the random flush with the SDF (Icarus)
+     - the same
+     - 14 min slow, 22 min fast
+
+With routed delays Icarus takes 8 to 17 times as long as without, and the
+full scan flush of all four patterns, 3.3 times the cycles, would take 45 to 75
+minutes a corner. So the delayed scan runs measure every length and flush the
+random pattern alone for 1,100 cycles, and Verilator flushes all four patterns
+without delays. The fast-corner runs shared their core with other runs for a
+few minutes, so their times are a little long.
+
+Fast corner: two hold races in chain 1
+--------------------------------------
+
+At the fast corner chain 1 shifts in 1,029 cycles instead of 1,031, so two
+bits are lost on the way, and the random flush then shows 10 mismatches in
+1,100 cycles. The five that the check prints all read a 0 where a 1 was
+shifted in, which fits a race that rising data wins and falling data loses. The other five chains pass with their
+full lengths, and without delays chain 1 passes too.
+
+Sign-off's static timing of run ``s3`` shows the same two scan links as its
+only hold misses on scan paths in shift mode at the fast corner, and both
+pairs stand next to each other in chain 1 (cells 126 to 127 and 171 to 172
+of ``scan_chains.json``):
+
+.. code-block:: text
+
+   slack min hold  -0.008452  u_core.u_ped.slot_data[21]$_DFFE_PN0P_/SCD  from u_core.u_ped.p_pixel[53]$_DFFE_PN0P_/Q
+   slack min hold  -0.000651  u_core.u_ped.slot_data[52]$_DFFE_PN0P_/SCD  from u_core.u_ped.slot_data[116]$_DFFE_PN0P_/Q
+
+They belong to the hold misses of ``signoff/pending`` and need hold repair on
+those two scan links. The simulation shows that they are real races at the
+fast corner's minimum delays, and not only a matter of the 50 ps hold
+uncertainty and the derates.
+
+
+Failing inputs
+--------------
+
+Each check was run once on a bad input to see it fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - Scan shift
+     - final netlist with the scan input of one flop in the middle of chain 2 tied low
+     - FAIL: ``chain 2 has no length within 1048 cycles``
+   * - Scan shift
+     - chain list with one cell taken out of chain 4
+     - FAIL: ``chain 4 shifts in 1031 cycles, 1030 expected``, although every flush passed
+   * - Memory BIST
+     - expected done and fail of ``11`` instead of ``01``
+     - FAIL: ``done and fail read 01 after the test, expected 11``, 200 errors
+   * - SDF writer
+     - the slow corner's SPEF beside a copy of another database (the routed one before the final stage)
+     - FAIL: ``was extracted from another layout than`` the final database, before OpenSTA runs
+   * - Reset, four-state
+     - final netlist with the reset of the link clock divider tied off
+     - FAIL: ``lnk_clk = x`` from 4.2 ns after ``rst_n`` fell, no ``lnk_clk`` edge after reset, 1,256 unknown samples
+
+What the runs do not cover
+--------------------------
+
+- No test pattern has been generated, so no capture cycle is simulated. The
+  scan check shifts only.
+- The scan inputs change 5 ns after the clock edge and the outputs are read
+  5 ns before the next one, far from the edges. The hold misses of the inputs
+  in shift mode at the fast corner (``signoff/pending``) are therefore not
+  exercised.
+- Under the SDF the scan check flushes the random pattern alone, for 1,100
+  cycles after the length measurement, which has already shifted zeros and
+  then ones through every chain. All four patterns are flushed without
+  delays.
+- Icarus evaluates no timing check, and the SRAM models keep their own 1 ns
+  from clock to output. A setup or hold miss shows only where it changes a
+  bit that the testbench sees.
+- The typical corner is not simulated with delays.
+- The BIST check runs the passing case. A failing macro is not simulated on
+  the final netlist in this run, and the wrong expectation above stands in
+  for it.
+- The reset check runs without delays, with ``rst_n`` alone at its minimum
+  length and idle commas on the command lane.
+
+Commands
+--------
+
+The Makefile runs the checks in ``make own-checks`` on the build folder's
+final database. By hand, from the project root:
+
+.. code-block:: sh
+
+   python3 signoff/checks/scan_shift_sdf.py BUILD/final.v SIGNOFF/parasitics/slow_1p08V_125C.spef slow_1p08V_125C BUILD/sdf/slow_1p08V_125C.sdf
+   python3 signoff/checks/scan_shift.py BUILD/final.v --chains BUILD/scan_chains.json --simulator verilator
+   python3 signoff/checks/scan_shift.py BUILD/final.v --chains BUILD/scan_chains.json --sdf BUILD/sdf/slow_1p08V_125C.sdf --delay max --flush-cycles 1100
+   python3 signoff/checks/mbist.py --netlist BUILD/final.v
+   python3 signoff/checks/mbist.py --netlist BUILD/final.v --sdf BUILD/sdf/slow_1p08V_125C.sdf --delay max
+   python3 signoff/checks/reset_xcheck.py
+   python3 signoff/checks/reset_xcheck.py --netlist BUILD/final.v
+
+``BUILD`` is the flow's build folder and ``SIGNOFF`` the sign-off command's
+output folder for it. The fast corner takes ``fast_1p32V_m40C`` and
+``--delay min``.
