@@ -165,9 +165,10 @@ fanout limit of 8. Only the nets that stitching adds or loads are repaired,
 since a second pass over the functional nets would split the large buffers
 that setup repair chose.
 
-The current netlist has 6,036 scan flops, so every chain holds 1,006. They
-come from four clock trees, which the tester runs from ``clk_core`` in test
-mode through the two clock muxes:
+The release netlist has 6,402 scan flops, so every chain holds 1,067 (run
+``s3`` had 6,036). They come from four clock trees, which the tester runs
+from ``clk_core`` in test mode through the two clock muxes. The table counts
+the flops of run ``s3``'s netlist:
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +195,7 @@ in the functional constraints. The receiver's flops are shared out west to
 east, and within each share the falling-edge flops come first, because a
 falling-edge flop captures a rising-edge neighbour's bit in the same cycle.
 The core flops are cut into six vertical strips, each wide enough to fill its
-chain to 1,006 flops and ordered west to east like the link pads, and each strip is walked in rows of 30 um
+chain to its share of flops and ordered west to east like the link pads, and each strip is walked in rows of 30 um
 from south to north, alternately west to east and back. The link flops sit by
 the north pads and all go to the end of one chain.
 

@@ -47,13 +47,48 @@ foreach inst [$block getInsts] {
   dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Rebuffer chains
+# Setup repair can string dozens of rebuffer cells in a row on one path and
+# then stop there: the release build of 51435eb had 36 in a row, 3.8 ns,
+# between the receiver FIFO and row_bad. Cells of such chains (a rebuffer
+# driving only another) are removed before the repairs, which then work on
+# the plain net. Removed inside an incremental global route, they crashed the
+# next repair (signal 11), so it happens before.
+proc remove_rebuffer_chains {} {
+  global block
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output == "NULL" || [$output getNet] == "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      lappend chained [$inst getName] [[lindex $loads 0] getName]
+    }
+  }
+  set chained [lsort -unique $chained]
+  puts "eco: [llength $chained] rebuffer cells of chains removed"
+  if {[llength $chained] > 0} {
+    remove_buffers {*}[lmap name $chained {sta::find_instance $name}]
+  }
+}
+
 # Repairs
 # Slew and capacitance first, then hold at every corner without giving up
 # setup, then setup where the edits took it. Rebuffering can stop on a net
 # whose global route misses a pin (RSZ-0074, seen on a row buffer select), so
 # each repair ends there with what it has done, and the log says so.
-global_route -start_incremental
 remove_rebuffer_chains
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 foreach repair {
   {repair_timing -hold -hold_margin 0.05}

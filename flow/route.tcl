@@ -82,10 +82,7 @@ report_tns
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
-remove_rebuffer_chains
-repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-remove_rebuffer_chains
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -129,36 +129,3 @@ proc read_constraints {} {
 proc set_cell_restrictions {} {
   set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_dfrbpq_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1}]
 }
-
-# Rebuffer chains
-# Setup repair can string dozens of rebuffer cells in a row on one path and
-# then stop there: run p4 had 36 in a row, 3.8 ns, between the receiver FIFO
-# and row_bad. Cells of such chains (a rebuffer driving only another) are
-# removed, and setup repair runs again on the plain net.
-proc remove_rebuffer_chains {} {
-  set block [ord::get_db_block]
-  set chained {}
-  foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-      continue
-    }
-    set output [$inst findITerm X]
-    if {$output == "NULL" || [$output getNet] == "NULL"} {
-      continue
-    }
-    set loads {}
-    foreach iterm [[$output getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getInst]
-      }
-    }
-    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
-      lappend chained [$inst getName] [[lindex $loads 0] getName]
-    }
-  }
-  set chained [lsort -unique $chained]
-  puts "rebuffer chains: [llength $chained] cells removed"
-  if {[llength $chained] > 0} {
-    remove_buffers {*}[lmap name $chained {sta::find_instance $name}]
-  }
-}
