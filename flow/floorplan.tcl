@@ -54,10 +54,14 @@ set die_width [expr {2 * $ring_depth + $south_pad_count * $pad_pitch}]
 set core_x0 [snap_up [expr {$ring_depth + $ring_margin}] 0.48]
 set core_width [snap_down [expr {$die_width - 2 * $core_x0}] 0.48]
 
-# Core height from utilization
-set utilization 0.52
+# Core height
+# The outline was fixed at RTL freeze from 52% utilization of the frozen
+# netlist: 291 rows, a core of 1099.98 um and a die of 1810.62 um. It stays
+# there, so that later netlist changes raise the utilization instead of the
+# die (the release build of 51435eb grew the die by two rows).
 set row_height 3.78
-set core_height [snap_up [expr {($cell_area + $macro_area) / ($utilization * $core_width)}] $row_height]
+set core_height [expr {291 * $row_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set core_y0 [snap_up [expr {$ring_depth + $ring_margin}] 0.42]
 set die_height [expr {2 * $core_y0 + $core_height}]
 
