@@ -48,6 +48,8 @@ proc in_row {x width y} {
 }
 
 # Occupied stretches of each line
+# A row meets two edges, so each fill cell joins its row's stretches at once,
+# or the opening would be filled again from the other edge.
 set spans {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isCore] || ![$inst isPlaced]} {
@@ -109,6 +111,7 @@ dict for {edge lines} $edge_lines {
             $inst setOrient [dict get $orients $y]
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
+            dict lappend spans $y [list $x [expr {$x + [$master getWidth]}]]
             set x [expr {$x + [$master getWidth]}]
             incr added
           }
