@@ -120,4 +120,37 @@ column.
      -
      -
      - r10
+   * - s4 release candidate, full sign-off
+     - ``51435eb``
+     - GDS, every check
+     - -0.550 (func, bist)
+     - -1.05 (func)
+     - met; removal -0.780 (link reset)
+     - 0
+     - 4 (``TM2.b``)
+     - 816,404
+     - 42,324
+     - r12
+   * - p5 candidate
+     - ``67a1279``
+     - global route (crash)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12
+   * - s5 the s4 build with the ECO of ``ae5692b``
+     - ``ae5692b``
+     - GDS, every check
+     - -0.206 (func, bist)
+     - -0.34 (func)
+     - 0.037
+     - 0
+     - 4 (``TM2.b``)
+     - 816,095
+     - 42,295
+     - r12
 
