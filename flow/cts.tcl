@@ -137,6 +137,162 @@ proc rebuild_falling_branch {} {
 }
 rebuild_falling_branch
 
+# Far sinks
+# The tree builder can leave a sink on a branch net whose driver stands far
+# away: in the release candidates of 51435eb and 4b48c93, clknet_7_86_0 ran
+# from its buffer at (1000, 699) to five leaf buffers about 2.1 mm east, and
+# a BIST input flop of pedestal bank 3 on the same net saw 778 ps of slew at
+# typ against 150 (runs s4 and s5). Each register, macro or clock gate more
+# than 150 um from its driver gets a leaf of its own: sinks of one net within
+# 60 um of each other share a buffer (at most eight), and that buffer is fed
+# from the input net of the nearest leaf buffer of the same tree that still
+# has room under the kit's fanout limit of 8, so that it sits at the depth of
+# its neighbours. The ADC's falling-edge branch, built above, is left alone.
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+proc is_tree_buffer {inst} {
+  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+}
+# the net at the top of a net's chain of tree buffers
+proc tree_root {net} {
+  global tree_roots
+  set name [$net getName]
+  if {[info exists tree_roots($name)]} {
+    return $tree_roots($name)
+  }
+  set driver [clock_driver $net]
+  if {$driver != {} && [is_tree_buffer $driver] && [[$driver findITerm A] getNet] != "NULL"} {
+    set root [tree_root [[$driver findITerm A] getNet]]
+  } else {
+    set root $name
+  }
+  set tree_roots($name) $root
+  return $root
+}
+proc repair_far_sinks {limit_um group_um} {
+  global block tree_roots
+  array unset tree_roots
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$limit_um * $dbu}]
+  set reach [expr {$group_um * $dbu}]
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] == "CLOCK"} {
+      lappend clock_nets $net
+    }
+  }
+
+  # tree buffers, with their input nets and trees
+  set leaves {}
+  foreach net $clock_nets {
+    set driver [clock_driver $net]
+    if {$driver == {} || ![is_tree_buffer $driver]} {
+      continue
+    }
+    set input_net [[$driver findITerm A] getNet]
+    if {$input_net != "NULL"} {
+      lappend leaves [list $driver $input_net [tree_root $input_net]]
+    }
+  }
+
+  set added 0
+  set moved 0
+  foreach net $clock_nets {
+    if {[string match clk_adc_fall* [$net getName]]} {
+      continue
+    }
+    set driver [clock_driver $net]
+    if {$driver == {}} {
+      continue
+    }
+    lassign [inst_center $driver] dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_tree_buffer $inst] || [string match {sg13g2_inv_*} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [inst_center $inst] x y
+      if {abs($x - $dx) + abs($y - $dy) > $limit} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    set root [tree_root $net]
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] first fx fy
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry iterm x y
+        if {[llength $group] < 8 && abs($x - $fx) + abs($y - $fy) <= $reach} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set cx 0
+      set cy 0
+      foreach entry $group {
+        incr cx [lindex $entry 1]
+        incr cy [lindex $entry 2]
+      }
+      set cx [expr {$cx / [llength $group]}]
+      set cy [expr {$cy / [llength $group]}]
+      set best {}
+      set best_distance {}
+      foreach leaf $leaves {
+        lassign $leaf buffer input_net leaf_root
+        if {$leaf_root != $root || [llength [$input_net getITerms]] > 8} {
+          continue
+        }
+        lassign [inst_center $buffer] bx by
+        set distance [expr {abs($bx - $cx) + abs($by - $cy)}]
+        if {$best == {} || $distance < $best_distance} {
+          set best $input_net
+          set best_distance $distance
+        }
+      }
+      if {$best == {}} {
+        puts "cts: [llength $group] far sinks of [$net getName] have no tree buffer to join"
+        continue
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] far_sink_buffer_$added]
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $best
+      set leaf_net [odb::dbNet_create $block far_sink_clock_$added]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm X] connect $leaf_net
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $leaf_net
+        incr moved
+      }
+      puts [format "cts: %d sinks of %s at (%.1f, %.1f) on a leaf fed from %s, %.0f um away" [llength $group] \
+        [$net getName] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] [$best getName] \
+        [expr {$best_distance / double($dbu)}]]
+      incr added
+    }
+  }
+  puts "cts: $moved far sinks on $added leaf buffers of their own"
+}
+repair_far_sinks 150 60
+
 # Port budgets count from the clock arrival at the registers, so the
 # constraints are read again once the tree exists.
 set ::clock_tree_built 1

@@ -5,6 +5,7 @@ read_stage 7_1_tree
 
 set ::clock_tree_built 1
 read_constraints
+tighten_crossing 5.4
 set_propagated_clock [all_clocks]
 set_parasitics_model
 set_routing_settings
@@ -24,6 +25,12 @@ repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
+
+# The setup repair strings rebuffer chains on some side paths (27 buffers,
+# 3.2 ns, on the receiver's row_bad crossing in run p6), so they come out
+# and the last pass sizes without buffering.
+remove_rebuffer_chains
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_buffering
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -10,6 +10,7 @@ read_stage $::env(ECO_INPUT)
 set ::env(SDC_FILE) [file dirname $::env(FLOW_DIR)]/constraints/$mode.sdc
 set ::clock_tree_built 1
 read_constraints
+tighten_crossing 5.8
 set_propagated_clock [all_clocks]
 set_parasitics_model
 set_routing_settings
@@ -45,41 +46,6 @@ foreach net [$block getNets] {
 set before_insts {}
 foreach inst [$block getInsts] {
   dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# Rebuffer chains
-# Setup repair can string dozens of rebuffer cells in a row on one path and
-# then stop there: the release build of 51435eb had 36 in a row, 3.8 ns,
-# between the receiver FIFO and row_bad. Cells of such chains (a rebuffer
-# driving only another) are removed before the repairs, which then work on
-# the plain net. Removed inside an incremental global route, they crashed the
-# next repair (signal 11), so it happens before.
-proc remove_rebuffer_chains {} {
-  global block
-  set chained {}
-  foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-      continue
-    }
-    set output [$inst findITerm X]
-    if {$output == "NULL" || [$output getNet] == "NULL"} {
-      continue
-    }
-    set loads {}
-    foreach iterm [[$output getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getInst]
-      }
-    }
-    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
-      lappend chained [$inst getName] [[lindex $loads 0] getName]
-    }
-  }
-  set chained [lsort -unique $chained]
-  puts "eco: [llength $chained] rebuffer cells of chains removed"
-  if {[llength $chained] > 0} {
-    remove_buffers {*}[lmap name $chained {sta::find_instance $name}]
-  }
 }
 
 # Repairs

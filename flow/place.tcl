@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_stage 4_pdn
 read_constraints
+tighten_crossing 5.4
 set_parasitics_model
 set_routing_settings
 set_cell_restrictions
@@ -16,6 +17,57 @@ global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -p
 # small gate at the slow corner.
 estimate_parasitics -placement
 repair_design -max_wire_length 300
+
+# Macro outputs
+# The macros' outputs may drive 64 fF at most, and the flow's wire model reads
+# a net of this kind lighter than the sign-off extraction: in run s6, DOUT[19]
+# of pedestal bank 0 ran 232 um to its read register and extracted at
+# 69.45 fF. Each macro output whose loads stand more than 60 um away gets a
+# buffer at the pin, kept through the later repairs.
+proc buffer_macro_outputs {reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net == "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found px py
+      set loads {}
+      set far 0
+      foreach load [$net getITerms] {
+        if {$load == $iterm} {
+          continue
+        }
+        lassign [$load getAvgXY] found x y
+        if {abs($x - $px) + abs($y - $py) > $reach} {
+          set far 1
+        }
+        lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+      if {!$far || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set first [lindex [lsearch -all -inline -not -exact [$net getITerms] $iterm] 0]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name macro_out_buffer \
+        -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+      foreach pin [[$first getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+          [$pin getInst] setDoNotTouch 1
+        }
+      }
+      incr count
+    }
+  }
+  puts "place: $count macro outputs buffered at their pins"
+}
+buffer_macro_outputs 60
 
 # Shared tie cells
 # Most tied pins are the macros' mask and DLY pins, side by side along the

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_stage $::env(ROUTE_INPUT)
 read_constraints
+tighten_crossing 5.4
 set_parasitics_model
 set_routing_settings
 set_cell_restrictions

@@ -125,6 +125,59 @@ proc read_constraints {} {
   set_timing_derate -late 1.05
 }
 
+# Receiver crossing in the flow
+# The specification bounds the clk_adc to clk_core paths at 6 ns. The worst of
+# them run from the FIFO head's flags through the emit logic to the enables of
+# the 64 rx_data flops, spread over 2 mm along the ADC pads, and detailed
+# routing took 0.35 ns from what the tree stage read (run s6: +0.19 ns at the
+# tree, -0.16 ns at sign-off). The stages before the ECO repair them against
+# a tighter bound, the ECO against 0.2 ns less than the limit; the final
+# report reads the specification's bound. Shift mode has no clk_adc.
+proc tighten_crossing {bound} {
+  if {[llength [get_clocks -quiet {clk_adc clk_core}]] < 2} {
+    return
+  }
+  set_max_delay $bound -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core]
+  puts "flow: clk_adc to clk_core crossing repaired against $bound ns"
+}
+
+# Rebuffer chains
+# Setup repair can string dozens of rebuffer cells in a row on one path and
+# then stop there: the release build of 51435eb had 36 in a row, 3.8 ns,
+# between the receiver FIFO and row_bad. Cells of such chains (a rebuffer
+# driving only another) are removed before the repairs, which then work on
+# the plain net. Removed inside an incremental global route, they crashed the
+# next repair (signal 11), so the ECO removes them before its incremental
+# route, and the tree stage after its own setup repair, where they first
+# appear (70 chained cells in the tree stage of run p6).
+proc remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output == "NULL" || [$output getNet] == "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      lappend chained [$inst getName] [[lindex $loads 0] getName]
+    }
+  }
+  set chained [lsort -unique $chained]
+  puts "eco: [llength $chained] rebuffer cells of chains removed"
+  if {[llength $chained] > 0} {
+    remove_buffers {*}[lmap name $chained {sta::find_instance $name}]
+  }
+}
+
 # Pads, flops without both outputs and the platform's own exclusions stay out of repair.
 proc set_cell_restrictions {} {
   set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_dfrbpq_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1}]
