@@ -118,21 +118,23 @@ $(BUILD)/8_route.odb: $(BUILD)/$(ROUTE_INPUT).odb flow/route.tcl
 	$(call run_stage,route,8_route)
 
 # Hold in every mode at every corner, and what detailed routing left of slew
-# and capacitance, repaired on the routed database: func (shared by bist)
-# first, then shift
+# and capacitance, repaired on the routed database: shift first, then func
+# (shared by bist), so that func setup is repaired with the shift round's hold
+# cells in place. In run p6 the shift round came last and its hold chain on
+# adc_strobe (3.5 ns at slow) took func setup of trail_cap[32] to -0.021 ns.
 ECO_DEPS := flow/eco.tcl flow/setup.tcl flow/rc_calibrated.tcl
-$(BUILD)/9_1_eco_func.odb: $(BUILD)/8_route.odb $(ECO_DEPS) constraints/func.sdc
-	$(call run_stage,eco,9_1_eco_func,FLOW_CORNERS='slow typ fast' ECO_MODE=func ECO_INPUT=8_route ECO_OUTPUT=9_1_eco_func ECO_ROUTE=0)
+$(BUILD)/9_1_eco_shift.odb: $(BUILD)/8_route.odb $(ECO_DEPS) constraints/shift.sdc
+	$(call run_stage,eco,9_1_eco_shift,FLOW_CORNERS='slow typ fast' ECO_MODE=shift ECO_INPUT=8_route ECO_OUTPUT=9_1_eco_shift ECO_ROUTE=0)
+
+$(BUILD)/9_2_eco_func.odb: $(BUILD)/9_1_eco_shift.odb $(ECO_DEPS) constraints/func.sdc
+	$(call run_stage,eco,9_2_eco_func,FLOW_CORNERS='slow typ fast' ECO_MODE=func ECO_INPUT=9_1_eco_shift ECO_OUTPUT=9_2_eco_func ECO_ROUTE=0)
 
 # The link clock's paths are left out of hold repair with several corners
-# loaded, so a round at the slow corner alone repairs them, where their
+# loaded, so the last round repairs func at the slow corner alone, where their
 # removal and hold checks bind (-0.78 ns at slow, -0.32 at fast on the reset
-# synchronizer of the link domain in the release build of 51435eb).
-$(BUILD)/9_2_eco_link.odb: $(BUILD)/9_1_eco_func.odb $(ECO_DEPS) constraints/func.sdc
-	$(call run_stage,eco,9_2_eco_link,FLOW_CORNERS=slow ECO_MODE=func ECO_INPUT=9_1_eco_func ECO_OUTPUT=9_2_eco_link ECO_ROUTE=0)
-
-$(BUILD)/9_eco.odb: $(BUILD)/9_2_eco_link.odb $(ECO_DEPS) constraints/shift.sdc
-	$(call run_stage,eco,9_eco,FLOW_CORNERS='slow typ fast' ECO_MODE=shift ECO_INPUT=9_2_eco_link ECO_OUTPUT=9_eco ECO_ROUTE=1)
+# synchronizer of the link domain in the release build of 51435eb), and routes.
+$(BUILD)/9_eco.odb: $(BUILD)/9_2_eco_func.odb $(ECO_DEPS) constraints/func.sdc
+	$(call run_stage,eco,9_eco,FLOW_CORNERS=slow ECO_MODE=func ECO_INPUT=9_2_eco_func ECO_OUTPUT=9_eco ECO_ROUTE=1)
 
 $(BUILD)/final.odb: $(BUILD)/9_eco.odb flow/final.tcl flow/notch_fill.tcl
 	$(call run_stage,final,9_final)

@@ -1,6 +1,7 @@
-# Hold and electrical ECO on the routed database, one mode at every corner
-# ECO_MODE names the mode and its SDC, ECO_INPUT and ECO_OUTPUT the databases.
-# The stage runs once for func (which bist shares) and then for shift, which
+# Hold and electrical ECO on the routed database, one mode at a time
+# ECO_MODE names the mode and its SDC, ECO_INPUT and ECO_OUTPUT the databases,
+# FLOW_CORNERS the corners. The stage runs for shift, then for func (which
+# bist shares) at every corner, then for func at the slow corner alone, which
 # also routes (ECO_ROUTE).
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -50,7 +51,8 @@ foreach inst [$block getInsts] {
 
 # Repairs
 # Slew and capacitance first, then hold at every corner without giving up
-# setup, then setup where the edits took it. Rebuffering can stop on a net
+# setup, then setup where the edits took it, with 0.1 ns to spare for the
+# last round's new detailed route. Rebuffering can stop on a net
 # whose global route misses a pin (RSZ-0074, seen on a row buffer select), so
 # each repair ends there with what it has done, and the log says so.
 remove_rebuffer_chains
@@ -58,7 +60,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 foreach repair {
   {repair_timing -hold -hold_margin 0.05}
-  {repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal}
+  {repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal}
 } {
   if {[catch $repair message]} {
     puts "eco: [lindex $repair 1] stopped: $message"

@@ -420,11 +420,18 @@ module dhp_rx (
             rx_frame <= '0;
         end else if (out_free) begin
             rx_valid <= emit;
+            // rx_data is defined on word events only, and a word event always
+            // carries the head word. The data register therefore takes the head
+            // whenever one is present, so that its 64 load enables depend on the
+            // pointers and not on the head's flags through the framing logic,
+            // which crossed the chip twice within the 6 ns bound of the FIFO.
+            if (head_valid) begin
+                rx_data <= head_data;
+            end
             if (emit) begin
                 rx_kind <= emit_kind;
                 rx_row <= row_count[5:0];
                 rx_col <= do_row_start ? 5'd0 : word_count[4:0];
-                rx_data <= head_data;
                 rx_flag <= emit_flag;
                 rx_frame <= do_frame_start ? frame_next : frame_number;
             end
