@@ -140,14 +140,17 @@ rebuild_falling_branch
 # Far sinks
 # The tree builder can leave a sink on a branch net whose driver stands far
 # away: in the release candidates of 51435eb and 4b48c93, clknet_7_86_0 ran
-# from its buffer at (1000, 699) to five leaf buffers about 2.1 mm east, and
-# a BIST input flop of pedestal bank 3 on the same net saw 778 ps of slew at
-# typ against 150 (runs s4 and s5). Each register, macro or clock gate more
-# than 150 um from its driver gets a leaf of its own: sinks of one net within
-# 60 um of each other share a buffer (at most eight), and that buffer is fed
-# from the input net of the nearest leaf buffer of the same tree that still
-# has room under the kit's fanout limit of 8, so that it sits at the depth of
-# its neighbours. The ADC's falling-edge branch, built above, is left alone.
+# from its buffer at (1000, 699) to five leaf buffers about 2.1 mm east, and a
+# BIST input flop of pedestal bank 3 on the same net saw 778 ps of slew at typ
+# against 150 (runs s4 and s5). Each register or macro on a branch net more
+# than 150 um from its driver gets a leaf of its own (the clock muxes and
+# gates stay where the tree put them: in run p6 the ADC clock mux moved onto a
+# register leaf, 1.6 ns deeper, and broke the port skew of the ADC capture
+# flops in shift mode). Sinks of one net within 60 um of each other share a
+# buffer (at most eight), and that buffer is fed from the input net of the
+# nearest leaf buffer of the same tree that still has room under the kit's
+# fanout limit of 8, so that it sits at the depth of its neighbours. The ADC's
+# falling-edge branch, built above, is left alone.
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -215,6 +218,17 @@ proc repair_far_sinks {limit_um group_um} {
     if {$driver == {}} {
       continue
     }
+    # only branch nets, which also drive tree buffers; a leaf net's sinks were
+    # clustered by the tree builder and keep their slew
+    set branch 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_tree_buffer [$iterm getInst]]} {
+        set branch 1
+      }
+    }
+    if {!$branch} {
+      continue
+    }
     lassign [inst_center $driver] dx dy
     set far {}
     foreach iterm [$net getITerms] {
@@ -222,7 +236,8 @@ proc repair_far_sinks {limit_um group_um} {
         continue
       }
       set inst [$iterm getInst]
-      if {[is_tree_buffer $inst] || [string match {sg13g2_inv_*} [[$inst getMaster] getName]]} {
+      set master [$inst getMaster]
+      if {![$master isBlock] && ![regexp {^sg13g2_(sdf|df|dll)} [$master getName]]} {
         continue
       }
       lassign [inst_center $inst] x y

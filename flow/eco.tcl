@@ -50,14 +50,16 @@ foreach inst [$block getInsts] {
 }
 
 # Repairs
-# Slew and capacitance first, then hold at every corner without giving up
-# setup, then setup where the edits took it, with 0.1 ns to spare for the
-# last round's new detailed route. Rebuffering can stop on a net
-# whose global route misses a pin (RSZ-0074, seen on a row buffer select), so
-# each repair ends there with what it has done, and the log says so.
+# Slew and capacitance first, with 20% to spare (run p6 ended with a macro
+# input at 0.607 ns against 0.595 and two drivers at 327 and 303 fF against
+# 300 after the last route at 10%), then hold at every corner without giving
+# up setup, then setup where the edits took it, with 0.1 ns to spare for the
+# last round's new detailed route. Rebuffering can stop on a net whose global
+# route misses a pin (RSZ-0074, seen on a row buffer select), so each repair
+# ends there with what it has done, and the log says so.
 remove_rebuffer_chains
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 foreach repair {
   {repair_timing -hold -hold_margin 0.05}
   {repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal}
