@@ -53,16 +53,18 @@ foreach inst [$block getInsts] {
 # Slew and capacitance first, with 20% to spare (run p6 ended with a macro
 # input at 0.607 ns against 0.595 and two drivers at 327 and 303 fF against
 # 300 after the last route at 10%), then hold at every corner without giving
-# up setup, then setup where the edits took it, with 0.1 ns to spare for the
-# last round's new detailed route. Rebuffering can stop on a net whose global
-# route misses a pin (RSZ-0074, seen on a row buffer select), so each repair
-# ends there with what it has done, and the log says so.
+# up setup, then setup where the edits took it, with 0.3 ns to spare for the
+# last round's new detailed route: in run s8 the last round began at +0.166 ns
+# and ended, after its route, at -0.043 ns, on o21ai_1 gates left driving 55
+# to 88 fF. Rebuffering can stop on a net whose global route misses a pin
+# (RSZ-0074, seen on a row buffer select), so each repair ends there with what
+# it has done, and the log says so.
 remove_rebuffer_chains
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 foreach repair {
   {repair_timing -hold -hold_margin 0.05}
-  {repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal}
+  {repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal}
 } {
   if {[catch $repair message]} {
     puts "eco: [lindex $repair 1] stopped: $message"
