@@ -84,6 +84,34 @@ foreach bterm [$block getBTerms] {
 puts "final: $moved signal pins moved to Metal5"
 
 global_connect
+
+# Supply pins that global_connect left open
+# global_connect passes over cells kept from repair (set do-not-touch), so the
+# 83 buffers at the macro outputs had no supply net in run s8 (sign-off's grid
+# check: 166 supply pins on no net). Every core cell's open supply pin joins
+# VDD or VSS here, and the count is printed.
+set supply_joined 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] != "NULL"} {
+      continue
+    }
+    switch [[$iterm getMTerm] getSigType] {
+      POWER { set supply VDD }
+      GROUND { set supply VSS }
+      default { continue }
+    }
+    if {![[$inst getMaster] isCore]} {
+      continue
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect [$block findNet $supply]
+    $inst setDoNotTouch $kept
+    incr supply_joined
+  }
+}
+puts "final: $supply_joined open supply pins joined to VDD or VSS"
 check_placement
 foreach net {VDD VSS} {
   check_power_grid -net $net
