@@ -57,9 +57,15 @@ proc buffer_macro_outputs {reach_um} {
       set first [lindex [lsearch -all -inline -not -exact [$net getITerms] $iterm] 0]
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name macro_out_buffer \
         -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+      # global_connect passes over cells kept from repair, so the buffer gets
+      # its supply pins here (the supply check of the placed database found
+      # 166 open supply pins without this)
       foreach pin [[$first getNet] getITerms] {
         if {[$pin isOutputSignal]} {
-          [$pin getInst] setDoNotTouch 1
+          set buffer [$pin getInst]
+          [$buffer findITerm VDD] connect [$block findNet VDD]
+          [$buffer findITerm VSS] connect [$block findNet VSS]
+          $buffer setDoNotTouch 1
         }
       }
       incr count
