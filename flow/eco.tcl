@@ -59,8 +59,45 @@ foreach inst [$block getInsts] {
 # to 88 fF. Rebuffering can stop on a net whose global route misses a pin
 # (RSZ-0074, seen on a row buffer select), so each repair ends there with what
 # it has done, and the log says so.
+# Weak drivers on long nets
+# Gates that come in one size only (sg13g2_o21ai_1 and the like) were left
+# driving 55 to 169 fF after the last route: the setup misses of run s8 ran
+# through three of them (0.8 to 1.1 ns each), and in run s9 one reached
+# 2.528 ns of slew at slow against 2.507 after the last route had detoured
+# its net. Every cell of drive 1 whose output slew reads over 0.8 ns at the
+# slow corner gets an sg13g2_buf_4 next to it that drives its loads.
+proc buffer_weak_drivers {slew_limit} {
+  global block
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || ![regexp {^sg13g2_.*_1$} [$master getName]]
+        || [string match {sg13g2_tie*} [$master getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL"
+          || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin == "" || [get_property $pin slew_max] < $slew_limit} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -buffer_name weak_driver_buffer \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr count
+    }
+  }
+  puts "eco: $count weak drivers buffered"
+}
+
 remove_rebuffer_chains
 global_route -start_incremental
+buffer_weak_drivers 0.8
 repair_design -slew_margin 20 -cap_margin 20
 foreach repair {
   {repair_timing -hold -hold_margin 0.05}
