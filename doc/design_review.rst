@@ -194,3 +194,13 @@ Found while building
      - The registers run drives ``EXTRA_ROWS`` to 0xFFFF, and the resets run
        starts from a random state with every reset at its shortest.
      - ``registers``, ``resets``
+   * - The receiver loaded its 64-bit ``rx_data`` register only on word
+       events, so the load enables of flops spread over 2 mm along the ADC
+       pads hung behind the FIFO head's flag bits and the framing logic, on
+       the crossing's 6 ns bound (setup -0.162 ns in run ``s7``, -0.660 ns in
+       run ``p6``).
+     - medium
+     - ``rx_data`` takes the head word whenever one is present and the event
+       register is free. It is defined on word events only, and a word event
+       always carries the head word, so every event is unchanged.
+     - unit bench ``dhp_rx_tb``, every bench run, the release run's timing

@@ -8,10 +8,10 @@ clock use the north edge. The pins and their protocols are specified in the
 Waikato-DHP interface, and the bond pads with their positions are listed in
 the pad order table (Pad order).
 
-**The design is not signed off.** The figures here are from the last full
-sign-off, run ``s3`` (RTL at commit ``f73e42e``), which ended in
-``SIGNOFF FAIL``. The open items are listed at the end. The release run will
-update every figure.
+The figures here are from the release run ``s10`` (commit ``4d8bf34``), which
+ended in ``SIGNOFF PASS`` with every own check passing, unless a table names
+another run. How that run was built, and what is still open, is listed at the
+end.
 
 Supplies
 --------
@@ -23,9 +23,10 @@ each of the north, east and west edges, and none on the south. Every edge
 carries one ``IOVDD`` and one ``IOVSS`` pad.
 
 At the peak workload (ADC at full rate, every row at the hit limit, triggers
-paced by the links) the chip draws 79.30 mW at the typical corner. The core
-grid carries 67.24 mW of it, or 56.0 mA at 1.2 V. The table gives each core
-supply pad's share from sign-off's static IR analysis of run ``s3``, as the
+paced by the links) the chip draws 79.66 mW at the typical corner. The core
+grid carries 67.61 mW of it, or 56.3 mA at 1.2 V. The table gives each core
+supply pad's share from sign-off's static IR analysis of run ``s3`` (67.24 mW
+on the grid; the split was not computed again for the release run), as the
 current through the pad's connection to the grid, and the same at the
 specification's design point of 1.25 times the peak power. The analysis is
 described in the power document (Power and IR drop).
@@ -115,15 +116,17 @@ described in the power document (Power and IR drop).
 Each net totals 56.0 mA (70.0 mA at 1.25 times). The ``VDD`` pads on the
 north edge and the lower pads of the east and west edges, nearest the receiver
 and the pedestal banks, carry 11 to 12 mA each, and the upper ``VDD`` pads of
-the east and west edges about 5 mA. The ``VSS`` pads share more evenly. The
-static drop on the chip at the peak workload is 7.40 mV on ``VDD`` and 7.19 mV
-on ``VSS`` (0.62% and 0.60% of 1.2 V). The specification's 2% covers the
-chip's grid alone, so any drop on the module comes on top of it.
+the east and west edges about 5 mA. The ``VSS`` pads share more evenly. In
+run ``s10`` the static drop on the chip at the peak workload is 7.20 mV on
+``VDD`` and 6.36 mV on ``VSS`` (0.60% and 0.53% of 1.2 V). The
+specification's 2% covers the chip's grid alone, so any drop on the module
+comes on top of it.
 
 The currents are split by the solver from a static load, so they say nothing
 about transients, and a module's decoupling should allow for the clock's
-edges. The pad ring's own 12.06 mW (11.91 mW of it in the seven link outputs
-into 5 pF each) is drawn from the pad supplies and is not split by pad. Neither
+edges. The pad ring's own 12.06 mW (9.13 mW of it switching power, nearly
+all into the seven link outputs' 5 pF each) is drawn from the pad supplies and
+is not split by pad. Neither
 ``IOVDD`` nor ``IOVSS`` was analysed for drop.
 
 Clocks at the ports
@@ -225,7 +228,7 @@ Scan uses six chains that share the ADC and link pads. The tester drives
 ``core_clk`` at 25 MHz at most, and ``test_mode`` puts the ADC and link clock
 domains on ``core_clk`` and passes ``rst_n`` around every reset synchronizer.
 
-.. list-table:: Scan chains of run ``s3``
+.. list-table:: Scan chains of run ``s10``
    :header-rows: 1
 
    * - Chain
@@ -237,39 +240,39 @@ domains on ``core_clk`` and passes ``rst_n`` around every reset synchronizer.
    * - 0
      - ``adc_data[0]``
      - ``lnk_data[0]``
-     - 1,033
+     - 1,067
      - 1
-     - 1,032
+     - 1,066
    * - 1
      - ``adc_data[1]``
      - ``lnk_data[1]``
-     - 1,032
+     - 1,067
      - 1
-     - 1,031
+     - 1,066
    * - 2
      - ``adc_data[2]``
      - ``lnk_data[2]``
-     - 1,032
+     - 1,067
      - 1
-     - 1,031
+     - 1,066
    * - 3
      - ``adc_data[3]``
      - ``lnk_data[3]``
-     - 1,032
-     - 2
-     - 1,031
+     - 1,067
+     - 1
+     - 1,066
    * - 4
      - ``adc_data[4]``
      - ``lnk_data[4]``
-     - 1,032
-     - 1
-     - 1,031
+     - 1,067
+     - 2
+     - 1,066
    * - 5
      - ``adc_data[5]``
      - ``lnk_data[5]``
-     - 1,032
+     - 1,067
      - 1
-     - 1,031
+     - 1,066
 
 Every chain starts with falling-edge flops of the receiver's capture stage.
 The first of them takes a bit on the falling edge of the cycle in which the
@@ -359,33 +362,33 @@ netlist and parasitics.
 Open items
 ----------
 
-Run ``s3`` left these misses, each with its figure in ``signoff/pending``. The
-last column says what they mean on the module.
+Run ``s10`` passed every sign-off check and every own check, and nothing is
+on the pending list. What it leaves for integration:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure
+     - State
      - Effect for integration
-   * - Setup at the slow corner
-     - -2.095 ns, 130 endpoints in the pedestal unit
-     - the core may not run at 120 MHz at 1.08 V and 125 C
-   * - Hold
-     - -0.376 ns worst, ``adc_data`` to the capture flops in shift mode and FIFO write data into the macro, at the fast corner
-     - scan shift and the triggered-frame FIFO may fail at the fast corner
-   * - Scan chain 1 at the fast corner
-     - two scan links in the pedestal unit miss hold by 8 ps and 1 ps, and the chain loses two bits in the simulation with routed delays
-     - scan shift of chain 1 fails at the fast corner until they are repaired
-   * - Slew and capacitance
-     - 45 pins over slew (worst 3.91 ns), pedestal ``DOUT`` up to 79 fF against 64
-     - timing figures on those nets are uncertain
-   * - Clock slew
-     - 215 ps against 150 ps at two clock pins of a pedestal bank's read registers
-     -
-   * - DRC
-     - six rules: ``M2Fil.h`` and ``M3Fil.h`` (one density window each), ``NW.b`` (24 notches), ``Slt.c.TM1`` (2) and ``Slt.c.TM2`` (10) pad straps without slits, ``TM1.b`` (2 notches)
-     - the GDS is not ready for tape-out
+   * - Run from an empty build folder
+     - ``s10`` reused the build of run ``s9`` up to the routed database, whose
+       placement script differed only in when the macro output buffers get
+       their supply pins; the stages from the ECO on were run at ``4d8bf34``
+     - none expected; a run of the release commit from an empty build folder
+       has not been made
+   * - Margins
+     - setup +0.183 ns at slow, hold +0.045 ns at fast, clock slew 86 ps at typ
+     - small margins on a few paths; no silicon exists
+   * - Pad currents
+     - split by pad only for run ``s3``
+     - the release's grid load is 0.5% higher
+   * - Test patterns
+     - none generated; the chains are flushed only
+     - the tester needs ATPG patterns
+   * - Dynamic drop, ``IOVDD`` and ``IOVSS``
+     - not analysed
+     - module decoupling should allow for the clock's edges
 
 The gate-level simulations list their own limits in the test results (Test
 simulations on the final netlist).

@@ -243,6 +243,9 @@ handshake. An event stays on the bus until ``rx_ready`` is high.
      - 16
      - frame number, valid on every event of the frame
 
+``rx_data`` follows the FIFO's head word whenever one is present and the
+event register is free, so outside word events it carries no meaning.
+
 Within a frame the stream is: frame start, then for each row its words in
 column order followed by one row end, then frame end after the 64th row end or
 when the frame is closed early. A short row has fewer than 32 words before its

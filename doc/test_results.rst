@@ -5,9 +5,10 @@ Three of the project's own checks simulate the chip from its pins: the scan
 shift check flushes the six scan chains, the memory BIST check runs the march
 test to done, and the reset check looks for unknown outputs after reset in a
 four-state simulation. They run in ``make signoff`` after the sign-off
-command. This page gives their results on the final netlist of run ``s3`` (RTL
-at commit ``f73e42e``, flow at ``8c8de9e``), with the routed delays from that
-run's extracted parasitics where the simulator can use them.
+command. This page gives their results on the final netlist of the release
+run ``s10`` (commit ``4d8bf34``, see ``runs/r12-release.rst``), with the
+routed delays from that run's extracted parasitics where the simulator can
+use them (``make -j 4 check-sdf``).
 
 Results
 -------
@@ -22,7 +23,7 @@ Results
    * - Scan shift
      - Verilator, cells built from the kit Liberty
      - none
-     - PASS: six chains, lengths as the flow's chain list, 0, 1, 0011 and random flushed with 0 mismatches in 4 x 2,096 cycles
+     - PASS: six chains, lengths as the flow's chain list, 0, 1, 0011 and random flushed with 0 mismatches in 4 x 2,164 cycles
    * - Scan shift
      - Icarus, the kit's cell models
      - SDF, slow corner (max)
@@ -30,7 +31,7 @@ Results
    * - Scan shift
      - Icarus, the kit's cell models
      - SDF, fast corner (min)
-     - FAIL: chain 1 shifts in 1,029 cycles for 1,031 and shows 10 mismatches in the random flush, the other five chains pass (see below)
+     - PASS: six chains, lengths as the flow's chain list, random flush with 0 mismatches in 1,100 cycles, no SDF error
    * - Memory BIST
      - Icarus, cells built from the kit Liberty, the kit's SRAM models
      - none
@@ -76,45 +77,45 @@ shifts in one cycle fewer than it has flops. A lockup latch adds no cycle.
    * - 0
      - ``adc_data[0]``
      - ``lnk_data[0]``
-     - 1,033 (7)
+     - 1,067 (7)
      - 1
-     - 1,032
-     - 1,032
+     - 1,066
+     - 1,066
    * - 1
      - ``adc_data[1]``
      - ``lnk_data[1]``
-     - 1,032 (4)
+     - 1,067 (3)
      - 1
-     - 1,031
-     - 1,031
+     - 1,066
+     - 1,066
    * - 2
      - ``adc_data[2]``
      - ``lnk_data[2]``
-     - 1,032 (3)
+     - 1,067 (5)
      - 1
-     - 1,031
-     - 1,031
+     - 1,066
+     - 1,066
    * - 3
      - ``adc_data[3]``
      - ``lnk_data[3]``
-     - 1,032 (7)
-     - 2
-     - 1,031
-     - 1,031
+     - 1,067 (6)
+     - 1
+     - 1,066
+     - 1,066
    * - 4
      - ``adc_data[4]``
      - ``lnk_data[4]``
-     - 1,032 (6)
-     - 1
-     - 1,031
-     - 1,031
+     - 1,067 (8)
+     - 2
+     - 1,066
+     - 1,066
    * - 5
      - ``adc_data[5]``
      - ``lnk_data[5]``
-     - 1,032 (6)
+     - 1,067 (4)
      - 1
-     - 1,031
-     - 1,031
+     - 1,066
+     - 1,066
 
 The check first fills every chain with zeros for the longest length and 16
 cycles more, then shifts ones until each output turns, which measures the
@@ -167,7 +168,7 @@ A check fails when Icarus reports any SDF error in the annotation. With
 no timing checks, a setup or hold miss shows only where it changes a
 captured bit. Setup and hold are judged by sign-off's static timing.
 
-The runs take these times on one core of this machine:
+The runs took these times on one core of this machine in run ``s3``:
 
 .. list-table::
    :header-rows: 1
@@ -201,30 +202,13 @@ random pattern alone for 1,100 cycles, and Verilator flushes all four patterns
 without delays. The fast-corner runs shared their core with other runs for a
 few minutes, so their times are a little long.
 
-Fast corner: two hold races in chain 1
---------------------------------------
+Fast corner
+-----------
 
-At the fast corner chain 1 shifts in 1,029 cycles instead of 1,031, so two
-bits are lost on the way, and the random flush then shows 10 mismatches in
-1,100 cycles. The five that the check prints all read a 0 where a 1 was
-shifted in, which fits a race that rising data wins and falling data loses. The other five chains pass with their
-full lengths, and without delays chain 1 passes too.
-
-Sign-off's static timing of run ``s3`` shows the same two scan links as its
-only hold misses on scan paths in shift mode at the fast corner, and both
-pairs stand next to each other in chain 1 (cells 126 to 127 and 171 to 172
-of ``scan_chains.json``):
-
-.. code-block:: text
-
-   slack min hold  -0.008452  u_core.u_ped.slot_data[21]$_DFFE_PN0P_/SCD  from u_core.u_ped.p_pixel[53]$_DFFE_PN0P_/Q
-   slack min hold  -0.000651  u_core.u_ped.slot_data[52]$_DFFE_PN0P_/SCD  from u_core.u_ped.slot_data[116]$_DFFE_PN0P_/Q
-
-They belong to the hold misses of ``signoff/pending`` and need hold repair on
-those two scan links. The simulation shows that they are real races at the
-fast corner's minimum delays, and not only a matter of the 50 ps hold
-uncertainty and the derates.
-
+In run ``s3`` chain 1 lost two bits at the fast corner, through two scan
+links in the pedestal unit that missed hold by 8 ps and 1 ps. The ECO stage
+now repairs hold in shift mode at every corner, and in the release run every
+chain shifts its full length at the fast corner with no mismatch.
 
 Failing inputs
 --------------
@@ -259,9 +243,8 @@ What the runs do not cover
 - No test pattern has been generated, so no capture cycle is simulated. The
   scan check shifts only.
 - The scan inputs change 5 ns after the clock edge and the outputs are read
-  5 ns before the next one, far from the edges. The hold misses of the inputs
-  in shift mode at the fast corner (``signoff/pending``) are therefore not
-  exercised.
+  5 ns before the next one, far from the edges, so the ports' timing in shift
+  mode is judged by sign-off's static timing alone.
 - Under the SDF the scan check flushes the random pattern alone, for 1,100
   cycles after the length measurement, which has already shifted zeros and
   then ones through every chain. All four patterns are flushed without

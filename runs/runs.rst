@@ -154,3 +154,69 @@ column.
      - 42,295
      - r12
 
+   * - s6 release candidate, sign-off cut off by a machine stop
+     - ``4b48c93``
+     - GDS, sign-off unfinished
+     - -0.162 (func, bist)
+     - -0.19 (func)
+     - 0.049 (flow, fast)
+     - 0
+     -
+     -
+     -
+     - r12
+   * - s7 ``s6`` again from an empty build folder
+     - ``4b48c93``
+     - GDS, every check
+     - -0.162 (func, bist)
+     - -0.19 (func)
+     - 0.035
+     - 0
+     - 0
+     - 815,600
+     - 40,316
+     - r12
+   * - p6 far-sink leaves, macro output buffers, chains out at the tree
+     - ``8a9b481``
+     - GDS, slack, clocks and electrical
+     - -0.660 (func, bist)
+     - -8.29 (func)
+     - 0.038
+     - 0
+     - not run
+     -
+     - 40,557
+     - r12
+   * - s8 release candidate
+     - ``502533e``
+     - GDS, every check
+     - -0.043 (func, bist)
+     - -0.08 (func)
+     - 0.038
+     - 0
+     - 0
+     - 821,510
+     - 40,649
+     - r12
+   * - s9 release candidate
+     - ``ffa00e7``, ``c72b196``
+     - GDS, every check
+     - +0.120
+     - 0
+     - 0.050
+     - 0
+     - 0
+     - 821,577
+     - 40,649
+     - r12
+   * - s10 the s9 build with the ECO of ``4d8bf34``: ``SIGNOFF PASS``
+     - ``4d8bf34``
+     - GDS, every check
+     - +0.183
+     - 0
+     - 0.045
+     - 0
+     - 0
+     - 825,039
+     - 40,894
+     - r12

@@ -1,16 +1,16 @@
 name,figure,value
 dhp,bench_row_cycles,76
-dhp,cell_area_um2,822390
+dhp,cell_area_um2,825039
 dhp,core_area_um2,3.88231e+06
 dhp,die_area_um2,7.67703e+06
 dhp,excepted_endpoints,752
-dhp,exceptions,16
-dhp,hold_slack_ns,-0.375604
+dhp,exceptions,15
+dhp,hold_slack_ns,0.044899
 dhp,max_delays_ns,6
 dhp,multicycles,3
 dhp,period_ns,8.333
-dhp,power_mw,79.3036
-dhp,setup_slack_ns,-2.09509
-dhp,synth_cells,37471
-dhp,timed_endpoints,50851
-dhp,wire_length_um,3.66946e+06
+dhp,power_mw,79.663
+dhp,setup_slack_ns,0.182952
+dhp,synth_cells,37215
+dhp,timed_endpoints,58737
+dhp,wire_length_um,3.42239e+06

@@ -6,54 +6,90 @@ pedestal from every pixel, removes each row's common mode, keeps the hits above
 threshold in a ring of about two frames, and sends triggered frames over six
 8b/10b links. Configuration, pedestal uploads and triggers arrive on one
 command lane. The core runs at 120 MHz with ten SRAM macros, inside its own
-pad ring with seal ring and fill (die 4240 x 1811 um, core 3529 x 1100 um).
+pad ring with seal ring and fill (die 4240 x 1810.62 um, core 3529.44 x
+1099.98 um).
 
 ![layout](doc/images/layout.png)
 
-The routed layout of run `s3` (supply wiring hidden; seal ring and fill are
+The routed layout of run `s10` (supply wiring hidden; seal ring and fill are
 in the GDS only), made by `flow/picture.tcl`.
 
-**The design is not signed off.** The last full sign-off (run `s3`) ended in
-`SIGNOFF FAIL`; its misses are listed below and in `signoff/pending`.
+**Signed off in run `s10`:** `SIGNOFF PASS` for `dhp` in every mode at every
+corner, with every own check passing. The run was not made from an empty
+build folder; see below.
 
-## Targets and results
+## Release 1.0
 
-Figures come from the runs in `runs/runs.rst`: `s3` is the full sign-off of
-the RTL at commit `f73e42e` with the flow at `8c8de9e`, recorded in
-`runs/signoff.csv`; the bench figures are from the same RTL.
+Release 1.0 is commit `4d8bf34` and run `s10` (`runs/r12-release.rst`,
+`runs/runs.rst`, figures in `runs/signoff.csv`); later commits change only the
+documents and records. `s10` ran `make signoff` in a clean clone of `4d8bf34`
+on the build folder of run `s9` up to the routed database, so the stages from
+the first ECO round on are `4d8bf34`'s. The stages before differ from
+`4d8bf34` only in `flow/place.tcl`, which now gives the macro output buffers
+their supply pins at insertion; that stage rerun on `s9`'s inputs places the
+same instances with the same masters at the same places, and only `VDD` and
+`VSS` differ, by those pins. A run of `4d8bf34` from an empty build folder has
+not been made. Run `s9`, which did start from an empty build folder (commit
+`ffa00e7`, final stage of `c72b196`), missed one check: slew of one net,
+2.528 ns against 2.507, which the ECO of `4d8bf34` removes. The RTL is frozen
+at `f73e42e`; four changes since then each name their report in the commit
+message, the last being the receiver's data register (`38caf01`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row slot | at most 76 core cycles | 76 (`bench_row_cycles`, ADC at 19.75 ns) | bench `rate`, `s3` |
+| Row slot | at most 76 core cycles | 76 (`bench_row_cycles`, ADC at 19.75 ns) | bench `rate`, `s10` |
 | Common-mode latency | median within 48 cycles of the row's last word | 38 cycles, asserted on every row | every bench run |
 | Peak workload | no miss, no overrun | 0 misses, 0 overruns | bench `peak` |
-| Setup, slow corner, 5% OCV, 250 ps | slack >= 0 in every mode | -2.10 ns, 130 endpoints in the pedestal unit | `s3` |
-| Hold, slow and fast corners, 50 ps | slack >= 0 | -0.38 ns (shift), -0.17 ns (func) | `s3` |
-| ADC, command and link port budgets | 4 ns, 12 ns, 7.5 ns | in the constraints; `sdc` and port skew pass | `s3` |
-| Utilization | 52% at RTL freeze | 52.0% on the floorplan with scan flops, 57.1% as placed | `s3` |
-| Static IR drop | 2% per rail at 1.25 x peak power | 0.77% (`VDD`), 0.75% (`VSS`) | `s3`, `doc/power.rst` |
-| Current density | under 70% of the LEF limit at 1.25 x peak power | at most 39.9% (Metal1 rails) | `s3`, `doc/power.rst` |
-| Size | about 31,000 cells | 28,640 logic cells synthesized, 43,702 placed | `s3` |
-| DRC, LVS | clean | LVS clean; DRC 6 rules (two density windows, pad strap slits, n-well notches) | `s3` |
+| Setup, slow corner, 5% OCV, 250 ps | slack >= 0 in every mode | +0.183 ns (func, bist), +1.583 ns (shift); TNS 0 | `s10` |
+| Hold, every corner, 50 ps | slack >= 0 in every mode | +0.045 ns (fast), +0.127 ns (typ), +0.248 ns (slow) | `s10` |
+| Receiver crossing | 6 ns | met (in the setup figure) | `s10` |
+| ADC, command and link port budgets | 4 ns, 12 ns, 7.5 ns | met; `sdc`, `clocks` and the own port-skew check pass | `s10` |
+| Clock slew | 150 ps | at most 86 ps (typ) | `s10` |
+| Outline | die at most 7,677,100 um2 | 7,677,029 um2 (4240.00 x 1810.62 um) | `s10` |
+| Utilization | 52% at RTL freeze | 52.3% on the floorplan with scan flops, 57.2% as routed | `s10` |
+| Power at the peak workload | (reported) | 79.66 mW (typ); 61 mW of it in the clock tree and the flops | `s10`, `doc/power.rst` |
+| Static IR drop | 2% per rail at 1.25 x peak power | 0.60% (`VDD`, 7.20 mV), 0.53% (`VSS`) at peak power, against 1.6% there | `s10`, `doc/power.rst` |
+| Current density | under 70% of the LEF limit at 1.25 x peak power | at most 41.2% (Metal1 rails) | `s10`, `doc/power.rst` |
+| Size | about 31,000 cells | 28,467 logic cells and 6,402 flops synthesized (37,215 cells with buffers and ties), 42,836 placed | `s10` |
+| DRC, LVS | clean | DRC 0 markers, LVS clean | `s10` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the review table, the
-reference model, the RTL, the bench with twelve runs, coverage and mutants,
-the constraints of the three modes, and the flow from synthesis to a GDS with
-pad ring, seal ring and fill. In run `s3` sign-off passes 25 checks, among
-them bench, gate-level simulation, equivalence, RTL comparison, structure,
-crossings, placement, routing, antennas, grid, power, IR drop, LVS and the
-constraint checks, and the own checks pass: reset from an unknown state on
-RTL and netlist, scan shift of the six chains, memory BIST on the final
-netlist, current density, TopMetal2 spacing, utilization and port skew.
+reference model, the RTL, the unit benches and the bench with its runs,
+coverage and mutants, the constraints of the three modes, the flow from
+synthesis to a GDS with pad ring, seal ring and fill, the hand-off views
+(`make views`, read back), the power and IR report (`doc/power.rst`), the
+integration notes (`doc/integration.rst`) and the test simulations on the
+final netlist (`doc/test_results.rst`, with routed SDF at the slow and fast
+corners). In run `s10` sign-off passes all 29 checks that apply, and the own
+checks pass: reset from an unknown state on RTL and netlist, scan shift of the
+six chains, memory BIST on the final netlist, current density, TopMetal2
+spacing, utilization and port skew. `signoff/pending` is empty.
 
-Open, each in `signoff/pending` with its figure: setup in the pedestal unit
-(the flow's wire model reads far lighter than the sign-off extraction), hold
-on the FIFO's macro inputs and on the ADC inputs in shift mode, slew and
-capacitance at a few pins, clock slew at two pins, and six DRC rules. There
-is no ECO stage yet. `runs/r08-third-pass.rst` gives the causes and the next
-steps.
+Open, or noticed and left:
+
+- No run of the release commit from an empty build folder (see above).
+- Margins are small: setup +0.183 ns at slow, hold +0.045 ns at fast. The
+  last ECO round's full detailed route moves setup by up to 0.2 ns (run
+  records `s8` and `s9`), and routing only the changed nets stops on the
+  router's own kept wires (`DRT-1010`), so every ECO round ends in a full
+  route.
+- The core clock tree has 2.07 ns of skew between its earliest and latest
+  registers at slow (macros early, the east end late); timing closes with it,
+  but the tree builder's branch placement was not reworked.
+- Mutants: 27 of 30 caught; survivors 12 (a BIST write enable, killed by the
+  unit bench `dhp_mbist_tb` only), 16 and 29 (argued equivalent in
+  `runs/r05-mutants.rst`).
+- No ATPG patterns; the scan chains are flushed only. Dynamic IR drop and the
+  pad supplies are not analysed. Pad currents are split by pad for run `s3`
+  only.
+- The floorplan keeps the macro order of the plan: 64-bit data crosses the
+  core between the receiver band, the row buffer at the east end and the hit
+  ring at the west end, at a cost of about 3,800 long-wire buffers
+  (51,500 um2, run `p4`). With the calibrated wire model they no longer set
+  the worst paths, and moving the macros into data-flow order, with its own
+  design review, was not done (`runs/r11-closure-pass.rst`).
 
 ## Tools and commands
 
@@ -63,12 +99,25 @@ OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog,
 KLayout, Python 3 with pytest, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
-tests, `signoff run signoff/dhp.toml --only lock,design,bench,coverage,mutants`,
-the flow through detailed placement with its checks, the floorplan and scan
-chain check (`flow/check_floorplan.py`) and `signoff run --early` on the placed
-database.
+tests, the unit benches (`make unit`),
+`signoff run signoff/dhp.toml --only lock,design,bench,coverage,mutants`
+(`make bench`), the flow through detailed placement with its checks, the
+floorplan and scan chain check (`flow/check_floorplan.py`) and
+`signoff run --early` on the placed database.
 
-`make gds` builds the layout into `build/dhp/`, each stage from the database of
-the one before. `make signoff` builds it, runs the sign-off command on it and
-then every own check in `signoff/checks/`, and fails if any of them fails. It
-takes about an hour and a half on 12 cores.
+- `make gds` builds the layout into `build/dhp/`, each stage from the database
+  of the one before: synthesis, floorplan, macros, scan, grid and pad straps,
+  placement, chain stitching, detailed placement, the clock tree and its
+  repair, routing, three ECO rounds on the routed database (shift, func at
+  every corner, func at slow with a new detailed route), the final database
+  and the GDS with fill and seal ring.
+- `make signoff` builds it, runs the sign-off command on it and then every own
+  check in `signoff/checks/`, and fails if any of them fails. From an empty
+  build folder it took about 70 minutes at seven threads in run `s9` (flow
+  45, of which routing 13, the ECO rounds 12 and the GDS 13; sign-off 20; own
+  checks 5). `SIGNOFF_FLAGS=--record` writes the run's figures to
+  `runs/signoff.csv`.
+- `make views` writes the hand-off views into `build/dhp/views/` and reads
+  each back; `make power-report` splits the sign-off power by unit and draws
+  the IR-drop map; `make -j 4 check-sdf` runs the scan and BIST simulations
+  with routed SDF (about 25 minutes).
