@@ -372,11 +372,11 @@ on the pending list. What it leaves for integration:
      - State
      - Effect for integration
    * - Run from an empty build folder
-     - ``s10`` reused the build of run ``s9`` up to the routed database, whose
-       placement script differed only in when the macro output buffers get
-       their supply pins; the stages from the ECO on were run at ``4d8bf34``
-     - none expected; a run of the release commit from an empty build folder
-       has not been made
+     - ``s10`` reused the build of run ``s9`` up to the routed database; the
+       release run ``s11`` then built commit ``9d17ca0`` (flow of
+       ``4d8bf34``) from an empty build folder and passed the same sign-off,
+       with hold 0.028 ns at fast and setup 0.170 ns at slow
+     - none
    * - Margins
      - setup +0.183 ns at slow, hold +0.045 ns at fast, clock slew 86 ps at typ
      - small margins on a few paths; no silicon exists

@@ -297,3 +297,59 @@ Other figures: clock slew at most 86 ps at typ, DRC 0, LVS clean, IR drop
 times that power, power 79.66 mW, 42,836 placed cells as sign-off counts
 them (825,039 um2, 57.2% of the core with the macros), die 7,677,029 um2. ``make views`` wrote the 13
 views and read each back, with the pad order matching the committed table.
+
+``s11``: release run
+--------------------
+
+``make signoff`` in a clean clone of main at ``9d17ca0`` (RTL and flow as at
+``4d8bf34``), with an empty build folder and seven flow threads. The flow
+repeated ``s10`` closely but not to the picosecond, since ``place.tcl`` now
+connects the macro output buffers' supplies at insertion: the first ECO round
+buffered 254 weak drivers (253 in ``s10``), and the final stage found no open
+supply pin. The final report read setup +0.170 ns and hold 0.254 ns at slow,
+hold 0.028 ns at fast. Sign-off ended ``SIGNOFF PASS`` with 29 checks passed::
+
+    SIGNOFF PASS dhp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Worst slack of run s11 by mode and corner (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup typ
+     - Setup fast
+     - Hold slow
+     - Hold typ
+     - Hold fast
+   * - func
+     - 0.170
+     - 2.299
+     - 2.895
+     - 0.254
+     - 0.130
+     - 0.028
+   * - shift
+     - 1.573
+     - 2.503
+     - 3.048
+     - 0.254
+     - 0.130
+     - 0.028
+   * - bist
+     - 0.170
+     - 2.299
+     - 2.895
+     - 0.254
+     - 0.130
+     - 0.028
+
+TNS is zero in every mode. The worst setup path::
+
+    0.17049 ns (at least 0), u_core.u_frame.u_ring.port_a_sel_3$_DFF_P_/Q to u_core.u_mbist.bist_fail_map[7]$_DFFE_PN0P_/D
+
+Clock slew at most 84 ps at typ, DRC 0, LVS clean, IR drop 0.60% (``VDD``,
+7.20 mV) and 0.53% (``VSS``) against 1.6%, power 79.67 mW, current density at
+most 41.2% of the LEF limit. Every own check passed: reset from an unknown
+state on RTL and netlist, scan shift, memory BIST, current density, TopMetal2
+spacing, utilization and port skew. ``check-sdf``, ``views`` and
+``power-report`` were run on ``s10``'s build, not again on ``s11``'s.

@@ -220,3 +220,14 @@ column.
      - 825,039
      - 40,894
      - r12
+   * - s11 release run from an empty build folder: ``SIGNOFF PASS``
+     - ``9d17ca0`` (flow of ``4d8bf34``)
+     - GDS, every check
+     - +0.170
+     - 0
+     - 0.028
+     - 0
+     - 0
+     - 825,004
+     - 40,890
+     - r12

@@ -11,47 +11,43 @@ pad ring with seal ring and fill (die 4240 x 1810.62 um, core 3529.44 x
 
 ![layout](doc/images/layout.png)
 
-The routed layout of run `s10` (supply wiring hidden; seal ring and fill are
+The routed layout of run `s11` (supply wiring hidden; seal ring and fill are
 in the GDS only), made by `flow/picture.tcl`.
 
-**Signed off in run `s10`:** `SIGNOFF PASS` for `dhp` in every mode at every
-corner, with every own check passing. The run was not made from an empty
-build folder; see below.
+**Signed off in run `s11`:** `SIGNOFF PASS` for `dhp` in every mode at every
+corner, from a clean clone of main with an empty build folder, with every own
+check passing.
 
 ## Release 1.0
 
-Release 1.0 is commit `4d8bf34` and run `s10` (`runs/r12-release.rst`,
-`runs/runs.rst`, figures in `runs/signoff.csv`); later commits change only the
-documents and records. `s10` ran `make signoff` in a clean clone of `4d8bf34`
-on the build folder of run `s9` up to the routed database, so the stages from
-the first ECO round on are `4d8bf34`'s. The stages before differ from
-`4d8bf34` only in `flow/place.tcl`, which now gives the macro output buffers
-their supply pins at insertion; that stage rerun on `s9`'s inputs places the
-same instances with the same masters at the same places, and only `VDD` and
-`VSS` differ, by those pins. A run of `4d8bf34` from an empty build folder has
-not been made. Run `s9`, which did start from an empty build folder (commit
-`ffa00e7`, final stage of `c72b196`), missed one check: slew of one net,
-2.528 ns against 2.507, which the ECO of `4d8bf34` removes. The RTL is frozen
+Release 1.0 is run `s11`: `make signoff` in a clean clone of main at
+`9d17ca0` (RTL and flow as at `4d8bf34`; the commits after it change only
+documents and records) with an empty build folder, seven flow threads
+(`runs/r12-release.rst`, `runs/runs.rst`, figures in `runs/signoff.csv`).
+The run before it, `s10`, passed the same sign-off on the build of `s9` with
+the ECO of `4d8bf34`; `doc/power.rst`, `doc/test_results.rst` (routed-SDF
+simulations) and `doc/integration.rst` give `s10`'s figures, which differ from
+`s11`'s by at most 17 ps of slack and 0.01 mW. The RTL is frozen
 at `f73e42e`; four changes since then each name their report in the commit
 message, the last being the receiver's data register (`38caf01`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row slot | at most 76 core cycles | 76 (`bench_row_cycles`, ADC at 19.75 ns) | bench `rate`, `s10` |
+| Row slot | at most 76 core cycles | 76 (`bench_row_cycles`, ADC at 19.75 ns) | bench `rate`, `s11` |
 | Common-mode latency | median within 48 cycles of the row's last word | 38 cycles, asserted on every row | every bench run |
 | Peak workload | no miss, no overrun | 0 misses, 0 overruns | bench `peak` |
-| Setup, slow corner, 5% OCV, 250 ps | slack >= 0 in every mode | +0.183 ns (func, bist), +1.583 ns (shift); TNS 0 | `s10` |
-| Hold, every corner, 50 ps | slack >= 0 in every mode | +0.045 ns (fast), +0.127 ns (typ), +0.248 ns (slow) | `s10` |
-| Receiver crossing | 6 ns | met (in the setup figure) | `s10` |
-| ADC, command and link port budgets | 4 ns, 12 ns, 7.5 ns | met; `sdc`, `clocks` and the own port-skew check pass | `s10` |
-| Clock slew | 150 ps | at most 86 ps (typ) | `s10` |
-| Outline | die at most 7,677,100 um2 | 7,677,029 um2 (4240.00 x 1810.62 um) | `s10` |
-| Utilization | 52% at RTL freeze | 52.3% on the floorplan with scan flops, 57.2% as routed | `s10` |
-| Power at the peak workload | (reported) | 79.66 mW (typ); 61 mW of it in the clock tree and the flops | `s10`, `doc/power.rst` |
-| Static IR drop | 2% per rail at 1.25 x peak power | 0.60% (`VDD`, 7.20 mV), 0.53% (`VSS`) at peak power, against 1.6% there | `s10`, `doc/power.rst` |
-| Current density | under 70% of the LEF limit at 1.25 x peak power | at most 41.2% (Metal1 rails) | `s10`, `doc/power.rst` |
-| Size | about 31,000 cells | 28,467 logic cells and 6,402 flops synthesized (37,215 cells with buffers and ties), 42,836 placed | `s10` |
-| DRC, LVS | clean | DRC 0 markers, LVS clean | `s10` |
+| Setup, slow corner, 5% OCV, 250 ps | slack >= 0 in every mode | +0.170 ns (func, bist), +1.573 ns (shift); TNS 0 | `s11` |
+| Hold, every corner, 50 ps | slack >= 0 in every mode | +0.028 ns (fast), +0.130 ns (typ), +0.254 ns (slow) | `s11` |
+| Receiver crossing | 6 ns | met (in the setup figure) | `s11` |
+| ADC, command and link port budgets | 4 ns, 12 ns, 7.5 ns | met; `sdc`, `clocks` and the own port-skew check pass | `s11` |
+| Clock slew | 150 ps | at most 84 ps (typ) | `s11` |
+| Outline | die at most 7,677,100 um2 | 7,677,029 um2 (4240.00 x 1810.62 um) | `s11` |
+| Utilization | 52% at RTL freeze | 52.3% on the floorplan with scan flops, 57.2% as routed | `s11` |
+| Power at the peak workload | (reported) | 79.67 mW (typ); 61 mW of it in the clock tree and the flops (`s10`) | `s11`, `doc/power.rst` |
+| Static IR drop | 2% per rail at 1.25 x peak power | 0.60% (`VDD`, 7.20 mV), 0.53% (`VSS`) at peak power, against 1.6% there | `s11`, `doc/power.rst` |
+| Current density | under 70% of the LEF limit at 1.25 x peak power | at most 41.2% (Metal1 rails) | `s11`, `doc/power.rst` |
+| Size | about 31,000 cells | 28,467 logic cells and 6,402 flops synthesized (37,215 cells with buffers and ties), 42,838 placed | `s11` |
+| DRC, LVS | clean | DRC 0 markers, LVS clean | `s11` |
 
 ## What is closed and what is open
 
@@ -62,15 +58,14 @@ synthesis to a GDS with pad ring, seal ring and fill, the hand-off views
 (`make views`, read back), the power and IR report (`doc/power.rst`), the
 integration notes (`doc/integration.rst`) and the test simulations on the
 final netlist (`doc/test_results.rst`, with routed SDF at the slow and fast
-corners). In run `s10` sign-off passes all 29 checks that apply, and the own
+corners). In runs `s10` and `s11` sign-off passes all 29 checks that apply, and the own
 checks pass: reset from an unknown state on RTL and netlist, scan shift of the
 six chains, memory BIST on the final netlist, current density, TopMetal2
 spacing, utilization and port skew. `signoff/pending` is empty.
 
 Open, or noticed and left:
 
-- No run of the release commit from an empty build folder (see above).
-- Margins are small: setup +0.183 ns at slow, hold +0.045 ns at fast. The
+- Margins are small: setup +0.170 ns at slow, hold +0.028 ns at fast. The
   last ECO round's full detailed route moves setup by up to 0.2 ns (run
   records `s8` and `s9`), and routing only the changed nets stops on the
   router's own kept wires (`DRT-1010`), so every ECO round ends in a full
