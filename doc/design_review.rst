@@ -204,3 +204,93 @@ Found while building
        register is free. It is defined on word events only, and a word event
        always carries the head word, so every event is unchanged.
      - unit bench ``dhp_rx_tb``, every bench run, the release run's timing
+
+Release 1.1 floorplan and clock tree
+------------------------------------
+
+The changed floorplan and core clock tree (``doc/floorplan.rst``) were
+reviewed against the requirements and the plan alone before any run. The
+reviewer took wire figures from the kit's LEF and extraction fit and delays
+from its Liberty tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Taps on the common-mode and frame bands served strips half the core
+       high. The sinks of the receiver band lie behind the pedestal row,
+       which only three channels cross, so the tap at (110, 380) um reached
+       a sink at (110, 68) um over 1,680 um of wire instead of 312, and
+       such detours gave 0.56 to 1.45 ns of spread and 0.27 to 0.44 ns of
+       slew at the clusters.
+     - high
+     - One H-tree line in each of the four logic bands, each sink served
+       from the line of its own band, and arms from the centre to the lines
+       through the channels only.
+     - trial runs ``q1`` and ``q2``, the own clock-skew check and sign-off's
+       clock slew in the release run
+   * - Without the 0.8 ns early macro clock, a macro read has about 0.75 ns
+       (512x32) to 0.9 ns (512x64) at slow for buffer and wire to its
+       register, and a BIST compare of raw ``DOUT`` bits 1.76 mm from the
+       controller fails by 0.4 to 1.2 ns.
+     - high
+     - Every ``DOUT`` is registered in its wrapper next to the pins, and the
+       BIST controller compares those registers three cycles after the read,
+       so no compare sees raw ``DOUT``. The plan now gives the read budget.
+       A compare register in each wrapper remains the fix if the
+       controller's paths limit setup.
+     - setup from the macros' clock pins in the trial runs and the release
+       run
+   * - The 882 um first-level branches, driven as a pair by one buffer, give
+       0.15 to 0.40 ns of slew at slow on the kit's Metal2 and Metal3.
+     - medium
+     - Each such branch has a repeater at its middle, on every line, so
+       the tree stays symmetric.
+     - sign-off's clock slew in the release run
+   * - The FIFO faces the frame band while its reader was said to stand
+       under the lane pads, so every read bit would go round the top row
+       (814 um on average).
+     - medium
+     - The framer reads the registers at the FIFO's pins from the frame band
+       beneath them. Only the six 10-bit lane symbols climb to the
+       serializers.
+     - ``flow/bus_lengths.py`` in the trial runs
+   * - The plan gave the ring-to-FIFO copy as 785.5 um a bit. With FIFO 0 at
+       487.5 um and ring 0 at 2058.5 um it is 1,571 um.
+     - medium
+     - Text corrected. The trial runs compare the grouped and the
+       interleaved order on wire, buffers and the slack of this path.
+     - trial runs ``q1`` and ``q2``
+   * - The plan said the new order brings the ring 1 mm nearer the middle.
+       The ring pair's middle is 1,029 um from the core's middle whether it
+       stands at the east or the west end.
+     - medium
+     - Claim removed. The BIST path from the ring's select register is
+       judged by the trial runs' timing.
+     - trial runs ``q1`` and ``q2``, the release run's setup
+   * - The plan counted 12 buffers from the pad to a sink where its table
+       gave 11.
+     - low
+     - Recounted for the tree as now planned (13).
+     - the tree stage's report
+   * - The scan table gave 116 or 117 rising-edge receiver flops a chain,
+       which counts the 33 falling-edge flops too.
+     - low
+     - Corrected to 111.
+     - the scan shift simulation on the final netlist
+   * - Ring 1 at 2844.0 um would end 0.05 um outside the core.
+     - low
+     - The flow snaps every macro down to the 0.48 um grid (2843.7 um).
+     - ``flow/check_floorplan.py`` in CI
+   * - Paths that ``clk_link`` captures stay out of hold repair in every
+       session with several corners, and no session repairs them at the
+       fast corner alone.
+     - low
+     - None in the plan. The last ECO round repairs them at slow alone, and
+       release 1.0 met hold at fast in every mode (run ``s11``). A fast-only
+       round follows if sign-off finds a miss there.
+     - the release run's hold at fast

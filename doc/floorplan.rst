@@ -56,40 +56,142 @@ on its outer edge.
 Bands and macros
 ----------------
 
-All macros have their pins on the lower edge and are placed R0, so every macro
-faces south. The height beside the macro stack (1099.98 - 191.34 - 136.97 -
-219.77 = 551.9 um) is shared out as 25% receiver band, 20% common-mode band,
-35% frame band and 20% link band.
+The macros sit in three rows with logic bands between them. From south to
+north the core holds the receiver band, the pedestal banks, the common-mode
+band, the row buffer, the frame band, the hit ring with the triggered-frame
+FIFO, and the link band. Every macro has its pins on its lower edge and is
+placed R0, so every macro faces the band below it. The height beside the
+macro rows (1099.98 - 191.34 - 136.97 - 219.77 = 551.9 um) is shared out as
+25% receiver band, 20% common-mode band, 35% frame band and 20% link band.
+
+Release 1.0 ordered the upper rows by habit rather than by the data. Its row
+buffer stood at the east end, the hit ring at the west end and the FIFO at
+the east end again, so every 64-bit word crossed the core three times. Run
+``s11`` measured 3,866 long-wire buffers (``wire*``) and 3.45 m of signal
+wire. In release 1.1 the order follows the words.
+
+1. The subtract stage sits in the receiver band at the middle, where the DDR
+   capture and the receiver FIFO are (``adc_clk`` is south pad 19, 1815 um
+   into the core) and where the pedestal banks' read buses meet. Its
+   corrected pixels go north through the 130 um channel between banks 1
+   and 2.
+2. The row buffer is centred over that channel. The histogram, the fine
+   pass, the median search and the second pass sit in the common-mode band
+   beneath it, next to both of its ports.
+3. The second pass writes hits into the ring. The ring goes to the east end
+   of the top row, so that it overlaps the east half of the row buffer and
+   the hit words climb the free column east of the row buffer into the frame
+   band, under the ring's pins.
+4. The frame manager copies a word a cycle from the ring to the FIFO. The
+   FIFO takes the rest of the top row, west of the ring, and the frame
+   manager sits in the frame band at the seam between them.
+5. The link framer reads the FIFO through the registers at the FIFO's pins
+   and sits in the frame band beneath them. The FIFO's middle lies 1222 um
+   into the core and the lane pads (``lnk_data[0]`` to ``lnk_data[5]``) span
+   805 to 2005 um, so only the framer's six 10-bit symbols climb through the
+   west gap of the top row to the serializers under the pads.
 
 .. list-table::
    :header-rows: 1
 
    * - Macros
-     - Band, lower edge above the core
-     - Horizontal place
+     - Row, lower edge above the core
+     - Horizontal place (west edge, um into the core)
    * - pedestal banks 0 to 3 (1P 512x64)
-     - 136.1 um, above the receiver band
-     - banks 0 and 3 flush with the core edges, 130.4 um channels
+     - 136.1 um
+     - 0, 915.0, 1829.9, 2744.9 (flush with the core edges, 130.4 um channels)
    * - row buffer 0, 1 (2P 256x32)
-     - 434.7 um, above the common-mode band
-     - east end, 99.7 um channel
-   * - hit ring 0, 1 (2P 512x32)
-     - 767.3 um, below the link band
-     - west end, 99.8 um channel
+     - 434.7 um
+     - 1011.8 and 1814.7, centred on the core, 100 um channel
    * - triggered-frame FIFO 0, 1 (2P 512x32)
-     - 767.3 um, below the link band
-     - east end, 99.8 um channel
+     - 767.3 um
+     - 487.2 and 1272.7, 100 um channels
+   * - hit ring 0, 1 (2P 512x32)
+     - 767.3 um
+     - 2058.2 and 2843.7, 0.3 um from the east edge
+
+The flow snaps every macro down to the 0.48 um grid. Each pair holds a
+64-bit word as two 32-bit halves, low half in macro 0. The ring and the FIFO
+stand in the order low, high in both pairs, so that the copy moves every bit
+the same distance west (1571 um from ring 0 to FIFO 0 and from ring 1 to
+FIFO 1 at the same pin). The gap of 487.2 um at
+the west end of the top row joins the frame band to the link band, and the
+100 um channel between FIFO 1 and ring 0 carries the core clock trunk (see
+Core clock tree).
+
+We compare the data path by the distance between the mean place of each
+unit's own cells and the mean place of the macro pins that it uses
+(``flow/bus_lengths.py``). For run ``s11`` it gives these figures, with the
+distances that the new order should give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data path
+     - ``s11`` (um)
+     - Planned (um)
+   * - subtract stage to row buffer writes
+     - 1438
+     - about 300
+   * - row buffer reads to common-mode unit
+     - 1189
+     - about 150
+   * - second pass to ring writes
+     - 799
+     - about 800
+   * - ring reads to frame manager
+     - 1110
+     - about 900
+   * - frame manager to FIFO writes
+     - 1214
+     - about 900
+   * - FIFO reads to link unit
+     - 840
+     - about 300
+   * - link unit to lane pads
+     - 1006
+     - about 550
+   * - total
+     - 7596
+     - about 3900
+
+That halves the data path, so we expect the long-wire buffers to fall to
+about half as well, and the routed wire by a few tenths of a metre.
+
+Interleaving the pairs (FIFO 0, ring 0, FIFO 1, ring 1) would halve the
+copy's distance to 785 um a bit, but it spreads each 64-bit word over
+1571 um, which the second pass and the framer then have to span. The trial
+runs judge both orders at global route (long-wire buffers, wire length,
+overflow, the worst paths and the slack from the ring's clock pins to the
+frame manager), and the plan keeps the grouped order unless the interleaved
+one is clearly better.
+
+Every macro output is registered in its wrapper, next to the pins, and
+nothing else reads ``DOUT``. Now that the macros are clocked with the flops,
+that register has 8.333 - 0.25 (uncertainty) - 0.35 (setup) - 6.94 (the
+512x32 macros' 6.60 ns access at slow with 5% OCV) = about 0.75 ns for the
+output buffer and the wire, and about 0.9 ns behind the pedestal banks.
+The wrappers' registers therefore stay within about 150 um of the pins,
+which the trial runs check from the macros' clock pins.
+
+The memory BIST controller drives the BIST ports of all ten macros and
+compares the words read back, three cycles after each read, from the
+wrappers' output registers. The placer puts it at the middle of its nets,
+in the frame band. In run ``s11`` its worst path ran 1.5 mm from the ring's
+port-A select register (``u_frame.u_ring.port_a_sel_3``), through the
+wrapper's read multiplexer, to the fail map (``u_mbist.bist_fail_map[7]``).
+The ring's middle stays 1029 um from the core's middle, as at the west end
+in release 1.0, so the new order does not shorten that path. If it limits
+setup, a compare register in each macro wrapper is the fix, as an RTL change
+with the run report as its reason.
 
 The pedestal banks face the receiver band, where the read registers, the
-subtract stage and their hold cells sit. The 111 um band between the banks and
-the row buffer takes the common-mode logic next to the row buffer's pins, and
-the 199 um band under the ring and FIFO takes the frame manager, the link
-framer and the registers. The 587 um gap between ring 1 and FIFO 0 joins the
-frame band to the link band.
-
-Every macro has a 10 um hard placement halo, and the channels between macros
-standing side by side carry soft blockages, so only buffers and hold cells are
-legalized there. Every channel is at least 80 um.
+subtract stage and their hold cells sit. Every macro has a 10 um hard
+placement halo, and the channels between macros standing side by side carry
+soft blockages, so only buffers and hold cells are legalized there. Every
+channel is at least 80 um. Over a macro only Metal5 is free for signals and
+the macro stripes of the grid take part of it, so the flow leaves the trunk
+of the clock tree and the buses in the bands and channels.
 
 Power grid
 ----------
@@ -181,7 +283,7 @@ the flops of run ``s3``'s netlist:
      - first, in each chain's share of the receiver
    * - ``clk_adc``, rising edge
      - 666
-     - next, 116 or 117 flops per chain
+     - next, 111 flops per chain
    * - ``clk_core``
      - 5,270
      - the body of every chain, in vertical strips
@@ -224,8 +326,7 @@ on the functional trees.
 Clock trees
 -----------
 
-Three trees are built after detailed placement by ``flow/cts.tcl``. Each one
-starts at a pad or a clock mux and is sized from the placed sinks:
+Three trees are built after detailed placement by ``flow/cts.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -233,48 +334,148 @@ starts at a pad or a clock mux and is sized from the placed sinks:
    * - Clock
      - Root
      - Sinks
-     - Plan
+     - Structure
    * - ``clk_core``
-     - ``core_clk`` pad, north middle
-     - 5,270 flops, the 32 clock and BIST clock pins of the ten macros, the
-       test-mode inputs of both clock muxes
-     - one tree over the whole core, with the macros on a branch of their own
+     - ``core_clk`` pad, north, 2485 um into the core
+     - 5,636 flops with the link clock divider, one lockup latch, the 32
+       clock and BIST clock pins of the ten macros, the test-mode inputs of
+       the two clock muxes
+     - our own tree, one H-tree line in each logic band, 64 taps, then two
+       levels of clusters
    * - ``clk_adc``
      - ``adc_clk`` pad, south middle, through ``u_adc_clk_mux``
-     - 666 rising-edge and 33 falling-edge receiver flops, six lockup latches
-     - a small tree in the receiver band next to the pad
+     - 666 rising-edge and 33 falling-edge receiver flops, six lockup
+       latches
+     - the tree builder's, in the receiver band next to the pad
    * - ``clk_link``
      - divider flop and ``u_link.u_clk_mux``
      - 67 serializer and status flops by the north pads, the ``lnk_clk`` pad
-     - a small tree under the link pads, with ``lnk_clk`` forwarded from its
-       root
+     - the tree builder's, under the link pads, with ``lnk_clk`` forwarded
+       from its root
 
-The kit's Liberty limits every net to a fanout of 8, clock nets included, so
-leaf clusters hold at most 8 sinks within 60 um, and macro pins at most 4
-within 100 um, which gives each macro its own leaf. With clusters of 100 um,
-one leaf under pedestal bank 1 reached 215 ps of slew at the typical corner
-in run ``s3``, over the 150 ps limit. A ``sg13g2_buf_16`` leaf
-then drives about 15 fF of wire and 8 clock pins with a slew well under
-0.1 ns. The trunk is buffered every 200 um. A first tree with buffers every
-100 um and clusters of 60 um had 17 buffers on a path and 4.8 ns of
-insertion delay. Non-default rules are left
-off, because timing repair after the tree stops on them (ODB-0445). The
-falling-edge capture flops hang on one inverter behind the ADC mux, which is
-copied next to each of them before the tree is built.
+Core clock tree
+~~~~~~~~~~~~~~~
 
-The divider flop that makes ``clk_link`` is clocked from its own buffer on
-the core clock's root net rather than from a leaf. Clocked from a leaf, the
-link flops lagged the core flops by the flop and the mux, about 1.4 ns at
-the slow corner, which every path from the framer into the serializers had
-to make up in hold cells. From the root they arrive with the latest core
-flops.
+The core tree of release 1.0 came from the tree builder over the whole core.
+It spread 2.07 ns between its earliest and latest sinks at the slow corner
+by sign-off's figure (the macros early, the east end late), with branch nets
+up to 2.8 mm from their buffers, and it drew 31.76 mW of the 79.67 mW
+peak-workload power (run ``s10``). Release 1.1 builds the core tree itself,
+so that every sink sees the same number of buffers and nearly the same wire.
 
-The tree builder balances the macros' branch against the register branch
-with the macros' own clock insertion, so the macro clock pins are clocked
-about 0.8 ns before the mean flop. That leaves the read path from ``DOUT`` to
-its register more time and eases the macros' input hold, while the inputs,
-which come straight from registers, have several nanoseconds of setup to
-spare.
+Over a macro only Metal5 is free for signals, and it runs east to west, so
+no clock wire crosses a macro row from south to north except in a channel.
+The tree therefore has one line in each of the four logic bands, the
+receiver band (68 um above the core's lower edge), the common-mode band
+(381 um), the frame band (670 um) and the link band (1043 um), and every
+sink is served from the line of its own band. A sink in a macro row belongs
+to the band nearer to it, and every macro's clock pins face the band below
+the macro.
+
+The root runs from the pad (2485 um into the core) west along the link band
+to the channel between FIFO 1 and ring 0, down that channel to the frame
+band and on to the centre in the row buffer's channel at (1765, 525) um.
+From the centre one arm of two buffers goes to the middle of each line: down
+through the row buffer's channel to the common-mode band and on through the
+channel between pedestal banks 1 and 2 to the receiver band, up to the frame
+band, and round FIFO 1 through the root's channel to the link band. Each line
+then splits four times east and west:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Branch
+     - Buffer
+   * - root
+     - 3, and the centre
+     - about 1,330 um from the pad
+     - ``sg13g2_buf_16``
+   * - arms
+     - 2 on each of 4 arms
+     - 145 to 1,000 um
+     - ``sg13g2_buf_16``
+   * - line, level 1
+     - 2 on each of 8 branches
+     - 882 um, repeated at 441 um
+     - ``sg13g2_buf_16``
+   * - line, level 2
+     - 16
+     - 441 um
+     - ``sg13g2_buf_16``
+   * - line, level 3
+     - 32
+     - 221 um
+     - ``sg13g2_buf_16``
+   * - taps
+     - 64
+     - 110 um
+     - ``sg13g2_buf_16``
+   * - clusters
+     - up to 8 per tap
+     - up to 8 leaves
+     - ``sg13g2_buf_16``
+   * - leaves
+     - about 730
+     - up to 8 sinks
+     - ``sg13g2_buf_8``
+
+Each tap serves the sinks of its band nearest to it in x, a strip 110 um
+wide. Its sinks are put in a serpentine order (rows of 30 um, south to
+north, alternately west to east and back) and cut into leaves of eight, and
+the leaves in the same order into clusters of eight, so every sink sits
+exactly two buffers below its tap whatever the number of sinks in the
+strip. A tap may hold at most 512 sinks, and the stage stops above that.
+Taps whose strip holds no sink are removed with the buffers above them that
+serve nothing else. A buffer that would land on a macro or its halo moves to
+the nearest free row. The macros' clock pins are ordinary sinks, so the
+macros are clocked with the flops and not 0.8 ns before them as in release
+1.0.
+
+Every sink has 13 buffers from the pad: 4 on the root including the centre,
+2 on its arm, 2 on the first level of its line, 3 more levels ending at the
+tap, then the cluster's and the leaf's. At about 0.15 ns a stage, with 0.4 ns in the
+pad, we expect about 2.5 ns of insertion delay at the slow corner. The
+arms' lengths differ by up to 850 um, about 0.1 ns. The rest of the spread
+comes from the wire between cluster and leaf buffers and the number of loads
+on each, which we estimate at 0.2 to 0.3 ns at slow. The plan's bound is
+0.5 ns of skew over all ``clk_core`` sinks in the ``func`` and ``bist``
+modes at every corner, taken between the late arrivals at the sinks' active
+edges, and ``make signoff`` fails above it
+(``signoff/checks/clock_skew.py``). In the ``shift`` mode ``clk_core`` also
+reaches the receiver and link flops through the clock muxes. Those domains
+meet the core flops only through the chains' lockup latches, so the bound
+holds for the core tree's own sinks and the others are reported.
+
+The link clock divider is an ordinary sink of its strip. In release 1.0 it
+was clocked from the pad, 1.0 ns before the mean core flop, which brought the
+link flops nearer the core flops but came within 0.2 ns of sign-off's
+port-skew bar in the ``shift`` mode, where every flop is a port register and
+must lie within 3% of the period (1.2 ns) of the mean. The test-mode inputs
+of the clock muxes hang on the root with a buffer of their own at the feed
+point: the link mux at the pad, since the link tree behind it is deep, and
+the ADC mux at the centre, so that in the ``shift`` mode the receiver's and
+the link's flops stay within that bar.
+
+The tree builder then builds only the ADC and link trees
+(``clock_tree_synthesis -clk_nets``), since it would buffer our trunk
+again.
+
+Fewer buffers and shorter branch nets should also cut the tree's power. The
+trunk has about 16 mm of wire and up to 140 buffers, the clusters and leaves
+about 850, against 1,186 tree buffers in release 1.0.
+
+The kit's Liberty limits every net to a fanout of 8, clock nets included.
+Non-default rules are left off, because timing repair after the tree stops
+on them (ODB-0445). The falling-edge capture flops of the receiver hang on a
+short branch of their own behind the ADC clock mux, one inverter and one
+buffer for each group of up to seven flops along the pad row, because the
+ADC clock pad passes a falling edge about 0.7 ns later than a rising one at
+the slow corner.
+
+Repair after the tree
+~~~~~~~~~~~~~~~~~~~~~
 
 Once the tree exists, ``flow/cts_repair.tcl`` reads the constraints again
 with ``::clock_tree_built`` set to 1 and propagated clocks, loads the slow
@@ -295,39 +496,3 @@ hold at the slow, typical and fast corners, once with the functional
 constraints (which BIST mode shares) and once with the shift-mode ones, in
 which ``scan_en`` is free under its tester budget. Each round routes the
 changed nets again.
-
-The figures below come from one session per corner on ``7_cts.odb``, as
-sign-off reads them, with placement estimates of the wires. Latencies are
-from the ``core_clk`` or ``adc_clk`` port to the clock pins.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Slow corner
-     - Fast corner
-   * - ``clk_core`` flops, latency (mean, range)
-     - 3.40 ns, 3.08 to 4.20 ns
-     - 1.88 ns, 1.29 to 2.50 ns
-   * - ``clk_core`` macro clock pins
-     - 2.12 to 3.00 ns
-     - 1.22 to 1.90 ns
-   * - ``clk_link`` flops
-     - 4.17 to 4.27 ns
-     - 2.10 to 2.20 ns
-   * - ``clk_adc`` rising-edge flops
-     - 1.66 to 1.93 ns
-     - 0.77 to 0.96 ns
-   * - setup WNS, TNS
-     - +0.06 ns, 0
-     - +2.44 ns, 0
-   * - hold WHS
-     - +0.17 ns
-     - +0.09 ns
-
-The trees take 1,186 buffers and hold repair adds 1,533 cells, 1,501 of them
-``sg13g2_dlygate4sd3_1``. The design then holds 41,310 standard cells. The
-core flops still spread over about 1.1 ns at the slow corner, mostly between
-the pedestal banks' read registers in the south-east, farthest from the pad,
-and the flops near it. That spread is the main source of the hold cells on
-short scan hops, and the first thing to improve in the tree.
