@@ -186,14 +186,14 @@ Reset and start-up
    * - ``rst_n``
      - pin, low active, asynchronous
      - 100 ns
-     - ``core_clk`` and ``adc_clk`` running
+     - none, no clock needs to run while it is low
    * - ``CONTROL.rx_reset``
      - register write over the command lane
-     - 200 ns
-     - ``adc_clk`` running
+     - one core cycle (any write)
+     - the receiver restarts once ``adc_clk`` runs
    * - ``CONTROL.link_reset``
      - register write over the command lane
-     - 100 ns
+     - two core cycles (any write)
      -
    * - ``bist_en``
      - pin, asynchronous

@@ -206,8 +206,9 @@ A hit word holds four hits of 16 bits, the first in bits 63:48, then 47:32,
 31:16 and 15:0. A hit is the channel in its upper byte and the amplitude in its
 lower byte. Unused slots of the last hit word are 0.
 
-Frame numbers count frames from 0 after ``rst_n`` and wrap at 65,536. Each
-frame marker that opens a frame takes the next number.
+Frame numbers count frames from 0 after ``rst_n`` and after a memory test, and
+wrap at 65,536. Each frame marker that opens a frame takes the next number.
+``CONTROL.rx_reset`` does not restart them.
 
 Command lane
 ------------
@@ -218,8 +219,9 @@ three core clock periods, and every bit boundary lies on a rising edge of
 samples each bit two or three core cycles after it starts, at a phase found by
 training.
 
-Training starts when ``rst_n`` is released and when ``CONTROL.retrain`` is
-written. For 1,536 core cycles the chip samples the line every cycle and counts,
+Training starts at the second rising edge of ``core_clk`` after ``rst_n``
+rises, and at the edge after a write to ``CONTROL.retrain`` acts. For 1,536
+core cycles the chip samples the line every cycle and counts,
 for each of the three phases, the cycles in which the sample differs from the
 previous one. It then selects the phase ``p`` that saw no transition while the
 phase before it did. With a single transition phase ``x`` this is ``x + 1``,
@@ -229,7 +231,8 @@ guarantee, so the arrival may move anywhere from 0 to 12 ns after training
 without an error. If no phase qualifies (no transition, or transitions in all
 three phases), training repeats. The sender must send idle commas (K28.5)
 throughout training. ``STATUS.trained`` is set once a phase is chosen and the
-first comma has aligned the symbol boundary.
+first comma has aligned the symbol boundary. The chip ignores the line until
+then and takes packets from the first K27.7 after that comma.
 
 The chip aligns its symbol boundary to every K28.5 it sees in the bit stream.
 Symbols are sent bit ``a`` first (``abcdeifghj``). Running disparity starts
@@ -280,25 +283,30 @@ The words of a pedestal row packet that were complete before its error stay
 written. A write to a read-only or unused address has no effect. A read of an
 unused address returns 0.
 
-The pedestal table is not cleared by ``rst_n``, so its contents after power-up
-are unknown until a fill or an upload. A pedestal fill takes at most 1,024 core cycles (8.5 us) under full ADC
-traffic, and ``STATUS.fill_busy`` is set meanwhile. A pedestal row packet whose
-opcode arrives while a fill is busy is discarded and counted in
-``PED_REJECTS``. A packet needs 1 us to arrive, so a row packet sent 8 us after
-the end of a fill packet is always accepted. Pedestal writes land between the
-receiver's reads. A row being processed while its pedestals change sees, pixel
-word by word, either the old or the new word.
+Packets act one at a time in the order they arrive. A packet acts at the fifth
+or sixth rising edge of ``core_clk`` after the last bit of its K29.7 ends, the
+same for every packet once the phase is trained. A write changes its register
+at that edge, and a read returns the register as it was just before that edge,
+so a read returns the value of every write whose packet ended before it. A
+trigger enters the queue and a fill starts at that edge. A pedestal row packet
+writes each word of eight pedestals as its last byte arrives.
 
-Packets take effect in the order they arrive. A read returns the value after
-every write whose packet ended before it.
+The pedestal table is not cleared by ``rst_n``, so its contents after power-up
+are unknown until a fill or an upload, and a memory test overwrites it (Memory
+BIST). ``STATUS.fill_busy`` is 1 from the edge at which a fill packet acts, for
+at most 1,024 core cycles (8.5 us) under full ADC traffic. A pedestal row
+packet whose opcode arrives while a fill is busy is discarded and counted in
+``PED_REJECTS``. A row packet that starts 966 core cycles (8.05 us) or more
+after the end of a fill packet is always accepted.
 
 Registers
 ---------
 
 Registers are 16 bits. Counters are 16 bits, saturate at ``0xFFFF``, and clear
-on ``rst_n`` and on ``CONTROL.clear_counters``. An event in the cycle of the
-clear is lost. A write to ``PED_OFFSET`` or ``THRESHOLD`` applies to the rows
-that reach the unit after it, and a row in progress may see either value.
+on ``rst_n`` and on ``CONTROL.clear_counters``. The Reset column gives the
+value after ``rst_n``. The soft resets and the memory test leave every register
+and counter as it is, except ``LAST_MEDIAN``, which the memory test clears, and
+the ``STATUS`` bits that show the state of the units.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +395,7 @@ that reach the unit after it, and a row in progress may see either value.
      - ``LINK_DISCARDS``
      - read
      - 0
-     - frames discarded by a link reset, and read-back requests dropped because the read-back queue was full
+     - frames discarded by a link reset, and read requests dropped because the read-back queue was full or during a link reset
    * - ``0x10``
      - ``SCRATCH``
      - read/write
@@ -404,27 +412,36 @@ that reach the unit after it, and a row in progress may see either value.
      - 0
      - bits 9:0, one per macro: pedestal banks 0 to 3, row buffer 0 and 1, hit ring 0 and 1, triggered-frame FIFO 0 and 1
 
-``rx_reset`` and ``link_reset`` are soft resets held for as long as the bit is
-1. ``retrain`` and ``clear_counters`` act once when written with 1.
+``rx_reset`` and ``link_reset`` are soft resets (Resets). ``retrain`` and
+``clear_counters`` act once when written with 1. A write to ``CONTROL`` writes
+all four bits, so one that only retrains or clears the counters also clears
+both soft-reset bits.
 
 Triggers and the frame copy
 ---------------------------
 
 A trigger names a frame by number. The chip keeps an index of the last eight
-frames in the hit ring. Triggers wait in a queue of four. A trigger that finds
-the queue full is dropped and counted in ``OVERRUNS``. The queue is served in
-order. The frame manager starts a copy only when the triggered-frame FIFO has
-room for 256 words and the descriptor queue has room, then moves one word a
-cycle. A copy never reads a record that the writer has not finished, so the
-copy of the frame being written waits for each record. A frame that is not in
-the index, is newer than the newest frame, or whose first word is fewer than
-eight words ahead of the ring writer when its copy would start is answered by
-a miss frame (no words, miss flag). The eight words cover the cycles between
-that test and the copy's first read, in which the writer may still write a
-record. A frame closed short is sent with the short flag and the records it
-has. The ring holds 512 words, two frames at the hit limit and more when rows
-have fewer hits. Of two frames at the hit limit, the older can be copied until
-the last two rows of the newer one are written.
+frames in the hit ring. Triggers wait in a queue of four, which does not hold
+the trigger whose copy is running. A trigger that finds the queue full is
+dropped and counted in ``OVERRUNS``. The queue is served in order. The frame
+manager looks a trigger up when it reaches the head of the queue while the
+triggered-frame FIFO has room for 256 words and the descriptor queue has room,
+and then copies the frame one word a cycle. A copy never reads a record that
+the writer has not finished, so the copy of the frame being written waits for
+each record and ends when the frame closes. While the ADC sends no rows, that
+copy and every trigger behind it wait until the frame closes at its 64th row,
+at the next frame marker or at ``CONTROL.rx_reset``. A frame that is not in the
+index, is newer than the newest frame, or whose first word is fewer than eight
+words ahead of the ring writer when its copy would start is answered by a miss
+frame (no words, miss flag). The eight words cover the cycles between that test
+and the copy's first read, in which the writer may still write a record. A
+frame enters the index at most 150 core cycles after the first half of its
+marker word is launched at the ADC pins, so a trigger that is looked up before
+then may find the frame or get a miss frame. A frame closed short is sent with
+the short flag and the records it has. The ring holds 512 words, two frames at
+the hit limit and more when rows have fewer hits. Of two frames at the hit
+limit, the older can be copied until the last two rows of the newer one are
+written.
 
 Link frames
 -----------
@@ -454,7 +471,7 @@ left over in the last beat carry K28.5. Idle beats follow until the next frame.
      - frame number
      - bits 59:52 register address, 51:44 data high byte
    * - 43:36
-     - trigger number: the count of triggers accepted into the queue before this one, from 0 after ``rst_n``
+     - trigger number: the count of triggers accepted into the queue before this one, from 0 after ``rst_n`` and after a memory test
      - data low byte
    * - 35
      - miss
@@ -475,40 +492,91 @@ reflection, no final XOR) over the header and payload bytes, sent high byte
 first.
 
 A read-back frame is sent at the next frame boundary ahead of any data frame.
-Read-back requests wait in a queue of four. A request that finds it full, or that arrives
-while the link is in reset, is dropped and counted in ``LINK_DISCARDS``. A data frame is never interrupted.
+Read-back requests wait in a queue of four. A request that finds the queue
+full, or that arrives during a link reset, is dropped and counted in
+``LINK_DISCARDS``. A data frame is never interrupted.
 
 A frame at the hit limit is 2,058 bytes and its start beat, 344 beats or 6,880
 core cycles (57.3 us).
 
+Requests that meet
+------------------
+
+Where two requests can reach one register, memory or queue, the table gives
+the outcome seen at the pins. Where it says either, the order is free and both
+outcomes are correct.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - two packets
+     - They act one at a time in the order they arrive (Packets). A packet carries one command.
+   * - a write and a later read of one register
+     - The read returns the written value.
+   * - a counted event and a read of that counter at one edge
+     - The read returns the count before the event, and the next read includes it.
+   * - a counted event and ``CONTROL.clear_counters`` at one edge
+     - The counter is 0 and the event is lost.
+   * - a ``PED_OFFSET`` write and pixels on their way
+     - Each group of four pixels (one half of an ADC word) uses either value. A row that starts at the ADC pins after the write packet ends uses the new one throughout.
+   * - a ``THRESHOLD`` write and rows on their way
+     - Each row uses one value, the one in force when its second pass starts, so a row in progress uses either. A row that starts after the write packet ends uses the new one.
+   * - a pedestal row packet and the pixels of that row
+     - Each word of eight pixels is corrected with either the old or the new pedestal word, never a mix of the two. A row that starts after the packet ends uses the new pedestals.
+   * - a pedestal fill and pixels
+     - Each word of eight pixels is corrected with either its old pedestal word or the fill value. A row that starts 1,030 core cycles or more after the fill packet ends uses the fill value.
+   * - a pedestal row packet and a fill
+     - A row packet whose opcode arrives during a fill is discarded (Packets). A fill cannot start during a row packet.
+   * - two fills
+     - A fill packet that arrives during a fill starts the fill again from the first word with its own value, so every pedestal ends at that value.
+   * - the hit ring writer and a frame copy
+     - The copy never reads an unfinished record and the writer never overtakes it, so a frame is sent whole or answered by a miss frame (Triggers and the frame copy).
+   * - a trigger and the opening of its frame
+     - Either, for a lookup within 150 core cycles of the frame's marker (Triggers and the frame copy).
+   * - a trigger and a full trigger queue
+     - The trigger is dropped and counted (Triggers and the frame copy).
+   * - a read request and a full read-back queue
+     - The request is dropped and counted (Link frames).
+   * - a read-back and a data frame at one frame boundary
+     - The read-back frame goes first (Link frames).
+   * - the memory test and functional traffic
+     - They never share a macro cycle. Traffic during the test is ignored or lost (Resets).
+   * - a soft reset and traffic
+     - As in Resets.
+
 Resets
 ------
 
-``rst_n`` resets the whole chip. It is asserted asynchronously and released in
-each clock domain by a synchronizer. It must stay low for at least 100 ns with
-``core_clk`` and ``adc_clk`` running. After release the receiver waits for a
-frame marker, the command lane trains, and the link sends idle beats.
+The reset network, what each reset clears and keeps, and each reset's minimum
+length are in the specification (Waikato-DHP specification, Resets). The table
+gives what the pins do while each reset acts and when they take the first
+transfer after it. A count of edges that crosses a synchronizer from an
+asynchronous event can be one edge longer.
 
-``CONTROL.rx_reset`` resets the receiver alone: both sides of its FIFO, the row
-assembly and the frame count state. The open frame is closed as a short frame
-with the records it has, and an unfinished row leaves a record with the
-bad-length flag. Pedestals,
-histograms in progress and the hit ring are kept. After release the receiver
-resumes at the next frame marker. While the bit is set, ``STATUS.rx_in_reset``
-is 1 and the ADC bus is ignored. The read side leaves reset only after the ADC
-side has left it, so the bit must be held for at least 200 ns and ``adc_clk``
-must run for the receiver to come out of reset.
+.. list-table::
+   :header-rows: 1
 
-``CONTROL.link_reset`` resets the link alone: the framer, CRC, encoders and
-serializers, the read-back queue, the descriptor queue, both pointers of the
-triggered-frame FIFO and the copy in progress. Every frame in the FIFO, being
-copied or being sent is discarded and counted in ``LINK_DISCARDS``. Queued triggers are kept
-and served after release. The link then sends idle beats and starts only whole
-frames. The bit must be held for at least 100 ns.
+   * - Reset
+     - While it acts
+     - After it
+   * - ``rst_n`` low
+     - The ADC bus, the command lane and ``bist_en`` are ignored, and ``lnk_data`` and ``lnk_clk`` are low.
+     - ``lnk_clk`` starts at the third rising edge of ``core_clk`` after ``rst_n`` rises. The lanes stay low until the first idle beat, which starts within 50 core cycles. The receiver captures from the ADC cycle that starts at the second rising edge of ``adc_clk`` after ``rst_n`` rises, and opens its first frame at the first frame marker from there. The command lane trains and then takes packets (Command lane).
+   * - ``CONTROL.rx_reset``
+     - From the core edge after the write acts, the ADC bus is ignored and ``STATUS.rx_in_reset`` is 1. Words received and not yet processed are dropped. The row in progress is recorded with the bad-length flag and counted in ``BAD_ROWS``, and the open frame is closed short and counted in ``SHORT_FRAMES``. The command lane and the links work on.
+     - The receiver captures again from the ADC cycle that starts at the second rising edge of ``adc_clk`` after the core edge that follows the one at which the clearing write acts, and opens a frame at the next frame marker. Rows that start before that marker are dropped and counted in ``EXTRA_ROWS``. ``STATUS.rx_in_reset`` reads 0 from the third core edge after the next rising edge of ``adc_clk``.
+   * - ``CONTROL.link_reset``
+     - From the core edge after the write acts every lane is low, and ``lnk_clk`` runs on. Every frame in the triggered-frame FIFO, being copied or being sent is discarded and counted in ``LINK_DISCARDS``. A frame counts as sent once its last beat has gone to the encoders, 12 core cycles before that beat reaches the lanes, so a reset that acts after that and before the beat has left cuts the end of the frame without a count. Read requests are dropped and counted until the link leaves reset, and those already queued are dropped without a count. Triggers are queued as usual and wait.
+     - The link leaves reset 7 or 8 core edges after the clearing write acts. Beats keep their phase through the reset. The first beat after it is an idle beat or, when a read-back or a frame already waits, that frame's start beat. Running disparity restarts negative, and queued triggers are served.
+   * - ``bist_en`` high
+     - Lanes 0 and 1 show done and fail and the other four are low (Memory BIST). The ADC bus is ignored. Register writes and reads act, but a read sends no read-back frame, and triggers, pedestal row packets and fills are lost. None of them is counted.
+     - The units leave reset at the fifth core edge after ``bist_en`` falls when the test has ended, and by the tenth when it was still running and must first finish its tail. The receiver and the lanes then start as after ``rst_n``, while ``lnk_clk`` has run throughout.
 
-In test mode all domains take their reset from ``rst_n`` and the soft resets
-have no effect. ``bist_en`` holds every functional unit but the command lane
-and the registers in reset.
+``rst_n`` overrides the other resets, and a unit under several resets leaves
+reset after the last of them ends. In test mode every domain takes its reset
+from ``rst_n`` and the soft resets have no effect.
 
 Memory BIST
 -----------
@@ -519,7 +587,9 @@ and runs a March C- test on port A of every macro in parallel, with all-zero
 and all-one words, followed by a read of port B of the two-port macros. It
 then leaves one idle cycle, lowers the BIST enables and leaves another. The test
 takes about 5,700 core cycles. While ``bist_en`` is high, ``lnk_data[0]`` is
-done and ``lnk_data[1]`` is fail. The result stays in ``STATUS`` and
+done and ``lnk_data[1]`` is fail. The test leaves every word of every macro at
+0, so every pedestal is 0 after a complete test and unknown after a stopped
+one, and the table must be loaded again. The result stays in ``STATUS`` and
 ``BIST_FAIL`` until ``rst_n``. If ``bist_en`` falls before the end, the test
 stops with the same guard cycles and ``bist_done`` stays 0. The test runs once
 after each ``rst_n``: raising ``bist_en`` again only holds the units in reset

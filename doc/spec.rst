@@ -146,6 +146,52 @@ symbol boundary that the core side knows from its own phase counter.
 Resets
 ------
 
+Every flop that holds state has an asynchronous reset from one of six reset
+synchronizers (``dhp_reset_sync``). A synchronizer asserts its output as soon
+as one of its sources asserts, and releases it at the second rising edge of
+its own clock after the last source releases. In test mode each passes
+``rst_n`` straight through and the other sources are masked, so shifted data
+never resets a flop. Edge counts below that cross a synchronizer from an
+asynchronous event can be one edge longer, when the event lands close to the
+sampling edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronizer and clock
+     - Sources
+     - Reaches
+   * - ``rst_core_n``
+     - ``u_rst_core``, ``clk_core``
+     - ``rst_n``
+     - command lane, registers, BIST controller, the ``bist_en`` synchronizer
+   * - ``rst_func_n``
+     - ``u_rst_func``, ``clk_core``
+     - ``rst_n``, ``bist_hold``
+     - core side of the receiver, pedestal unit, common-mode unit, frame manager, core side of the link
+   * - ``adc_rst_n``
+     - ``u_rx.u_rst_adc``, ``clk_adc``
+     - ``rst_n``, ``adc_reset_req``, ``bist_hold``
+     - DDR capture, word assembly, FIFO write pointer and the synchronizer of the read pointer
+   * - ``rst_divider_n``
+     - ``u_link.u_rst_divider``, ``clk_core``
+     - ``rst_n``
+     - the divider that makes ``clk_link``
+   * - ``rst_link_n``
+     - ``u_link.u_rst_link``, ``clk_link``
+     - ``rst_n``, ``hold_q`` (``link_reset`` or ``bist_hold``, registered)
+     - the six serializers
+   * - ``rst_status_n``
+     - ``u_link.u_rst_status``, ``clk_link``
+     - ``rst_n``
+     - the BIST status flops at the link pads
+
+A few registers have no reset. The receiver FIFO's storage is never read
+before it is written. The wrappers' BIST input registers take the controller's
+cleared bus, and their read data registers the macro outputs, at the next core
+edge, while the units that use them are still held.
+
 .. list-table::
    :header-rows: 1
 
@@ -154,50 +200,138 @@ Resets
      - Keeps
      - Minimum length
    * - ``rst_n``
-     - everything
-     - nothing
-     - 100 ns with ``core_clk`` and ``adc_clk`` running
-   * - ``CONTROL.rx_reset``
-     - both sides of the receiver FIFO, the DDR capture, row assembly and frame state
-     - pedestals, the rows already past the receiver, the hit ring, the link
-     - 200 ns with ``adc_clk`` running
-   * - ``CONTROL.link_reset``
-     - framer, CRC, encoders, serializers, read-back queue, descriptor queue, triggered-frame FIFO, the copy in progress
-     - trigger queue, hit ring and its index, receiver, registers
+     - every flop with a reset in the three domains, among them both soft-reset bits and the BIST result
+     - the contents of the ten macros, so the pedestal table
      - 100 ns
-   * - ``bist_en``
-     - holds the receiver, pedestal, common-mode, frame and link units in reset while high
-     - registers, command lane, BIST result
-     - the test's own length (about 5,700 cycles)
+   * - ``CONTROL.rx_reset``
+     - the whole ADC domain and the receiver FIFO's read pointer, after closing the open row and frame
+     - the frame numbering, every unit behind the receiver, registers and counters
+     - one core cycle
+   * - ``CONTROL.link_reset``
+     - the FIFO pointers, descriptor queue and copy of ``dhp_frame``, and the framer, read-back queue, running disparity and serializers of ``dhp_link``
+     - the trigger queue and trigger numbering, the hit ring and its index, the link clock and beat counter, the units before the frame manager, registers and counters
+     - two core cycles
+   * - BIST hold
+     - everything on ``rst_func_n``, ``adc_rst_n`` and ``rst_link_n``, among it the ring index, the trigger queue, the frame and trigger numbering, a fill or upload in progress and ``LAST_MEDIAN``
+     - registers and counters, the command lane and its training, the BIST controller and result, the link clock
+     - four core cycles, set by the controller
 
-``rst_n`` is asserted asynchronously everywhere and released by a two-flop
-synchronizer in each domain. The 100 ns minimum covers two edges of the
-slowest clock (``adc_clk``) for the synchronizers to fill, plus the divider
-that makes ``clk_link``, which restarts with ``clk_core``.
+What the pins show during each reset, and when they take the first transfer
+after it, is in the interface document (Waikato-DHP interface, Resets).
 
-The receiver reset comes from a register bit in the core domain. It asserts
-the ADC-side reset asynchronously through a reset synchronizer on
-``clk_adc``, and holds the core side at once. When the bit falls, the ADC side
-is released after two ``clk_adc`` edges and then raises an acknowledge, which
-crosses back through a two-flop synchronizer. Only then does the core side
-leave reset, so it never reads a FIFO whose write side is still being cleared.
-Two ``clk_adc`` edges plus two core cycles is about 60 ns, and 200 ns leaves
-margin for the ADC clock's phase. If ``adc_clk`` stops, the receiver stays in
-reset until it runs again. When the reset hits an open frame, the open row
-gets a row end with the bad flag and the frame a frame end with the short flag,
-so the common-mode unit and the frame manager close what they hold.
+Chip reset
+~~~~~~~~~~
 
-The link reset is a level in the core domain. It clears the framer, both
-pointers of the triggered-frame FIFO, its descriptors and the copy in progress
-in one cycle, and resets the serializers through a synchronizer on
-``clk_link``. Two ``clk_link`` cycles are 33 ns, and 100 ns leaves margin.
-After release the link sends idle beats and starts only whole frames.
+No reset acts on the core domain alone. ``rst_n`` clears all three domains
+at once and the synchronizers release them in turn. The core domain leaves
+reset at the second rising edge of ``clk_core`` after ``rst_n`` rises, and
+the divider starts at the third, so ``clk_link`` is low until then. The ADC
+domain leaves reset at the second rising edge of ``adc_clk`` after ``rst_n``
+rises. The serializers leave it at the second rising edge of ``clk_link`` after
+``hold_q`` falls, which is one core edge after the core domain's release.
 
-Resets that overlap act as the wider reset: ``rst_n`` during a soft reset
-clears everything, and a receiver and a link reset together clear both units
-independently. In test mode every domain takes ``rst_n`` through the bypass of
-its synchronizer and the soft resets are masked, so shifted data never resets a
-flop.
+Two handshakes make the release order safe for any phase of the clocks. The
+receiver's core side waits in its ``WAKE`` state until the ADC side's alive
+flag, set at the first ``adc_clk`` edge out of reset, has crossed a two-flop
+synchronizer. The link's core side keeps its framer stopped (``halt``) until
+the release of the serializers has come back through the two flops of
+``u_ready_sync``. The command lane trains for 1,536 cycles after its release.
+
+While ``rst_n`` is low nothing waits for a clock. In the functional modes the
+pin reaches only the synchronizers, within the 6 ns to which the constraints
+bound it. Each of them clears at once and then holds its domain for two more
+edges of its own clock, and the handshakes order the releases. The logic therefore needs
+``rst_n`` low only for as long as a synchronizer flop takes to clear, and no
+clock has to run. The 100 ns minimum is margin over that and over the input
+pad. If ``adc_clk`` is stopped when ``rst_n`` rises, the receiver stays in
+``WAKE`` until it runs.
+
+Receiver reset
+~~~~~~~~~~~~~~
+
+``CONTROL.rx_reset`` is a register bit in the core domain. The receiver's
+core side runs the sequence below whenever it sees the bit in ``RUN`` or
+``WAKE``, and completes it whatever the length of the bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered
+     - Action
+   * - ``FLUSH``
+     - at the core edge after the bit rises
+     - ``adc_reset_req`` rises, which resets the ADC side at once and clears its alive flag. The core side stops reading the FIFO, so the words in it are dropped. It sends the open row's end with the bad flag and then the open frame's end, with the short flag unless the frame already has 64 rows, each as soon as ``dhp_ped`` takes an event.
+   * - ``HOLD``
+     - at the edge after nothing is open
+     - The read pointer is held at 0 until the alive flag has fallen through its synchronizer and the bit is 0.
+   * - ``WAKE``
+     - at the edge after both
+     - ``adc_reset_req`` falls. The ADC side leaves reset at the second rising edge of ``adc_clk``, and sets its alive flag at the next one with its write pointer at 0.
+   * - ``RUN``
+     - at the third core edge after the alive flag rises
+     - The core side reads the FIFO again. It drops rows until a frame marker opens a frame.
+
+``STATUS.rx_in_reset`` is 1 in every state but ``RUN``. The ADC side is held
+through ``FLUSH`` and ``HOLD`` however short the bit is, so both FIFO pointers
+restart together and the core side never reads a FIFO whose write side is
+being cleared. One core cycle of the bit is therefore enough. A longer bit
+keeps the sequence in ``HOLD``. The command lane cannot set and clear the
+bit less than one write packet apart (180 core cycles).
+
+The alive flag clears asynchronously with the ADC side, so the sequence
+reaches ``WAKE`` even while ``adc_clk`` is stopped, and the receiver then waits
+there until the clock runs again. The frame number is not reset, so the next
+frame continues the count. A bit that is set again in ``FLUSH`` or ``HOLD``
+joins the running sequence, and one that is set in ``WAKE`` starts it again.
+
+Link reset
+~~~~~~~~~~
+
+``CONTROL.link_reset`` reaches ``dhp_frame`` and ``dhp_link`` as a level. In
+every cycle in which it is 1, ``dhp_frame`` clears the pointers of the
+triggered-frame FIFO, the descriptor queue and the copy in progress, and the
+copy engine returns to idle with the trigger that it was looking up still
+queued. ``dhp_link`` stops its framer, clears the read-back queue and resets
+the running disparity of every lane. In the first such cycle
+``discard_count`` and ``frame_cut`` count the frames lost (Counter pulses).
+At the next edge ``hold_q`` rises and resets the serializers at once.
+
+When the bit falls, ``hold_q`` falls at the next edge, the serializers leave
+reset at the second rising edge of ``clk_link`` after that, and the release
+comes back through ``u_ready_sync``. ``halt`` falls 7 or 8 core edges after
+the bit. The divider and the beat counter are not reset, so beats keep their
+phase through the reset. At the first beat boundary without ``halt`` the
+link starts whatever waits, a read-back frame first, and otherwise sends an
+idle beat.
+
+The bit must stay at 1 for two core cycles. With one, ``halt`` would drop for
+one cycle before the reset of the serializers had come back through
+``u_ready_sync``. The command lane gives at least one write packet.
+
+BIST hold
+~~~~~~~~~
+
+``bist_en`` crosses ``u_bist_sync``, and ``bist_hold`` rises at the next core
+edge. It stays high while ``bist_en`` is high and until the controller has
+finished the tail of its test. The functional units leave reset at the second
+core edge after ``bist_hold`` falls, the ADC side at the second rising edge of
+``adc_clk``, and the serializers as after a link reset. A ``bist_en`` pulse
+that the synchronizer catches for one cycle holds the units for four core
+cycles and ends the one test run that each ``rst_n`` allows.
+
+Overlapping resets
+~~~~~~~~~~~~~~~~~~
+
+``rst_n`` overrides every other reset. It clears both soft-reset bits and the
+BIST state, and if ``bist_en`` is still high when the core domain is released
+the test runs again. A write that sets both soft-reset bits starts both
+sequences, which run independently and end on their own schedules. A unit
+under a soft reset and the BIST hold at once leaves reset only when both have
+ended. The receiver comes out of the BIST hold in ``WAKE``, goes straight
+through ``FLUSH`` and ``HOLD`` if its bit is still set, and waits there for
+the bit. The link keeps ``hold_q`` while either is high. Test mode masks both
+soft resets and the BIST hold.
 
 Unit boundaries
 ---------------
@@ -250,9 +384,9 @@ Within a frame the stream is: frame start, then for each row its words in
 column order followed by one row end, then frame end after the 64th row end or
 when the frame is closed early. A short row has fewer than 32 words before its
 row end, a long row has 32 (the extra words are not passed on) and a bad flag.
-A reset of the receiver while a row is open sends that row's end with the bad
-flag, then frame end with the short flag. ``dhp_ped`` takes at most one word
-event every two cycles. It takes the other events in any cycle.
+A receiver reset closes the open row and frame with flagged events (Resets,
+Receiver reset). ``dhp_ped`` takes an event in any cycle but the one after a
+word, so words come at least two cycles apart.
 
 Pedestal unit to common-mode unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,10 +525,10 @@ streams. The link takes a descriptor, then exactly ``desc_words`` words.
      - the word
 
 A descriptor is offered only once all its words are in the FIFO.
-``link_reset`` (level, from ``dhp_regs``, already masked in test mode) clears
-the FIFO, the descriptor queue and the copy in progress in the same cycle in
-``dhp_frame`` and in ``dhp_link``. ``discard_count`` (3) gives the number of
-frames discarded in the cycle that ``link_reset`` rises.
+``link_reset`` (level, from ``dhp_regs``, already masked in test mode) acts on
+both units in the same cycle (Resets, Link reset). ``discard_count`` (3) gives
+the number of descriptors queued and copies running in the cycle that
+``link_reset`` rises.
 
 Command lane to other units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -436,7 +570,8 @@ Counter pulses
 ``dhp_rx`` gives ``frame_opened``, ``bad_row``, ``extra_row`` and
 ``short_frame``. ``dhp_frame`` gives ``trigger_accepted``, ``trigger_miss``,
 ``trigger_overrun`` and ``discard_count``. ``dhp_rx`` also gives ``in_frame``
-and ``rx_in_reset``, and ``dhp_link`` gives ``link_in_reset``.
+and ``rx_in_reset``. ``dhp_link`` gives ``link_in_reset`` and ``frame_cut``,
+which marks a frame being sent in the cycle that ``link_reset`` rises.
 
 Memory wrappers
 ~~~~~~~~~~~~~~~
@@ -472,3 +607,42 @@ Clock and reset wrappers
 clock edges, and passes ``rst_n`` straight through when ``test_mode`` is 1.
 ``dhp_clock_mux`` instantiates ``sg13g2_mux2_2`` and ``dhp_clock_gate``
 instantiates ``sg13g2_slgcp_1``.
+
+Shared memories and queues
+--------------------------
+
+Several memories and queues have more than one requester. The table gives
+the rule that keeps them apart inside the design. The outcomes seen at the
+pins are in the interface document (Waikato-DHP interface, Requests that
+meet).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requesters
+     - Rule
+   * - pedestal bank
+     - pixel word read, upload write, fill write
+     - A read has the bank. An upload waits in a one-word buffer for a cycle in which its bank is not read, at most one cycle since words come two cycles apart, and for any fill to end. A fill writes one address in all four banks in every cycle without a read. A fill start drops an upload that is still waiting, and a fill start during a fill restarts it at address 0.
+   * - row buffer
+     - writes of the row being ingested (port A), fine pass and second pass reads (port B)
+     - Port A writes only the slot of the row being ingested. Port B reads only slots of complete rows, with the fine pass first. A slot is written again only eight complete rows later, long after its second pass has ended, so the ports never address one word in one cycle.
+   * - hit ring
+     - record writer (port A), frame copy (port B)
+     - The copy reads only committed words, below the end of the last finished record or the frame's end. It starts only when its first word is at most 504 words behind the writer and then reads a word in every cycle in which one is committed, so it stays at most 506 words behind and never reads the word being written or one that is already overwritten.
+   * - triggered-frame FIFO
+     - copy writes (port A), link reads (port B)
+     - The link reads only words of frames whose descriptor is queued. A copy starts only with room for 256 words, so the FIFO never holds more than 512 and the two ports never share an address.
+   * - trigger queue
+     - command lane (push), copy engine (pop)
+     - A push and a pop in one cycle leave the count. A push that finds four entries is an overrun, even in a cycle with a pop. The copy engine pops a trigger only when its lookup ends without a frame start event in the meantime, and never while ``link_reset`` is 1.
+   * - descriptor queue
+     - copy engine (push), link (pop)
+     - A descriptor is pushed for a miss at once and for a copy when its last word is written, and the link pops one at a beat boundary.
+   * - read-back queue
+     - registers (push), link (pop)
+     - A push that finds four entries, or comes while the link is halted, is dropped with ``rb_drop``. The link pops at a frame boundary ahead of any descriptor. ``halt`` empties the queue without a count.
+   * - every macro
+     - BIST controller, functional units
+     - The functional units are held from the cycle in which ``bist_hold`` rises, which clears the wrappers' enable registers. The controller's registered ``BIST_EN`` reaches the macros six cycles later, and it leaves at least one cycle with ``MEN`` low on each side of every change. The units leave reset only after ``BIST_EN`` has fallen.
