@@ -198,7 +198,7 @@ bench:
 SIGNOFF_DIR ?= build/signoff/dhp
 OPENROAD_PY := $(PIN) openroad -no_init -python -exit
 OWN_CHECKS := check-reset check-reset-netlist check-scan check-bist check-current \
-  check-tm2 check-utilization check-port-skew
+  check-tm2 check-utilization check-port-skew check-clock-skew
 .PHONY: signoff signoff-run own-checks $(OWN_CHECKS)
 
 signoff: $(BUILD)/final.gds
@@ -279,5 +279,10 @@ check-utilization: $(BUILD)/4_pdn.odb
 
 check-port-skew: $(BUILD)/7_cts.odb
 	python3 signoff/checks/port_skew.py $(BUILD)/7_cts.odb
+
+# Core clock skew on the routed database with sign-off's extracted parasitics,
+# one session per corner, the three corners side by side.
+check-clock-skew: $(BUILD)/final.odb
+	$(PIN) python3 signoff/checks/clock_skew.py --odb $(BUILD)/final.odb --signoff-dir $(SIGNOFF_DIR) --jobs 3
 
 include flow/views.mk
