@@ -78,13 +78,50 @@ for i, first in enumerate(macros):
 soft = [b for b in block.getBlockages() if b.isSoft()]
 check(len(soft) >= 6, f"{len(soft)} soft blockages in the macro channels")
 
-# Bands: pedestal banks lowest, row buffer above them, ring and FIFO highest
-def lowest(pattern):
-    return min(um(m.getBBox().yMin()) for m in macros if re.search(pattern, m.getName()))
+# Bands and order
+# Pedestal banks lowest, the row buffer above them and centred over the
+# channel between banks 1 and 2, ring and FIFO highest, with the ring pair
+# flush with the east edge and the FIFO pair west of it, under the lane pads.
+def role(pattern):
+    found = sorted((m for m in macros if re.search(pattern, m.getName())), key=lambda m: m.getBBox().xMin())
+    return found
 
 
-check(lowest(r"u_ped") < lowest(r"u_rowbuf") < lowest(r"u_(ring|fifo)"),
+def lowest(group):
+    return min(um(m.getBBox().yMin()) for m in group)
+
+
+def middle(group):
+    return um(min(m.getBBox().xMin() for m in group) + max(m.getBBox().xMax() for m in group)) / 2
+
+
+ped = role(r"u_ped[./]u_bank_\d")
+rowbuf = role(r"u_rowbuf[./]u_macro_\d")
+ring = role(r"u_ring[./]u_macro_\d")
+fifo = role(r"u_fifo[./]u_macro_\d")
+check(len(ped) == 4 and len(rowbuf) == 2 and len(ring) == 2 and len(fifo) == 2,
+      f"macros by role: {len(ped)} pedestal, {len(rowbuf)} row buffer, {len(ring)} ring, {len(fifo)} FIFO")
+check(lowest(ped) < lowest(rowbuf) < lowest(ring + fifo),
       "pedestal banks below the row buffer, row buffer below ring and FIFO")
+if len(ped) == 4 and len(rowbuf) == 2:
+    channel = um(ped[1].getBBox().xMax() + ped[2].getBBox().xMin()) / 2
+    check(abs(middle(rowbuf) - channel) < 5.0,
+          f"row buffer centred at {middle(rowbuf):.1f} um over the pedestal channel at {channel:.1f} um")
+if len(ring) == 2 and len(fifo) == 2:
+    order = [m.getName() for m in sorted(ring + fifo, key=lambda m: m.getBBox().xMin())]
+    planned = [m.getName() for m in fifo] + [m.getName() for m in ring]
+    check(order == planned, "top row west to east: FIFO 0, FIFO 1, ring 0, ring 1")
+    check(all(re.search(r"u_macro_0$", pair[0].getName()) for pair in (ring, fifo)),
+          "low half (macro 0) west of the high half in ring and FIFO")
+    check(um(core.xMax() - ring[1].getBBox().xMax()) < 1.0, "ring flush with the east core edge")
+    lanes = [block.findInst(f"u_pad_lnk_data_{lane}") for lane in (0, 5)]
+    if all(lanes):
+        west = um(lanes[0].getBBox().xMin())
+        east = um(lanes[1].getBBox().xMax())
+        check(west <= middle(fifo) <= east,
+              f"FIFO centred at {middle(fifo):.1f} um under the lane pads ({west:.1f} to {east:.1f} um)")
+    else:
+        check(False, "lane pads lnk_data[0] and lnk_data[5] found")
 
 # Pads on their edges in the written order
 def pad_edge(inst):

@@ -14,24 +14,327 @@ set_cell_restrictions
 # is copied next to its loads so that the tree builder sees plain sinks.
 repair_clock_inverters
 
-# Link clock divider
-# clk_link starts at the divider flop, so its sinks lag the core clock's by
-# the flop and the clock mux. The flop is clocked from a buffer at the root
-# instead of a leaf of the core tree, which brings both sets of sinks close.
+# Core clock tree
+# Our own tree from the core_clk pad. A root runs along the link band, down
+# the channel between FIFO 1 and ring 0 and along the frame band to the centre
+# in the row buffer's channel. From there four arms of two buffers reach the
+# middle lines of the four logic bands (receiver, common-mode, frame, link),
+# each line carries an H-tree of four levels to 16 taps, every tap drives up
+# to eight cluster buffers and each of those up to eight leaf buffers. Every
+# sink is the same number of buffers from the pad, and no tap serves a sink
+# on the far side of a macro row.
 set block [ord::get_db_block]
-set divider [$block findInst {u_core.u_link.divider_q$_DFF_PN0_}]
-set root_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_divider_buffer]
-$buffer setLocation {*}[$divider getLocation]
-$buffer setPlacementStatus PLACED
-set divider_clock [odb::dbNet_create $block clock_divider_clock]
-$divider_clock setSigType CLOCK
-[$divider findITerm CLK] disconnect
-[$divider findITerm CLK] connect $divider_clock
-[$buffer findITerm X] connect $divider_clock
-[$buffer findITerm A] connect $root_net
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_width [$core dx]
+set tree_halo [expr {12 * $dbu}]
 
-# Trees
+proc by_x {a b} {
+  expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+}
+
+proc macros_by {pattern} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command by_x $found]
+}
+
+proc edge {inst side} {
+  return [[$inst getBBox] $side]
+}
+
+set ped [macros_by {u_ped[./]u_bank_[0-3][./]u_macro$}]
+set rowbuf [macros_by {u_rowbuf[./]u_macro_[01]$}]
+set ring [macros_by {u_ring[./]u_macro_[01]$}]
+set fifo [macros_by {u_fifo[./]u_macro_[01]$}]
+set top_row [lsort -command by_x [concat $ring $fifo]]
+
+# Lines of the tree, halfway across each logic band, and the limits between
+# the bands' shares of sinks at the middle of each macro row
+set band_lines [list \
+  [expr {([$core yMin] + [edge [lindex $ped 0] yMin]) / 2}] \
+  [expr {([edge [lindex $ped 0] yMax] + [edge [lindex $rowbuf 0] yMin]) / 2}] \
+  [expr {([edge [lindex $rowbuf 0] yMax] + [edge [lindex $ring 0] yMin]) / 2}] \
+  [expr {([edge [lindex $ring 0] yMax] + [$core yMax]) / 2}]]
+set band_limits {}
+foreach row [list [lindex $ped 0] [lindex $rowbuf 0] [lindex $ring 0]] {
+  lappend band_limits [expr {([edge $row yMin] + [edge $row yMax]) / 2}]
+}
+lassign $band_lines receiver_line cm_line frame_line link_line
+set centre_x [expr {[$core xMin] + $core_width / 2}]
+set centre_y [expr {($cm_line + $frame_line) / 2}]
+set trunk_x {}
+foreach west [lrange $top_row 0 end-1] east [lrange $top_row 1 end] {
+  set gap_x [expr {([edge $west xMax] + [edge $east xMin]) / 2}]
+  if {$trunk_x == {} || abs($gap_x - $centre_x) < abs($trunk_x - $centre_x)} {
+    set trunk_x $gap_x
+  }
+}
+
+# Points that fall on a macro or its halo go to the nearest edge of the halo.
+proc free_point {x y} {
+  global block tree_halo core
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $tree_halo}]
+    set y0 [expr {[$box yMin] - $tree_halo}]
+    set x1 [expr {[$box xMax] + $tree_halo}]
+    set y1 [expr {[$box yMax] + $tree_halo}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1] \
+        [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y]]
+      foreach move [lsort -real -index 0 $moves] {
+        lassign $move distance new_x new_y
+        if {$new_x >= [$core xMin] && $new_x <= [$core xMax] && $new_y >= [$core yMin] && $new_y <= [$core yMax]} {
+          return [list $new_x $new_y]
+        }
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# A buffer at a point, driving a new clock net
+proc tree_buffer {name master x y input_net} {
+  global block
+  lassign [free_point $x $y] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [expr {round($x - [[$buffer getMaster] getWidth] / 2)}] \
+    [expr {round($y - [[$buffer getMaster] getHeight] / 2)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  return $net
+}
+
+# A chain of buffers through the given points, returning the last net
+proc tree_path {name points input_net} {
+  set net $input_net
+  set index 0
+  foreach point $points {
+    set net [tree_buffer ${name}_$index sg13g2_buf_16 {*}$point $net]
+    incr index
+  }
+  return $net
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Sinks and other loads of the pad's net
+set pad_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+set sinks {}
+set side_loads {}
+foreach iterm [$pad_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_mux2_* $master]} {
+    lappend side_loads $iterm
+  } elseif {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(sdf|df|dll)} $master]} {
+    lappend sinks $iterm
+  } else {
+    error "cts: unexpected load [$inst getName] ($master) on the core clock"
+  }
+}
+if {[llength $side_loads] != 2} {
+  error "cts: found [llength $side_loads] clock muxes on the core clock, expected 2"
+}
+foreach iterm [concat $sinks $side_loads] {
+  $iterm disconnect
+}
+
+# Root
+set pad_box [[$block findInst u_pad_core_clk] getBBox]
+set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+set pad_point [list $pad_x [expr {[$core yMax] - 2 * $dbu}]]
+set root_points [list $pad_point [list $trunk_x $link_line] [list $trunk_x $frame_line]]
+set before_centre [tree_path clock_root $root_points $pad_net]
+set centre_net [tree_buffer clock_centre sg13g2_buf_16 $centre_x $centre_y $before_centre]
+
+# The test-mode inputs of the clock muxes hang on the root at the depth that
+# lines their flops up with the core flops in the shift mode, where sign-off
+# holds every flop within 3% of the period of the mean: the link mux at the
+# pad, since the link tree behind it is about 2.5 ns deep at slow, and the
+# ADC mux at the centre. Each gets a buffer at its feed point, so that its
+# wire does not load the root.
+foreach iterm $side_loads {
+  set inst [$iterm getInst]
+  if {[string match *u_adc_clk_mux* [$inst getName]]} {
+    set feed $before_centre
+    set point [list $centre_x $centre_y]
+  } else {
+    set feed $pad_net
+    set point $pad_point
+  }
+  set name clock_side_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  $iterm connect [tree_buffer $name sg13g2_buf_16 {*}$point $feed]
+}
+
+# Arms from the centre to the four lines, two buffers each. The link arm goes
+# round FIFO 1 through the channel that the root came down.
+set arms [list \
+  [list [list $centre_x [expr {($centre_y + $receiver_line) / 2}]] [list $centre_x $receiver_line]] \
+  [list [list $centre_x [expr {($centre_y + $cm_line) / 2}]] [list $centre_x $cm_line]] \
+  [list [list $centre_x [expr {($centre_y + $frame_line) / 2}]] [list $centre_x $frame_line]] \
+  [list [list $trunk_x $frame_line] [list $centre_x $link_line]]]
+set nodes {}
+foreach arm $arms line $band_lines band {receiver cm frame link} {
+  lappend nodes [list [tree_path clock_arm_$band $arm $centre_net] $centre_x $line $band]
+}
+
+# H-tree along each line: arms of a quarter of the core width with a repeater
+# at their middle, then an eighth, a sixteenth and a thirty-second
+foreach fraction {4 8 16 32} {
+  set offset [expr {$core_width / double($fraction)}]
+  set next {}
+  foreach node $nodes {
+    lassign $node node_net x y band
+    foreach sign {-1 1} {
+      set nx [expr {round($x + $sign * $offset)}]
+      set name clock_${band}_${fraction}_[llength $next]
+      if {$fraction == 4} {
+        set points [list [list [expr {round($x + $sign * $offset / 2)}] $y] [list $nx $y]]
+      } else {
+        set points [list [list $nx $y]]
+      }
+      lappend next [list [tree_path $name $points $node_net] $nx $y $band]
+    }
+  }
+  set nodes $next
+}
+set taps $nodes
+
+# Sinks to taps: a sink goes to the line of its band, then to the nearest tap
+# on that line.
+proc band_of {y} {
+  global band_limits
+  set band 0
+  foreach limit $band_limits {
+    if {$y >= $limit} {
+      incr band
+    }
+  }
+  return [lindex {receiver cm frame link} $band]
+}
+array unset tap_sinks
+foreach iterm $sinks {
+  lassign [pin_point $iterm] x y
+  set band [band_of $y]
+  set best {}
+  set best_distance {}
+  foreach tap $taps {
+    lassign $tap tap_net tx ty tap_band
+    if {$tap_band != $band} {
+      continue
+    }
+    set distance [expr {abs($x - $tx)}]
+    if {$best == {} || $distance < $best_distance} {
+      set best $tap_net
+      set best_distance $distance
+    }
+  }
+  lappend tap_sinks($best) [list $iterm $x $y]
+}
+
+# Serpentine order in rows of 30 um, south to north, alternately west to east
+# and back
+proc serpentine {items} {
+  global dbu
+  set row [expr {30 * $dbu}]
+  set keyed {}
+  foreach item $items {
+    lassign $item object x y
+    set band [expr {int($y / $row)}]
+    set key [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $key $item]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+proc centroid {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+# A tap without sinks goes, with every buffer above it left without loads.
+proc remove_branch {net} {
+  while {[llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+set leaf_count 0
+set cluster_count 0
+set largest 0
+foreach tap $taps {
+  set tap_net [lindex $tap 0]
+  if {![info exists tap_sinks($tap_net)]} {
+    puts "cts: [$tap_net getName] has no sinks and is removed"
+    remove_branch $tap_net
+    continue
+  }
+  set items [serpentine $tap_sinks($tap_net)]
+  set count [llength $items]
+  set largest [expr {max($largest, $count)}]
+  if {$count > 512} {
+    error "cts: tap [$tap_net getName] has $count sinks, more than 8 clusters of 8 leaves of 8"
+  }
+  set leaves {}
+  for {set first 0} {$first < $count} {incr first 8} {
+    set group [lrange $items $first [expr {$first + 7}]]
+    lappend leaves [list $group {*}[centroid $group]]
+  }
+  for {set first 0} {$first < [llength $leaves]} {incr first 8} {
+    set group [lrange $leaves $first [expr {$first + 7}]]
+    set cluster_net [tree_buffer clock_cluster_$cluster_count sg13g2_buf_16 {*}[centroid $group] $tap_net]
+    incr cluster_count
+    foreach leaf $group {
+      lassign $leaf members x y
+      set leaf_net [tree_buffer clock_leaf_$leaf_count sg13g2_buf_8 $x $y $cluster_net]
+      incr leaf_count
+      foreach member $members {
+        [lindex $member 0] connect $leaf_net
+      }
+    }
+  }
+}
+puts "cts: core tree of [llength $sinks] sinks, [llength $taps] taps, $cluster_count clusters,\
+  $leaf_count leaves, at most $largest sinks on a tap"
+
+# ADC and link trees
+# The tree builder takes only these two nets, since it would buffer the core
+# tree again.
+set adc_net [[[$block findInst u_core.u_adc_clk_mux.u_cell] findITerm X] getNet]
+set link_net [[[$block findInst u_core.u_link.u_clk_mux.u_cell] findITerm X] getNet]
+
 # The kit's fanout limit of 8 binds clock nets too, so leaf clusters take at
 # most 8 sinks within 60 um, and the trunk is buffered every 200 um. Clusters
 # of 100 um let a leaf under a pedestal bank reach 215 ps of slew at typ in
@@ -39,6 +342,7 @@ $divider_clock setSigType CLOCK
 # rules are left off, since timing repair after the tree stops on them
 # (ODB-0445).
 clock_tree_synthesis \
+  -clk_nets [list [$adc_net getName] [$link_net getName]] \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
   -sink_clustering_enable \

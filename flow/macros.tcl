@@ -98,17 +98,27 @@ for {set i 0} {$i < 4} {incr i} {
   put [dict get $ped $i] $x $ped_y
 }
 
-# Row buffer at the east end of the common-mode band
+# Row buffer centred over the channel between pedestal banks 1 and 2, where
+# the corrected pixels come up from the subtract stage
 set rowbuf_y [expr {$ped_y + $ped_height + $cm_band}]
-put [dict get $rowbuf 1] [expr {$core_width - $rowbuf_width}] $rowbuf_y
-put [dict get $rowbuf 0] [expr {$core_width - 2 * $rowbuf_width - $pair_channel}] $rowbuf_y
+set rowbuf_x [expr {($core_width - 2 * $rowbuf_width - $pair_channel) / 2}]
+put [dict get $rowbuf 0] $rowbuf_x $rowbuf_y
+put [dict get $rowbuf 1] [expr {$rowbuf_x + $rowbuf_width + $pair_channel}] $rowbuf_y
 
-# Hit ring in the west and triggered-frame FIFO in the east of the frame band
+# Top row, east to west: the hit ring over the east half of the row buffer,
+# then the FIFO under the lane pads. Both pairs keep the order low, high, so
+# the copy moves every bit the same distance.
 set ring_y [expr {$core_height - $link_band - $ring_height}]
-put [dict get $ring 0] 0 $ring_y
-put [dict get $ring 1] [expr {$ring_width + $pair_channel}] $ring_y
-put [dict get $fifo 1] [expr {$core_width - $ring_width}] $ring_y
-put [dict get $fifo 0] [expr {$core_width - 2 * $ring_width - $pair_channel}] $ring_y
+set top_row [expr {[info exists ::env(TOP_ROW_ORDER)] ? $::env(TOP_ROW_ORDER) : "fifo0 fifo1 ring0 ring1"}]
+set x [expr {$core_width - 4 * $ring_width - 3 * $pair_channel}]
+if {$x < $min_channel} {
+  error [format "%.1f um left at the west end of the top row, less than %.0f um" $x $min_channel]
+}
+foreach name $top_row {
+  regexp {^(fifo|ring)([01])$} $name -> role index
+  put [dict get [set $role] $index] $x $ring_y
+  set x [expr {$x + $ring_width + $pair_channel}]
+}
 
 # Halos and channels
 # A hard halo keeps cells off the macro edges and the grid's via stacks. The

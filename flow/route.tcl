@@ -2,8 +2,13 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 read_stage $::env(ROUTE_INPUT)
+
+# The tree exists, so the repairs below time propagated clocks. Until run q1
+# this stage read ideal clocks, which left the repair blind to skew.
+set ::clock_tree_built 1
 read_constraints
 tighten_crossing 5.4
+set_propagated_clock [all_clocks]
 set_parasitics_model
 set_routing_settings
 set_cell_restrictions
@@ -90,6 +95,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Floorplan and tree trials stop here (ROUTE_STOP=global), where they are
+# judged.
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) == "global"} {
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay max
+  report_clock_latency
+  write_stage 8_1_groute
+  exit
+}
 
 # Antennas before detailed route
 repair_antennas -iterations 5 -ratio_margin 20
