@@ -75,10 +75,12 @@ module dhp_mbist (
     logic        last_address;
     logic [8:0]  march_address;
 
-    logic [3:0]  check_valid;
-    logic [3:0]  check_ped;
-    logic [3:0]  check_rowbuf;
-    logic [3:0]  check_expect;
+    logic [2:0]  check_valid;
+    logic [2:0]  check_ped;
+    logic [2:0]  check_rowbuf;
+    logic [2:0]  check_expect;
+    logic [9:0]  check_macro;
+    logic [9:0]  check_one;
 
     logic [9:0]  mismatch;
 
@@ -219,19 +221,35 @@ module dhp_mbist (
     // the wrappers' read data. The 256-word row buffer is not checked above address 255.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            check_valid <= 4'd0;
-            check_ped <= 4'd0;
-            check_rowbuf <= 4'd0;
-            check_expect <= 4'd0;
+            check_valid <= 3'd0;
+            check_ped <= 3'd0;
+            check_rowbuf <= 3'd0;
+            check_expect <= 3'd0;
         end else begin
             check_valid[0] <= bist_req && (((state == MARCH) && !is_write) || (state == PORT_B));
             check_ped[0] <= (state == MARCH);
             check_rowbuf[0] <= (state == MARCH) ? !march_address[8] : !address[8];
             check_expect[0] <= (state == MARCH) && read_value;
-            check_valid[3:1] <= check_valid[2:0];
-            check_ped[3:1] <= check_ped[2:0];
-            check_rowbuf[3:1] <= check_rowbuf[2:0];
-            check_expect[3:1] <= check_expect[2:0];
+            check_valid[2:1] <= check_valid[1:0];
+            check_ped[2:1] <= check_ped[1:0];
+            check_rowbuf[2:1] <= check_rowbuf[1:0];
+            check_expect[2:1] <= check_expect[1:0];
+        end
+    end
+
+    // Stage 3 is kept once per macro, so that each macro's compare and its bit of the fail map can
+    // sit next to the macro's read data. With one copy the expected value crossed the core to every
+    // macro and back (run q1: 22 buffers to pedestal bank 1, setup -0.54 ns at global route).
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            check_macro <= 10'd0;
+            check_one <= 10'd0;
+        end else begin
+            check_macro[3:0] <= {4{check_valid[2] && check_ped[2]}};
+            check_macro[5:4] <= {2{check_valid[2] && check_rowbuf[2]}};
+            check_macro[9:6] <= {4{check_valid[2]}};
+            check_one <= {10{check_expect[2]}};
         end
     end
 
@@ -241,20 +259,20 @@ module dhp_mbist (
     endfunction
 
     always_comb begin
-        mismatch[0] = check_ped[3] && (half_bad(ped_bist_rdata_0[31:0], check_expect[3])
-                                       || half_bad(ped_bist_rdata_0[63:32], check_expect[3]));
-        mismatch[1] = check_ped[3] && (half_bad(ped_bist_rdata_1[31:0], check_expect[3])
-                                       || half_bad(ped_bist_rdata_1[63:32], check_expect[3]));
-        mismatch[2] = check_ped[3] && (half_bad(ped_bist_rdata_2[31:0], check_expect[3])
-                                       || half_bad(ped_bist_rdata_2[63:32], check_expect[3]));
-        mismatch[3] = check_ped[3] && (half_bad(ped_bist_rdata_3[31:0], check_expect[3])
-                                       || half_bad(ped_bist_rdata_3[63:32], check_expect[3]));
-        mismatch[4] = check_rowbuf[3] && half_bad(rowbuf_bist_rdata[31:0], check_expect[3]);
-        mismatch[5] = check_rowbuf[3] && half_bad(rowbuf_bist_rdata[63:32], check_expect[3]);
-        mismatch[6] = half_bad(ring_bist_rdata[31:0], check_expect[3]);
-        mismatch[7] = half_bad(ring_bist_rdata[63:32], check_expect[3]);
-        mismatch[8] = half_bad(fifo_bist_rdata[31:0], check_expect[3]);
-        mismatch[9] = half_bad(fifo_bist_rdata[63:32], check_expect[3]);
+        mismatch[0] = half_bad(ped_bist_rdata_0[31:0], check_one[0])
+                      || half_bad(ped_bist_rdata_0[63:32], check_one[0]);
+        mismatch[1] = half_bad(ped_bist_rdata_1[31:0], check_one[1])
+                      || half_bad(ped_bist_rdata_1[63:32], check_one[1]);
+        mismatch[2] = half_bad(ped_bist_rdata_2[31:0], check_one[2])
+                      || half_bad(ped_bist_rdata_2[63:32], check_one[2]);
+        mismatch[3] = half_bad(ped_bist_rdata_3[31:0], check_one[3])
+                      || half_bad(ped_bist_rdata_3[63:32], check_one[3]);
+        mismatch[4] = half_bad(rowbuf_bist_rdata[31:0], check_one[4]);
+        mismatch[5] = half_bad(rowbuf_bist_rdata[63:32], check_one[5]);
+        mismatch[6] = half_bad(ring_bist_rdata[31:0], check_one[6]);
+        mismatch[7] = half_bad(ring_bist_rdata[63:32], check_one[7]);
+        mismatch[8] = half_bad(fifo_bist_rdata[31:0], check_one[8]);
+        mismatch[9] = half_bad(fifo_bist_rdata[63:32], check_one[9]);
     end
 
     // result, kept until rst_n
@@ -263,9 +281,7 @@ module dhp_mbist (
             bist_fail_map <= 10'd0;
             bist_done <= 1'b0;
         end else begin
-            if (check_valid[3]) begin
-                bist_fail_map <= bist_fail_map | mismatch;
-            end
+            bist_fail_map <= bist_fail_map | (check_macro & mismatch);
             if ((state == FINISHED) && done_run) begin
                 bist_done <= 1'b1;
             end
