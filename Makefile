@@ -130,11 +130,19 @@ $(BUILD)/9_2_eco_func.odb: $(BUILD)/9_1_eco_shift.odb $(ECO_DEPS) constraints/fu
 	$(call run_stage,eco,9_2_eco_func,FLOW_CORNERS='slow typ fast' ECO_MODE=func ECO_INPUT=9_1_eco_shift ECO_OUTPUT=9_2_eco_func ECO_ROUTE=0)
 
 # The link clock's paths are left out of hold repair with several corners
-# loaded, so the last round repairs func at the slow corner alone, where their
-# removal and hold checks bind (-0.78 ns at slow, -0.32 at fast on the reset
-# synchronizer of the link domain in the release build of 51435eb), and routes.
-$(BUILD)/9_eco.odb: $(BUILD)/9_2_eco_func.odb $(ECO_DEPS) constraints/func.sdc
-	$(call run_stage,eco,9_eco,FLOW_CORNERS=slow ECO_MODE=func ECO_INPUT=9_2_eco_func ECO_OUTPUT=9_eco ECO_ROUTE=1)
+# loaded, so func is repaired once more at each corner alone, where their
+# removal and hold checks bind: -0.78 ns at slow, -0.32 at fast on the reset
+# synchronizer of the link domain in the release build of 51435eb, and
+# -0.002 ns at typ from a lane's symbol register into its shift register in
+# run p7. The last round, at the slow corner, routes.
+$(BUILD)/9_3_eco_typ.odb: $(BUILD)/9_2_eco_func.odb $(ECO_DEPS) constraints/func.sdc
+	$(call run_stage,eco,9_3_eco_typ,FLOW_CORNERS=typ ECO_MODE=func ECO_INPUT=9_2_eco_func ECO_OUTPUT=9_3_eco_typ ECO_ROUTE=0)
+
+$(BUILD)/9_4_eco_fast.odb: $(BUILD)/9_3_eco_typ.odb $(ECO_DEPS) constraints/func.sdc
+	$(call run_stage,eco,9_4_eco_fast,FLOW_CORNERS=fast ECO_MODE=func ECO_INPUT=9_3_eco_typ ECO_OUTPUT=9_4_eco_fast ECO_ROUTE=0)
+
+$(BUILD)/9_eco.odb: $(BUILD)/9_4_eco_fast.odb $(ECO_DEPS) constraints/func.sdc
+	$(call run_stage,eco,9_eco,FLOW_CORNERS=slow ECO_MODE=func ECO_INPUT=9_4_eco_fast ECO_OUTPUT=9_eco ECO_ROUTE=1)
 
 $(BUILD)/final.odb: $(BUILD)/9_eco.odb flow/final.tcl flow/notch_fill.tcl
 	$(call run_stage,final,9_final)

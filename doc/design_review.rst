@@ -290,7 +290,9 @@ from its Liberty tables.
        session with several corners, and no session repairs them at the
        fast corner alone.
      - low
-     - None in the plan. The last ECO round repairs them at slow alone, and
-       release 1.0 met hold at fast in every mode (run ``s11``). A fast-only
-       round follows if sign-off finds a miss there.
-     - the release run's hold at fast
+     - None in the plan at first, since the last ECO round repairs them at
+       slow alone and release 1.0 met hold at every corner (run ``s11``).
+       Run ``p7`` then missed hold at typ by 0.002 ns on a lane's symbol
+       register into its shift register, so the ECO now repairs func at the
+       typical and the fast corner alone before the last round.
+     - runs ``p7`` (the miss) and the release run's hold at every corner

@@ -492,7 +492,10 @@ judged by sign-off one corner at a time.
 
 After detailed routing, the ECO stage (``flow/eco.tcl``) extracts the routed
 wires with the kit's OpenRCX rules and repairs slew, capacitance, setup and
-hold at the slow, typical and fast corners, once with the functional
-constraints (which BIST mode shares) and once with the shift-mode ones, in
-which ``scan_en`` is free under its tester budget. Each round routes the
-changed nets again.
+hold at the slow, typical and fast corners, once with the shift-mode
+constraints, in which ``scan_en`` is free under its tester budget, and once
+with the functional ones (which BIST mode shares). Since those two rounds
+leave the link clock's captures out of hold repair, the functional
+constraints are then repaired at the typical, the fast and the slow corner
+alone, each in a session of its own. The last round routes the whole design
+again.

@@ -1,8 +1,8 @@
 # Hold and electrical ECO on the routed database, one mode at a time
 # ECO_MODE names the mode and its SDC, ECO_INPUT and ECO_OUTPUT the databases,
 # FLOW_CORNERS the corners. The stage runs for shift, then for func (which
-# bist shares) at every corner, then for func at the slow corner alone, which
-# also routes (ECO_ROUTE).
+# bist shares) at every corner, then for func at the typical, the fast and the
+# slow corner alone, and the last round also routes (ECO_ROUTE).
 
 source $::env(FLOW_DIR)/setup.tcl
 set mode $::env(ECO_MODE)
