@@ -79,47 +79,56 @@ proc merged_spans {y} {
 }
 
 # Openings between a stretch end in one line and a stretch start in the other
+# A fill cell can bring its row's end within reach of a cell on the row's
+# other edge, an edge that was passed over before (run p7: NW.b at
+# (1217.76, 903.42)), so the passes repeat until one adds nothing.
 set added 0
-dict for {edge lines} $edge_lines {
-  if {[llength $lines] != 2} {
-    continue
-  }
-  set stretches {}
-  foreach y $lines {
-    dict set stretches $y [merged_spans $y]
-  }
-  foreach y $lines {
-    set other [lindex [lsearch -all -inline -not $lines $y] 0]
-    set own [dict get $stretches $y]
-    for {set i 0} {$i < [llength $own]} {incr i} {
-      set x_end [lindex $own $i 1]
-      set next_own [expr {$i + 1 < [llength $own] ? [lindex $own [expr {$i + 1}] 0] : inf}]
-      foreach span [dict get $stretches $other] {
-        set x_start [lindex $span 0]
-        set gap [expr {$x_start - $x_end}]
-        if {$gap <= 0 || $gap > $reach} {
-          continue
-        }
-        if {$next_own < $x_start} {
-          error [format "notch at (%.2f, %.2f) without open sites" \
-            [expr {$x_end / double($dbu)}] [expr {$edge / double($dbu)}]]
-        }
-        set x $x_end
-        foreach master $fill_masters {
-          while {$x + [$master getWidth] <= $x_start && [in_row $x [$master getWidth] $y]} {
-            set inst [odb::dbInst_create $block $master "notch_fill_$added"]
-            $inst setOrient [dict get $orients $y]
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            dict lappend spans $y [list $x [expr {$x + [$master getWidth]}]]
-            set x [expr {$x + [$master getWidth]}]
-            incr added
+set passes 0
+set before -1
+while {$added != $before} {
+  set before $added
+  incr passes
+  dict for {edge lines} $edge_lines {
+    if {[llength $lines] != 2} {
+      continue
+    }
+    set stretches {}
+    foreach y $lines {
+      dict set stretches $y [merged_spans $y]
+    }
+    foreach y $lines {
+      set other [lindex [lsearch -all -inline -not $lines $y] 0]
+      set own [dict get $stretches $y]
+      for {set i 0} {$i < [llength $own]} {incr i} {
+        set x_end [lindex $own $i 1]
+        set next_own [expr {$i + 1 < [llength $own] ? [lindex $own [expr {$i + 1}] 0] : inf}]
+        foreach span [dict get $stretches $other] {
+          set x_start [lindex $span 0]
+          set gap [expr {$x_start - $x_end}]
+          if {$gap <= 0 || $gap > $reach} {
+            continue
           }
+          if {$next_own < $x_start} {
+            error [format "notch at (%.2f, %.2f) without open sites" \
+              [expr {$x_end / double($dbu)}] [expr {$edge / double($dbu)}]]
+          }
+          set x $x_end
+          foreach master $fill_masters {
+            while {$x + [$master getWidth] <= $x_start && [in_row $x [$master getWidth] $y]} {
+              set inst [odb::dbInst_create $block $master "notch_fill_$added"]
+              $inst setOrient [dict get $orients $y]
+              $inst setLocation $x $y
+              $inst setPlacementStatus PLACED
+              dict lappend spans $y [list $x [expr {$x + [$master getWidth]}]]
+              set x [expr {$x + [$master getWidth]}]
+              incr added
+            }
+          }
+          puts [format "notch fill: %.2f to %.2f at y %.2f" [expr {$x_end / double($dbu)}] \
+            [expr {$x_start / double($dbu)}] [expr {$y / double($dbu)}]]
         }
-        puts [format "notch fill: %.2f to %.2f at y %.2f" [expr {$x_end / double($dbu)}] \
-          [expr {$x_start / double($dbu)}] [expr {$y / double($dbu)}]]
       }
     }
   }
 }
-puts "final: $added fill cells close well and implant notches"
+puts "final: $added fill cells close well and implant notches, in $passes passes"
