@@ -12,6 +12,25 @@ set_cell_restrictions
 # each unit's logic together instead of spreading it over the bands.
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1 -skip_io
 
+# Synchronizer of bist_en at its pad
+# The path from the pad into the first stage is bounded at 6 ns. In run p8
+# the placer put both stages 2 mm away behind seven long-wire buffers, which
+# took shift-mode setup at slow from +1.57 ns in release 1.0 to +1.22 ns, so
+# the pair goes next to the pad and detailed placement legalizes it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pad_box [[$block findInst u_pad_bist_en] getBBox]
+set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+set x [expr {[[$block getCoreArea] xMax] - 40 * $dbu}]
+foreach name {u_core.u_bist_sync.meta$_DFF_PN0_ u_core.u_bist_sync.q$_DFF_PN0_} {
+  set flop [$block findInst $name]
+  if {$flop == "NULL"} {
+    error "place: $name not found"
+  }
+  $flop setLocation $x $pad_y
+  set x [expr {$x - 20 * $dbu}]
+}
+
 # Slew, capacitance and the fanout limit of 8
 # Wires over 300 um are buffered: an unbuffered 500 um net costs 1.5 ns behind a
 # small gate at the slow corner.
