@@ -95,8 +95,39 @@ proc buffer_weak_drivers {slew_limit} {
   puts "eco: $count weak drivers buffered"
 }
 
+# Buffers of drive 1 and 2 into macro inputs
+# The macros' inputs allow 0.595 ns of slew at slow. In run s12 an
+# sg13g2_buf_1 that repair had put in for fanout drove six A_BIST_DIN pins of
+# row buffer 1 over 318 um and reached 0.5965 ns after the last route, so
+# every such buffer becomes an sg13g2_buf_4 before the repairs, which then
+# meet the macros' hold again.
+proc strengthen_macro_drivers {} {
+  global block
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net == "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set cell [$driver getInst]
+        if {[$driver isOutputSignal] && [[$cell getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+          replace_cell [$cell getName] sg13g2_buf_4
+          incr count
+        }
+      }
+    }
+  }
+  puts "eco: $count buffers into macro inputs made sg13g2_buf_4"
+}
+
 remove_rebuffer_chains
 global_route -start_incremental
+strengthen_macro_drivers
 buffer_weak_drivers 0.8
 repair_design -slew_margin 20 -cap_margin 20
 foreach repair {
