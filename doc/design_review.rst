@@ -51,7 +51,7 @@ Plan review
      - medium
      - In test mode every domain reset comes from ``rst_n`` through a bypass
        and the soft resets are masked.
-     - scan shift flush of every chain on the final netlist (``signoff/checks/scan_shift.py``, six chains of 1,067 flops in the release netlist, 0, 1, 0011 and random)
+     - scan shift flush of every chain on the final netlist (``signoff/checks/scan_shift.py``, six chains of 1,067 or 1,068 flops in the netlist of release 1.1, 0, 1, 0011 and random)
    * - BIST enable and the first march access change together, and a
        row-buffer write can land in the cycle before; STA has no arc for it.
      - medium

@@ -121,8 +121,8 @@ Core clock tree).
 
 We compare the data path by the distance between the mean place of each
 unit's own cells and the mean place of the macro pins that it uses
-(``flow/bus_lengths.py``). For run ``s11`` it gives these figures, with the
-distances that the new order should give:
+(``flow/bus_lengths.py``), here on the final databases of release 1.0 (run
+``s11``) and release 1.1 (run ``s13``):
 
 .. list-table::
    :header-rows: 1
@@ -130,33 +130,51 @@ distances that the new order should give:
    * - Data path
      - ``s11`` (um)
      - Planned (um)
+     - ``s13`` (um)
    * - subtract stage to row buffer writes
      - 1438
      - about 300
+     - 312
    * - row buffer reads to common-mode unit
      - 1189
      - about 150
+     - 889
    * - second pass to ring writes
      - 799
      - about 800
+     - 146
    * - ring reads to frame manager
      - 1110
      - about 900
+     - 1291
    * - frame manager to FIFO writes
      - 1214
      - about 900
+     - 622
    * - FIFO reads to link unit
      - 840
      - about 300
+     - 532
    * - link unit to lane pads
      - 1006
      - about 550
+     - 961
    * - total
      - 7596
      - about 3900
+     - 4753
 
-That halves the data path, so we expect the long-wire buffers to fall to
-about half as well, and the routed wire by a few tenths of a metre.
+The path fell by 37%, but not as planned in each step. The common-mode unit
+spreads from its row buffer toward the ring, and the frame manager sits
+nearer the FIFO than the ring. Neither the long-wire buffers nor the wire
+fell with it: ``s13`` has 4,116 long-wire buffers and 3.54 m of wire by
+sign-off's count, against 3,866 and 3.42 m in ``s11``. Most long-wire
+buffers sit on nets that the macro order does not decide. In the placement
+of trial run ``q1``, 672 of 3,750 carried the pedestal write data from one
+register set, which synthesis had merged from the four banks' equal
+registers, to all four banks across the core, 618 lay in the fan-in of the
+BIST fail map, and 1,268 ran between unnamed logic cells across the middle
+of the core (``runs/r13-release-1-1.rst``).
 
 Interleaving the pairs (FIFO 0, ring 0, FIFO 1, ring 1) would halve the
 copy's distance to 785 um a bit, but it spreads each 64-bit word over
@@ -267,8 +285,9 @@ fanout limit of 8. Only the nets that stitching adds or loads are repaired,
 since a second pass over the functional nets would split the large buffers
 that setup repair chose.
 
-The release netlist has 6,402 scan flops, so every chain holds 1,067 (run
-``s3`` had 6,036). They come from four clock trees, which the tester runs
+The netlist of release 1.1 (run ``s13``) has 6,406 scan flops, so the
+chains hold 1,068, 1,068, 1,068, 1,068, 1,067 and 1,067 (release 1.0 had
+6,402, run ``s3`` 6,036). They come from four clock trees, which the tester runs
 from ``clk_core`` in test mode through the two clock muxes. The table counts
 the flops of run ``s3``'s netlist:
 
@@ -457,6 +476,41 @@ of the clock muxes hang on the root with a buffer of their own at the feed
 point: the link mux at the pad, since the link tree behind it is deep, and
 the ADC mux at the centre, so that in the ``shift`` mode the receiver's and
 the link's flops stay within that bar.
+
+On the final database of run ``s13``, with sign-off's extracted
+parasitics, the core tree measures as follows (``clock_skew.py``, late
+arrivals from the ``core_clk`` port):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Sinks
+     - Insertion delay, min to max (ns)
+     - Mean (ns)
+     - Skew (ns)
+   * - slow
+     - 5,673
+     - 2.400 to 2.735
+     - 2.535
+     - 0.335
+   * - typical
+     - 5,673
+     - 1.534 to 1.763
+     - 1.624
+     - 0.230
+   * - fast
+     - 5,673
+     - 1.045 to 1.205
+     - 1.106
+     - 0.161
+
+In the ``shift`` mode the receiver's flops arrive 2.562 to 2.920 ns and the
+link's 2.924 to 3.030 ns at slow, within sign-off's port-skew bar. The
+insertion delay came in 0.2 ns under the plan's estimate and the skew at
+two thirds of the bound. Sign-off's own ``clock_skew_ns`` figure reads
+0.98 ns for this run, against 2.07 ns in run ``s11``. That figure is defined
+by sign-off, not by the plan, and it stays above 0.5 ns.
 
 The tree builder then builds only the ADC and link trees
 (``clock_tree_synthesis -clk_nets``), since it would buffer our trunk

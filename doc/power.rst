@@ -6,14 +6,14 @@ the twelve core supply pads (six ``VDD`` and six ``VSS``, two of each on the
 north, east and west edges). The grid that carries it is derived in the
 floorplan document (Waikato-DHP floorplan, Power grid). This document gives
 what the chip draws at the peak workload, where that power goes, and what the
-grid makes of it. Every figure is from the release run ``s10`` in ``runs/runs.rst``.
+grid makes of it. Every figure is from run ``s13``, the run of release 1.1, in ``runs/runs.rst``.
 
 Workload and activity
 ---------------------
 
 The peak workload is the bench's ``peak`` run: the ADC at full rate, every row
 at the hit limit, and triggers paced by the links' drain, so that every frame
-is sent. In run ``s10`` it streamed and triggered six frames in 425 us with no
+is sent. In run ``s13`` it streamed and triggered six frames in 425 us with no
 miss and no overrun. The ADC runs at its real 20 ns period in this run, while
 the constraints time ``clk_adc`` at 19.75 ns.
 
@@ -21,7 +21,7 @@ Sign-off simulates this run on the final netlist with Verilator and counts the
 toggles and the high time of every pin. It writes no VCD or SAIF. The counts
 become a Tcl file of per-pin activities (``activity/activity.tcl`` in the
 sign-off output), which sets each pin's transition density and duty in OpenSTA
-(``sta::set_power_pin_activity``). All 149,932 pins got an activity. Power is
+(``sta::set_power_pin_activity``). All 150,270 pins got an activity. Power is
 then taken at the typical corner (1.2 V, 25 C) with the typical extracted
 parasitics and the board loads and drivers of the functional constraints
 (5 pF on each output, ``sg13g2_buf_4`` on each input). The simulation has no
@@ -30,7 +30,7 @@ cell delays, so glitch power is not counted.
 Power by unit
 -------------
 
-Sign-off puts the workload's power at 79.66 mW. The table splits it by unit.
+Sign-off puts the workload's power at 69.76 mW, against 79.67 mW for release 1.0 (run ``s11``). The table splits it by unit.
 
 .. list-table:: Power at the peak workload, typical corner
    :header-rows: 1
@@ -43,95 +43,97 @@ Sign-off puts the workload's power at 79.66 mW. The table splits it by unit.
      - Share
    * - Receiver (``u_rx``)
      - 869
-     - 4,418
-     - 3.91
+     - 4,346
+     - 4.10
      - 2.40
-     - 4.9%
+     - 5.9%
    * - Pedestal subtraction (``u_ped``)
      - 1,193
-     - 5,561
-     - 7.17
-     - 6.25
-     - 9.0%
+     - 5,695
+     - 7.14
+     - 6.26
+     - 10.2%
    * - Common mode (``u_cm``)
      - 1,971
-     - 14,511
-     - 10.57
-     - 9.25
-     - 13.3%
+     - 14,487
+     - 10.50
+     - 9.26
+     - 15.0%
    * - Frame manager (``u_frame``)
      - 1,222
-     - 6,628
-     - 5.83
-     - 5.75
-     - 7.3%
+     - 6,681
+     - 5.82
+     - 5.74
+     - 8.3%
    * - Link (``u_link``)
      - 524
-     - 4,178
-     - 2.75
+     - 4,299
+     - 2.80
      - 2.45
-     - 3.4%
+     - 4.0%
    * - Command lane (``u_cmd``)
      - 335
-     - 1,934
-     - 1.81
+     - 1,977
+     - 1.80
      - 1.71
-     - 2.3%
+     - 2.6%
    * - Registers (``u_regs``)
      - 220
-     - 1,461
-     - 1.14
+     - 1,499
      - 1.13
-     - 1.4%
+     - 1.13
+     - 1.6%
    * - Memory BIST (``u_mbist``)
-     - 63
-     - 788
+     - 67
+     - 757
      - 0.35
-     - 0.33
-     - 0.4%
+     - 0.35
+     - 0.5%
    * - Reset and clock wrappers, scan ends
      - 12
-     - 50
-     - 0.05
+     - 38
+     - 0.04
      - 0.04
      - 0.1%
    * - Clock tree
      -
-     - 1,365
-     - 31.76
+     - 1,258
+     - 21.77
      -
-     - 39.9%
+     - 31.2%
    * - SRAM macros
      -
      - 10
      - 2.28
      -
-     - 2.9%
+     - 3.3%
    * - Pads
      -
      - 309
-     - 12.06
+     - 12.04
      -
-     - 15.1%
+     - 17.3%
    * - Total
-     - 6,409
-     - 41,213
-     - 79.66
-     - 29.32
+     - 6,413
+     - 41,356
+     - 69.76
+     - 29.33
      - 100%
 
 The flops are the scan flops and the seven lockup latches. The cells are the
 unit's standard cells, buffers included. Pads count every cell of the pad
-ring, bond pads and I/O fillers too. The 53,117 fill and antenna cells draw
+ring, bond pads and I/O fillers too. The 54,880 fill and antenna cells draw
 nothing and are left out. The rows are rounded, and the unrounded sum is
 sign-off's figure to 0.0001 mW.
 
-Three quarters of the power goes into clocking: 31.76 mW in the tree and
-29.32 mW in the flops, nearly all of it at their clock pins. No flop sits
+Most of the power goes into clocking: 21.77 mW in the tree and
+29.33 mW in the flops, nearly all of it at their clock pins. No flop sits
 behind a clock gate, so the flops draw this power whatever the data do (about
 4.6 uW a flop on average), and each unit's share follows its flop count. The
-tree has 1,365 cells. The logic itself takes little, the most in the
-receiver (1.50 mW besides its flops). Of the pads' 12.06 mW, 9.13 mW is
+tree has 1,258 cells. Release 1.0's tree drew 31.76 mW with 1,365 cells. The new
+tree (Waikato-DHP floorplan, Clock trees) saves 10 mW with less wire on
+its branch nets and fewer buffers. The logic itself takes little, the most in the
+receiver (1.70 mW besides its flops). Of the pads' 12.04 mW, 9.11 mW is
 switching power, nearly all of it into the board's 5 pF loads on the seven
 link outputs. Among the macros the
 row buffer pair takes 2.02 mW, since every word is written once and read
@@ -147,8 +149,8 @@ Registers and macros keep their hierarchical names in the flat netlist (for
 example ``u_core.u_cm.u_hist.count[29]``) and go to their unit by name. The
 unnamed cells (logic, repair and hold buffers, tie cells) follow their loads:
 each goes to the unit that most of the cells it drives belong to, so a logic
-cone counts with the registers that it feeds. Of the 32,970 cells assigned
-this way, 45 drive no cell of a unit (only pads, clock-tree cells or nothing)
+cone counts with the registers that it feeds. Of the 33,178 cells assigned
+this way, 48 drive no cell of a unit (only pads, clock-tree cells or nothing)
 and go by their drivers instead. The clock tree is every cell that is not a
 register and drives a clock of the functional constraints. The flops' clock
 pins count with their units.
@@ -158,8 +160,8 @@ Static IR drop
 
 Sign-off's static analysis feeds each net at its six pads' pin shapes on
 TopMetal2 and draws the current of every cell and macro at the workload's
-power. The pads' own current is left out, so the grid carries 67.61 mW of the
-79.66 mW. Static drop scales with current, so the specification's limit of 2%
+power. The pads' own current is left out, so the grid carries 57.72 mW of the
+69.76 mW. Static drop scales with current, so the specification's limit of 2%
 at 1.25 times the peak power is judged as 1.6% at the peak power itself.
 
 .. list-table:: Static IR drop at the peak workload
@@ -172,16 +174,16 @@ at 1.25 times the peak power is judged as 1.6% at the peak power itself.
      - At 1.25 x power
      - Limit
    * - ``VDD``
-     - 67.61
-     - 7.20
-     - 0.60%
-     - 0.75% (9.00 mV)
+     - 57.72
+     - 5.38
+     - 0.45%
+     - 0.56% (6.73 mV)
      - 2% (24 mV)
    * - ``VSS``
-     - 67.61
-     - 6.36
-     - 0.53%
-     - 0.66% (7.95 mV)
+     - 57.72
+     - 4.88
+     - 0.41%
+     - 0.51% (6.10 mV)
      - 2% (24 mV)
 
 .. figure:: images/ir_map.png
@@ -192,13 +194,14 @@ at 1.25 times the peak power is judged as 1.6% at the peak power itself.
    net's supply pads, the outlined boxes the macros, and the small square the
    worst point. Bins without a colour hold no cell. The picture is generated
    by ``flow/ir_map.py`` (``make power-report``) from sign-off's pin voltages
-   of run ``s10``.
+   of run ``s13``.
 
-Both rails look alike. The drop is highest in the middle third of the core,
-which is farthest from the pads at the ends of the north edge and on the east
-and west edges. ``VDD`` peaks near (2288, 774) um at the west end of the row
-buffer pair, ``VSS`` near (1532, 696) um above the second pedestal bank. At
-the east and west ends of the core the map stays under about 4 mV.
+Both rails peak near the middle of the core, farthest from the supply pads
+at the ends of the north edge and on the east and west edges. ``VDD`` peaks
+near (2357, 1024) um on the die, in the frame band below the channel between
+FIFO 1 and ring 0, and ``VSS`` near (2131, 877) um in the row buffer's
+channel at the core's centre. Release 1.0 peaked at 7.20 mV on ``VDD``, with
+10 mW more in the grid.
 
 Current density
 ---------------
@@ -215,44 +218,44 @@ via and pad connection with 70% of the technology LEF's ``DCCURRENTDENSITY``.
      - Share of the LEF limit
      - Where
    * - Metal1 rails
-     - 0.412 mA/um
-     - 41.2%
+     - 0.308 mA/um
+     - 30.8%
      - ``VSS`` rail, 0.44 um wide
    * - Metal2
-     - 0.068 mA/um
-     - 3.4%
+     - 0.038 mA/um
+     - 1.9%
      - ``VDD`` via landing, 0.29 um wide
    * - Metal4 (macro pins)
-     - 0.228 mA/um
-     - 11.4%
+     - 0.199 mA/um
+     - 9.9%
      - ``VSS``, 2.81 um wide
    * - Metal5 stripes
-     - 0.263 mA/um
-     - 13.2%
+     - 0.237 mA/um
+     - 11.8%
      - ``VSS`` strap, 2 um wide
    * - TopVia1
-     - 0.135 mA/cut
-     - 9.7%
+     - 0.119 mA/cut
+     - 8.5%
      - ``VDD`` grid via
    * - TopMetal1 straps
-     - 0.889 mA/um
-     - 5.9%
+     - 0.783 mA/um
+     - 5.2%
      - ``VDD``, 10 um wide
    * - TopMetal2 straps
-     - 1.218 mA/um
-     - 7.6%
+     - 1.059 mA/um
+     - 6.6%
      - ``VSS`` strap, 5 um wide
    * - TopVia2
-     - 0.463 mA/cut
-     - 4.6%
+     - 0.401 mA/cut
+     - 4.0%
      - ``VSS`` grid via
    * - TopMetal2 pad connection
-     - 0.525 mA/um
-     - 3.3%
+     - 0.481 mA/um
+     - 3.0%
      - ``VDD`` pad strap
 
-Every layer stays under the 70% bar, the Metal1 rails closest at 41.2%. The
-grid was sized for a planning figure of 100 mW, and the measured 79.66 mW
+Every layer stays under the 70% bar, the Metal1 rails closest at 30.8%. The
+grid was sized for a planning figure of 100 mW, and the measured 69.76 mW
 leaves it with room on every layer. The pad cells' own metal and the standard
 cells' Metal1 inside their outlines are not judged, since their current goes
 through the cells' own drawn metal.

@@ -231,3 +231,69 @@ column.
      - 825,004
      - 40,890
      - r12
+   * - q1 trial, data-flow order, own core tree
+     - ``d924602``
+     - global route
+     - -0.54 (ideal clocks)
+     - -1.21
+     - +0.08
+     - 0
+     - not run
+     - 788,041
+     - 40,254
+     - r13
+   * - q2 trial, interleaved ring and FIFO
+     - ``d924602``
+     - global route
+     - -0.58 (ideal clocks)
+     - -5.38
+     - +0.08
+     - 0
+     - not run
+     - 796,797
+     - 40,773
+     - r13
+   * - p7 candidate, new floorplan and tree
+     - ``d924602``
+     - sign-off
+     - +0.003
+     - 0
+     - -0.002 (typ)
+     - 0
+     - 1
+     - 808,974
+     - 40,900
+     - r13
+   * - p8 candidate, BIST check stage per macro
+     - ``9174673``
+     - sign-off
+     - +0.176
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 810,794
+     - 41,011
+     - r13
+   * - s12 release candidate
+     - ``8b426dd``
+     - sign-off
+     - +0.148
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 811,050
+     - 41,026
+     - r13
+   * - s13 release 1.1
+     - ``277eec4``
+     - sign-off, ``SIGNOFF PASS``
+     - +0.215
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 812,632
+     - 41,037
+     - r13
