@@ -8,10 +8,12 @@ clock use the north edge. The pins and their protocols are specified in the
 Waikato-DHP interface, and the bond pads with their positions are listed in
 the pad order table (Pad order).
 
-The figures here are from the release run ``s10`` (commit ``4d8bf34``), which
-ended in ``SIGNOFF PASS`` with every own check passing, unless a table names
-another run. How that run was built, and what is still open, is listed at the
-end.
+The figures here are from run ``s13`` (commit ``277eec4``), the run of
+release 1.1, which ended in ``SIGNOFF PASS`` with 29 checks passed and every
+own check passing, unless a table names another run. Release 1.1 moves the
+upper macros into data-flow order and builds its own core clock tree, and it
+keeps the pins, the pads and the constraints of release 1.0. How the run was
+built, and what is still open, is listed at the end.
 
 Supplies
 --------
@@ -23,13 +25,19 @@ each of the north, east and west edges, and none on the south. Every edge
 carries one ``IOVDD`` and one ``IOVSS`` pad.
 
 At the peak workload (ADC at full rate, every row at the hit limit, triggers
-paced by the links) the chip draws 79.66 mW at the typical corner. The core
-grid carries 67.61 mW of it, or 56.3 mA at 1.2 V. The table gives each core
-supply pad's share from sign-off's static IR analysis of run ``s3`` (67.24 mW
-on the grid; the split was not computed again for the release run), as the
-current through the pad's connection to the grid, and the same at the
-specification's design point of 1.25 times the peak power. The analysis is
-described in the power document (Power and IR drop).
+paced by the links) the chip draws 69.76 mW at the typical corner. The core
+grid carries 57.72 mW of it, or 48.1 mA at 1.2 V. Release 1.0 (run ``s11``)
+drew 79.67 mW, and nearly all of the difference lies in the clock trees
+(21.77 mW against 31.76 mW).
+
+The table gives each core supply pad's share from sign-off's static IR
+analysis of run ``s3`` (67.24 mW on the grid), as the current through the
+pad's connection to the grid, and the same at the specification's design
+point of 1.25 times the peak power. The split was not computed again for
+release 1.1. Its grid load is 14% lower, and its upper macros and core clock
+tree stand elsewhere, so the table shows how the pads share the load but
+does not give the release's currents. The analysis is described in the power
+document (Power and IR drop).
 
 .. list-table:: Core supply pad currents, run ``s3``
    :header-rows: 1
@@ -113,18 +121,18 @@ described in the power document (Power and IR drop).
      - 8.13
      - 10.16
 
-Each net totals 56.0 mA (70.0 mA at 1.25 times). The ``VDD`` pads on the
-north edge and the lower pads of the east and west edges, nearest the receiver
-and the pedestal banks, carry 11 to 12 mA each, and the upper ``VDD`` pads of
-the east and west edges about 5 mA. The ``VSS`` pads share more evenly. In
-run ``s10`` the static drop on the chip at the peak workload is 7.20 mV on
-``VDD`` and 6.36 mV on ``VSS`` (0.60% and 0.53% of 1.2 V). The
-specification's 2% covers the chip's grid alone, so any drop on the module
-comes on top of it.
+In run ``s3`` each net totals 56.0 mA (70.0 mA at 1.25 times), where run
+``s13`` needs 60.1 mA at 1.25 times. The ``VDD`` pads on the north edge and the
+lower pads of the east and west edges, nearest the receiver and the pedestal
+banks, carry 11 to 12 mA each, and the upper ``VDD`` pads of the east and
+west edges about 5 mA. The ``VSS`` pads share more evenly. In run ``s13`` the
+static drop on the chip at the peak workload is 5.38 mV on ``VDD`` and
+4.88 mV on ``VSS`` (0.45% and 0.41% of 1.2 V). The specification's 2% covers
+the chip's grid alone, so any drop on the module comes on top of it.
 
 The currents are split by the solver from a static load, so they say nothing
 about transients, and a module's decoupling should allow for the clock's
-edges. The pad ring's own 12.06 mW (9.13 mW of it switching power, nearly
+edges. The pad ring's own 12.04 mW (9.11 mW of it switching power, nearly
 all into the seven link outputs' 5 pF each) is drawn from the pad supplies and
 is not split by pad. Neither
 ``IOVDD`` nor ``IOVSS`` was analysed for drop.
@@ -162,10 +170,11 @@ lines to within that budget of each other.
 through the same kind of output pad as the data. Every lane changes after a
 rising edge of ``lnk_clk`` and is sampled by the receiving end at the next
 rising edge, a full period later. The constraints time the lanes for 7.5 ns of
-set-up before that edge (the specification's link output budget), with the
-board's 5 pF on every output. The divider restarts when ``rst_n`` is
-released, so the phase of ``lnk_clk`` against ``core_clk`` is fixed after
-reset: its rising edges follow the core edges at which the divider is low.
+set-up before that edge (the specification's link output budget) and for zero
+hold after it, with the board's 5 pF on every output. The divider restarts
+when ``rst_n`` is released, so the phase of ``lnk_clk`` against ``core_clk``
+is fixed after reset: its rising edges follow the core edges at which the
+divider is low.
 
 ``cmd_in`` is system-synchronous to ``core_clk``. Each bit lasts exactly three
 core periods with its boundary on a rising ``core_clk`` edge, and the line
@@ -228,7 +237,7 @@ Scan uses six chains that share the ADC and link pads. The tester drives
 ``core_clk`` at 25 MHz at most, and ``test_mode`` puts the ADC and link clock
 domains on ``core_clk`` and passes ``rst_n`` around every reset synchronizer.
 
-.. list-table:: Scan chains of run ``s10``
+.. list-table:: Scan chains of run ``s13``
    :header-rows: 1
 
    * - Chain
@@ -240,32 +249,32 @@ domains on ``core_clk`` and passes ``rst_n`` around every reset synchronizer.
    * - 0
      - ``adc_data[0]``
      - ``lnk_data[0]``
+     - 1,068
+     - 2
      - 1,067
-     - 1
-     - 1,066
    * - 1
      - ``adc_data[1]``
      - ``lnk_data[1]``
-     - 1,067
+     - 1,068
      - 1
-     - 1,066
+     - 1,067
    * - 2
      - ``adc_data[2]``
      - ``lnk_data[2]``
-     - 1,067
+     - 1,068
      - 1
-     - 1,066
+     - 1,067
    * - 3
      - ``adc_data[3]``
      - ``lnk_data[3]``
-     - 1,067
+     - 1,068
      - 1
-     - 1,066
+     - 1,067
    * - 4
      - ``adc_data[4]``
      - ``lnk_data[4]``
      - 1,067
-     - 2
+     - 1
      - 1,066
    * - 5
      - ``adc_data[5]``
@@ -322,7 +331,9 @@ Hand-off views
 
 ``make views`` builds the views from the final database and sign-off's
 parasitics into ``views/`` in the build folder, and reads each back with the
-tool that would use it. Nothing of it is committed.
+tool that would use it. Nothing of it is committed. For run ``s13`` all 13
+files were written and read back, and the pad order matched the committed
+table.
 
 .. list-table::
    :header-rows: 1
@@ -362,8 +373,8 @@ netlist and parasitics.
 Open items
 ----------
 
-Run ``s10`` passed every sign-off check and every own check, and nothing is
-on the pending list. What it leaves for integration:
+Run ``s13`` passed every sign-off check that applies and every own check,
+and nothing is on the pending list. What it leaves for integration:
 
 .. list-table::
    :header-rows: 1
@@ -371,18 +382,23 @@ on the pending list. What it leaves for integration:
    * - Item
      - State
      - Effect for integration
-   * - Run from an empty build folder
-     - ``s10`` reused the build of run ``s9`` up to the routed database; the
-       release run ``s11`` then built commit ``9d17ca0`` (flow of
-       ``4d8bf34``) from an empty build folder and passed the same sign-off,
-       with hold 0.028 ns at fast and setup 0.170 ns at slow
-     - none
+   * - Build
+     - ``s13`` built commit ``277eec4`` in a clean clone with an empty build
+       folder, every stage from synthesis. Release 1.0 (run ``s11``, commit
+       ``9d17ca0``) remains buildable from its own commit
+     - none, since both releases have the same pins, pads and constraints
    * - Margins
-     - setup +0.183 ns at slow, hold +0.045 ns at fast, clock slew 86 ps at typ
-     - small margins on a few paths; no silicon exists
+     - setup +0.215 ns at slow (func and bist), hold +0.011 ns at fast on
+       the output ``lnk_data[0]`` against ``lnk_clk``, clock slew 138 ps at
+       typ against the limit of 150 ps
+     - at fast the lanes change only just after the constraints' zero hold
+       at the board (+0.105 ns in release 1.0), so the receiving end's hold
+       time and any board delay of ``lnk_clk`` over the lanes must fit in
+       the 50 ps of hold uncertainty; no silicon exists
    * - Pad currents
      - split by pad only for run ``s3``
-     - the release's grid load is 0.5% higher
+     - an estimate for release 1.1, whose grid load is lower and whose
+       upper macros and core clock tree have moved (see Supplies)
    * - Test patterns
      - none generated; the chains are flushed only
      - the tester needs ATPG patterns

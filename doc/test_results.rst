@@ -5,10 +5,10 @@ Three of the project's own checks simulate the chip from its pins: the scan
 shift check flushes the six scan chains, the memory BIST check runs the march
 test to done, and the reset check looks for unknown outputs after reset in a
 four-state simulation. They run in ``make signoff`` after the sign-off
-command. This page gives their results on the final netlist of the release
-run ``s10`` (commit ``4d8bf34``, see ``runs/r12-release.rst``), with the
-routed delays from that run's extracted parasitics where the simulator can
-use them (``make -j 4 check-sdf``).
+command. This page gives their results on the final netlist of run ``s13``
+(commit ``277eec4``), the run of release 1.1 (run record Release 1.1 runs),
+with the routed delays from that run's extracted parasitics where the
+simulator can use them (``make -j 4 check-sdf``).
 
 Results
 -------
@@ -23,7 +23,7 @@ Results
    * - Scan shift
      - Verilator, cells built from the kit Liberty
      - none
-     - PASS: six chains, lengths as the flow's chain list, 0, 1, 0011 and random flushed with 0 mismatches in 4 x 2,164 cycles
+     - PASS: six chains, lengths as the flow's chain list, 0, 1, 0011 and random flushed with 0 mismatches in 4 x 2,166 cycles
    * - Scan shift
      - Icarus, the kit's cell models
      - SDF, slow corner (max)
@@ -53,6 +53,11 @@ Results
      - none
      - PASS: as on the RTL
 
+Release 1.1 keeps the BIST controller's last check stage once per macro (RTL
+commit ``9174673``). The march and its result are unchanged in the unit bench,
+and in all three BIST runs done comes at the same cycle as on the netlists of
+release 1.0 (run ``s10``).
+
 Scan chains
 -----------
 
@@ -77,42 +82,42 @@ shifts in one cycle fewer than it has flops. A lockup latch adds no cycle.
    * - 0
      - ``adc_data[0]``
      - ``lnk_data[0]``
-     - 1,067 (7)
-     - 1
-     - 1,066
-     - 1,066
+     - 1,068 (6)
+     - 2
+     - 1,067
+     - 1,067
    * - 1
      - ``adc_data[1]``
      - ``lnk_data[1]``
-     - 1,067 (3)
+     - 1,068 (6)
      - 1
-     - 1,066
-     - 1,066
+     - 1,067
+     - 1,067
    * - 2
      - ``adc_data[2]``
      - ``lnk_data[2]``
-     - 1,067 (5)
+     - 1,068 (4)
      - 1
-     - 1,066
-     - 1,066
+     - 1,067
+     - 1,067
    * - 3
      - ``adc_data[3]``
      - ``lnk_data[3]``
-     - 1,067 (6)
+     - 1,068 (6)
      - 1
-     - 1,066
-     - 1,066
+     - 1,067
+     - 1,067
    * - 4
      - ``adc_data[4]``
      - ``lnk_data[4]``
-     - 1,067 (8)
-     - 2
+     - 1,067 (6)
+     - 1
      - 1,066
      - 1,066
    * - 5
      - ``adc_data[5]``
      - ``lnk_data[5]``
-     - 1,067 (4)
+     - 1,067 (5)
      - 1
      - 1,066
      - 1,066
@@ -159,10 +164,10 @@ limits of Icarus shape what we annotate:
   Liberty's 5.3 to 6.7 ns at the slow corner and 1.9 to 2.4 ns at the fast
   one.
 - Icarus finds no net for the interconnects from the 47 ports to their pads,
-  and cannot place those from tie cells (2,952, on the reset pins of flops
-  without a reset and on the SRAMs' mask, spare data and delay pins). Both
-  are left out. Tie nets never switch, and the port wires are the 0.2 to
-  0.3 ns of board-side wire in front of each pad.
+  and cannot place those from tie cells (3,046 in run ``s13``, on the reset
+  pins of flops without a reset and on the SRAMs' mask, spare data and delay
+  pins). Both are left out. Tie nets never switch, and the port wires are
+  the 0.2 to 0.3 ns of board-side wire in front of each pad.
 
 A check fails when Icarus reports any SDF error in the annotation. With
 no timing checks, a setup or hold miss shows only where it changes a
@@ -200,20 +205,24 @@ full scan flush of all four patterns, 3.3 times the cycles, would take 45 to 75
 minutes a corner. So the delayed scan runs measure every length and flush the
 random pattern alone for 1,100 cycles, and Verilator flushes all four patterns
 without delays. The fast-corner runs shared their core with other runs for a
-few minutes, so their times are a little long.
+few minutes, so their times are a little long. In run ``s13`` the four runs
+with the SDF ran together on seven cores and took 8.4 min (scan, slow),
+10.2 min (scan, fast), 10.7 min (BIST, slow) and 11.2 min (BIST, fast).
 
 Fast corner
 -----------
 
 In run ``s3`` chain 1 lost two bits at the fast corner, through two scan
-links in the pedestal unit that missed hold by 8 ps and 1 ps. The ECO stage
-now repairs hold in shift mode at every corner, and in the release run every
-chain shifts its full length at the fast corner with no mismatch.
+links in the pedestal unit that missed hold by 8 ps and 1 ps. The first of
+the ECO stage's five rounds now repairs hold in shift mode at every corner,
+and in run ``s13`` every chain shifts its full length at the fast corner with
+no mismatch.
 
 Failing inputs
 --------------
 
-Each check was run once on a bad input to see it fail.
+Each check was run once on a bad input, on the build of an earlier run, to
+see it fail. These runs were not repeated for run ``s13``.
 
 .. list-table::
    :header-rows: 1
