@@ -92,8 +92,10 @@ The misses, each with its cause and what was tried:
   that the macros are clocked with the flops instead of 0.8 ns early.
 - Hold at fast and at slow is 17 ps and 24 ps under release 1.0's, though
   positive. The worst, at fast, is the hold of `lnk_data[0]` at its pin
-  against the forwarded `lnk_clk`, set by the link tree and the clock's path
-  to its pad. The ECO's single-corner rounds at typ and fast (added after run
+  against the forwarded `lnk_clk` (+0.105 ns in release 1.0), set by the
+  link tree and the clock's path to its pad, which leaves the receiving end
+  almost no hold margin. The clock slew also rose, to 138 ps at typ against
+  the 150 ps limit (84 ps in release 1.0). The ECO's single-corner rounds at typ and fast (added after run
   `p7` missed hold at typ) were the one attempt.
 - Sign-off's own `clock_skew_ns` fell from 2.07 to 0.98 ns. That figure is
   defined by sign-off, not by the plan, which bounds the spread of the
