@@ -47,8 +47,11 @@ cts: $(BUILD)/7_1_tree.odb
 cts-repair: $(BUILD)/7_cts.odb
 report: $(BUILD)/reports/6_dplace.txt
 
-$(BUILD)/synth.v: $(RTL) design.json flow/config.mk $(SDC)
+# The platform's make does not see a change of our synthesis script, so its
+# result goes first.
+$(BUILD)/synth.v: $(RTL) design.json flow/config.mk flow/synth.tcl $(SDC)
 	@mkdir -p $(LOGS)
+	@rm -f $(ORFS_RESULTS)/1_2_yosys.v
 	@start=$$(date +%s); \
 	$(PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
 	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(SDC) \
@@ -206,7 +209,7 @@ bench:
 SIGNOFF_DIR ?= build/signoff/dhp
 OPENROAD_PY := $(PIN) openroad -no_init -python -exit
 OWN_CHECKS := check-reset check-reset-netlist check-scan check-bist check-current \
-  check-tm2 check-utilization check-port-skew check-clock-skew
+  check-tm2 check-utilization check-port-skew check-clock-skew check-clock-gates check-port-trace
 .PHONY: signoff signoff-run own-checks $(OWN_CHECKS)
 
 signoff: $(BUILD)/final.gds
@@ -292,5 +295,18 @@ check-port-skew: $(BUILD)/7_cts.odb
 # one session per corner, the three corners side by side.
 check-clock-skew: $(BUILD)/final.odb
 	$(PIN) python3 signoff/checks/clock_skew.py --odb $(BUILD)/final.odb --signoff-dir $(SIGNOFF_DIR) --jobs 3
+
+# The core tree's clock gates against the plan: one copy for each leaf of
+# gated flops, fed from a cluster buffer, with its test enable on scan_en.
+check-clock-gates: $(BUILD)/final.odb
+	$(OPENROAD_PY) flow/check_clock_gates.py $(BUILD)/final.odb
+
+# Port traces of the final netlist in the twelve bench runs, cycle for cycle
+# against release 1.1's RTL (the clock gates must not show at the ports)
+RELEASE_1_1 := 277eec4
+check-port-trace: $(BUILD)/final.odb
+	python3 signoff/checks/port_trace.py --rtl-commit $(RELEASE_1_1) --label release_1_1 --cpus $(FLOW_CPUS)
+	python3 signoff/checks/port_trace.py --netlist $(BUILD)/final.v --label final --cpus $(FLOW_CPUS) \
+	  --gate-duty build/own/port_trace/final_duty.csv --reference build/own/port_trace/release_1_1
 
 include flow/views.mk

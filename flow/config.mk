@@ -27,4 +27,5 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # alone, whose scan twin is sg13g2_sdfrbp_1.
 export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
 export ABC_AREA = 1
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 export DONT_BUFFER_PORTS = 1

@@ -35,6 +35,9 @@ proc clock_domain {flop} {
     set master [[$driver getMaster] getName]
     if {[string match sg13g2_inv_* $master]} {
       set inverted [expr {!$inverted}]
+    } elseif {$master == "sg13g2_slgcp_1"} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
     } elseif {![string match sg13g2_buf_* $master]} {
       break
     }
@@ -315,6 +318,20 @@ for {set i 0} {$i < $chain_count} {incr i} {
 puts $record "\]\}"
 close $record
 puts "scan: $lockups lockup latches"
+
+# Clock gates open in shift
+# Synthesis ties each gate's test enable low. On scan_en every gate passes
+# the clock while the chains shift, and in capture its own enable decides.
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == "sg13g2_slgcp_1"} {
+    set test_pin [$inst findITerm SCE]
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr gate_count
+  }
+}
+puts "scan: $gate_count clock gates open on scan_en"
 
 # A flop that is still open here was missed by the domain split.
 foreach inst [$block getInsts] {
