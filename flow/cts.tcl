@@ -77,12 +77,15 @@ foreach west [lrange $top_row 0 end-1] east [lrange $top_row 1 end] {
 }
 
 # Points that fall on a macro or its halo go to the nearest edge of the halo.
+set macro_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_insts $inst
+  }
+}
 proc free_point {x y} {
-  global block tree_halo core
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
+  global tree_halo core macro_insts
+  foreach inst $macro_insts {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $tree_halo}]
     set y0 [expr {[$box yMin] - $tree_halo}]
@@ -128,6 +131,11 @@ proc tree_path {name points input_net} {
   return $net
 }
 
+proc inst_point {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc pin_point {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -137,6 +145,7 @@ proc pin_point {iterm} {
 set pad_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
 set sinks {}
 set side_loads {}
+set gates {}
 foreach iterm [$pad_net getITerms] {
   if {[$iterm isOutputSignal]} {
     continue
@@ -145,6 +154,8 @@ foreach iterm [$pad_net getITerms] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_mux2_* $master]} {
     lappend side_loads $iterm
+  } elseif {$master == "sg13g2_slgcp_1"} {
+    lappend gates $inst
   } elseif {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(sdf|df|dll)} $master]} {
     lappend sinks $iterm
   } else {
@@ -157,6 +168,35 @@ if {[llength $side_loads] != 2} {
 foreach iterm [concat $sinks $side_loads] {
   $iterm disconnect
 }
+
+# Clock gates
+# Synthesis leaves one gate for each enable, whose flops can lie anywhere in
+# the core. Each gate's flops join the tree as sinks of their own, and the
+# gate is cloned for every leaf of them (gate_inputs holds its GATE and SCE
+# nets), so that no gated net leaves its leaf.
+array unset gate_inputs
+set gated_count 0
+foreach gate $gates {
+  set name [$gate getName]
+  set gate_inputs($name) [list [[$gate findITerm GATE] getNet] [[$gate findITerm SCE] getNet]]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^sg13g2_(sdfrbp|dllrq)_} [$master getName]]} {
+      error "cts: [[$iterm getInst] getName] ([$master getName]) behind clock gate $name"
+    }
+    $iterm disconnect
+    lappend sinks $iterm
+    set sink_gate([[$iterm getInst] getName]) $name
+    incr gated_count
+  }
+  odb::dbInst_destroy $gate
+  odb::dbNet_destroy $gated_net
+}
+puts "cts: [llength $gates] clock gates with $gated_count flops"
 
 # Root
 set pad_box [[$block findInst u_pad_core_clk] getBBox]
@@ -175,16 +215,56 @@ set centre_net [tree_buffer clock_centre sg13g2_buf_16 $centre_x $centre_y $befo
 foreach iterm $side_loads {
   set inst [$iterm getInst]
   if {[string match *u_adc_clk_mux* [$inst getName]]} {
-    set feed $before_centre
-    set point [list $centre_x $centre_y]
+    set name clock_side_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    $iterm connect [tree_buffer $name sg13g2_buf_16 $centre_x $centre_y $before_centre]
   } else {
-    set feed $pad_net
-    set point $pad_point
+    set link_test_input $iterm
   }
-  set name clock_side_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-  $iterm connect [tree_buffer $name sg13g2_buf_16 {*}$point $feed]
 }
 
+# Link clock
+# The divider and the link clock mux move to the middle of the link flops, so
+# that the mux drives a short net, and the divider's logic loads go behind a
+# buffer of their own, so that no repair lands on the clock path. The
+# divider's clock and the mux's test input are fed once the arms exist.
+set divider [$block findInst {u_core.u_link.divider_q$_DFF_PN0_}]
+set link_mux [$block findInst u_core.u_link.u_clk_mux.u_cell]
+if {$divider == "NULL" || $link_mux == "NULL"} {
+  error "cts: link clock divider or mux not found"
+}
+set link_x 0
+set link_y 0
+set link_count 0
+foreach iterm [[[$link_mux findITerm X] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+    lassign [pin_point $iterm] x y
+    incr link_x $x
+    incr link_y $y
+    incr link_count
+  }
+}
+set link_x [expr {$link_x / $link_count}]
+set link_y [expr {$link_y / $link_count}]
+$link_mux setLocation $link_x $link_y
+$divider setLocation [expr {$link_x - [[$divider getMaster] getWidth]}] $link_y
+
+set divider_net [[$divider findITerm Q] getNet]
+set divider_logic [odb::dbNet_create $block divider_logic]
+foreach iterm [$divider_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] != $link_mux} {
+    $iterm disconnect
+    $iterm connect $divider_logic
+  }
+}
+set logic_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] divider_logic_buffer]
+$logic_buffer setLocation [expr {$link_x - 2 * [[$divider getMaster] getWidth]}] $link_y
+$logic_buffer setPlacementStatus PLACED
+[$logic_buffer findITerm A] connect $divider_net
+[$logic_buffer findITerm X] connect $divider_logic
+$divider_net setDoNotTouch 1
+
+set divider_clock [$divider findITerm CLK]
+set sinks [lsearch -all -inline -not -exact $sinks $divider_clock]
 # Arms from the centre to the four lines, two buffers each. The link arm goes
 # round FIFO 1 through the channel that the root came down.
 set arms [list \
@@ -218,6 +298,37 @@ foreach fraction {4 8 16 32} {
   set nodes $next
 }
 set taps $nodes
+
+# Link clock feed
+# From the divider's clock pin the link flops are about 1.1 ns away at the
+# slow corner (clock-to-output, the mux and the link tree below), so the
+# divider is fed from the end of the link arm, where the core tree stands at
+# about 1.5 ns, by buffers about 500 um apart. In the shift mode the mux's
+# test input hangs on the same feed, three buffers on, so that the link flops
+# stay near the core flops there too.
+set arm_net [[[$block findInst clock_arm_link_1] findITerm X] getNet]
+lassign [inst_point [$block findInst clock_arm_link_1]] feed_x feed_y
+set feed_length [expr {abs($link_x - $feed_x) + abs($link_y - $feed_y)}]
+set feed_count [expr {max(1, round($feed_length / (500.0 * $dbu)))}]
+set feed_points {}
+for {set index 1} {$index <= $feed_count} {incr index} {
+  set along [expr {$feed_length * $index / double($feed_count)}]
+  set run_x [expr {abs($link_x - $feed_x)}]
+  if {$along <= $run_x} {
+    set x [expr {$feed_x + ($link_x > $feed_x ? 1 : -1) * $along}]
+    set y $feed_y
+  } else {
+    set x $link_x
+    set y [expr {$feed_y + ($link_y > $feed_y ? 1 : -1) * ($along - $run_x)}]
+  }
+  lappend feed_points [list [expr {round($x)}] [expr {round($y)}]]
+}
+set divider_feed [tree_path clock_divider $feed_points $arm_net]
+$divider_clock connect $divider_feed
+set link_point [list $link_x $link_y]
+$link_test_input connect [tree_path clock_side_link [list $link_point $link_point $link_point] $divider_feed]
+puts [format "cts: link divider and mux at (%.1f, %.1f), fed over %.0f um by %d buffers" \
+  [expr {$link_x / double($dbu)}] [expr {$link_y / double($dbu)}] [expr {$feed_length / double($dbu)}] $feed_count]
 
 # Sinks to taps: a sink goes to the line of its band, then to the nearest tap
 # on that line.
@@ -291,7 +402,68 @@ proc remove_branch {net} {
   }
 }
 
+# Leaves
+# Every leaf is an sg13g2_buf_8 for up to eight sinks behind a small first
+# stage: an sg13g2_buf_1 for free sinks, or for the sinks of one gate under
+# one tap a clone of that gate. Both stages drive about 10 fF, where the gate
+# is 37 ps slower than the buffer at the slow corner, so gated and free sinks
+# stay balanced. The gate's weak output never drives the sinks' wire itself.
+proc split_even {items size} {
+  set count [llength $items]
+  set parts [expr {($count + $size - 1) / $size}]
+  set groups {}
+  set first 0
+  for {set part 0} {$part < $parts} {incr part} {
+    set last [expr {($count * ($part + 1)) / $parts}]
+    lappend groups [lrange $items $first [expr {$last - 1}]]
+    set first $last
+  }
+  return $groups
+}
+
+proc tap_leaves {items} {
+  global sink_gate
+  set free {}
+  array set by_gate {}
+  foreach item $items {
+    set name [[[lindex $item 0] getInst] getName]
+    if {[info exists sink_gate($name)]} {
+      lappend by_gate($sink_gate($name)) $item
+    } else {
+      lappend free $item
+    }
+  }
+  set leaves {}
+  foreach group [split_even [serpentine $free] 8] {
+    lappend leaves [list {} $group {*}[centroid $group]]
+  }
+  foreach gate [lsort [array names by_gate]] {
+    foreach group [split_even [serpentine $by_gate($gate)] 8] {
+      lappend leaves [list $gate $group {*}[centroid $group]]
+    }
+  }
+  return $leaves
+}
+
+proc gate_clone {name gate x y input_net} {
+  global block gate_inputs
+  set clone [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_slgcp_1] $name]
+  lassign [free_point $x $y] x y
+  $clone setLocation [expr {round($x - [[$clone getMaster] getWidth] / 2)}] \
+    [expr {round($y - [[$clone getMaster] getHeight] / 2)}]
+  $clone setPlacementStatus PLACED
+  lassign $gate_inputs($gate) enable_net test_net
+  [$clone findITerm CLK] connect $input_net
+  [$clone findITerm GATE] connect $enable_net
+  [$clone findITerm SCE] connect $test_net
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$clone findITerm GCLK] connect $net
+  return $net
+}
+
 set leaf_count 0
+set gate_count 0
 set cluster_count 0
 set largest 0
 foreach tap $taps {
@@ -301,24 +473,26 @@ foreach tap $taps {
     remove_branch $tap_net
     continue
   }
-  set items [serpentine $tap_sinks($tap_net)]
-  set count [llength $items]
-  set largest [expr {max($largest, $count)}]
-  if {$count > 512} {
-    error "cts: tap [$tap_net getName] has $count sinks, more than 8 clusters of 8 leaves of 8"
+  set items $tap_sinks($tap_net)
+  set largest [expr {max($largest, [llength $items])}]
+  set leaves [tap_leaves $items]
+  if {[llength $leaves] > 64} {
+    error "cts: tap [$tap_net getName] needs [llength $leaves] leaves, more than 8 clusters of 8"
   }
-  set leaves {}
-  for {set first 0} {$first < $count} {incr first 8} {
-    set group [lrange $items $first [expr {$first + 7}]]
-    lappend leaves [list $group {*}[centroid $group]]
-  }
-  for {set first 0} {$first < [llength $leaves]} {incr first 8} {
-    set group [lrange $leaves $first [expr {$first + 7}]]
-    set cluster_net [tree_buffer clock_cluster_$cluster_count sg13g2_buf_16 {*}[centroid $group] $tap_net]
+  set ordered [lmap entry [serpentine [lmap leaf $leaves {list $leaf {*}[lrange $leaf 2 3]}]] {lindex $entry 0}]
+  foreach group [split_even $ordered 8] {
+    set cluster_net [tree_buffer clock_cluster_$cluster_count sg13g2_buf_16 \
+      {*}[centroid [lmap leaf $group {list {} {*}[lrange $leaf 2 3]}]] $tap_net]
     incr cluster_count
     foreach leaf $group {
-      lassign $leaf members x y
-      set leaf_net [tree_buffer clock_leaf_$leaf_count sg13g2_buf_8 $x $y $cluster_net]
+      lassign $leaf gate members x y
+      if {$gate == {}} {
+        set stage_net [tree_buffer clock_stage_$leaf_count sg13g2_buf_1 $x $y $cluster_net]
+      } else {
+        set stage_net [gate_clone clock_gate_$gate_count $gate $x $y $cluster_net]
+        incr gate_count
+      }
+      set leaf_net [tree_buffer clock_leaf_$leaf_count sg13g2_buf_8 $x $y $stage_net]
       incr leaf_count
       foreach member $members {
         [lindex $member 0] connect $leaf_net
@@ -327,13 +501,100 @@ foreach tap $taps {
   }
 }
 puts "cts: core tree of [llength $sinks] sinks, [llength $taps] taps, $cluster_count clusters,\
-  $leaf_count leaves, at most $largest sinks on a tap"
+  $leaf_count leaves ($gate_count gated), at most $largest sinks on a tap"
 
-# ADC and link trees
-# The tree builder takes only these two nets, since it would buffer the core
-# tree again.
+# Link tree
+# The tree builder gave the link flops four levels over 800 um, 2.1 ns from
+# the divider's clock pin at the slow corner, and the chip's worst clock slew
+# (138 ps at typ in release 1.1). Ours has three levels: a root buffer beside
+# the mux, a cluster buffer for the west and one for the east half of the
+# flops, and leaves of up to eight. The lnk_clk pad gets a line of its own
+# from the root, buffers at most 300 um apart, so that the forwarded clock
+# starts with the flops' tree.
+set link_mux_net [[$link_mux findITerm X] getNet]
+set link_sinks {}
+set forward_pin {}
+foreach iterm [$link_mux_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[$inst getName] == "u_pad_lnk_clk"} {
+    set forward_pin $iterm
+  } elseif {[regexp {^sg13g2_(sdf|df|dll)} [[$inst getMaster] getName]]} {
+    lappend link_sinks [list $iterm {*}[pin_point $iterm]]
+  } else {
+    error "cts: unexpected load [$inst getName] on the link clock"
+  }
+}
+if {$forward_pin == {}} {
+  error "cts: lnk_clk pad not on the link clock"
+}
+foreach item $link_sinks {
+  [lindex $item 0] disconnect
+}
+$forward_pin disconnect
+set link_root [tree_buffer clock_link_root sg13g2_buf_16 $link_x $link_y $link_mux_net]
+set link_leaves 0
+set ordered [lsort -real -index 1 $link_sinks]
+foreach half [split_even $ordered [expr {([llength $ordered] + 1) / 2}]] side {west east} {
+  set cluster [tree_buffer clock_link_$side sg13g2_buf_16 {*}[centroid $half] $link_root]
+  foreach group [split_even [serpentine $half] 8] {
+    set leaf [tree_buffer clock_link_leaf_$link_leaves sg13g2_buf_8 {*}[centroid $group] $cluster]
+    incr link_leaves
+    foreach item $group {
+      [lindex $item 0] connect $leaf
+    }
+  }
+}
+
+lassign [pin_point $forward_pin] pad_x pad_y
+set pad_y [expr {min($pad_y, [$core yMax] - 2 * $dbu)}]
+set forward_length [expr {abs($pad_x - $link_x) + abs($pad_y - $link_y)}]
+set forward_count [expr {max(1, int(ceil($forward_length / (300.0 * $dbu))))}]
+set forward_points {}
+for {set index 1} {$index <= $forward_count} {incr index} {
+  set along [expr {$forward_length * $index / double($forward_count + 1)}]
+  if {$along <= abs($pad_x - $link_x)} {
+    set x [expr {$link_x + ($pad_x > $link_x ? 1 : -1) * $along}]
+    set y $link_y
+  } else {
+    set x $pad_x
+    set y [expr {$link_y + ($pad_y > $link_y ? 1 : -1) * ($along - abs($pad_x - $link_x))}]
+  }
+  lappend forward_points [list [expr {round($x)}] [expr {round($y)}]]
+}
+$forward_pin connect [tree_path clock_forward $forward_points $link_root]
+puts "cts: link tree of [llength $link_sinks] sinks on $link_leaves leaves, lnk_clk forwarded over\
+  [expr {$forward_length / $dbu}] um by $forward_count buffers"
+
+# Link data delays
+# The data leave the serializers behind the link tree, and the output pad
+# passes a rising edge 0.41 ns slower than a falling one at the fast corner,
+# which counts against their hold at the board. Two delay cells on each
+# lane's way to its pad give about 0.3 ns of hold there, out of more than
+# 5 ns of setup slack. They are held against the repairs' buffer removal.
+for {set lane 0} {$lane < 6} {incr lane} {
+  set pad_pin [[$block findInst u_pad_lnk_data_$lane] findITerm c2p]
+  set net [$pad_pin getNet]
+  lassign [pin_point $pad_pin] x y
+  $pad_pin disconnect
+  for {set index 0} {$index < 2} {incr index} {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] link_data_delay_${lane}_$index]
+    $delay setLocation $x [expr {[$core yMax] - (2 + $index) * [[$delay getMaster] getHeight]}]
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect $net
+    set net [odb::dbNet_create $block link_data_delayed_${lane}_$index]
+    [$delay findITerm X] connect $net
+    $delay setDoNotTouch 1
+  }
+  $pad_pin connect $net
+}
+
+# ADC tree
+# The tree builder takes only the ADC clock, since it would buffer the core
+# and link trees again.
 set adc_net [[[$block findInst u_core.u_adc_clk_mux.u_cell] findITerm X] getNet]
-set link_net [[[$block findInst u_core.u_link.u_clk_mux.u_cell] findITerm X] getNet]
 
 # The kit's fanout limit of 8 binds clock nets too, so leaf clusters take at
 # most 8 sinks within 60 um, and the trunk is buffered every 200 um. Clusters
@@ -342,7 +603,7 @@ set link_net [[[$block findInst u_core.u_link.u_clk_mux.u_cell] findITerm X] get
 # rules are left off, since timing repair after the tree stops on them
 # (ODB-0445).
 clock_tree_synthesis \
-  -clk_nets [list [$adc_net getName] [$link_net getName]] \
+  -clk_nets [list [$adc_net getName]] \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
   -sink_clustering_enable \
@@ -455,10 +716,6 @@ rebuild_falling_branch
 # nearest leaf buffer of the same tree that still has room under the kit's
 # fanout limit of 8, so that it sits at the depth of its neighbours. The ADC's
 # falling-edge branch, built above, is left alone.
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -533,7 +790,7 @@ proc repair_far_sinks {limit_um group_um} {
     if {!$branch} {
       continue
     }
-    lassign [inst_center $driver] dx dy
+    lassign [inst_point $driver] dx dy
     set far {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -544,7 +801,7 @@ proc repair_far_sinks {limit_um group_um} {
       if {![$master isBlock] && ![regexp {^sg13g2_(sdf|df|dll)} [$master getName]]} {
         continue
       }
-      lassign [inst_center $inst] x y
+      lassign [inst_point $inst] x y
       if {abs($x - $dx) + abs($y - $dy) > $limit} {
         lappend far [list $iterm $x $y]
       }
@@ -578,7 +835,7 @@ proc repair_far_sinks {limit_um group_um} {
         if {$leaf_root != $root || [llength [$input_net getITerms]] > 8} {
           continue
         }
-        lassign [inst_center $buffer] bx by
+        lassign [inst_point $buffer] bx by
         set distance [expr {abs($bx - $cx) + abs($by - $cy)}]
         if {$best == {} || $distance < $best_distance} {
           set best $input_net
