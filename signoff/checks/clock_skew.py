@@ -22,6 +22,9 @@ CORNERS = {
 }
 # In shift mode clk_core also reaches the receiver and link domains through their clock muxes.
 GROUPS = {CLOCK: "core", "clk_adc": "receiver", "clk_link": "link"}
+# The link clock divider is fed about 1 ns ahead of the core tree, so that the link flops behind
+# it arrive with the core flops. It belongs to the link tree and is reported on its own.
+DIVIDER = "u_core.u_link.divider_q"
 
 # One corner, the three modes as scenes of one session. The sinks are the register clock
 # pins and the macros' clock pins. Each gets the late arrival of clk_core at its active edge,
@@ -239,9 +242,16 @@ for corner, lines in results.items():
         reached = arrivals[mode]
         if not reached:
             kit.fail(f"no {CLOCK} sink in {mode} at {corner}")
+        # A clock gate that the timer cannot pass in a mode leaves its flops without clk_core.
+        missing = sorted(core - set(reached))
+        if missing:
+            kit.fail(f"{len(missing)} sinks of the core tree get no {CLOCK} in {mode} at {corner}, "
+                     f"for example {missing[0]}")
         groups = collections.defaultdict(list)
         for name, delay in reached.items():
-            if name in core:
+            if name.replace("\\", "").startswith(DIVIDER):
+                groups["divider"].append((delay, name))
+            elif name in core:
                 groups["core"].append((delay, name))
             else:
                 func_clocks = clock_seen.get(("func", name), set())
@@ -249,7 +259,7 @@ for corner, lines in results.items():
                 groups[group].append((delay, name))
         if not groups["core"]:
             kit.fail(f"no sink of the core tree reached in {mode} at {corner}")
-        for group in ("core", "receiver", "link", "other"):
+        for group in ("core", "divider", "receiver", "link", "other"):
             if groups[group]:
                 rows.append(summary(corner, mode, group, groups[group], group == "core"))
 

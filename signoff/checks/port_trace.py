@@ -1,0 +1,524 @@
+#!/usr/bin/env python3
+"""Port traces of dhp_chip in the locked top-level testbench, compared between RTL and netlists.
+
+Exit status 0 is PASS, anything else FAIL.
+"""
+import argparse
+import hashlib
+import json
+import os
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import kit  # noqa: E402
+
+MONITOR = kit.CHECKS / "port_trace_monitor.sv"
+PORTS = ["adc_data", "adc_strobe", "adc_clk", "lnk_data", "lnk_clk", "cmd_in", "core_clk",
+         "rst_n", "test_mode", "scan_en", "bist_en"]
+CLOCK_GATE = "sg13g2_slgcp_1"
+
+parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+design_group = parser.add_mutually_exclusive_group()
+design_group.add_argument("--rtl", action="store_true", help="the working tree's RTL of design.json")
+design_group.add_argument("--rtl-commit", metavar="COMMIT", help="the RTL files of a git commit")
+design_group.add_argument("--netlist", metavar="FILE", help="gate netlist of dhp_chip")
+parser.add_argument("--label", help="build folder under build/own/port_trace (default: from the design)")
+parser.add_argument("--force-gate", action="append", default=[], metavar="INSTANCE=VALUE",
+                    help=f"tie the GATE pin of one {CLOCK_GATE} to 0 or 1 (netlist only, repeatable)")
+parser.add_argument("--gate-duty", metavar="CSV", help="GATE duty of every clock gate (netlist only)")
+parser.add_argument("--duty-run", default="peak", help="run whose duty the CSV gives (default: peak)")
+parser.add_argument("--runs", nargs="+", metavar="TEST", help="only these runs, by their +test= name")
+parser.add_argument("--compare", nargs=2, metavar=("DIR_A", "DIR_B"),
+                    help="compare the traces of two build folders")
+parser.add_argument("--reference", metavar="DIR", help="after the runs, compare against this folder")
+parser.add_argument("--settle-cycles", type=int, default=16,
+                    help="core cycles with rst_n high after the first reset, before a run with a random "
+                         "start state is compared (default: 16)")
+parser.add_argument("--jobs", type=int, default=4, help="runs at a time (default: 4)")
+parser.add_argument("--cpus", default="8-11", help="CPUs for the tool and its children (default: 8-11)")
+parser.add_argument("--run-timeout", type=int, default=600, help="seconds for each run (default: 600)")
+args = parser.parse_args()
+
+
+def cpu_list(text):
+    cpus = set()
+    for part in text.split(","):
+        first, _, last = part.partition("-")
+        cpus.update(range(int(first), int(last or first) + 1))
+    return cpus
+
+
+def run_name(plusargs):
+    match = re.search(r"\+test=(\S+)", plusargs)
+    if match:
+        return match.group(1)
+    return re.sub(r"[^\w.-]+", "_", plusargs.strip("+ "))
+
+
+def runs_of_design():
+    bench = kit.design()["bench"]
+    period = kit.design()["clocks"][0]["period_ns"]
+    runs = []
+    for entry in bench["plusargs"]:
+        runs.append({"name": run_name(entry), "plusargs": entry.split() + [f"+period_ns={period}"],
+                     "random_start": "+verilator+rand+reset" in entry})
+    return runs
+
+
+# Netlist parsing
+
+def netlist_instances(text, cell):
+    """Instances of one cell type: name, pin connections and their span in the text."""
+    found = []
+    pattern = re.compile(r"^\s*" + re.escape(cell) + r"\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.M | re.S)
+    connection = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s*(?:\[\d+\])?)|[^()]*?)\s*\)")
+    for match in pattern.finditer(text):
+        pins = {pin: net.strip() for pin, net in connection.findall(match.group(2))}
+        found.append({"name": match.group(1).strip().lstrip("\\"), "pins": pins, "span": match.span(),
+                      "body": match.span(2)})
+    return found
+
+
+def clock_loads(text):
+    """Cells on each net that reaches a CLK pin, with plain net aliases of assign statements joined."""
+    alias = {}
+
+    def root(net):
+        while net in alias:
+            net = alias[net]
+        return net
+
+    for left, right in re.findall(r"^\s*assign\s+(\\\S+\s*(?:\[\d+\])?|[\w\[\]]+)\s*=\s*"
+                                  r"(\\\S+\s*(?:\[\d+\])?|[\w\[\]]+)\s*;", text, re.M):
+        left, right = normal_net(left), normal_net(right)
+        if root(left) != root(right):
+            alias[root(left)] = root(right)
+    loads = {}
+    for cell, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\(((?:(?!\);).)*?\.CLK\s*\(.*?)\);",
+                                       text, re.M | re.S):
+        match = re.search(r"\.CLK\s*\(\s*(\\\S+\s*(?:\[\d+\])?|[^()]*?)\s*\)", body)
+        if match:
+            net = root(normal_net(match.group(1)))
+            loads.setdefault(net, []).append((cell, name.strip().lstrip("\\")))
+    return loads, root
+
+
+def normal_net(net):
+    return re.sub(r"\s+", " ", net.strip())
+
+
+def top_ports(text, top):
+    module = re.search(r"\bmodule\s+" + top + r"\b\s*(?:#\s*\(.*?\)\s*)?\((.*?)\)\s*;", text, re.S)
+    if not module:
+        kit.fail(f"no module {top} found")
+    names = re.findall(r"(\w+)\s*(?:,|$)", re.sub(r"\[[^\]]*\]", "", module.group(1)))
+    return names
+
+
+# Design sources
+
+def design_sources(out):
+    if args.netlist:
+        netlist = pathlib.Path(args.netlist).resolve()
+        kit.require([netlist])
+        text = netlist.read_text()
+        # The copy keeps the build and its record to one version of a netlist that the flow rewrites.
+        if args.force_gate:
+            text = force_gates(text)
+        netlist = out / "netlist.v"
+        netlist.write_text(text)
+        return [netlist], text, top_ports(text, kit.design()["top"])
+    if args.rtl_commit:
+        source = out / "rtl"
+        listing = git_show(args.rtl_commit, "design.json")
+        names = json.loads(listing)["files"]
+        for name in names:
+            target = source / name
+            target.parent.mkdir(parents=True, exist_ok=True)
+            target.write_text(git_show(args.rtl_commit, name))
+        files = [source / name for name in names]
+    else:
+        files = kit.rtl_files()
+    kit.require(files)
+    top_file = [path for path in files if path.stem == kit.design()["top"]]
+    ports = top_ports(top_file[0].read_text(), kit.design()["top"]) if top_file else []
+    return files, None, ports
+
+
+def git_show(commit, name):
+    result = subprocess.run(["git", "show", f"{commit}:{name}"], cwd=kit.ROOT,
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        kit.fail(f"git show {commit}:{name}: {result.stderr.strip()}")
+    return result.stdout
+
+
+def force_gates(text):
+    gates = {gate["name"]: gate for gate in netlist_instances(text, CLOCK_GATE)}
+    edits = []
+    for item in args.force_gate:
+        name, _, value = item.rpartition("=")
+        name = name.lstrip("\\")
+        if value not in ("0", "1"):
+            kit.fail(f"--force-gate {item}: the value must be 0 or 1")
+        if name not in gates:
+            kit.fail(f"--force-gate {item}: no {CLOCK_GATE} instance {name} in {args.netlist}")
+        start, end = gates[name]["body"]
+        body, count = re.subn(r"\.GATE\s*\(\s*(?:\\\S+\s*(?:\[\d+\])?|[^()]*?)\s*\)", f".GATE(1'b{value})",
+                              text[start:end])
+        if count != 1:
+            kit.fail(f"--force-gate {item}: GATE pin not found once in the instance")
+        print(f"forced: {CLOCK_GATE} {name} GATE tied to 1'b{value}, was {gates[name]['pins']['GATE']}")
+        edits.append((start, end, body))
+    for start, end, body in sorted(edits, reverse=True):
+        text = text[:start] + body + text[end:]
+    return text
+
+
+# Clock gates of a netlist
+
+def clock_gates(text):
+    gates = netlist_instances(text, CLOCK_GATE)
+    loads, root = clock_loads(text)
+    table = []
+    for gate in gates:
+        for pin in ("CLK", "GATE", "GCLK"):
+            if pin not in gate["pins"]:
+                kit.fail(f"{CLOCK_GATE} {gate['name']} has no {pin} connection")
+        cells = loads.get(root(normal_net(gate["pins"]["GCLK"])), [])
+        flops = [name for cell, name in cells if not cell.endswith("gcp_1")]
+        registers = []
+        for name in flops:
+            register = re.sub(r"(\[\d+\])*(\$_\w+)?$", "", name)
+            if register not in registers:
+                registers.append(register)
+        table.append({"name": gate["name"], "gate": normal_net(gate["pins"]["GATE"]),
+                      "clock": normal_net(gate["pins"]["CLK"]), "flops": len(flops),
+                      "other": len(cells) - len(flops), "registers": registers})
+    return table
+
+
+def gate_expression(net):
+    # an escaped identifier ends at white space
+    return net + " " if net.startswith("\\") else net
+
+
+# Build
+
+def build(out, sources, gates):
+    binds = out / "port_trace_bind.sv"
+    top = kit.design()["top"]
+    lines = ["// Generated by port_trace.py", f"bind {top} port_trace_monitor port_trace (.*);"]
+    if gates:
+        nets = ", ".join(gate_expression(gate["gate"]) for gate in reversed(gates))
+        lines.append(f"bind {top} gate_duty_monitor #(.COUNT({len(gates)})) gate_duty "
+                     f"(.core_clk(core_clk), .gate({{{nets}}}));")
+    binds.write_text("\n".join(lines) + "\n")
+
+    bench = kit.design()["bench"]
+    bench_files = [kit.ROOT / name for name in bench["files"]]
+    models = kit.liberty_models(out) + kit.sram_models()
+    files = bench_files + [MONITOR, binds] + sources + models
+    kit.require(files)
+    command = ["verilator", "--binary", "--timing", "-j", kit.THREADS, "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL", "--assert",
+               "--timescale", bench.get("timescale", "1ns/1ps"), "--top-module", bench["top"],
+               "--Mdir", out / "obj", "-o", "bench"] + files
+
+    digest = hashlib.sha256(" ".join(str(part) for part in command).encode())
+    for path in files:
+        digest.update(pathlib.Path(path).read_bytes())
+    stamp = out / "obj" / "port_trace.stamp"
+    if stamp.is_file() and stamp.read_text() == digest.hexdigest() and (out / "obj" / "bench").is_file():
+        print(f"build: up to date in {out / 'obj'}")
+        return 0.0
+    if (out / "obj").exists():
+        shutil.rmtree(out / "obj")
+    seconds = kit.run(command, out / "build.log", 7200)
+    stamp.write_text(digest.hexdigest())
+    print(f"build: Verilator compiled the testbench in {seconds:.0f} s, see {out / 'build.log'}")
+    return seconds
+
+
+def simulate(out, runs):
+    folder = out / "runs"
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    pending = list(runs)
+    active = []
+    results = {}
+    while pending or active:
+        while pending and len(active) < args.jobs:
+            entry = pending.pop(0)
+            log = folder / f"{entry['name']}.log"
+            plusargs = [f"+port_trace={folder / (entry['name'] + '.trace')}",
+                        f"+gate_duty={folder / (entry['name'] + '.duty')}"] + entry["plusargs"]
+            handle = open(log, "w")
+            handle.write(" ".join([str(out / "obj" / "bench")] + plusargs) + "\n")
+            handle.flush()
+            process = subprocess.Popen([str(out / "obj" / "bench")] + plusargs, cwd=kit.ROOT,
+                                       stdout=handle, stderr=subprocess.STDOUT)
+            active.append((entry, process, handle, time.time()))
+        time.sleep(0.1)
+        for item in list(active):
+            entry, process, handle, start = item
+            if process.poll() is None and time.time() - start < args.run_timeout:
+                continue
+            if process.poll() is None:
+                process.kill()
+                process.wait()
+                status = "timed out"
+            else:
+                status = process.returncode
+            handle.close()
+            active.remove(item)
+            results[entry["name"]] = judge_run(folder, entry, status, time.time() - start)
+    return results
+
+
+def judge_run(folder, entry, status, seconds):
+    lines = (folder / f"{entry['name']}.log").read_text().splitlines()
+    # Verilator's own report lines (starting with "- ") follow the bench's last line
+    printed = [line.strip() for line in lines if line.strip() and not line.startswith("- ")]
+    last = printed[-1] if printed else ""
+    trace = folder / f"{entry['name']}.trace"
+    edges = sum(1 for _ in trace.open()) - 1 if trace.is_file() else 0
+    errors = [line for line in lines
+              if any(word in line for word in ("BENCH FAIL", "%Error", "Assertion failed"))]
+    passed = status == 0 and last == "BENCH PASS" and edges > 0 and not errors
+    print(f"run {entry['name']:12s} {'PASS' if passed else 'FAIL'}  {seconds:7.1f} s  "
+          f"{edges:8d} edges traced  last line: {last!r}" + ("" if status == 0 else f", exit {status}"))
+    return passed
+
+
+# Gate duty
+
+def gate_duty(out, runs, gates, csv):
+    totals = [{"cycles": 0, "high": 0, "both": False} for _ in gates]
+    chosen = None
+    for entry in runs:
+        path = out / "runs" / f"{entry['name']}.duty"
+        if not path.is_file():
+            kit.fail(f"no gate duty from run {entry['name']} ({path})")
+        counts = {}
+        for line in path.read_text().splitlines():
+            index, cycles, high = (int(field) for field in line.split())
+            counts[index] = (cycles, high)
+        if len(counts) != len(gates):
+            kit.fail(f"{path} has {len(counts)} gates, the netlist {len(gates)}")
+        for index, (cycles, high) in counts.items():
+            totals[index]["cycles"] += cycles
+            totals[index]["high"] += high
+            totals[index]["both"] |= 0 < high < cycles
+        if entry["name"] == args.duty_run:
+            chosen = counts
+    if chosen is None:
+        kit.fail(f"run {args.duty_run} was not simulated, so there is no duty for it")
+
+    rows = []
+    for index, gate in enumerate(gates):
+        cycles, high = chosen[index]
+        total = totals[index]
+        rows.append([gate["name"], gate["flops"], cycles, high, f"{high / cycles:.4f}" if cycles else "",
+                     total["cycles"], total["high"],
+                     f"{total['high'] / total['cycles']:.4f}" if total["cycles"] else "",
+                     "yes" if total["both"] else "no", " ".join(gate["registers"])])
+    rows.sort(key=lambda row: (-row[1], row[0]))
+    header = ["instance", "flops", "cycles", "cycles_high", "duty", "all_runs_cycles",
+              "all_runs_cycles_high", "all_runs_duty", "high_and_low_in_a_run", "registers"]
+    csv = pathlib.Path(csv)
+    csv.parent.mkdir(parents=True, exist_ok=True)
+    csv.write_text("\n".join(",".join(str(field) for field in row) for row in [header] + rows) + "\n")
+    flops = sum(gate["flops"] for gate in gates)
+    stuck = sum(1 for total in totals if not total["both"])
+    print(f"gate duty: {len(gates)} clock gates over {flops} flops, run {args.duty_run}, written to {csv}")
+    print(f"gate duty: {stuck} gates show GATE at one level only in every run")
+    print(f"{'instance':24s} {'flops':>5s} {'duty':>7s}  registers")
+    for row in rows[:20]:
+        print(f"{row[0]:24s} {row[1]:5d} {row[4]:>7s}  {row[9][:90]}")
+
+
+# Comparison
+
+def read_trace(path):
+    lines = path.read_text().splitlines()
+    if not lines or not lines[0].startswith("#"):
+        return None, []
+    names = lines[0].split()[3:]
+    records = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        if len(fields) != len(names) + 2:
+            kit.fail(f"{path}:{number}: unreadable line {line!r}")
+        records.append((int(fields[0]), fields[1], tuple(fields[2:])))
+    # Two clocks can rise in one time step, and the order of their lines is free.
+    records.sort(key=lambda record: (record[0], record[1]))
+    return names, records
+
+
+def settled_time(records, names, cycles):
+    """Time of the first core_clk edge after rst_n, once low, has been high for the given cycles."""
+    reset = names.index("rst_n")
+    seen_low = False
+    high = 0
+    for when, clock, values in records:
+        if clock != "core_clk":
+            continue
+        if values[reset] == "0":
+            seen_low = True
+            high = 0
+        elif seen_low:
+            high += 1
+            if high > cycles:
+                return when
+    return None
+
+
+def compare_run(name, folder_a, folder_b, random_start):
+    paths = [pathlib.Path(folder) / "runs" / f"{name}.trace" for folder in (folder_a, folder_b)]
+    for path in paths:
+        if not path.is_file() or path.stat().st_size == 0:
+            print(f"run {name:12s} FAIL  trace missing or empty: {path}")
+            return False
+    (names_a, records_a), (names_b, records_b) = read_trace(paths[0]), read_trace(paths[1])
+    if not records_a or not records_b or names_a != names_b:
+        print(f"run {name:12s} FAIL  trace without edges or with other ports: {paths[0]}, {paths[1]}")
+        return False
+
+    note = ""
+    if random_start:
+        starts = [settled_time(records, names_a, args.settle_cycles) for records in (records_a, records_b)]
+        if None in starts:
+            print(f"run {name:12s} FAIL  rst_n never low and then high for {args.settle_cycles} cycles")
+            return False
+        start = max(starts)
+        early_a = [record for record in records_a if record[0] < start]
+        early_b = [record for record in records_b if record[0] < start]
+        early_table = {(when, clock): values for when, clock, values in early_b}
+        early_differing = sorted((when, clock) for when, clock, values in early_a
+                                 if early_table.get((when, clock)) != values)
+        records_a = [record for record in records_a if record[0] >= start]
+        records_b = [record for record in records_b if record[0] >= start]
+        note = (f"  (random start state: compared from {start} ps, the first core_clk edge after rst_n "
+                f"was high for {args.settle_cycles} cycles after its first low; skipped {len(early_a)} "
+                f"and {len(early_b)} lines, of which {len(early_differing)} differ"
+                + (f", the last at {early_differing[-1][0]} ps)" if early_differing else ")"))
+
+    table_b = {(when, clock): values for when, clock, values in records_b}
+    keys_a = set()
+    differing = 0
+    first = None
+    for when, clock, values in records_a:
+        keys_a.add((when, clock))
+        other = table_b.get((when, clock))
+        if other == values:
+            continue
+        differing += 1
+        if first is None:
+            if other is None:
+                first = f"{when} ps {clock}: edge only in A"
+            else:
+                ports = [f"{port} {left} / {right}" for port, left, right in zip(names_a, values, other)
+                         if left != right]
+                first = f"{when} ps {clock}: " + ", ".join(ports)
+    only_b = [key for key in table_b if key not in keys_a]
+    differing += len(only_b)
+    if first is None and only_b:
+        when, clock = min(only_b)
+        first = f"{when} ps {clock}: edge only in B"
+    if differing == 0:
+        print(f"run {name:12s} identical, {len(records_a)} lines{note}")
+        return True
+    print(f"run {name:12s} DIFFERS, {differing} of {max(len(records_a), len(records_b))} lines, "
+          f"first at {first} (A / B){note}")
+    return False
+
+
+def bench_results(folder):
+    record = folder / "runs.json"
+    return json.loads(record.read_text())["runs"] if record.is_file() else {}
+
+
+def compare(folder_a, folder_b, runs):
+    print(f"compare: A = {folder_a}, B = {folder_b}")
+    passed = [bench_results(folder) for folder in (folder_a, folder_b)]
+    results = []
+    for entry in runs:
+        same = compare_run(entry["name"], folder_a, folder_b, entry["random_start"])
+        failed = [side for side, record in zip("AB", passed) if not record.get(entry["name"], False)]
+        if failed:
+            sides = " and ".join(failed)
+            print(f"run {entry['name']:12s} FAIL  the testbench run is not recorded as passed in {sides}")
+        results.append(same and not failed)
+    same = sum(results)
+    print(f"compare: {same} of {len(runs)} runs identical")
+    return same == len(runs)
+
+
+# Main
+
+os.sched_setaffinity(0, cpu_list(args.cpus))
+runs = runs_of_design()
+if args.runs:
+    unknown = set(args.runs) - {entry["name"] for entry in runs}
+    if unknown:
+        kit.fail(f"no run named {', '.join(sorted(unknown))} in design.json")
+    runs = [entry for entry in runs if entry["name"] in args.runs]
+
+if args.compare:
+    if args.rtl or args.rtl_commit or args.netlist:
+        kit.fail("--compare judges two finished folders; give no design with it")
+    ok = compare(*(pathlib.Path(folder).resolve() for folder in args.compare), runs)
+    if not ok:
+        kit.fail("the port traces differ")
+    print("PASS: PORT_TRACE compare")
+    sys.exit(0)
+
+if not (args.rtl or args.rtl_commit or args.netlist):
+    kit.fail("give a design (--rtl, --rtl-commit or --netlist) or --compare")
+if (args.force_gate or args.gate_duty) and not args.netlist:
+    kit.fail("--force-gate and --gate-duty need --netlist")
+label = args.label or ("rtl" if args.rtl else f"rtl_{args.rtl_commit}" if args.rtl_commit
+                       else pathlib.Path(args.netlist).stem + ("_forced" if args.force_gate else ""))
+out = (kit.BUILD / "port_trace" / label).resolve()
+out.mkdir(parents=True, exist_ok=True)
+description = args.netlist or (f"RTL of {args.rtl_commit}" if args.rtl_commit else "working tree RTL")
+print(f"design: {description}, build folder {out}, CPUs {args.cpus}")
+
+started = time.time()
+sources, text, ports = design_sources(out)
+if sorted(ports) != sorted(PORTS):
+    kit.fail(f"the ports of {kit.design()['top']} ({', '.join(ports)}) are not the monitor's")
+gates = []
+if args.netlist:
+    gates = clock_gates(text)
+    flops = sum(gate["flops"] for gate in gates)
+    print(f"netlist: {len(gates)} {CLOCK_GATE} instances driving {flops} flops")
+    if args.gate_duty and not gates:
+        kit.fail(f"--gate-duty: the netlist has no {CLOCK_GATE}")
+build(out, sources, gates if args.gate_duty else [])
+simulate_started = time.time()
+results = simulate(out, runs)
+print(f"runs: {sum(results.values())} of {len(runs)} passed in {time.time() - simulate_started:.0f} s "
+      f"({args.jobs} at a time); total {time.time() - started:.0f} s")
+design_digest = hashlib.sha256(b"".join(pathlib.Path(path).read_bytes() for path in sources)).hexdigest()
+(out / "runs.json").write_text(json.dumps({"design": str(args.netlist or args.rtl_commit or "rtl"),
+                                           "sha256": design_digest, "force_gate": args.force_gate,
+                                           "runs": results}, indent=1) + "\n")
+print(f"design sources: sha256 {design_digest[:16]}")
+if args.gate_duty:
+    gate_duty(out, runs, gates, args.gate_duty)
+failed = [name for name, passed in results.items() if not passed]
+if args.reference:
+    if not compare(pathlib.Path(args.reference).resolve(), out, runs):
+        failed.append("compare")
+if failed:
+    kit.fail(f"{', '.join(failed)} did not pass")
+print("PASS: PORT_TRACE")
