@@ -52,7 +52,7 @@ def unit(name):
     return match.group(1) if match else "top"
 
 
-# The scan enable net and every buffer after it
+# The scan enable net and every buffer or hold delay cell after it
 scan_pad = block.findInst("u_pad_scan_en")
 scan_nets = set()
 pending = [scan_pad.findITerm("p2c").getNet()]
@@ -61,7 +61,7 @@ while pending:
     scan_nets.add(net.getName())
     for iterm in loads(net):
         inst = iterm.getInst()
-        if inst.getMaster().getName().startswith("sg13g2_buf_"):
+        if re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()):
             pending.append(inst.findITerm("X").getNet())
 
 gates = [i for i in block.getInsts() if i.getMaster().getName() == "sg13g2_slgcp_1"]
