@@ -296,3 +296,103 @@ from its Liberty tables.
        register into its shift register, so the ECO now repairs func at the
        typical and the fast corner alone before the last round.
      - runs ``p7`` (the miss) and the release run's hold at every corner
+
+Release 1.2 clock gating and link clock
+---------------------------------------
+
+The gating plan (Waikato-DHP specification, Clock gating, and the power and
+floorplan documents) was reviewed from the requirements, the specification
+and the changed plan alone. The cases that held are the first cycle after an
+enable rises or falls (the latch passes or blocks exactly the edge that the
+enable multiplexer would load on, and the gated clock cannot glitch), scan
+shift and capture through the gates, BIST at speed, every reset asserting
+behind a closed gate (all resets of gated flops are asynchronous), a change
+of ``bist_en``, the gates' hold at fast, the skew of gated against free
+leaves, the link clock's hold across its boundary and the clock slew of the
+planned cells. Nine faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The saving takes 4.6 uW for a flop's clock pin. The Liberty's
+       clock-pin energy of ``sg13g2_sdfrbp_1`` at typ (about 0.0107 pJ on
+       each edge) gives 2.6 uW at 120 MHz, so the flops would save 8.4 mW and
+       not 15.1 mW.
+     - medium
+     - OpenSTA, which sign-off uses, reports 5.5 uW for one idle
+       ``sg13g2_sdfrbp_1`` clocked at 120 MHz in a session of its own, and
+       sign-off read 5.2 uW for each idle register flop of release 1.1. The
+       plan now states that its figures are sign-off's, which is what the
+       target is judged by, and gives the Liberty arithmetic beside them.
+       The factor of two between the two is noted and not resolved.
+     - the release run's ``power_mw``
+   * - The ``peak`` run streams six frames in about 246 us and then drains
+       the links with the ADC idle, so the enable duties, and with gating
+       the power, are averages over a run that is about half idle. At a
+       sustained full rate the datapath duties roughly double and the saving
+       falls by about 1.3 mW.
+     - medium
+     - The power document says that with gates the figure follows the
+       activity, and gives the estimate at a sustained rate. The workload
+       is the locked bench's, so sign-off's figure stays the measure. The
+       grid keeps its margin at the higher figure (IR drop 0.45% against
+       1.6%, current density 30.8% against 70% in release 1.1).
+     - the release run's power and IR drop; a sustained-rate run is not
+       made (listed in the README)
+   * - The enable's budget counts one stage between the gate's latch and its
+       flops. There are two (the gate and the leaf buffer, 0.31 to 0.33 ns at
+       slow), which leaves about 7.5 ns after uncertainty and setup.
+     - low
+     - Text corrected. Sign-off times the gating check itself.
+     - sign-off's gating slack in the release run
+   * - The plan prices a gate copy two ways, leaves out the ``sg13g2_buf_1``
+       of each free leaf, and describes the link's 64-bit word register as
+       loading at half the cycles, while its gate is open 99.9% of the time.
+     - low
+     - One cost model, the trial database's power estimate, which times
+       every copy and buffer. The word register's enable is the link's halt
+       (it holds only while halted), so its eight copies save nothing and
+       cost about 20 uW. They stay, since a flop that synthesis gated has no
+       enable multiplexer left.
+     - ``flow/power_estimate.tcl`` on trials ``g2`` and ``g5``, the release
+       run's power
+   * - The tree stage stops above 512 sinks a tap, but 64 leaves a tap is the
+       real limit, and gated leaves average 5.9 sinks, so a strip of 450
+       sinks would need 10 clusters against the fanout limit of 8.
+     - low
+     - The stage stops above 64 leaves a tap (at most 8 clusters). Text
+       corrected. The largest tap holds 283 sinks.
+     - the tree stage's report in every run
+   * - The taps stand 220.5 um apart, so a tap serves a strip 220 um wide,
+       not 110 um.
+     - low
+     - Text corrected.
+     - \-
+   * - Counts disagree: 5,639 flops on ``clk_core`` against 5,635 in the
+       plan, 759 against 699 on ``clk_adc``, and the free flops that load in
+       every cycle do not sum to 2,741.
+     - low
+     - Recounted from the scan stage's domain split: 5,639 flops on
+       ``clk_core`` besides the divider, 699 on ``clk_adc``, 67 on
+       ``clk_link``. The free flops are split by kind.
+     - the scan and tree stages' reports
+   * - The feed to the divider cannot both have buffers about 500 um apart
+       and one buffer less than the first trial, since its length is fixed.
+     - low
+     - The feed count is set from the timed trial (one buffer over 527 um in
+       trial ``g5``, link flops 0.08 ns after the core flops at slow and 0.03
+       ns at fast). Its slew is judged by the clock slew figures.
+     - trial ``g5``, sign-off's clock slew in the release run
+   * - ``test_mode`` rising while the BIST hold or the link reset holds a
+       domain releases that domain through the reset synchronizers' bypass
+       without recovery timing, and the plain clock muxes can cut a runt
+       clock pulse.
+     - low
+     - The integration notes require ``test_mode`` and ``scan_en`` to change
+       only while ``rst_n`` is low. The locked testbench does not assert it.
+     - none (listed in the README)

@@ -356,21 +356,23 @@ Three trees are built after detailed placement by ``flow/cts.tcl``.
      - Structure
    * - ``clk_core``
      - ``core_clk`` pad, north, 2485 um into the core
-     - 5,636 flops with the link clock divider, one lockup latch, the 32
-       clock and BIST clock pins of the ten macros, the test-mode inputs of
-       the two clock muxes
-     - our own tree, one H-tree line in each logic band, 64 taps, then two
-       levels of clusters
+     - 5,639 flops (3,665 of them behind clock gates), one lockup latch, the
+       32 clock and BIST clock pins of the ten macros, the ADC clock mux's
+       test-mode input; the link clock divider and the link mux's test-mode
+       input on a feed line of their own
+     - our own tree, one H-tree line in each logic band, 64 taps, clusters,
+       then a gate or a small buffer and a leaf buffer
    * - ``clk_adc``
      - ``adc_clk`` pad, south middle, through ``u_adc_clk_mux``
      - 666 rising-edge and 33 falling-edge receiver flops, six lockup
        latches
      - the tree builder's, in the receiver band next to the pad
    * - ``clk_link``
-     - divider flop and ``u_link.u_clk_mux``
+     - divider flop and ``u_link.u_clk_mux``, both in the middle of the link
+       flops
      - 67 serializer and status flops by the north pads, the ``lnk_clk`` pad
-     - the tree builder's, under the link pads, with ``lnk_clk`` forwarded
-       from its root
+     - our own, three levels, with ``lnk_clk`` forwarded from its root by a
+       line of its own
 
 Core clock tree
 ~~~~~~~~~~~~~~~
@@ -435,27 +437,56 @@ then splits four times east and west:
      - up to 8 per tap
      - up to 8 leaves
      - ``sg13g2_buf_16``
+   * - leaf stage
+     - one per leaf, about 900
+     - the leaf buffer beside it
+     - ``sg13g2_slgcp_1`` for gated sinks, ``sg13g2_buf_1`` for free ones
    * - leaves
-     - about 730
+     - about 900
      - up to 8 sinks
      - ``sg13g2_buf_8``
 
-Each tap serves the sinks of its band nearest to it in x, a strip 110 um
-wide. Its sinks are put in a serpentine order (rows of 30 um, south to
-north, alternately west to east and back) and cut into leaves of eight, and
-the leaves in the same order into clusters of eight, so every sink sits
-exactly two buffers below its tap whatever the number of sinks in the
-strip. A tap may hold at most 512 sinks, and the stage stops above that.
+Each tap serves the sinks of its band nearest to it in x, a strip 220 um
+wide. Its free sinks, and separately the sinks of each clock gate, are put
+in a serpentine order (rows of 30 um, south to north, alternately west to
+east and back) and cut into leaves of up to eight. The leaves, again in
+serpentine order of their centres, are cut into clusters of up to eight, so
+every sink sits exactly three cells below its tap whatever the number of
+sinks in the strip.
+
+Synthesis leaves one clock gate for each enable, whose flops can lie
+anywhere in the core. The stage takes every gate off the pad's net, makes
+its flops sinks of the tree, and puts a copy of the gate (same enable, same
+test enable) in front of each leaf of its flops, so no gated net leaves its
+leaf and the gate sits after the taps. A free leaf gets an ``sg13g2_buf_1``
+in that place. Both first stages drive only the leaf buffer beside them,
+about 10 fF, where the gate takes 0.185 ns and the buffer 0.148 ns at the
+slow corner (0.091 and 0.075 ns at fast), so gated and free sinks arrive
+within about 40 ps of each other. The gate's output never drives the sinks'
+wire, because at eight sinks its slew would reach 0.2 ns at slow. The
+latch in the gate sees the clock two cells (the gate and the leaf buffer,
+0.31 to 0.33 ns at slow) before the flops, so the enable has about 7.5 ns
+after the uncertainty and the latch's setup. The trial ``g1`` let
+each gate copy drive up to four sinks directly. Its gated sinks came 0.083 ns
+after the free ones on average at slow, and the tree spread 0.394 ns before
+routing, against 0.182 ns for release 1.1's tree. With the two-stage leaves
+(trial ``g2``) the spread before routing is 0.234 ns.
+``flow/check_clock_gates.py`` holds every gate to this plan after the tree:
+its clock from a cluster buffer, its enable driven and its test enable on
+``scan_en``, one ``sg13g2_buf_8`` leaf within 40 um, at most eight register
+sinks within 200 um of the leaf. It failed on trial ``g1``. A tap may hold at most 64 leaves in 8 clusters, and the stage stops above
+that.
 Taps whose strip holds no sink are removed with the buffers above them that
 serve nothing else. A buffer that would land on a macro or its halo moves to
 the nearest free row. The macros' clock pins are ordinary sinks, so the
 macros are clocked with the flops and not 0.8 ns before them as in release
 1.0.
 
-Every sink has 13 buffers from the pad: 4 on the root including the centre,
-2 on its arm, 2 on the first level of its line, 3 more levels ending at the
-tap, then the cluster's and the leaf's. At about 0.15 ns a stage, with 0.4 ns in the
-pad, we expect about 2.5 ns of insertion delay at the slow corner. The
+Every sink has 14 cells from the pad: 4 buffers on the root including the
+centre, 2 on its arm, 2 on the first level of its line, 3 more levels ending
+at the tap, then the cluster's buffer, the leaf's gate or first buffer, and
+the leaf buffer. At about 0.15 ns a stage, with 0.4 ns in the pad, we expect
+about 2.7 ns of insertion delay at the slow corner. The
 arms' lengths differ by up to 850 um, about 0.1 ns. The rest of the spread
 comes from the wire between cluster and leaf buffers and the number of loads
 on each, which we estimate at 0.2 to 0.3 ns at slow. The plan's bound is
@@ -467,15 +498,57 @@ reaches the receiver and link flops through the clock muxes. Those domains
 meet the core flops only through the chains' lockup latches, so the bound
 holds for the core tree's own sinks and the others are reported.
 
-The link clock divider is an ordinary sink of its strip. In release 1.0 it
-was clocked from the pad, 1.0 ns before the mean core flop, which brought the
-link flops nearer the core flops but came within 0.2 ns of sign-off's
-port-skew bar in the ``shift`` mode, where every flop is a port register and
-must lie within 3% of the period (1.2 ns) of the mean. The test-mode inputs
-of the clock muxes hang on the root with a buffer of their own at the feed
-point: the link mux at the pad, since the link tree behind it is deep, and
-the ADC mux at the centre, so that in the ``shift`` mode the receiver's and
-the link's flops stay within that bar.
+Link clock
+~~~~~~~~~~
+
+In release 1.1 the link clock divider was an ordinary sink of its strip, and
+placement had put the divider at (810, 1041) um and the link mux at
+(1615, 1253) um, so the mux drove a net 1,974 um across to the link flops and
+the ``lnk_clk`` pad. The link flops then arrived 3.20 ns after the core flops
+at slow and 1.17 ns at fast (run ``s13``). Every core-to-link path needed
+hold cells (398 in their fan-in, 336 of them from the typical-corner ECO
+round), and the forwarded clock's slow start left ``lnk_data[0]`` 0.011 ns of
+hold at its pin at fast. The link tree also held the worst clock slew at
+typ, 138 ps, at ``g_lane[5].shift_q[0]``.
+
+Release 1.2 plans the link clock with the core tree:
+
+* The divider and the mux move to the centre of the link flops before the
+  tree is built, and the divider's logic loads go behind a buffer of their
+  own (``divider_logic_buffer``), so that the divider's output net holds
+  only the mux and no repair can land on the clock path.
+* The link tree is our own, in three levels: a root buffer beside the mux,
+  one cluster buffer for the west and one for the east half of the flops,
+  and leaves of up to eight sinks (``sg13g2_buf_16``, ``sg13g2_buf_16``,
+  ``sg13g2_buf_8``). From the divider's clock pin to the link flops this
+  takes 1.13 ns at slow and 0.46 ns at fast (trial ``g4`` before repair),
+  clock-to-output and mux included. The tree builder's four levels had taken
+  2.1 ns at slow in trial ``g3``.
+* The divider's clock pin leaves the core tree. It is fed from the end of
+  the link arm (about 1.5 ns into the core tree at slow) by buffers about
+  500 um apart, which brings the link flops in with the core flops. In trial
+  ``g4``, with two feed buffers, the link flops arrived 0.20 ns after the
+  mean core flop at slow and 0.08 ns after it at fast, so the feed has one
+  buffer less (about 0.15 and 0.05 ns).
+* In the ``shift`` mode the mux's test-mode input hangs on the end of the
+  same feed through three buffers at the mux, which keeps the link flops
+  within a few tenths of a nanosecond of the core flops, far inside
+  sign-off's port-skew bar of 1.2 ns.
+* The ``lnk_clk`` pad gets its own line of buffers from the link tree's
+  root, at most 300 um apart, in place of a leaf of the tree builder's.
+* Each lane's output passes two ``sg13g2_dlygate4sd3_1`` delay cells
+  (``link_data_delay_*``, held against the repairs' buffer removal) just
+  before its pad. The output pad passes a rising edge 0.41 ns slower than a
+  falling one at fast, and that difference counts against the data's hold at
+  the board. A timing-only model on run ``s13`` gave +0.30 ns of hold at fast
+  on every lane, against at least +0.105 ns asked for, and left 5.36 ns of
+  setup slack at slow. Trial ``g4`` reads +0.24 to +0.47 ns before routing.
+
+With the link flops balanced to the core flops, the core-to-link captures
+need no hold cells (the model reads +0.117 ns at fast without any), and
+link-to-core paths keep about +0.23 ns at fast. The divider now runs about
+1 ns before the core flops, so its own fan-out into core flops (the beat
+counter) needs a few hold cells, which the repair after the tree adds.
 
 On the final database of run ``s13``, with sign-off's extracted
 parasitics, the core tree measures as follows (``clock_skew.py``, late
@@ -512,13 +585,16 @@ two thirds of the bound. Sign-off's own ``clock_skew_ns`` figure reads
 0.98 ns for this run, against 2.07 ns in run ``s11``. That figure is defined
 by sign-off, not by the plan, and it stays above 0.5 ns.
 
-The tree builder then builds only the ADC and link trees
-(``clock_tree_synthesis -clk_nets``), since it would buffer our trunk
-again.
+The tree builder then builds only the ADC tree
+(``clock_tree_synthesis -clk_nets``), since it would buffer our trunk and
+the link tree again.
 
-Fewer buffers and shorter branch nets should also cut the tree's power. The
-trunk has about 16 mm of wire and up to 140 buffers, the clusters and leaves
-about 850, against 1,186 tree buffers in release 1.0.
+Fewer buffers and shorter branch nets also cut the tree's power. The trunk
+has about 16 mm of wire and up to 140 buffers. In release 1.1 the clusters
+and leaves added about 850 buffers, against 1,186 tree buffers in release
+1.0. With the gates, the 139 clusters feed 897 leaves, each a first stage
+and a leaf buffer, so the tree has about 2,070 cells, and the 625 gated
+leaves switch only with their enables.
 
 The kit's Liberty limits every net to a fanout of 8, clock nets included.
 Non-default rules are left off, because timing repair after the tree stops

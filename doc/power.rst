@@ -155,6 +155,147 @@ and go by their drivers instead. The clock tree is every cell that is not a
 register and drives a clock of the functional constraints. The flops' clock
 pins count with their units.
 
+Clock gating
+------------
+
+Release 1.1 spent 51.1 mW of its 69.76 mW on clocking, 21.77 mW in the tree
+and 29.33 mW in the flops, and no flop sat behind a clock gate. Most of the
+registers load only under an enable: a pipeline stage that holds between
+pixels, a queue entry, a configuration register, a frame descriptor. Release
+1.2 gates those, which the specification describes (Waikato-DHP
+specification, Clock gating).
+
+We took the census from release 1.1's RTL as synthesis sees it (Yosys with
+flop enables inferred) and the enable duties from the twelve bench runs on
+the gated netlist (``signoff/checks/port_trace.py --gate-duty``). Of the
+5,861 register bits that synthesis keeps before scan, 3,834 have an enable
+and 2,027 load in every cycle. After flop mapping and scan there are 6,406
+flops. The gates come from Yosys's ``clockgate`` pass in our synthesis script
+(``flow/synth.tcl``), one for each enable that at least eight flops of
+``clk_core`` share. Smaller groups keep their enable multiplexer, because a
+gate and its leaf cost about as much as four flops' clock pins. The pass
+finds 138 such enables with 3,665 flops.
+
+.. list-table:: Gated registers and their enables at the peak workload (census of run ``g1``)
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Gated
+     - Gates
+     - Mean enable duty
+     - Expected saving (mW)
+   * - ``u_cm``
+     - 1,971
+     - 1,600
+     - 51
+     - 13.0%
+     - 6.40
+   * - ``u_frame``
+     - 1,222
+     - 723
+     - 37
+     - 0.2%
+     - 3.32
+   * - ``u_link``
+     - 524
+     - 417
+     - 11
+     - 21.3%
+     - 1.51
+   * - ``u_cmd``
+     - 335
+     - 297
+     - 15
+     - 1.7%
+     - 1.34
+   * - ``u_ped``
+     - 1,193
+     - 299
+     - 6
+     - 16.7%
+     - 1.15
+   * - ``u_regs``
+     - 220
+     - 200
+     - 13
+     - 0.0%
+     - 0.92
+   * - ``u_rx``
+     - 869
+     - 110
+     - 3
+     - 21.2%
+     - 0.40
+   * - ``u_mbist``
+     - 67
+     - 19
+     - 2
+     - 0.0%
+     - 0.09
+   * - Total
+     - 6,406
+     - 3,665
+     - 138
+     - 10.3%
+     - 15.12
+
+The duty is the share of core cycles in the ``peak`` run with the gate's
+enable high, weighted by the gate's flops. The expected saving takes the
+4.6 uW that sign-off gave each flop in release 1.1 (5.2 uW for an idle flop
+of the register file) times the share of cycles that its gate holds closed.
+That figure is OpenSTA's, which sign-off uses, and it is about twice what the
+Liberty's clock-pin energy of ``sg13g2_sdfrbp_1`` gives (0.0107 pJ on each
+edge, 2.6 uW at 120 MHz). A one-flop session of OpenSTA reads 5.5 uW, so the
+factor comes from the timer's reading of the Liberty tables and not from the
+workload. We judge the target by sign-off's figure and leave the factor
+unresolved. Half of the gated flops have an enable that is high
+in under 1% of the cycles (1,837 flops), 733 more under 5% and 842 under
+25%. Only one enable is nearly always high: that of the link's word register
+(64 flops, 99.9%), which synthesis took as the link's halt, since the
+register holds only while the link is halted. Its eight gate copies save
+nothing and cost about 20 uW.
+
+The remaining 2,741 flops stay free. The receiver's 699 flops on
+``clk_adc`` and the link's 67 on ``clk_link`` are outside the core tree.
+Most of the rest load in every cycle while their unit works, such as the
+pedestal unit's pixel pipeline (894 free flops), the common-mode unit's
+median and hit datapath (371) and the frame manager's counters (499), and
+the others belong to enables of fewer than eight flops. A gate on a whole
+unit would close these only between rows or frames, which at the peak
+workload leaves almost nothing, so the RTL gets no architectural gates. The
+``dhp_clock_gate`` wrapper stays unused.
+
+Against the 15.1 mW that the flops save, the clock tree stage puts one gate
+copy in front of every leaf of gated flops and an ``sg13g2_buf_1`` in front
+of every free leaf (Waikato-DHP floorplan, Core clock tree), 625 copies and
+272 buffers, whose clock pins cost about 2 to 3 uW each, and the gated
+leaves' buffers and wires toggle only with their enables, which saves part
+of the tree's 21.77 mW. We expect about
+15 mW less at the peak workload, 55 mW against the target of at most
+59.3 mW (15% under release 1.1). The power estimate of the trial database
+(``flow/power_estimate.tcl``, which times the placed tree at the typical
+corner with run ``s13``'s register and port activity and the census's
+enable duties) gave 56.9 mW for trial ``g2`` against 74.7 mW for release
+1.1's own database by the same method, 24% less.
+
+The gates' test enable (``SCE``) joins ``scan_en``, so a gate passes every
+clock while the chains shift. In capture and in BIST each gate follows its
+own enable, and the BIST controller's registers are gated by their own
+enables like the rest. The enable arrives at the gate's latch, which sees
+the clock two cells (the gate and the leaf buffer, 0.31 to 0.33 ns at slow)
+before its flops, so an enable has about 7.5 ns after the 0.25 ns
+uncertainty and the latch's setup. Sign-off times that gating check with the
+same uncertainty as every setup check.
+
+With gates, the power follows the activity. The ``peak`` run streams six
+frames in about 246 us and then drains the links with the ADC idle, so its
+enable duties are averages over a run that is about half idle. At a
+sustained full rate the datapath enables would be high about twice as often
+and the saving about 1.3 mW smaller. The workload is the locked bench's, so
+sign-off's figure on it stays the measure, and the grid's margins (Static IR
+drop and Current density below) are wide enough for the difference.
+
 Static IR drop
 --------------
 

@@ -139,6 +139,70 @@ next to the ``adc_clk`` pad, to keep its tree small. The link's output flops
 sit next to the north pads and the forwarded clock leaves through a matching
 output pad, so data and clock share their pad delay.
 
+Clock gating
+~~~~~~~~~~~~
+
+Registers of ``clk_core`` that load only under an enable sit behind a clock
+gate (``sg13g2_slgcp_1``) that passes the clock in exactly the cycles where
+the enable is true, so a register behind a gate holds its value in the other
+cycles just as it would with its enable multiplexer. Synthesis makes one gate
+for each enable that eight or more registers share (138 enables, 3,665 of the
+6,406 flops), and the clock tree copies it next to each group of up to eight
+of its registers. Registers that load in every cycle, registers of
+``clk_adc`` and ``clk_link``, synchronizers and enables of fewer than eight
+registers stay free. The gates' test enable is ``scan_en``, so every
+register shifts in scan, while in capture and in BIST each gate follows its
+own enable. Gating is not visible at the ports or in any register read.
+
+.. list-table:: Registers behind a gate, by unit
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Gated
+     - Enables
+     - Typical enables
+   * - ``u_cm``
+     - 1,971
+     - 1,600
+     - 51
+     - a pixel or hit stage holding data (``px_valid_q``, ``s1_valid``), a histogram bin update, queue push
+   * - ``u_frame``
+     - 1,222
+     - 723
+     - 37
+     - frame start, trigger queue push, frame index update
+   * - ``u_link``
+     - 524
+     - 417
+     - 11
+     - symbol load at a beat, read-back push
+   * - ``u_cmd``
+     - 335
+     - 297
+     - 15
+     - a decoded symbol, a pedestal word or a register write
+   * - ``u_ped``
+     - 1,193
+     - 299
+     - 6
+     - a pedestal word taken from a bank, an upload write
+   * - ``u_regs``
+     - 220
+     - 200
+     - 13
+     - a configuration register write, a counter pulse
+   * - ``u_rx``
+     - 869
+     - 110
+     - 3
+     - a word leaving the receiver FIFO
+   * - ``u_mbist``
+     - 67
+     - 19
+     - 2
+     - BIST address and pattern steps
+
 The core-to-link handoff is synchronous. The link's core side holds the six
 10-bit symbols for twenty core cycles and the serializers load them at a
 symbol boundary that the core side knows from its own phase counter.
