@@ -445,7 +445,12 @@ proc tap_leaves {items} {
   return $leaves
 }
 
-proc gate_clone {name gate x y input_net} {
+# A copy takes its test enable from the scan enable net of its own flops, so
+# that it adds one load to a short net of the scan enable tree. On the gate's
+# own test enable net the copies of one gate spread over the core: in run r1
+# such nets carried up to seven copies and 30 antenna diodes behind a buffer of
+# drive 1, at 2.88 ns of slew and 454 fF against 2.507 ns and 300 fF.
+proc gate_clone {name gate x y input_net members} {
   global block gate_inputs
   set clone [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_slgcp_1] $name]
   lassign [free_point $x $y] x y
@@ -453,6 +458,13 @@ proc gate_clone {name gate x y input_net} {
     [expr {round($y - [[$clone getMaster] getHeight] / 2)}]
   $clone setPlacementStatus PLACED
   lassign $gate_inputs($gate) enable_net test_net
+  foreach member $members {
+    set flop_test [[[lindex $member 0] getInst] findITerm SCE]
+    if {$flop_test != "NULL" && [$flop_test getNet] != "NULL"} {
+      set test_net [$flop_test getNet]
+      break
+    }
+  }
   [$clone findITerm CLK] connect $input_net
   [$clone findITerm GATE] connect $enable_net
   [$clone findITerm SCE] connect $test_net
@@ -489,7 +501,7 @@ foreach tap $taps {
       if {$gate == {}} {
         set stage_net [tree_buffer clock_stage_$leaf_count sg13g2_buf_1 $x $y $cluster_net]
       } else {
-        set stage_net [gate_clone clock_gate_$gate_count $gate $x $y $cluster_net]
+        set stage_net [gate_clone clock_gate_$gate_count $gate $x $y $cluster_net $members]
         incr gate_count
       }
       set leaf_net [tree_buffer clock_leaf_$leaf_count sg13g2_buf_8 $x $y $stage_net]

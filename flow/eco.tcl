@@ -130,6 +130,7 @@ global_route -start_incremental
 strengthen_macro_drivers
 buffer_weak_drivers 0.8
 repair_design -slew_margin 20 -cap_margin 20
+strengthen_gate_drivers
 foreach repair {
   {repair_timing -hold -hold_margin 0.05}
   {repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal}

@@ -216,6 +216,58 @@ lines.append(f"{'total':<24} {sum(row[1] for row in table):6d} {sum(row[2] for r
              f"{sum(row[3] for row in table):9.3f} {'':29} {total:9.3f}")
 for role, (count, macro_total) in sorted(macro_rows.items()):
     lines.append(f"macros {role:<24} {count:2d} {macro_total:8.3f} mW")
+
+# Gated and free
+# A flop is gated when its clock comes from a leaf buffer behind a clock gate.
+# The clock tree's share splits into the gates, the leaf buffers behind them
+# and the rest.
+
+
+def clock_driver(i, pin):
+    iterm = instances[i].findITerm(pin)
+    net = iterm.getNet() if iterm else None
+    if net is None:
+        return None
+    for other in net.getITerms():
+        if other.isOutputSignal():
+            return number[other.getInst().getId()]
+    return None
+
+
+def is_gate(i):
+    return i is not None and instances[i].getMaster().getName() == "sg13g2_slgcp_1"
+
+
+gated_leaf = set()
+for i in range(len(instances)):
+    if group[i] == CLOCK and instances[i].getMaster().getName().startswith("sg13g2_buf_") \
+            and is_gate(clock_driver(i, "A")):
+        gated_leaf.add(i)
+split = collections.defaultdict(lambda: [0, 0.0, 0, 0.0])
+clock_parts = collections.defaultdict(lambda: [0, 0.0])
+for i, name in enumerate(names):
+    figures = power.get(name)
+    if figures is None:
+        continue
+    if name in registers and group[i] in UNITS:
+        driver = clock_driver(i, "CLK")
+        gated = driver is not None and (driver in gated_leaf or is_gate(driver))
+        entry = split[group[i]]
+        entry[0 if gated else 2] += 1
+        entry[1 if gated else 3] += figures[3] * 1e3
+    elif group[i] == CLOCK:
+        part = "gates" if is_gate(i) else "leaf buffers behind gates" if i in gated_leaf else "other tree cells"
+        clock_parts[part][0] += 1
+        clock_parts[part][1] += figures[3] * 1e3
+lines.append(f"{'unit':<24} {'gated':>6} {'gated mW':>9} {'free':>6} {'free mW':>9}")
+for unit in UNITS:
+    gated_count, gated_power, free_count, free_power = split[unit]
+    lines.append(f"flops {unit:<18} {gated_count:6d} {gated_power:9.3f} {free_count:6d} {free_power:9.3f}")
+lines.append(f"flops {'total':<18} {sum(v[0] for v in split.values()):6d} {sum(v[1] for v in split.values()):9.3f} "
+             f"{sum(v[2] for v in split.values()):6d} {sum(v[3] for v in split.values()):9.3f}")
+for part in ("gates", "leaf buffers behind gates", "other tree cells"):
+    count, part_power = clock_parts[part]
+    lines.append(f"clock tree {part:<28} {count:5d} {part_power:8.3f} mW")
 lines.append(f"instances by name or kind {named}, by their loads {by_loads}, by their drivers {by_drivers}, "
              f"to the chip top for want of either {left}")
 lines.append(f"grid load (pads left out) {total - rows[PADS][4]:.3f} mW")

@@ -182,3 +182,33 @@ proc remove_rebuffer_chains {} {
 proc set_cell_restrictions {} {
   set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_dfrbpq_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1}]
 }
+
+# Buffers of drive 1 and 2 into clock gates
+# The gate copies of one enable stand at their leaves all over the core, so
+# their enable and test enable nets are long. In run r1 a fanout buffer of
+# drive 1 left by repair drove five copies' GATE pins and 143 fF after the
+# last route, at 0.91 ns of slew, and their gating checks missed setup by up
+# to 0.153 ns at slow. Every such buffer becomes an sg13g2_buf_4.
+proc strengthen_gate_drivers {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] != "sg13g2_slgcp_1"} {
+      continue
+    }
+    foreach pin {GATE SCE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net == "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set cell [$driver getInst]
+        if {[$driver isOutputSignal] && [[$cell getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+          replace_cell [$cell getName] sg13g2_buf_4
+          incr count
+        }
+      }
+    }
+  }
+  puts "flow: $count buffers into clock gates made sg13g2_buf_4"
+}

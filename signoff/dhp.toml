@@ -66,10 +66,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another, open while the launching clock is low"
 
-[[allow]]
-what = "latch"
-names = ["clock_gate_*"]
-reason = "integrated clock gates (sg13g2_slgcp_1) of the core tree, whose enable latch is open while the clock is low; synthesis makes one for each shared enable and the clock tree stage copies it for each leaf"
 
 # crossings
 
