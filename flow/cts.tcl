@@ -549,9 +549,38 @@ $forward_pin disconnect
 set link_root [tree_buffer clock_link_root sg13g2_buf_16 $link_x $link_y $link_mux_net]
 set link_leaves 0
 set ordered [lsort -real -index 1 $link_sinks]
+# Leaves take up to eight sinks in serpentine order, and a sink more than
+# 150 um from the first of its leaf starts a new one. In run r1 the link's
+# reset synchronizers and BIST status flops, 350 um south of the
+# serializers, shared a leaf with one serializer, and that leaf reached 137 ps
+# of slew at typ at fail_q, the worst clock pin of the chip.
+proc near_groups {items size reach} {
+  set groups {}
+  set group {}
+  foreach item $items {
+    if {$group != {}} {
+      lassign [lindex $group 0] first x0 y0
+      lassign $item object x y
+      if {[llength $group] >= $size || abs($x - $x0) + abs($y - $y0) > $reach} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $item
+  }
+  if {$group != {}} {
+    lappend groups $group
+  }
+  return $groups
+}
+
 foreach half [split_even $ordered [expr {([llength $ordered] + 1) / 2}]] side {west east} {
   set cluster [tree_buffer clock_link_$side sg13g2_buf_16 {*}[centroid $half] $link_root]
-  foreach group [split_even [serpentine $half] 8] {
+  set groups [near_groups [serpentine $half] 8 [expr {150 * $dbu}]]
+  if {[llength $groups] > 8} {
+    error "cts: link tree cluster $side needs [llength $groups] leaves"
+  }
+  foreach group $groups {
     set leaf [tree_buffer clock_link_leaf_$link_leaves sg13g2_buf_8 {*}[centroid $group] $cluster]
     incr link_leaves
     foreach item $group {
