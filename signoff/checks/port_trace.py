@@ -186,12 +186,22 @@ def force_gates(text):
 def clock_gates(text):
     gates = netlist_instances(text, CLOCK_GATE)
     loads, root = clock_loads(text)
+    buffer_outputs = {}
+    for body in re.findall(r"^\s*sg13g2_buf_\d+\s+(?:\\\S+\s|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        pins = dict((pin, normal_net(net)) for pin, net in
+                    re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s*(?:\[\d+\])?|[^()]*?)\s*\)", body))
+        if "A" in pins and "X" in pins:
+            buffer_outputs.setdefault(root(pins["A"]), []).append(pins["X"])
     table = []
     for gate in gates:
         for pin in ("CLK", "GATE", "GCLK"):
             if pin not in gate["pins"]:
                 kit.fail(f"{CLOCK_GATE} {gate['name']} has no {pin} connection")
-        cells = loads.get(root(normal_net(gate["pins"]["GCLK"])), [])
+        gated = root(normal_net(gate["pins"]["GCLK"]))
+        cells = loads.get(gated, [])
+        # After the clock tree a gate drives one leaf buffer, whose flops are counted.
+        for output in buffer_outputs.get(gated, []):
+            cells = cells + loads.get(root(output), [])
         flops = [name for cell, name in cells if not cell.endswith("gcp_1")]
         registers = []
         for name in flops:
@@ -410,6 +420,19 @@ def compare_run(name, folder_a, folder_b, random_start):
                 f"was high for {args.settle_cycles} cycles after its first low; skipped {len(early_a)} "
                 f"and {len(early_b)} lines, of which {len(early_differing)} differ"
                 + (f", the last at {early_differing[-1][0]} ps)" if early_differing else ")"))
+
+    # With test_mode high a netlist after scan insertion drives the chains' last flops on lnk_data,
+    # which the RTL does not have, so lnk_data is left out of those lines, and only of those.
+    mode, data = names_a.index("test_mode"), names_a.index("lnk_data")
+
+    def functional(records):
+        kept = [(when, clock, values if values[mode] != "1" else values[:data] + ("-",) + values[data + 1:])
+                for when, clock, values in records]
+        return kept, sum(1 for _, _, values in records if values[mode] == "1")
+
+    (records_a, masked_a), (records_b, masked_b) = functional(records_a), functional(records_b)
+    if masked_a or masked_b:
+        note += f"  (lnk_data left out of {masked_a} and {masked_b} lines with test_mode high)"
 
     table_b = {(when, clock): values for when, clock, values in records_b}
     keys_a = set()
