@@ -393,6 +393,6 @@ planned cells. Nine faults were found.
        without recovery timing, and the plain clock muxes can cut a runt
        clock pulse.
      - low
-     - The integration notes require ``test_mode`` and ``scan_en`` to change
-       only while ``rst_n`` is low. The locked testbench does not assert it.
+     - The integration notes require ``test_mode`` to change only while
+       ``rst_n`` is low. The locked testbench does not assert it.
      - none (listed in the README)

@@ -490,13 +490,18 @@ about 2.7 ns of insertion delay at the slow corner. The
 arms' lengths differ by up to 850 um, about 0.1 ns. The rest of the spread
 comes from the wire between cluster and leaf buffers and the number of loads
 on each, which we estimate at 0.2 to 0.3 ns at slow. The plan's bound is
-0.5 ns of skew over all ``clk_core`` sinks in the ``func`` and ``bist``
-modes at every corner, taken between the late arrivals at the sinks' active
-edges, and ``make signoff`` fails above it
-(``signoff/checks/clock_skew.py``). In the ``shift`` mode ``clk_core`` also
-reaches the receiver and link flops through the clock muxes. Those domains
-meet the core flops only through the chains' lockup latches, so the bound
-holds for the core tree's own sinks and the others are reported.
+0.5 ns of skew over all ``clk_core`` sinks of the core tree, gated and free,
+in every mode at every corner, taken between the late arrivals at the sinks'
+active edges, and ``make signoff`` fails above it
+(``signoff/checks/clock_skew.py``). The check also fails where a sink of the
+``func`` mode gets no ``clk_core`` in another mode, as a gate that the timer
+cannot pass would leave it (seen to fail on a trial database with one gated
+leaf behind a multiplexer that ``test_mode`` turns off). The link clock
+divider is fed ahead of the tree on purpose (Link clock below) and is
+reported on its own. In the ``shift`` mode ``clk_core`` also reaches the
+receiver and link flops through the clock muxes. Those domains meet the core
+flops only through the chains' lockup latches, so the bound holds for the
+core tree's own sinks and the others are reported.
 
 Link clock
 ~~~~~~~~~~
@@ -550,9 +555,10 @@ link-to-core paths keep about +0.23 ns at fast. The divider now runs about
 1 ns before the core flops, so its own fan-out into core flops (the beat
 counter) needs a few hold cells, which the repair after the tree adds.
 
-On the final database of run ``s13``, with sign-off's extracted
-parasitics, the core tree measures as follows (``clock_skew.py``, late
-arrivals from the ``core_clk`` port):
+On the final database of run ``r4``, with sign-off's extracted parasitics,
+the core tree measures as follows (``clock_skew.py``, late arrivals from the
+``core_clk`` port, every sink of the core tree but the link divider, gated
+and free):
 
 .. list-table::
    :header-rows: 1
@@ -562,28 +568,35 @@ arrivals from the ``core_clk`` port):
      - Insertion delay, min to max (ns)
      - Mean (ns)
      - Skew (ns)
+     - Release 1.1 skew (ns)
    * - slow
-     - 5,673
-     - 2.400 to 2.735
-     - 2.535
+     - 5,672
+     - 2.488 to 2.836
+     - 2.672
+     - 0.348
      - 0.335
    * - typical
-     - 5,673
-     - 1.534 to 1.763
-     - 1.624
+     - 5,672
+     - 1.589 to 1.803
+     - 1.710
+     - 0.215
      - 0.230
    * - fast
-     - 5,673
-     - 1.045 to 1.205
-     - 1.106
+     - 5,672
+     - 1.083 to 1.219
+     - 1.163
+     - 0.137
      - 0.161
 
-In the ``shift`` mode the receiver's flops arrive 2.562 to 2.920 ns and the
-link's 2.924 to 3.030 ns at slow, within sign-off's port-skew bar. The
-insertion delay came in 0.2 ns under the plan's estimate and the skew at
-two thirds of the bound. Sign-off's own ``clock_skew_ns`` figure reads
-0.98 ns for this run, against 2.07 ns in run ``s11``. That figure is defined
-by sign-off, not by the plan, and it stays above 0.5 ns.
+The skew is the same in the ``shift`` and ``bist`` modes, where the gates
+pass the clock on ``scan_en`` or follow their enables. In the ``shift`` mode
+the receiver's flops arrive 2.514 to 2.874 ns and the link's 2.591 to
+2.715 ns at slow, within sign-off's port-skew bar. The link divider's clock
+pin arrives at 1.599 ns at slow (0.709 ns at fast), which puts the link flops
+0.056 ns after the mean core flop at slow, 0.039 ns at typ and 0.020 ns at
+fast (3.20, 1.91 and 1.17 ns in release 1.1). Sign-off's own
+``clock_skew_ns`` figure, which counts the divider, reads 1.74 ns (0.98 ns in
+release 1.1). That figure is defined by sign-off, not by the plan.
 
 The tree builder then builds only the ADC tree
 (``clock_tree_synthesis -clk_nets``), since it would buffer our trunk and

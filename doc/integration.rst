@@ -8,12 +8,13 @@ clock use the north edge. The pins and their protocols are specified in the
 Waikato-DHP interface, and the bond pads with their positions are listed in
 the pad order table (Pad order).
 
-The figures here are from run ``s13`` (commit ``277eec4``), the run of
-release 1.1, which ended in ``SIGNOFF PASS`` with 29 checks passed and every
-own check passing, unless a table names another run. Release 1.1 moves the
-upper macros into data-flow order and builds its own core clock tree, and it
-keeps the pins, the pads and the constraints of release 1.0. How the run was
-built, and what is still open, is listed at the end.
+The figures here are from run ``r4`` (commit ``ddcbae8``), the run of
+release 1.2, which ended in ``SIGNOFF PASS`` with 29 checks passed and every
+own check passing, unless a table names another run. Release 1.2 gates the
+core clock and balances the link clock against the core tree. Like release
+1.1, which moved the upper macros into data-flow order and built its own core
+clock tree, it keeps the pins, the pads and the constraints of release 1.0.
+How the run was built, and what is still open, is listed at the end.
 
 Supplies
 --------
@@ -25,18 +26,19 @@ each of the north, east and west edges, and none on the south. Every edge
 carries one ``IOVDD`` and one ``IOVSS`` pad.
 
 At the peak workload (ADC at full rate, every row at the hit limit, triggers
-paced by the links) the chip draws 69.76 mW at the typical corner. The core
-grid carries 57.72 mW of it, or 48.1 mA at 1.2 V. Release 1.0 (run ``s11``)
-drew 79.67 mW, and nearly all of the difference lies in the clock trees
-(21.77 mW against 31.76 mW).
+paced by the links) the chip draws 50.35 mW at the typical corner. The core
+grid carries 38.31 mW of it, or 31.9 mA at 1.2 V. Release 1.1 (run ``s13``)
+drew 69.76 mW and release 1.0 (run ``s11``) 79.67 mW. With the clock gates
+the current follows the activity, so it steps when gated units start and
+stop, and the bench's peak run is about half idle after its six frames.
 
 The table gives each core supply pad's share from sign-off's static IR
 analysis of run ``s3`` (67.24 mW on the grid), as the current through the
 pad's connection to the grid, and the same at the specification's design
 point of 1.25 times the peak power. The split was not computed again for
-release 1.1. Its grid load is 14% lower, and its upper macros and core clock
-tree stand elsewhere, so the table shows how the pads share the load but
-does not give the release's currents. The analysis is described in the power
+releases 1.1 and 1.2. The grid load of release 1.2 is 43% lower, and its
+upper macros and core clock tree stand elsewhere, so the table shows how the
+pads share the load but does not give the release's currents. The analysis is described in the power
 document (Power and IR drop).
 
 .. list-table:: Core supply pad currents, run ``s3``
@@ -122,12 +124,12 @@ document (Power and IR drop).
      - 10.16
 
 In run ``s3`` each net totals 56.0 mA (70.0 mA at 1.25 times), where run
-``s13`` needs 60.1 mA at 1.25 times. The ``VDD`` pads on the north edge and the
+``r4`` needs 39.9 mA at 1.25 times. The ``VDD`` pads on the north edge and the
 lower pads of the east and west edges, nearest the receiver and the pedestal
 banks, carry 11 to 12 mA each, and the upper ``VDD`` pads of the east and
-west edges about 5 mA. The ``VSS`` pads share more evenly. In run ``s13`` the
-static drop on the chip at the peak workload is 5.38 mV on ``VDD`` and
-4.88 mV on ``VSS`` (0.45% and 0.41% of 1.2 V). The specification's 2% covers
+west edges about 5 mA. The ``VSS`` pads share more evenly. In run ``r4`` the
+static drop on the chip at the peak workload is 3.84 mV on ``VDD`` and
+3.73 mV on ``VSS`` (0.32% and 0.31% of 1.2 V). The specification's 2% covers
 the chip's grid alone, so any drop on the module comes on top of it.
 
 The currents are split by the solver from a static load, so they say nothing
@@ -171,7 +173,12 @@ through the same kind of output pad as the data. Every lane changes after a
 rising edge of ``lnk_clk`` and is sampled by the receiving end at the next
 rising edge, a full period later. The constraints time the lanes for 7.5 ns of
 set-up before that edge (the specification's link output budget) and for zero
-hold after it, with the board's 5 pF on every output. The divider restarts
+hold after it, with the board's 5 pF on every output. From release 1.2 on,
+each lane passes two delay cells before its pad, so the lanes change at least
+0.22 ns after ``lnk_clk``'s rising edge at the pins at the fast corner (0.011
+ns in release 1.1), with at least 5 ns of the set-up budget left at slow
+(run ``r4``). The board and the receiving end may use that margin for their
+own skew and hold time. The divider restarts
 when ``rst_n`` is released, so the phase of ``lnk_clk`` against ``core_clk``
 is fixed after reset: its rising edges follow the core edges at which the
 divider is low.
@@ -288,15 +295,24 @@ The first of them takes a bit on the falling edge of the cycle in which the
 tester drives it, so a chain shifts in one cycle fewer than it has flops. The flow writes the
 chains with every cell in order to ``scan_chains.json`` in the build folder.
 
-To shift, the tester holds ``bist_en`` low and ``rst_n`` high, sets
-``test_mode`` and ``scan_en`` to 1, and clocks ``core_clk``. It drives the scan
-inputs after a rising edge and reads the scan outputs before the next one.
-The shift constraints give the tester 10 ns of the 40 ns period at the inputs
-and 10 ns at the outputs. A capture
-cycle is one ``core_clk`` period with ``scan_en`` low and ``test_mode`` still
-high. Every other input pin should be held steady through the test. To leave
-scan, the tester lowers ``scan_en`` and ``test_mode`` and then resets the chip
-with ``rst_n``, since the registers hold scan data.
+To enter scan, the tester holds ``bist_en`` low, asserts ``rst_n``, sets
+``test_mode`` to 1 and then releases ``rst_n``. ``test_mode`` must change only
+while ``rst_n`` is low, since it bypasses the reset synchronizers and selects
+the clock muxes, which are plain multiplexers, and a change under a running
+clock can release a domain without recovery timing or cut a short clock
+pulse. To shift, the tester sets ``scan_en`` to 1 and clocks ``core_clk``. It
+drives the scan inputs after a rising edge and reads the scan outputs before
+the next one. The shift constraints give the tester 10 ns of the 40 ns period
+at the inputs and 10 ns at the outputs. From release 1.2 on, 3,665 of the
+core flops sit behind clock gates (``sg13g2_slgcp_1``) whose test enable is
+``scan_en``, so every gate passes the clock while the chains shift. A
+capture cycle is one ``core_clk`` period with ``scan_en`` low and
+``test_mode`` still high. In that cycle a gated flop loads only if its
+gate's enable is true, as in functional operation, so a pattern generator
+must model the gates. Every other input pin should be held steady through
+the test. To leave scan, the tester lowers ``scan_en``, asserts ``rst_n``,
+lowers ``test_mode`` and releases ``rst_n``, since the registers hold scan
+data.
 
 The project has no test patterns yet. The chains are checked by flushing
 them, which the test results record (Test simulations on the final netlist).
@@ -373,7 +389,7 @@ netlist and parasitics.
 Open items
 ----------
 
-Run ``s13`` passed every sign-off check that applies and every own check,
+Run ``r4`` passed every sign-off check that applies and every own check,
 and nothing is on the pending list. What it leaves for integration:
 
 .. list-table::
@@ -383,22 +399,32 @@ and nothing is on the pending list. What it leaves for integration:
      - State
      - Effect for integration
    * - Build
-     - ``s13`` built commit ``277eec4`` in a clean clone with an empty build
-       folder, every stage from synthesis. Release 1.0 (run ``s11``, commit
-       ``9d17ca0``) remains buildable from its own commit
-     - none, since both releases have the same pins, pads and constraints
+     - ``r4`` built commit ``ddcbae8`` in a clean clone with an empty build
+       folder, every stage from synthesis. Releases 1.0 (``s11``,
+       ``9d17ca0``) and 1.1 (``s13``, ``277eec4``) remain buildable from
+       their own commits
+     - none at the pins: the three releases have the same pins, pads and
+       constraints, and release 1.2's final netlist gives the same port
+       traces as release 1.1's RTL in all twelve bench runs
    * - Margins
-     - setup +0.215 ns at slow (func and bist), hold +0.011 ns at fast on
-       the output ``lnk_data[0]`` against ``lnk_clk``, clock slew 138 ps at
-       typ against the limit of 150 ps
-     - at fast the lanes change only just after the constraints' zero hold
-       at the board (+0.105 ns in release 1.0), so the receiving end's hold
-       time and any board delay of ``lnk_clk`` over the lanes must fit in
-       the 50 ps of hold uncertainty; no silicon exists
+     - setup +0.257 ns at slow (func and bist), hold +0.058 ns at fast,
+       ``lnk_data`` hold at fast +0.222 ns, clock slew 86 ps at typ
+     - none beyond the constraints
+   * - Power
+     - 50.35 mW at the peak workload, measured over the bench's ``peak``
+       run, which is about half idle after its six frames
+     - with clock gates the supply current follows the activity; at a
+       sustained full rate expect about 1.3 mW more, and steps of current
+       when gated units start and stop
+   * - Scan and test mode
+     - capture cycles go through the clock gates' enables; ``test_mode``
+       must change only while ``rst_n`` is low
+     - the tester's patterns must model the gates, and the test program
+       must keep that order
    * - Pad currents
      - split by pad only for run ``s3``
-     - an estimate for release 1.1, whose grid load is lower and whose
-       upper macros and core clock tree have moved (see Supplies)
+     - an estimate for release 1.2, whose grid load is 19 mW lower than
+       release 1.1's (see Supplies)
    * - Test patterns
      - none generated; the chains are flushed only
      - the tester needs ATPG patterns

@@ -6,7 +6,8 @@ the twelve core supply pads (six ``VDD`` and six ``VSS``, two of each on the
 north, east and west edges). The grid that carries it is derived in the
 floorplan document (Waikato-DHP floorplan, Power grid). This document gives
 what the chip draws at the peak workload, where that power goes, and what the
-grid makes of it. Every figure is from run ``s13``, the run of release 1.1, in ``runs/runs.rst``.
+grid makes of it. Every figure is from run ``r4``, the run of release 1.2, in
+``runs/runs.rst``, unless a release 1.1 figure (run ``s13``) is named.
 
 Workload and activity
 ---------------------
@@ -21,7 +22,9 @@ Sign-off simulates this run on the final netlist with Verilator and counts the
 toggles and the high time of every pin. It writes no VCD or SAIF. The counts
 become a Tcl file of per-pin activities (``activity/activity.tcl`` in the
 sign-off output), which sets each pin's transition density and duty in OpenSTA
-(``sta::set_power_pin_activity``). All 150,270 pins got an activity. Power is
+(``sta::set_power_pin_activity``). All 130,341 pins got an activity, the
+clock pins behind the gates included, so the gates' effect is measured and
+not estimated. Power is
 then taken at the typical corner (1.2 V, 25 C) with the typical extracted
 parasitics and the board loads and drivers of the functional constraints
 (5 pF on each output, ``sg13g2_buf_4`` on each input). The simulation has no
@@ -30,7 +33,8 @@ cell delays, so glitch power is not counted.
 Power by unit
 -------------
 
-Sign-off puts the workload's power at 69.76 mW, against 79.67 mW for release 1.0 (run ``s11``). The table splits it by unit.
+Sign-off puts the workload's power at 50.35 mW, against 69.76 mW for release
+1.1 (run ``s13``) and 79.67 mW for release 1.0. The table splits it by unit.
 
 .. list-table:: Power at the peak workload, typical corner
    :header-rows: 1
@@ -40,106 +44,162 @@ Sign-off puts the workload's power at 69.76 mW, against 79.67 mW for release 1.0
      - Cells
      - Power (mW)
      - Of which flops (mW)
-     - Share
+     - Release 1.1 (mW)
    * - Receiver (``u_rx``)
      - 869
-     - 4,346
+     - 4,239
+     - 3.49
+     - 2.05
      - 4.10
-     - 2.40
-     - 5.9%
    * - Pedestal subtraction (``u_ped``)
      - 1,193
-     - 5,695
+     - 5,057
+     - 5.83
+     - 5.18
      - 7.14
-     - 6.26
-     - 10.2%
    * - Common mode (``u_cm``)
      - 1,971
-     - 14,487
+     - 11,539
+     - 4.68
+     - 3.72
      - 10.50
-     - 9.26
-     - 15.0%
    * - Frame manager (``u_frame``)
      - 1,222
-     - 6,681
+     - 5,195
+     - 2.30
+     - 2.23
      - 5.82
-     - 5.74
-     - 8.3%
    * - Link (``u_link``)
      - 524
-     - 4,299
+     - 3,197
+     - 1.39
+     - 1.18
      - 2.80
-     - 2.45
-     - 4.0%
    * - Command lane (``u_cmd``)
      - 335
-     - 1,977
+     - 1,250
+     - 0.38
+     - 0.30
      - 1.80
-     - 1.71
-     - 2.6%
    * - Registers (``u_regs``)
      - 220
-     - 1,499
+     - 1,320
+     - 0.11
+     - 0.11
      - 1.13
-     - 1.13
-     - 1.6%
    * - Memory BIST (``u_mbist``)
      - 67
-     - 757
+     - 682
+     - 0.26
+     - 0.25
      - 0.35
-     - 0.35
-     - 0.5%
    * - Reset and clock wrappers, scan ends
      - 12
-     - 38
+     - 108
      - 0.04
      - 0.04
-     - 0.1%
+     - 0.04
    * - Clock tree
      -
-     - 1,258
-     - 21.77
+     - 2,331
+     - 17.58
      -
-     - 31.2%
+     - 21.77
    * - SRAM macros
      -
      - 10
      - 2.28
      -
-     - 3.3%
+     - 2.28
    * - Pads
      -
      - 309
      - 12.04
      -
-     - 17.3%
+     - 12.04
    * - Total
      - 6,413
-     - 41,356
+     - 35,237
+     - 50.35
+     - 15.06
      - 69.76
-     - 29.33
-     - 100%
 
 The flops are the scan flops and the seven lockup latches. The cells are the
 unit's standard cells, buffers included. Pads count every cell of the pad
-ring, bond pads and I/O fillers too. The 54,880 fill and antenna cells draw
+ring, bond pads and I/O fillers too. The 46,485 fill and antenna cells draw
 nothing and are left out. The rows are rounded, and the unrounded sum is
 sign-off's figure to 0.0001 mW.
 
-Most of the power goes into clocking: 21.77 mW in the tree and
-29.33 mW in the flops, nearly all of it at their clock pins. No flop sits
-behind a clock gate, so the flops draw this power whatever the data do (about
-4.6 uW a flop on average), and each unit's share follows its flop count. The
-tree has 1,258 cells. Release 1.0's tree drew 31.76 mW with 1,365 cells. The new
-tree (Waikato-DHP floorplan, Clock trees) saves 10 mW with less wire on
-its branch nets and fewer buffers. The logic itself takes little, the most in the
-receiver (1.70 mW besides its flops). Of the pads' 12.04 mW, 9.11 mW is
-switching power, nearly all of it into the board's 5 pF loads on the seven
-link outputs. Among the macros the
-row buffer pair takes 2.02 mW, since every word is written once and read
-twice a row, the four pedestal banks 0.19 mW, and the hit ring and the
-triggered-frame FIFO 0.03 mW each. The macro figures come from the typical
-Liberty tables of the kit's SRAMs.
+Clocking still takes most of the power, 17.58 mW in the tree and 15.06 mW in
+the flops, against 21.77 and 29.33 mW in release 1.1. The flops behind gates
+draw 3.13 mW, the free ones 11.89 mW:
+
+.. list-table:: Gated and free flops at the peak workload
+   :header-rows: 1
+
+   * - Unit
+     - Gated flops
+     - Their power (mW)
+     - Free flops
+     - Their power (mW)
+   * - ``u_rx``
+     - 110
+     - 0.16
+     - 759
+     - 1.89
+   * - ``u_ped``
+     - 299
+     - 0.39
+     - 894
+     - 4.79
+   * - ``u_cm``
+     - 1,600
+     - 1.82
+     - 371
+     - 1.90
+   * - ``u_frame``
+     - 723
+     - 0.02
+     - 499
+     - 2.21
+   * - ``u_link``
+     - 417
+     - 0.66
+     - 107
+     - 0.53
+   * - ``u_cmd``
+     - 297
+     - 0.07
+     - 38
+     - 0.23
+   * - ``u_regs``
+     - 200
+     - 0.00
+     - 20
+     - 0.11
+   * - ``u_mbist``
+     - 19
+     - 0.00
+     - 48
+     - 0.25
+   * - Total
+     - 3,665
+     - 3.13
+     - 2,736
+     - 11.89
+
+A free flop draws about 4.3 uW, a gated one 0.85 uW on average. Of the
+tree's 17.58 mW, the 625 gate copies take 1.53 mW and the leaf buffers
+behind them 0.95 mW, since they switch only with their enables. The other
+1,081 tree cells (trunk, taps, clusters, the free leaves and their first
+stages, the link and ADC trees) take 15.10 mW, and the trunk and clusters
+switch in every cycle whatever the leaves do. The logic itself takes little,
+the most in the receiver (1.43 mW besides its flops). Of the pads' 12.04 mW,
+9.11 mW is switching power, nearly all of it into the board's 5 pF loads on
+the seven link outputs. Among the macros the row buffer pair takes 2.02 mW,
+since every word is written once and read twice a row, the four pedestal
+banks 0.19 mW, and the hit ring and the triggered-frame FIFO 0.03 mW each.
+The macro figures come from the typical Liberty tables of the kit's SRAMs.
 
 The split is made by ``flow/power_units.py`` (``make power-report``), which
 reads the same inputs as sign-off's power step (the final database, the
@@ -149,11 +209,10 @@ Registers and macros keep their hierarchical names in the flat netlist (for
 example ``u_core.u_cm.u_hist.count[29]``) and go to their unit by name. The
 unnamed cells (logic, repair and hold buffers, tie cells) follow their loads:
 each goes to the unit that most of the cells it drives belong to, so a logic
-cone counts with the registers that it feeds. Of the 33,178 cells assigned
-this way, 48 drive no cell of a unit (only pads, clock-tree cells or nothing)
-and go by their drivers instead. The clock tree is every cell that is not a
-register and drives a clock of the functional constraints. The flops' clock
-pins count with their units.
+cone counts with the registers that it feeds. The clock tree is every cell
+that is not a register and drives a clock of the functional constraints. The
+flops' clock pins count with their units. A flop is gated when its clock
+comes from a leaf buffer behind a gate.
 
 Clock gating
 ------------
@@ -279,6 +338,11 @@ corner with run ``s13``'s register and port activity and the census's
 enable duties) gave 56.9 mW for trial ``g2`` against 74.7 mW for release
 1.1's own database by the same method, 24% less.
 
+Release 1.2 measured 50.35 mW (run ``r4``), 19.41 mW or 27.8% under release
+1.1, more than expected: the flops saved 14.27 mW, the tree 4.19 mW (its gated
+leaves switch only with their enables, and the link tree is smaller), and the
+logic 0.94 mW, since the gates took 3,665 enable multiplexers out of it.
+
 The gates' test enable (``SCE``) joins ``scan_en``, so a gate passes every
 clock while the chains shift. In capture and in BIST each gate follows its
 own enable, and the BIST controller's registers are gated by their own
@@ -301,8 +365,8 @@ Static IR drop
 
 Sign-off's static analysis feeds each net at its six pads' pin shapes on
 TopMetal2 and draws the current of every cell and macro at the workload's
-power. The pads' own current is left out, so the grid carries 57.72 mW of the
-69.76 mW. Static drop scales with current, so the specification's limit of 2%
+power. The pads' own current is left out, so the grid carries 38.31 mW of the
+50.35 mW. Static drop scales with current, so the specification's limit of 2%
 at 1.25 times the peak power is judged as 1.6% at the peak power itself.
 
 .. list-table:: Static IR drop at the peak workload
@@ -315,16 +379,16 @@ at 1.25 times the peak power is judged as 1.6% at the peak power itself.
      - At 1.25 x power
      - Limit
    * - ``VDD``
-     - 57.72
-     - 5.38
-     - 0.45%
-     - 0.56% (6.73 mV)
+     - 38.31
+     - 3.84
+     - 0.32%
+     - 0.40% (4.80 mV)
      - 2% (24 mV)
    * - ``VSS``
-     - 57.72
-     - 4.88
-     - 0.41%
-     - 0.51% (6.10 mV)
+     - 38.31
+     - 3.73
+     - 0.31%
+     - 0.39% (4.66 mV)
      - 2% (24 mV)
 
 .. figure:: images/ir_map.png
@@ -335,14 +399,14 @@ at 1.25 times the peak power is judged as 1.6% at the peak power itself.
    net's supply pads, the outlined boxes the macros, and the small square the
    worst point. Bins without a colour hold no cell. The picture is generated
    by ``flow/ir_map.py`` (``make power-report``) from sign-off's pin voltages
-   of run ``s13``.
+   of run ``r4``.
 
 Both rails peak near the middle of the core, farthest from the supply pads
 at the ends of the north edge and on the east and west edges. ``VDD`` peaks
-near (2357, 1024) um on the die, in the frame band below the channel between
-FIFO 1 and ring 0, and ``VSS`` near (2131, 877) um in the row buffer's
-channel at the core's centre. Release 1.0 peaked at 7.20 mV on ``VDD``, with
-10 mW more in the grid.
+at a core tree leaf near (1986, 465) um on the die, in the common-mode band
+below the row buffer, and ``VSS`` near (2120, 877) um in the row buffer's
+channel at the core's centre. Release 1.1 peaked at 5.38 mV on ``VDD``, with
+19 mW more in the grid.
 
 Current density
 ---------------
@@ -359,47 +423,47 @@ via and pad connection with 70% of the technology LEF's ``DCCURRENTDENSITY``.
      - Share of the LEF limit
      - Where
    * - Metal1 rails
-     - 0.308 mA/um
-     - 30.8%
+     - 0.217 mA/um
+     - 21.7%
      - ``VSS`` rail, 0.44 um wide
    * - Metal2
-     - 0.038 mA/um
-     - 1.9%
-     - ``VDD`` via landing, 0.29 um wide
+     - 0.033 mA/um
+     - 1.6%
+     - ``VSS`` via landing, 0.29 um wide
    * - Metal4 (macro pins)
-     - 0.199 mA/um
-     - 9.9%
+     - 0.138 mA/um
+     - 6.9%
      - ``VSS``, 2.81 um wide
    * - Metal5 stripes
-     - 0.237 mA/um
-     - 11.8%
+     - 0.166 mA/um
+     - 8.3%
      - ``VSS`` strap, 2 um wide
    * - TopVia1
-     - 0.119 mA/cut
-     - 8.5%
+     - 0.085 mA/cut
+     - 6.1%
      - ``VDD`` grid via
    * - TopMetal1 straps
-     - 0.783 mA/um
-     - 5.2%
+     - 0.533 mA/um
+     - 3.6%
      - ``VDD``, 10 um wide
    * - TopMetal2 straps
-     - 1.059 mA/um
-     - 6.6%
+     - 0.736 mA/um
+     - 4.6%
      - ``VSS`` strap, 5 um wide
    * - TopVia2
-     - 0.401 mA/cut
-     - 4.0%
+     - 0.278 mA/cut
+     - 2.8%
      - ``VSS`` grid via
    * - TopMetal2 pad connection
-     - 0.481 mA/um
-     - 3.0%
+     - 0.329 mA/um
+     - 2.1%
      - ``VDD`` pad strap
 
-Every layer stays under the 70% bar, the Metal1 rails closest at 30.8%. The
-grid was sized for a planning figure of 100 mW, and the measured 69.76 mW
-leaves it with room on every layer. The pad cells' own metal and the standard
-cells' Metal1 inside their outlines are not judged, since their current goes
-through the cells' own drawn metal.
+Every layer stays under the 70% bar, the Metal1 rails closest at 21.7%
+(30.8% in release 1.1). The grid was sized for a planning figure of 100 mW,
+and the measured 50.35 mW leaves it with room on every layer. The pad cells'
+own metal and the standard cells' Metal1 inside their outlines are not
+judged, since their current goes through the cells' own drawn metal.
 
 Not covered
 -----------
@@ -408,3 +472,5 @@ Dynamic drop is not analysed. Neither is the pad ring's ``IOVDD`` and
 ``IOVSS``, which feed no core logic. Glitch power is missing from every
 figure, and the workload's 20 ns ADC clock puts the receiver's ADC side about
 1% below what the constrained 19.75 ns would give.
+With the clock gates the power follows the activity, and no run at a
+sustained full rate was made (Clock gating above gives an estimate).

@@ -213,3 +213,211 @@ over all modules, 20 of 20 in control logic, and 99.2% of lines (1,733 of
 depends on a proof that settled on one RTL and not on the other. The
 survivors left are equivalent or need a bad macro cell, so no top-level run
 can catch them.
+
+Clock gate enables
+------------------
+
+Release 1.2 gates the core clock. Synthesis (Yosys's ``clockgate``) places one
+``sg13g2_slgcp_1`` ahead of every set of eight or more core-clock flops that
+share an enable, 138 gates over 3,665 flops, and the RTL is unchanged. A gate
+whose enable is stuck low freezes its flops. One stuck high makes them load
+their D input in every cycle, which does no harm only where the value loaded
+outside the enable is never read. So each kind of enable gets both mutants.
+
+We grouped the gates by what their enable means, from the flop names and the
+RTL, and took one gate of each kind. That is the gate with most flops, and
+among equal gates of an array the one of entry 0, which every run fills first
+after a reset. A mutant ties the gate's ``GATE`` pin to a constant in the
+synthesized netlist of release 1.2's trial g1, runs the twelve runs of
+``design.json`` with ``signoff/checks/port_trace.py`` and compares every port
+trace with those of release 1.1's RTL. It is caught when a run fails or any
+trace differs. The ``resets`` run starts from a random state and is compared
+from 16 cycles after its first reset. For example, with the g1 netlist as
+``--netlist``::
+
+    python3 signoff/checks/port_trace.py --netlist synth.v --label mut__40839__1 \
+        --force-gate _40839_=1 --reference build/own/port_trace/r11_rtl --cpus 8-14
+
+In the table, a caught mutant is given with its first failing run in
+``design.json`` order and the number of the twelve runs that fail or differ.
+The last two rows are the other stages of the pedestal word line, tied high as
+a check on the argument below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (gates, flops)
+     - Gate
+     - Flops
+     - Example registers
+     - Held low
+     - Held high
+   * - Pixel or hit pipeline stage valid (12, 901)
+     - ``_40839_`` (``increment_valid``)
+     - 144
+     - ``u_cm.u_median.fine_count``
+     - caught, ``peak`` (11)
+     - survives
+   * - Pedestal word take (3, 207)
+     - ``_40797_`` (``word_take``)
+     - 69
+     - ``u_ped.line_data``, ``line_col``, stage 0
+     - caught, ``peak`` (11)
+     - survives
+   * - Hit result slot write (24, 384)
+     - ``_40812_``
+     - 16
+     - ``u_cm.u_hits.entry_hits``, entry 0 slot 0
+     - caught, ``peak`` (11)
+     - caught, ``peak`` (11)
+   * - Queue or FIFO push (24, 596)
+     - ``_40730_``
+     - 35
+     - ``u_frame.dq_frame``, ``dq_words`` and flags, entry 0
+     - caught, ``peak`` (11)
+     - caught, ``overwrite`` (2)
+   * - Event or frame descriptor update (25, 455)
+     - ``_40761_``
+     - 28
+     - ``u_frame.idx_number``, ``idx_start``, slot 0
+     - caught, ``rxreset`` (3)
+     - caught, ``peak`` (11)
+   * - Pedestal upload or fill write (6, 231)
+     - ``_40801_`` (``ped_wr_valid``)
+     - 75
+     - ``u_ped.upload_addr``, ``upload_bank``, ``upload_data``
+     - caught, ``commonmode`` (2)
+     - survives
+   * - Command-lane decode or packet field (13, 182)
+     - ``_40737_``
+     - 24
+     - ``u_cmd.payload_q``
+     - caught, ``peak`` (12)
+     - caught, ``peak`` (11)
+   * - Configuration register write (3, 32)
+     - ``_40802_``
+     - 16
+     - ``u_regs.scratch``
+     - caught, ``registers`` (2)
+     - caught, ``registers`` (1)
+   * - Counter pulse (9, 144)
+     - ``_40798_``
+     - 16
+     - ``u_regs.counter``, ``FRAMES``
+     - caught, ``rxreset`` (4)
+     - caught, ``rxreset`` (4)
+   * - Pointer or sequence number step (9, 108)
+     - ``_40732_``
+     - 21
+     - ``u_frame.cp_count``, ``cp_read``
+     - caught, ``peak`` (11)
+     - caught, ``peak`` (11)
+   * - Link symbol, beat or word load (5, 248)
+     - ``_40781_``
+     - 64
+     - ``u_link.next_q``
+     - caught, ``peak`` (11)
+     - caught, ``peak`` (11)
+   * - Link framer not halted (1, 64)
+     - ``_40782_``
+     - 64
+     - ``u_link.word_q``
+     - caught, ``peak`` (12)
+     - survives
+   * - Receiver word or event (2, 94)
+     - ``_40775_``
+     - 64
+     - ``u_rx.rx_data``
+     - caught, ``peak`` (11)
+     - caught, ``peak`` (11)
+   * - BIST step (2, 19)
+     - ``_40863_``
+     - 10
+     - ``u_mbist.bist_addr``, ``bist_data``
+     - caught, ``bist`` (1)
+     - survives
+   * - Pedestal word take, stage 1
+     - ``_40796_``
+     - 69
+     - ``u_ped.line_data``, ``line_col``, stage 1
+     - not run
+     - survives
+   * - Pedestal word take, stage 2
+     - ``_40795_``
+     - 69
+     - ``u_ped.p_pixel``, ``p_col``
+     - not run
+     - caught, ``peak`` (11)
+
+Every held-low mutant is caught, so no enable needs a new test for that. Nine
+fail in every run with pixel data, which is all but ``cmdlane``, and the other
+five only in the runs that exercise their registers (uploads, scratch writes,
+counter reads, the BIST, a second frame in one index slot). The frame index
+slot is the subtle one. Held low, slot 0 keeps its reset contents (frame 0,
+start 0), which are exactly frame 0's entry after a reset, so only a run that
+triggers a later frame of slot 0 sees it: frame 8 in ``rxreset`` and
+``resets``, frame 4096 in ``framing`` (``trigger 8 of frame 8 answered by a
+miss``).
+
+Nine of the fourteen held-high mutants are caught. Five survive, and so does
+stage 1 of the pedestal word line. None of them is equivalent in the strict
+sense, because in each the registers load a new value in some cycle in which
+the enable is low. But in each the new value is never read before the next
+enabled load replaces it, so no port or register read can show it and no test
+can kill it. We list them as equivalent at the ports, for these reasons (line
+numbers of the current RTL):
+
+- ``_40839_``, fine counters (``dhp_cm_median.sv`` lines 95-193).
+  ``fine_rd_en`` stays high for exactly 32 cycles after each start, and the
+  read-valid pipe only delays it, so ``increment_valid`` covers the 32 words
+  of a pass without a gap. With the gate high the counters keep adding the
+  last ``increment_q`` after the pass. The search result is loaded into
+  ``median`` only in the ``fine_done`` cycle, which follows the last increment
+  at once, and the next pass starts from zero with ``increment_first``.
+- ``_40797_`` and ``_40796_``, stages 0 and 1 of the pedestal word line
+  (``dhp_ped.sv`` lines 63-72 and 246-278). With the gate high, stage 0
+  follows ``rx_data`` and ``rx_col`` in every cycle (the receiver loads
+  ``rx_data`` whenever its FIFO has a head), and stage 1 follows stage 0. For
+  a word taken in cycle t, stage 1 reads stage 0 in cycle t+1 and stage 2
+  (``p_pixel``) reads stage 1 in cycle t+3. With stage 0's gate high, stage 0
+  holds in cycle t+1 what it loaded at the end of cycle t, which is the taken
+  word. With stage 1's gate high, stage 1 holds in cycle t+3 what stage 0 held
+  in cycle t+2, still the taken word, because ``rx_ready`` is low in cycle t+1
+  and no word is taken then.
+- ``_40801_``, pedestal upload buffer (``dhp_ped.sv`` lines 81-98 and 135-155,
+  ``dhp_cmd.sv`` lines 305-310). The buffer is read only through
+  ``upload_write``, which needs ``upload_pending``, and only ``ped_wr_valid``
+  sets that, loading the buffer in both netlists. The command decoder changes
+  ``ped_wr_row``, ``ped_wr_col`` and ``ped_wr_data`` only in the cycle in
+  which it raises ``ped_wr_valid``, so the buffer keeps the same word until
+  the next upload. The registers differ only after a reset of the functional
+  units alone (the BIST hold) that follows an upload. The buffer then takes
+  the decoder's last word in place of 0 while ``upload_pending`` is low.
+- ``_40782_``, framer word register (``dhp_link.sv`` lines 272-397). This
+  gate's enable is not a load condition but "framer not halted" (neither
+  ``link_reset`` nor ``link_in_reset``), high in 99.94% of the ``peak`` run's
+  cycles, and the load conditions stay in the flops' D logic. With the gate
+  high, ``word_q`` can shift or reload in the first cycle of a halt, while
+  ``in_frame_q`` is still set. Outside a frame nothing reads ``word_q``, since
+  ``emit`` and the CRC update need ``produce``, and every frame begins with
+  ``frame_start`` loading the header, which cannot happen during a halt.
+- ``_40863_``, BIST address and data (``dhp_mbist.sv`` lines 162-218). With
+  the gate high, ``bist_addr`` and ``bist_data`` also load outside ``MARCH``
+  and ``PORT_B``, and ``bist_addr`` moves for example to address 0 after the
+  port B pass. The wrappers register both next to each macro, and a macro uses
+  its BIST address and data only while ``BIST_MEN`` is high. The controller
+  registers ``BIST_MEN`` from the same two states, in which both netlists load
+  the same values.
+
+The extra runs show that the argument holds for a gate and not for its kind.
+Stage 2 of the same word line (``_40795_``) is caught held high. Its upper
+half is used two cycles after its load, and with the gate high it has by then
+taken stage 1 again, which already holds the next word when words come two
+cycles apart (``frame 0: 226 payload words, expected 256`` in ``peak``).
+
+We did not mutate the other 122 gates, and a held-high result can differ
+between gates of one kind, as the word line shows. The netlist has no scan
+chains yet (``SCE`` tied low), so shift is not simulated, and the simulation
+has zero delay with the kit's latch model of the gate. Each mutant took 3 to 4
+minutes, almost all of it the Verilator build (164 to 215 s), and two ran at a
+time.

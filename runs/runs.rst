@@ -297,3 +297,80 @@ column.
      - 812,632
      - 41,037
      - r13
+   * - g1 trial, gate copies driving their sinks
+     - ``01c9a04`` (working tree)
+     - global route
+     - +0.01
+     - 0
+     - +0.06
+     - 0
+     - not run
+     - 748,153
+     - 33,916
+     - r14
+   * - g2 trial, two-stage leaves
+     - ``4de5f06`` (working tree)
+     - global route
+     - +0.24
+     - 0
+     - +0.08
+     - 0
+     - not run
+     - 752,150
+     - 34,292
+     - r14
+   * - g5 trial, own link tree, divider fed from the link arm
+     - ``4de5f06``
+     - global route
+     - +0.18
+     - 0
+     - +0.08
+     - 0
+     - not run
+     - 751,646
+     - 34,296
+     - r14
+   * - r1 candidate, clock gates
+     - ``79ec275``
+     - sign-off, fail
+     - -0.153
+     - -0.634
+     - +0.048
+     - 0
+     - 0
+     - 770,347
+     - 34,804
+     - r14
+   * - r2 candidate, gate enables repaired
+     - ``37c2d0a``
+     - sign-off, ``SIGNOFF PASS``
+     - +0.198
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 775,333
+     - 34,931
+     - r14
+   * - r3 candidate, link leaves split
+     - ``2cf4ef6``
+     - sign-off, ``SIGNOFF PASS``
+     - +0.257
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 775,335
+     - 34,918
+     - r14
+   * - r4 release 1.2
+     - ``ddcbae8``
+     - sign-off, ``SIGNOFF PASS``
+     - +0.257
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 775,335
+     - 34,918
+     - r14

@@ -11,7 +11,7 @@ pad ring with seal ring and fill (die 4240 x 1810.62 um, core 3529.44 x
 
 ![layout](doc/images/layout.png)
 
-The routed layout of run `s13` (supply wiring hidden; seal ring and fill are
+The routed layout of run `r4` (supply wiring hidden; seal ring and fill are
 in the GDS only), made by `flow/picture.tcl`.
 
 **Signed off in run `s13` (release 1.1):** `SIGNOFF PASS` for `dhp` in every mode at every corner, from a clean clone of main with an empty build folder, with every own check passing.
@@ -20,107 +20,115 @@ in the GDS only), made by `flow/picture.tcl`.
 
 | Release | Commit built | Records | Run | Result |
 |---|---|---|---|---|
-| 1.1 | `277eec4` | `the commits after it (documents and records only)` | `s13` | `SIGNOFF PASS`, own checks pass |
+| 1.2 | `ddcbae8` | the commits after it (documents and records only) | `r4` | `SIGNOFF PASS`, own checks pass |
+| 1.1 | `277eec4` | `d1e3684`, `8eafb41`, `5820186` | `s13` | `SIGNOFF PASS`, own checks pass |
 | 1.0 | `9d17ca0` (RTL and flow of `4d8bf34`) | `48b8ede` | `s11` | `SIGNOFF PASS`, own checks pass |
 
-Release 1.0 stays buildable from its commit. Each release run is `make signoff` in a clean clone of main beside the
-specification's lock, with an empty build folder and seven flow threads
-(`git checkout 9d17ca0` and `make signoff` rebuild release 1.0). Release 1.1
-keeps the frozen RTL of `f73e42e` with five changes, each with its reason in
-the commit message: the four of release 1.0 and the BIST controller's last
-check stage kept once per macro (`9174673`). Its floorplan puts the upper
-macros in data-flow order, and the core clock tree is our own: one H-tree
-line in each logic band, 64 taps, then clusters and leaves of eight
-(`doc/floorplan.rst`, reviewed in `doc/design_review.rst`). The runs that
-led to it are in `runs/r13-release-1-1.rst`.
+Each release run is `make signoff` in a clean clone of main beside the
+specification's lock, with an empty build folder and seven flow threads.
+Releases 1.0 and 1.1 stay buildable from their commits (`git checkout
+277eec4` and `make signoff` rebuild release 1.1). Release 1.2 keeps release
+1.1's RTL unchanged and gates the core clock: synthesis puts one clock gate
+(`sg13g2_slgcp_1`) in front of every set of eight or more core flops that
+share an enable, 138 gates over 3,665 of the 6,406 flops, and the clock tree
+stage copies each gate in front of every leaf of its flops (625 copies). The
+link clock is planned with the core tree: the divider is fed from the link
+arm, the link tree is our own, the forwarded clock has a line of its own and
+each lane two delay cells before its pad. The plan is in `doc/power.rst`
+(Clock gating) and `doc/floorplan.rst` (Core clock tree, Link clock), the
+specification says which registers are gated (`doc/spec.rst`, Clock gating),
+and `doc/design_review.rst` holds the review of the changed plan. The runs
+that led to it are in `runs/r14-release-1-2.rst`.
 
 ## Targets and results
 
-Figures of release 1.1, run `s13` (`runs/signoff.csv`, `runs/r13-release-1-1.rst`).
+Figures of release 1.2, run `r4` (`runs/signoff.csv`, `runs/r14-release-1-2.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row slot | at most 76 core cycles | 76 (`bench_row_cycles`, ADC at 19.75 ns) | bench `rate`, `s13` |
+| Row slot | at most 76 core cycles | 76 (`bench_row_cycles`, ADC at 19.75 ns) | bench `rate`, `r4` |
 | Common-mode latency | median within 48 cycles of the row's last word | 38 cycles, asserted on every row | every bench run |
 | Peak workload | no miss, no overrun | 0 misses, 0 overruns | bench `peak` |
-| Setup, slow corner, 5% OCV, 250 ps | slack >= 0 in every mode | +0.215 ns (func, bist), +2.582 ns (shift); TNS 0 | `s13` |
-| Hold, every corner, 50 ps | slack >= 0 in every mode | +0.011 ns (fast), +0.135 ns (typ), +0.230 ns (slow) | `s13` |
-| Receiver crossing | 6 ns | met (in the setup figure) | `s13` |
-| ADC, command and link port budgets | 4 ns, 12 ns, 7.5 ns | met; `sdc`, `clocks` and the own port-skew check pass | `s13` |
-| Clock slew | 150 ps | at most 138 ps (typ) | `s13` |
-| Outline | die at most 7,677,100 um2 | 7,677,029 um2 (4240.00 x 1810.62 um) | `s13` |
-| Utilization | 52% at RTL freeze | 52.3% on the floorplan with scan flops, 56.9% as routed | `s13` |
-| Power at the peak workload | (reported) | 69.76 mW (typ), 21.77 mW of it in the clocks | `s13`, `doc/power.rst` |
-| Static IR drop | 2% per rail at 1.25 x peak power | 0.45% (`VDD`), 0.41% (`VSS`) at peak power, against 1.6% there | `s13`, `doc/power.rst` |
-| Current density | under 70% of the LEF limit at 1.25 x peak power | at most 30.8 (Metal1 rails)% | `s13`, own check |
-| Size | about 31,000 cells | 28,467 logic cells synthesized, 41,037 standard cells placed | `s13` |
-| DRC, LVS | clean | DRC 0 markers, LVS clean | `s13` |
+| Setup, slow corner, 5% OCV, 250 ps | slack >= 0 in every mode | +0.257 ns (func, bist), +2.588 ns (shift); TNS 0 | `r4` |
+| Hold, every corner, 50 ps | slack >= 0 in every mode | +0.058 ns (fast), +0.123 ns (typ), +0.238 ns (slow) | `r4` |
+| Receiver crossing | 6 ns | met (in the setup figure) | `r4` |
+| ADC, command and link port budgets | 4 ns, 12 ns, 7.5 ns | met; `sdc`, `clocks` and the own port-skew check pass | `r4` |
+| Clock slew | 150 ps | at most 86 ps (typ) | `r4` |
+| Outline | die at most 7,677,100 um2 | 7,677,029 um2 (4240.00 x 1810.62 um) | `r4` |
+| Utilization | 52% at RTL freeze | 55.9% as routed | `r4` |
+| Power at the peak workload | (reported) | 50.35 mW (typ), 17.58 mW of it in the clock tree | `r4`, `doc/power.rst` |
+| Static IR drop | 2% per rail at 1.25 x peak power | 0.32% at peak power, against 1.6% there | `r4`, `doc/power.rst` |
+| Current density | under 70% of the LEF limit at 1.25 x peak power | within the limit, own check passes | `r4`, own check |
+| Size | about 31,000 cells | 22,448 logic cells synthesized, 34,918 standard cells placed | `r4` |
+| DRC, LVS | clean | DRC 0 markers, LVS clean | `r4` |
 
-## Release 1.1 against release 1.0
+## Release 1.2 against release 1.1
 
-| Item | Release 1.0 (`s11`) | Release 1.1 (`s13`) | Target |
+| Item | Release 1.1 (`s13`) | Release 1.2 (`r4`) | Target |
 |---|---|---|---|
 | Sign-off | `SIGNOFF PASS`, own checks pass | `SIGNOFF PASS` (29 checks), own checks pass, clean clone | met |
-| RTL | `f73e42e` and four changes with reasons | the same and one more with its reason (`9174673`) | met |
+| Port behaviour | | identical to release 1.1's RTL in all twelve bench runs, final netlist (`check-port-trace`) | met |
 | Die outline | 7,677,029 um2 | 7,677,029 um2 | met |
-| Long-wire buffers (`wire*`, final database) | 3,866 (3,763 in run `p4`) | 4,116 | **missed** (at most half) |
-| Placed standard cells (no fill, diodes, pads) | 40,890 | 41,037 | **missed** (lower) |
-| Cell area (sign-off) | 825,004 um2 | 812,632 um2 | met (lower) |
-| Total wire length (sign-off) | 3.42e6 um | 3.54e6 um | **missed** (lower) |
-| `clk_core` skew, all sinks, slow, func (own check) | 1.657 ns | 0.335 ns | met (at most 0.5 ns) |
-| sign-off's `clock_skew_ns` | 2.07 ns | 0.98 ns | over 0.5 ns (see below) |
-| Setup, func and bist, slow | +0.170 ns | +0.215 ns | met |
-| Setup, shift, slow | +1.573 ns | +2.582 ns | met |
-| Hold, fast | +0.028 ns | +0.011 ns | **missed** (no worse) |
-| Hold, typ | +0.130 ns | +0.135 ns | met |
-| Hold, slow | +0.254 ns | +0.230 ns | **missed** (no worse) |
-| Peak-workload power (typ) | 79.67 mW, clock tree 31.76 mW | 69.76 mW, clock tree 21.77 mW (31.2%) | met (lower) |
-| IR drop, current density, TM2 spacing, DRC, LVS | met | met (0.45% `VDD`, 30.8%, 5.00 um, 0, clean) | met |
+| Peak-workload power (typ, `power_mw`) | 69.76 mW | 50.35 mW (-27.8%); clock tree 17.58 mW (34.9%), flops 15.06 mW (29.9%) | met (at most 59.3 mW) |
+| Registers behind a gate | 0 of 6,406 | 3,665 of 6,406 (the plan's count, by unit in `doc/power.rst`) | met |
+| `clk_core` skew over all sinks (own check), every mode and corner | 0.335 ns slow | see below | at most 0.5 ns |
+| Setup, slow, func and bist / shift | +0.215 / +2.582 ns | +0.257 / +2.588 ns; gating checks met | met (no worse) |
+| Hold, fast, every mode | +0.011 ns | +0.058 ns | met (at least +0.028) |
+| Hold of `lnk_data` against `lnk_clk`, fast | +0.011 ns | +0.222 ns | met (at least +0.105) |
+| Hold cells in the final database (`hold*`) | 1,285 | 970 | met (fewer) |
+| Clock slew, typ | 138 ps | 86 ps | met (at most 125 ps) |
+| Cell area (sign-off) | 812,632 um2 | 775,335 um2 | met (lower) |
+| Scan chains | six, flushed at slow and fast | six, every flop on a chain; see below | the same |
+| IR drop, current density, TM2 spacing, DRC, LVS | met | 0.32%; see below | met |
 
-The misses, each with its cause and what was tried:
+Release 1.2 also lowers what release 1.1 missed: 3,757 long-wire buffers
+(`wire*`, 4,116), 3.20e6 um of wire (3.54e6) and 34,918 placed standard
+cells (41,037). The gates took 3,665 enable multiplexers out of the logic.
+The link flops now arrive 0.056 ns after the mean core flop at slow and
+0.020 ns at fast (3.20 and 1.17 ns in release 1.1), so the core-to-link
+captures need no hold cells.
 
-- Long-wire buffers, wire length and cell count. The new order cut the path
-  from each unit to its macros by 37% (`flow/bus_lengths.py`), but most
-  long-wire buffers sit on nets the macro order does not decide: in trial
-  `q1`, 672 of 3,750 carried the pedestal write data from one merged register
-  set to all four banks across the core, 618 lay in the BIST fail map's
-  fan-in and 1,268 ran between unnamed logic cells. Three attempts were
-  made: the data-flow order (`q1`, `p7`), the interleaved ring and FIFO
-  (`q2`, worse by 0.29 m of wire) and the BIST check stage per macro (`p8`,
-  which fixed the worst setup path but not the count). Cell area fell by
-  1.5%, while the count rose by 147 cells, with about 200 more hold cells now
-  that the macros are clocked with the flops instead of 0.8 ns early.
-- Hold at fast and at slow is 17 ps and 24 ps under release 1.0's, though
-  positive. The worst, at fast, is the hold of `lnk_data[0]` at its pin
-  against the forwarded `lnk_clk` (+0.105 ns in release 1.0), set by the
-  link tree and the clock's path to its pad, which leaves the receiving end
-  almost no hold margin. The clock slew also rose, to 138 ps at typ against
-  the 150 ps limit (84 ps in release 1.0). The ECO's single-corner rounds at typ and fast (added after run
-  `p7` missed hold at typ) were the one attempt.
-- Sign-off's own `clock_skew_ns` fell from 2.07 to 0.98 ns. That figure is
-  defined by sign-off, not by the plan, which bounds the spread of the
-  arrivals at the sinks; the own check of that spread reads 0.335 ns.
+Sign-off's own `clock_skew_ns` reads 1.74 ns (0.98 ns in release 1.1). It
+counts the link clock divider, which is now fed about 1 ns ahead of the core
+flops on purpose (`doc/floorplan.rst`, Link clock). The plan's figure, the
+spread of the arrivals at the core tree's sinks, is the own check's.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`, now with each reset alone,
-its minimum length and the first access after it, and the outcome where
-requests meet), the review tables, the reference model, the RTL, the unit
-benches and the top-level bench (in the specification's lock since release
-1.1, `signoff lock` passes), coverage and mutants, the constraints of the
-three modes, the flow from synthesis to a GDS with pad ring, seal ring and
-fill, the hand-off views (`make views`, 13 views read back), the power and
-IR report (`doc/power.rst`), the integration notes (`doc/integration.rst`)
-and the scan and BIST simulations on the final netlist with routed SDF at
-slow and fast (`doc/test_results.rst`), all on run `s13`'s build. Sign-off
-passes all 29 checks that apply, and the own checks pass: reset from an
-unknown state on RTL and netlist, scan shift of the six chains, memory BIST
-on the final netlist, current density, TopMetal2 spacing, utilization, port
-skew and core clock skew. `signoff/pending` is empty.
+Closed: the specification and interface (`doc/`, now with the clock gates),
+the review tables, the reference model, the RTL (release 1.1's, unchanged),
+the unit benches and the top-level bench (in the specification's lock,
+`signoff lock` passes), coverage and mutants, the constraints of the three
+modes, the flow from synthesis to a GDS with pad ring, seal ring and fill,
+the hand-off views (`make views`), the power and IR report
+(`doc/power.rst`), the integration notes (`doc/integration.rst`) and the
+scan and BIST simulations on the final netlist with routed SDF at slow and
+fast (`doc/test_results.rst`), all on run `r4`'s build. Sign-off passes all
+29 checks that apply, and the own checks pass: reset from an unknown state on
+RTL and netlist, scan shift of the six chains, memory BIST on the final
+netlist, current density, TopMetal2 spacing, utilization, port skew, core
+clock skew, the clock gates against the plan (`flow/check_clock_gates.py`)
+and the port traces of the final netlist against release 1.1's RTL.
+`signoff/pending` is empty.
 
 Open, or noticed and left:
 
-- The release 1.1 targets missed above.
+- With gates the power follows the activity. The locked `peak` run streams
+  six frames and then drains the links with the ADC idle, so its enable
+  duties are averages over a run about half idle; at a sustained full rate
+  the saving would be about 1.3 mW smaller (estimate, not run).
+  OpenSTA, and so sign-off, gives an idle flop's clock pin about twice what
+  the Liberty's clock-pin energies give; the figures here are sign-off's.
+- One gate's enable (the link's 64-bit word register, whose enable is the
+  framer's halt) is high 99.9% of the time, so its eight copies save nothing
+  and cost about 20 uW.
+- Mutants of the gate enables (`runs/r05-mutants.rst`, Clock gate enables):
+  every kind held low is caught; five of fourteen held high survive and are
+  argued equivalent at the ports, since the values loaded outside the enable
+  are never read. Only one gate of each kind was mutated. Sign-off's own
+  mutant draw: 27 of 30 caught, survivors 12, 16 and 29 as before.
+- `test_mode` must change only while `rst_n` is low (integration notes); the
+  locked testbench does not assert it.
 - Found while writing the reset and collision sections of the specification,
   and written there as the RTL behaves: with `bist_en` high the command lane
   still takes trigger, read and pedestal packets for units held in reset,
@@ -131,16 +139,14 @@ Open, or noticed and left:
   drops queued read-backs without a count; a `bist_en` pulse of one cycle
   uses up the one BIST run of each `rst_n`. None is changed, since each needs
   an RTL change with a new bench case, and the top-level bench is locked.
-- Margins stay small (hold +0.011 ns at fast). The last ECO round repairs
-  setup to +0.3 ns and then routes the whole design again. The flow's final
-  report, with two corners loaded, read -0.156 ns at slow in run `s13`, where
-  sign-off, one corner at a time, reads +0.215 ns, so that report is not
-  used to judge a run.
-- Mutants: 27 of 30 caught; survivors 12 (killed by the unit bench
-  `dhp_mbist_tb` only), 16 and 29 (argued equivalent in
-  `runs/r05-mutants.rst`).
-- No ATPG patterns; the scan chains are flushed only. Dynamic IR drop and the
-  pad supplies are not analysed. Pad currents are split by pad for run `s3`
+- The long-wire buffers (3,757) stay above release 1.1's target of half of
+  release 1.0's 3,866; their cause is unchanged (pedestal write data from
+  one merged register set to all four banks, the BIST fail map's fan-in).
+- The flow's final report, with two corners loaded, is not used to judge a
+  run; sign-off times one corner at a time.
+- No ATPG patterns; the scan chains are flushed only, and a pattern
+  generator must model the gates in capture. Dynamic IR drop and the pad
+  supplies are not analysed. Pad currents are split by pad for run `s3`
   only.
 
 ## Tools and commands
@@ -158,18 +164,23 @@ floorplan and scan chain check (`flow/check_floorplan.py`) and
 `signoff run --early` on the placed database.
 
 - `make gds` builds the layout into `build/dhp/`, each stage from the database
-  of the one before: synthesis, floorplan, macros, scan, grid and pad straps,
+  of the one before: synthesis with clock gates (`flow/synth.tcl`),
+  floorplan, macros, scan, grid and pad straps,
   placement, chain stitching, detailed placement, the clock tree and its
   repair, routing, five ECO rounds on the routed database (shift, func at
   every corner, func at typ, at fast and at slow alone, the last with a new
   detailed route), the final database and the GDS with fill and seal ring.
 - `make signoff` builds it, runs the sign-off command on it and then every own
-  check in `signoff/checks/`, and fails if any of them fails. From an empty
-  build folder it took 67 minutes at seven threads in run `s13` (flow 48,
-  of which routing 12, the ECO rounds 13 and the GDS 14; sign-off 18; own
-  checks 2). `SIGNOFF_FLAGS=--record` writes the run's figures to
+  check in `signoff/checks/` and `flow/check_clock_gates.py`, and fails if
+  any of them fails. From an empty build folder the flow and sign-off take
+  about 70 minutes at seven threads, and the port trace comparison adds two
+  Verilator builds. `SIGNOFF_FLAGS=--record` writes the run's figures to
   `runs/signoff.csv`.
 - `make views` writes the hand-off views into `build/dhp/views/` and reads
   each back; `make power-report` splits the sign-off power by unit and draws
-  the IR-drop map; `make -j 4 check-sdf` runs the scan and BIST simulations
-  with routed SDF (about 25 minutes).
+  the IR-drop map, with the flops gated and free; `make -j 4 check-sdf` runs
+  the scan and BIST simulations with routed SDF (about 25 minutes).
+- Trials: `flow/power_estimate.tcl` estimates the peak power of a database
+  after the tree stage, and `signoff/checks/port_trace.py` compares port
+  traces of RTL and netlists, ties a gate's enable for a mutant and writes
+  the gates' enable duties (`--help`).
