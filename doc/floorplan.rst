@@ -285,9 +285,11 @@ fanout limit of 8. Only the nets that stitching adds or loads are repaired,
 since a second pass over the functional nets would split the large buffers
 that setup repair chose.
 
-The netlist of release 1.1 (run ``s13``) has 6,406 scan flops, so the
-chains hold 1,068, 1,068, 1,068, 1,068, 1,067 and 1,067 (release 1.0 had
-6,402, run ``s3`` 6,036). They come from four clock trees, which the tester runs
+The netlists of releases 1.1 and 1.2 (runs ``s13`` and ``r4``) have 6,406
+scan flops, so the chains hold 1,068, 1,068, 1,068, 1,068, 1,067 and 1,067
+(release 1.0 had 6,402, run ``s3`` 6,036). In release 1.2 stitching walks
+through the clock gates to the clock a flop is on, so a gated flop belongs
+to the core clock's runs, and the gates' test enable joins ``scan_en``. They come from four clock trees, which the tester runs
 from ``clk_core`` in test mode through the two clock muxes. The table counts
 the flops of run ``s3``'s netlist:
 

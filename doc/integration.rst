@@ -244,7 +244,7 @@ Scan uses six chains that share the ADC and link pads. The tester drives
 ``core_clk`` at 25 MHz at most, and ``test_mode`` puts the ADC and link clock
 domains on ``core_clk`` and passes ``rst_n`` around every reset synchronizer.
 
-.. list-table:: Scan chains of run ``s13``
+.. list-table:: Scan chains of run ``r4``
    :header-rows: 1
 
    * - Chain
@@ -257,13 +257,13 @@ domains on ``core_clk`` and passes ``rst_n`` around every reset synchronizer.
      - ``adc_data[0]``
      - ``lnk_data[0]``
      - 1,068
-     - 2
+     - 1
      - 1,067
    * - 1
      - ``adc_data[1]``
      - ``lnk_data[1]``
      - 1,068
-     - 1
+     - 2
      - 1,067
    * - 2
      - ``adc_data[2]``
@@ -347,7 +347,7 @@ Hand-off views
 
 ``make views`` builds the views from the final database and sign-off's
 parasitics into ``views/`` in the build folder, and reads each back with the
-tool that would use it. Nothing of it is committed. For run ``s13`` all 13
+tool that would use it. Nothing of it is committed. For run ``r4`` all 13
 files were written and read back, and the pad order matched the committed
 table.
 

@@ -14,7 +14,7 @@ Workload and activity
 
 The peak workload is the bench's ``peak`` run: the ADC at full rate, every row
 at the hit limit, and triggers paced by the links' drain, so that every frame
-is sent. In run ``s13`` it streamed and triggered six frames in 425 us with no
+is sent. In run ``r4`` it streamed and triggered six frames in 425 us with no
 miss and no overrun. The ADC runs at its real 20 ns period in this run, while
 the constraints time ``clk_adc`` at 19.75 ns.
 

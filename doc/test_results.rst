@@ -4,9 +4,11 @@ Test simulations on the final netlist
 Three of the project's own checks simulate the chip from its pins: the scan
 shift check flushes the six scan chains, the memory BIST check runs the march
 test to done, and the reset check looks for unknown outputs after reset in a
-four-state simulation. They run in ``make signoff`` after the sign-off
-command. This page gives their results on the final netlist of run ``s13``
-(commit ``277eec4``), the run of release 1.1 (run record Release 1.1 runs),
+four-state simulation. A fourth compares the chip's port traces in the
+twelve bench runs with those of release 1.1's RTL. They run in ``make
+signoff`` after the sign-off command. This page gives their results on the
+final netlist of run ``r4`` (commit ``ddcbae8``), the run of release 1.2 (run
+record Release 1.2 runs),
 with the routed delays from that run's extracted parasitics where the
 simulator can use them (``make -j 4 check-sdf``).
 
@@ -52,11 +54,23 @@ Results
      - Icarus, the kit's cell models
      - none
      - PASS: as on the RTL
+   * - Port traces
+     - Verilator, cells built from the kit Liberty, the locked testbench
+     - none
+     - PASS: all twelve runs identical to release 1.1's RTL (``277eec4``) at every ``core_clk`` and ``adc_clk`` edge; in ``resets`` from 16 cycles after the first reset (random start state), in ``linkreset`` without ``lnk_data`` in the 1,700 lines with ``test_mode`` high
 
-Release 1.1 keeps the BIST controller's last check stage once per macro (RTL
-commit ``9174673``). The march and its result are unchanged in the unit bench,
-and in all three BIST runs done comes at the same cycle as on the netlists of
-release 1.0 (run ``s10``).
+Release 1.2 keeps release 1.1's RTL and puts 3,665 flops behind clock gates
+(``sg13g2_slgcp_1``, whose test enable is ``scan_en``). The scan shift check
+therefore also shows that every gate passes the clock in shift, and the BIST
+runs that the controller's gated registers step as before: done comes at
+the same cycle as on release 1.1's netlists. The port trace check
+(``signoff/checks/port_trace.py``) shows that the gates do not change what
+the pins see. It fails when one gate's enable is tied low (11 of the twelve
+runs differ with the fine median counters' gate held), and the mutants
+record (Clock gate enables) gives one such mutant for each kind of enable.
+In ``linkreset`` the bench raises ``test_mode``, and the final netlist then
+drives the scan chains' last flops on ``lnk_data``, which the RTL does not
+have, so ``lnk_data`` is left out of exactly those lines.
 
 Scan chains
 -----------
@@ -83,41 +97,41 @@ shifts in one cycle fewer than it has flops. A lockup latch adds no cycle.
      - ``adc_data[0]``
      - ``lnk_data[0]``
      - 1,068 (6)
-     - 2
+     - 1
      - 1,067
      - 1,067
    * - 1
      - ``adc_data[1]``
      - ``lnk_data[1]``
      - 1,068 (6)
-     - 1
+     - 2
      - 1,067
      - 1,067
    * - 2
      - ``adc_data[2]``
      - ``lnk_data[2]``
-     - 1,068 (4)
+     - 1,068 (3)
      - 1
      - 1,067
      - 1,067
    * - 3
      - ``adc_data[3]``
      - ``lnk_data[3]``
-     - 1,068 (6)
+     - 1,068 (5)
      - 1
      - 1,067
      - 1,067
    * - 4
      - ``adc_data[4]``
      - ``lnk_data[4]``
-     - 1,067 (6)
+     - 1,067 (7)
      - 1
      - 1,066
      - 1,066
    * - 5
      - ``adc_data[5]``
      - ``lnk_data[5]``
-     - 1,067 (5)
+     - 1,067 (6)
      - 1
      - 1,066
      - 1,066
@@ -222,7 +236,7 @@ Failing inputs
 --------------
 
 Each check was run once on a bad input, on the build of an earlier run, to
-see it fail. These runs were not repeated for run ``s13``.
+see it fail. These runs were not repeated for run ``r4``.
 
 .. list-table::
    :header-rows: 1
@@ -245,12 +259,19 @@ see it fail. These runs were not repeated for run ``s13``.
    * - Reset, four-state
      - final netlist with the reset of the link clock divider tied off
      - FAIL: ``lnk_clk = x`` from 4.2 ns after ``rst_n`` fell, no ``lnk_clk`` edge after reset, 1,256 unknown samples
+   * - Port traces
+     - trial ``g1``'s synthesized netlist with the enable of the gate of ``u_cm.u_median.fine_count`` (144 flops) tied low
+     - FAIL: 11 of 12 runs differ (``cmdlane`` sends no pixels), first in ``peak`` at 75,885,237 ps on ``lnk_data``
 
 What the runs do not cover
 --------------------------
 
 - No test pattern has been generated, so no capture cycle is simulated. The
-  scan check shifts only.
+  scan check shifts only, so the clock gates are seen passing the clock on
+  ``scan_en`` but never closing in a capture cycle.
+- The port traces are compared without delays, in Verilator, with the kit's
+  latch model of the clock gate. The gates' enable timing is judged by
+  sign-off's static timing alone.
 - The scan inputs change 5 ns after the clock edge and the outputs are read
   5 ns before the next one, far from the edges, so the ports' timing in shift
   mode is judged by sign-off's static timing alone.
@@ -283,6 +304,8 @@ final database. By hand, from the project root:
    python3 signoff/checks/mbist.py --netlist BUILD/final.v --sdf BUILD/sdf/slow_1p08V_125C.sdf --delay max
    python3 signoff/checks/reset_xcheck.py
    python3 signoff/checks/reset_xcheck.py --netlist BUILD/final.v
+   python3 signoff/checks/port_trace.py --rtl-commit 277eec4 --label release_1_1
+   python3 signoff/checks/port_trace.py --netlist BUILD/final.v --label final --reference build/own/port_trace/release_1_1
 
 ``BUILD`` is the flow's build folder and ``SIGNOFF`` the sign-off command's
 output folder for it. The fast corner takes ``fast_1p32V_m40C`` and

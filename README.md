@@ -14,7 +14,7 @@ pad ring with seal ring and fill (die 4240 x 1810.62 um, core 3529.44 x
 The routed layout of run `r4` (supply wiring hidden; seal ring and fill are
 in the GDS only), made by `flow/picture.tcl`.
 
-**Signed off in run `s13` (release 1.1):** `SIGNOFF PASS` for `dhp` in every mode at every corner, from a clean clone of main with an empty build folder, with every own check passing.
+**Signed off in run `r4` (release 1.2):** `SIGNOFF PASS` for `dhp` in every mode at every corner, from a clean clone of main with an empty build folder, with every own check passing.
 
 ## Releases
 
@@ -55,10 +55,10 @@ Figures of release 1.2, run `r4` (`runs/signoff.csv`, `runs/r14-release-1-2.rst`
 | ADC, command and link port budgets | 4 ns, 12 ns, 7.5 ns | met; `sdc`, `clocks` and the own port-skew check pass | `r4` |
 | Clock slew | 150 ps | at most 86 ps (typ) | `r4` |
 | Outline | die at most 7,677,100 um2 | 7,677,029 um2 (4240.00 x 1810.62 um) | `r4` |
-| Utilization | 52% at RTL freeze | 55.9% as routed | `r4` |
+| Utilization | 52% at RTL freeze | 51.1% on the floorplan with scan flops and gates, 55.9% as routed | `r4` |
 | Power at the peak workload | (reported) | 50.35 mW (typ), 17.58 mW of it in the clock tree | `r4`, `doc/power.rst` |
-| Static IR drop | 2% per rail at 1.25 x peak power | 0.32% at peak power, against 1.6% there | `r4`, `doc/power.rst` |
-| Current density | under 70% of the LEF limit at 1.25 x peak power | within the limit, own check passes | `r4`, own check |
+| Static IR drop | 2% per rail at 1.25 x peak power | 0.32% (`VDD`), 0.31% (`VSS`) at peak power, against 1.6% there | `r4`, `doc/power.rst` |
+| Current density | under 70% of the LEF limit at 1.25 x peak power | at most 21.7% (Metal1 rails) | `r4`, own check |
 | Size | about 31,000 cells | 22,448 logic cells synthesized, 34,918 standard cells placed | `r4` |
 | DRC, LVS | clean | DRC 0 markers, LVS clean | `r4` |
 
@@ -71,15 +71,15 @@ Figures of release 1.2, run `r4` (`runs/signoff.csv`, `runs/r14-release-1-2.rst`
 | Die outline | 7,677,029 um2 | 7,677,029 um2 | met |
 | Peak-workload power (typ, `power_mw`) | 69.76 mW | 50.35 mW (-27.8%); clock tree 17.58 mW (34.9%), flops 15.06 mW (29.9%) | met (at most 59.3 mW) |
 | Registers behind a gate | 0 of 6,406 | 3,665 of 6,406 (the plan's count, by unit in `doc/power.rst`) | met |
-| `clk_core` skew over all sinks (own check), every mode and corner | 0.335 ns slow | see below | at most 0.5 ns |
+| `clk_core` skew over all sinks (own check), every mode and corner | 0.335 ns slow | 0.348 ns slow, 0.215 typ, 0.137 fast, gated branches included | met (at most 0.5 ns) |
 | Setup, slow, func and bist / shift | +0.215 / +2.582 ns | +0.257 / +2.588 ns; gating checks met | met (no worse) |
 | Hold, fast, every mode | +0.011 ns | +0.058 ns | met (at least +0.028) |
 | Hold of `lnk_data` against `lnk_clk`, fast | +0.011 ns | +0.222 ns | met (at least +0.105) |
 | Hold cells in the final database (`hold*`) | 1,285 | 970 | met (fewer) |
 | Clock slew, typ | 138 ps | 86 ps | met (at most 125 ps) |
 | Cell area (sign-off) | 812,632 um2 | 775,335 um2 | met (lower) |
-| Scan chains | six, flushed at slow and fast | six, every flop on a chain; see below | the same |
-| IR drop, current density, TM2 spacing, DRC, LVS | met | 0.32%; see below | met |
+| Scan chains | six, flushed at slow and fast | six, every flop on a chain, flushed on the final netlist at slow and fast with routed SDF | met |
+| IR drop, current density, TM2 spacing, DRC, LVS | met | 0.32% `VDD`, 21.7% (Metal1 rails), 5.00 um, 0, clean | met |
 
 Release 1.2 also lowers what release 1.1 missed: 3,757 long-wire buffers
 (`wire*`, 4,116), 3.20e6 um of wire (3.54e6) and 34,918 placed standard
