@@ -219,9 +219,10 @@ full scan flush of all four patterns, 3.3 times the cycles, would take 45 to 75
 minutes a corner. So the delayed scan runs measure every length and flush the
 random pattern alone for 1,100 cycles, and Verilator flushes all four patterns
 without delays. The fast-corner runs shared their core with other runs for a
-few minutes, so their times are a little long. In run ``s13`` the four runs
-with the SDF ran together on seven cores and took 8.4 min (scan, slow),
-10.2 min (scan, fast), 10.7 min (BIST, slow) and 11.2 min (BIST, fast).
+few minutes, so their times are a little long. In run ``r4`` the four runs
+with the SDF ran together on seven cores, next to other jobs, and took
+14.6 min (scan, slow), 15.0 min (scan, fast), 14.5 min (BIST, slow) and
+17.1 min (BIST, fast).
 
 Fast corner
 -----------
@@ -229,8 +230,8 @@ Fast corner
 In run ``s3`` chain 1 lost two bits at the fast corner, through two scan
 links in the pedestal unit that missed hold by 8 ps and 1 ps. The first of
 the ECO stage's five rounds now repairs hold in shift mode at every corner,
-and in run ``s13`` every chain shifts its full length at the fast corner with
-no mismatch.
+and in run ``r4`` every chain shifts its full length at the fast corner with
+no mismatch, the clock gates passing the clock on ``scan_en``.
 
 Failing inputs
 --------------
