@@ -178,7 +178,7 @@ limits of Icarus shape what we annotate:
   Liberty's 5.3 to 6.7 ns at the slow corner and 1.9 to 2.4 ns at the fast
   one.
 - Icarus finds no net for the interconnects from the 47 ports to their pads,
-  and cannot place those from tie cells (3,046 in run ``s13``, on the reset
+  and cannot place those from tie cells (3,046 in run ``r4``, on the reset
   pins of flops without a reset and on the SRAMs' mask, spare data and delay
   pins). Both are left out. Tie nets never switch, and the port wires are
   the 0.2 to 0.3 ns of board-side wire in front of each pad.
