@@ -551,6 +551,11 @@ Release 1.2 plans the link clock with the core tree:
   on every lane, against at least +0.105 ns asked for, and left 5.36 ns of
   setup slack at slow. Trial ``g4`` reads +0.24 to +0.47 ns before routing.
 
+In run ``r4`` the link flops arrive 0.056 ns after the mean core flop at
+slow and 0.020 ns at fast, the ``lnk_data`` hold at the pins is +0.222 ns at
+fast with at least 5 ns of setup left at slow, and the worst clock pin slew
+at typ is 86 ps, on a receiver capture flop.
+
 With the link flops balanced to the core flops, the core-to-link captures
 need no hold cells (the model reads +0.117 ns at fast without any), and
 link-to-core paths keep about +0.23 ns at fast. The divider now runs about
