@@ -148,7 +148,9 @@ Run ``r3`` (``2cf4ef6``) also broke the link tree's leaves at 150 um from
 their first sink, after run ``r1`` had shown ``u_link.fail_q`` at 137 ps of
 slew at typ on a leaf shared with a serializer 350 um away. It passed
 sign-off with a clock slew of 86 ps at typ, and setup at slow came to
-+0.257 ns. Run ``r4`` is the same flow at ``ddcbae8``, whose only change is
++0.257 ns. Its own checks ran with the port trace script of ``2cf4ef6`` and
+failed the same way as ``r2``'s (1,617 lines of ``linkreset``, all with
+``test_mode`` high); every other own check passed. Run ``r4`` is the same flow at ``ddcbae8``, whose only change is
 the port trace comparison, built again from a clean clone as the release.
 
 Release run
