@@ -171,7 +171,7 @@ clean-flow:
 .PHONY: ci ci-deps model-test bench
 SIGNOFF_CORES ?= 8
 
-ci: ci-deps model-test unit bench ci-flow
+ci: ci-deps model-test unit bench ci-flow eco-model-test eco-unit eco-bench
 
 ci-deps:
 	python3 -m pip install --quiet --disable-pip-version-check pytest
@@ -308,5 +308,218 @@ check-port-trace: $(BUILD)/final.odb
 	python3 signoff/checks/port_trace.py --rtl-commit $(RELEASE_1_1) --label release_1_1 --cpus $(FLOW_CPUS)
 	python3 signoff/checks/port_trace.py --netlist $(BUILD)/final.v --label final --cpus $(FLOW_CPUS) \
 	  --gate-duty build/own/port_trace/final_duty.csv --reference build/own/port_trace/release_1_1
+
+# Release 1.3: functional ECO on release 1.2's routed database
+# The committed RTL, bench and model stay release 1.2's. The patches in eco/
+# are applied to a copy, which is synthesized three times: with clock gates as
+# the flow does (the netlist that sign-off's equiv proves against), and without
+# them for the patched and the committed RTL, whose next-state cones the
+# transplant compares and copies. The stages then work on release 1.2's final
+# database, each writing its own.
+ECO := $(PROJECT)/build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_SIGNOFF_DIR ?= build/signoff/eco
+ECO_OPENROAD := FLOW_DIR=$(PROJECT)/flow BUILD_DIR=$(ECO) FLOW_THREADS=$(FLOW_THREADS) \
+  SDC_FILE=$(SDC) START_ODB=$(BUILD)/final.odb $(PIN) openroad -no_init -exit
+ECO_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist, \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+
+.PHONY: eco-src eco-synth eco-design eco-unit eco-bench
+eco-src: $(ECO_SRC)/.patched
+eco-design: $(ECO)/design.json
+eco-synth: $(ECO)/synth.v $(ECO)/plain_old.json $(ECO)/plain_new.json
+
+$(ECO_SRC)/.patched: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/unit/*.sv model/*.py)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(ECO)/design.json: design.json eco/design.py $(ECO_SRC)/.patched
+	python3 eco/design.py design.json $@ $(patsubst $(PROJECT)/%,%,$(ECO_SRC))
+
+# One synthesis in the flow's way, into its own work folder
+# $(1) target, $(2) work folder, $(3) sources, $(4) extra settings
+define eco_synth
+	@mkdir -p $(ECO)/logs
+	@rm -f $(2)/results/ihp-sg13g2/dhp/base/1_2_yosys.v
+	$(PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+	  WORK_HOME=$(2) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(SDC) VERILOG_FILES="$(3)" $(4) \
+	  $(2)/results/ihp-sg13g2/dhp/base/1_2_yosys.v > $(ECO)/logs/$(notdir $(1)).log 2>&1 \
+	  || { tail -30 $(ECO)/logs/$(notdir $(1)).log; exit 1; }
+	cp $(2)/results/ihp-sg13g2/dhp/base/1_2_yosys.v $(1)
+endef
+
+$(ECO)/synth.v: $(ECO_SRC)/.patched flow/config.mk flow/synth.tcl $(SDC)
+	$(call eco_synth,$@,$(ECO)/orfs,$(ECO_RTL))
+
+$(ECO)/plain_new.v: $(ECO_SRC)/.patched flow/config.mk eco/synth_plain.tcl $(SDC)
+	$(call eco_synth,$@,$(ECO)/orfs_plain_new,$(ECO_RTL),SYNTH_SCRIPT=$(PROJECT)/eco/synth_plain.tcl)
+
+$(ECO)/plain_old.v: $(RTL) flow/config.mk eco/synth_plain.tcl $(SDC)
+	$(call eco_synth,$@,$(ECO)/orfs_plain_old,$(addprefix $(PROJECT)/,$(RTL)),SYNTH_SCRIPT=$(PROJECT)/eco/synth_plain.tcl)
+
+$(ECO)/%.json: $(ECO)/%.v
+	yosys -q -p "$(foreach lib,$(ECO_LIBS),read_liberty -lib $(lib);) read_verilog $<; hierarchy -top dhp_chip; write_json $@" \
+	  > $(ECO)/logs/$*_json.log 2>&1 || { tail -20 $(ECO)/logs/$*_json.log; exit 1; }
+
+# ECO stages on release 1.2's final database
+# transplant, placement of the new cells, a first route of the changed nets,
+# repair in shift and then func (which bist shares) at every corner, the last
+# route, and the flow's own final stage and GDS on the result.
+.PHONY: eco eco-signoff eco-own-checks eco-bench eco-unit eco-model-test
+eco: $(ECO)/final.gds
+
+# $(1) stage script, $(2) database written, $(3) settings
+define eco_stage
+	@mkdir -p $(ECO)/logs
+	@start=$$(date +%s); \
+	$(3) $(ECO_OPENROAD) $(1) > $(ECO)/logs/$(2).log 2>&1 || { tail -20 $(ECO)/logs/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/logs/times.txt
+endef
+
+$(ECO)/1_netlist.odb: $(BUILD)/final.odb $(ECO)/plain_old.json $(ECO)/plain_new.json $(ECO)/synth.json eco/transplant.py
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	@start=$$(date +%s); \
+	$(PIN) openroad -no_init -python -exit eco/transplant.py $(BUILD)/final.odb $(ECO)/plain_old.json \
+	  $(ECO)/plain_new.json $(ECO)/synth.json $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib $@ \
+	  $(ECO)/reports/transplant.txt $(BUILD)/scan_chains.json $(ECO)/scan_chains.json \
+	  > $(ECO)/logs/1_netlist.log 2>&1 || { tail -20 $(ECO)/logs/1_netlist.log; exit 1; }; \
+	echo "1_netlist: $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/logs/times.txt
+
+$(ECO)/2_place.odb: $(ECO)/1_netlist.odb eco/place.tcl
+	$(call eco_stage,eco/place.tcl,2_place)
+
+# Kept nets whose wires run over a new cell on its pin layers are routed again
+# too, or the router cannot reach the new pins.
+$(ECO)/2_clear.odb: $(ECO)/2_place.odb eco/clearance.py
+	@start=$$(date +%s); \
+	$(PIN) openroad -no_init -python -exit eco/clearance.py $(BUILD)/final.odb $< $@ \
+	  > $(ECO)/logs/2_clear.log 2>&1 || { tail -20 $(ECO)/logs/2_clear.log; exit 1; }; \
+	echo "2_clear: $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/logs/times.txt
+
+$(ECO)/3_route.odb: $(ECO)/2_clear.odb eco/route.tcl
+	$(call eco_stage,eco/route.tcl,3_route,ECO_INPUT=2_clear ECO_OUTPUT=3_route ECO_REFERENCE=$(BUILD)/final.odb)
+
+$(ECO)/4_shift.odb: $(ECO)/3_route.odb eco/repair.tcl $(ECO_DEPS) constraints/shift.sdc
+	$(call eco_stage,eco/repair.tcl,4_shift,FLOW_CORNERS='slow typ fast' ECO_MODE=shift ECO_INPUT=3_route ECO_OUTPUT=4_shift)
+
+$(ECO)/5_func.odb: $(ECO)/4_shift.odb eco/repair.tcl $(ECO_DEPS) constraints/func.sdc
+	$(call eco_stage,eco/repair.tcl,5_func,FLOW_CORNERS='slow typ fast' ECO_MODE=func ECO_INPUT=4_shift ECO_OUTPUT=5_func)
+
+$(ECO)/5_clear.odb: $(ECO)/5_func.odb eco/clearance.py
+	@start=$$(date +%s); \
+	$(PIN) openroad -no_init -python -exit eco/clearance.py $(ECO)/3_route.odb $< $@ \
+	  > $(ECO)/logs/5_clear.log 2>&1 || { tail -20 $(ECO)/logs/5_clear.log; exit 1; }; \
+	echo "5_clear: $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/logs/times.txt
+
+$(ECO)/9_eco.odb: $(ECO)/5_clear.odb eco/route.tcl
+	$(call eco_stage,eco/route.tcl,9_eco,ECO_INPUT=5_clear ECO_OUTPUT=9_eco ECO_REFERENCE=$(ECO)/3_route.odb)
+
+$(ECO)/final.odb: $(ECO)/9_eco.odb flow/final.tcl flow/notch_fill.tcl
+	$(call eco_stage,flow/final.tcl,9_final)
+
+$(ECO)/final.gds: $(ECO)/final.odb flow/gds.py
+	@start=$$(date +%s); \
+	$(KLAYOUT) -n sg13g2 -zz -r flow/gds.py -rd def_file=$(ECO)/final.def -rd output=$(ECO)/10_fill.gds \
+	  > $(ECO)/logs/10_gds.log 2>&1 || { tail -20 $(ECO)/logs/10_gds.log; exit 1; }; \
+	read x0 y0 x1 y1 < <(sed -n 's/^DIEAREA ( \([0-9]*\) \([0-9]*\) ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2 \3 \4/p' $(ECO)/final.def); \
+	$(KLAYOUT) -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+	  -rd width=$$(echo "($$y1 - $$y0) / 1000" | bc -l) -rd height=$$(echo "($$x1 - $$x0) / 1000" | bc -l) \
+	  -rd input=$(ECO)/10_fill.gds -rd output=$@ >> $(ECO)/logs/10_gds.log 2>&1 || { tail -20 $(ECO)/logs/10_gds.log; exit 1; }; \
+	echo "10_gds: $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/logs/times.txt
+
+# Unit benches and model tests of the patched copy
+ECO_UNIT_DIR := build/eco_unit
+eco-unit: $(ECO_SRC)/.patched
+	@mkdir -p $(ECO_UNIT_DIR)
+	@for bench in $(basename $(notdir $(wildcard $(ECO_SRC)/tb/unit/*_tb.sv))); do \
+	  verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --top-module $$bench \
+	    -Mdir $(ECO_UNIT_DIR)/$$bench $(SRAM_MODELS) $(ECO_RTL) $(ECO_SRC)/tb/unit/$$bench.sv \
+	    > $(ECO_UNIT_DIR)/$$bench.log 2>&1 || { tail -20 $(ECO_UNIT_DIR)/$$bench.log; exit 1; }; \
+	  $(ECO_UNIT_DIR)/$$bench/V$$bench > $(ECO_UNIT_DIR)/$$bench.run 2>&1; \
+	  grep -q "BENCH PASS" $(ECO_UNIT_DIR)/$$bench.run || { tail -20 $(ECO_UNIT_DIR)/$$bench.run; exit 1; }; \
+	  echo "$$bench: BENCH PASS"; \
+	done
+
+eco-model-test: $(ECO_SRC)/.patched
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model
+
+# ECO sign-off: the command with the ECO's configuration on the ECO's
+# database, then the own checks on it. The list of cells that the frozen
+# check may find removed is written by the transplant and committed in
+# signoff/dhp_eco_frozen.toml; the target stops when the two differ.
+ECO_OWN := build/own/eco
+ECO_PREDICTED := signoff/checks/release_1_3_predicted_differences.json
+RELEASE_1_2 := ddcbae8
+ECO_OWN_CHECKS := eco-check-reset eco-check-reset-netlist eco-check-scan eco-check-bist eco-check-current \
+  eco-check-tm2 eco-check-port-skew eco-check-clock-skew eco-check-clock-gates eco-check-port-trace
+.PHONY: eco-signoff-run $(ECO_OWN_CHECKS)
+
+eco-signoff: $(ECO)/final.gds $(ECO)/design.json
+	@status=0; \
+	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
+	exit $$status
+
+eco-signoff-run:
+	cmp $(ECO)/frozen_except.toml signoff/dhp_eco_frozen.toml \
+	  || { echo "signoff/dhp_eco_frozen.toml differs from the transplant's list"; exit 1; }
+	signoff run signoff/dhp_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) \
+	  -D layout=$(patsubst $(PROJECT)/%,%,$(ECO)) $(SIGNOFF_FLAGS)
+
+eco-own-checks: $(ECO_OWN_CHECKS)
+
+eco-check-reset: $(ECO)/design.json
+	python3 signoff/checks/reset_xcheck.py --design $(ECO)/design.json --out $(ECO_OWN)/reset_xcheck/rtl
+
+eco-check-reset-netlist: $(ECO)/final.odb
+	python3 signoff/checks/reset_xcheck.py --netlist $(ECO)/final.v --out $(ECO_OWN)/reset_xcheck/final
+
+eco-check-scan: $(ECO)/final.odb
+	python3 signoff/checks/scan_shift.py $(ECO)/final.v --chains $(ECO)/scan_chains.json --simulator verilator \
+	  --out $(ECO_OWN)/scan_shift/final
+
+eco-check-bist: $(ECO)/final.odb
+	python3 signoff/checks/mbist.py --netlist $(ECO)/final.v --out $(ECO_OWN)/mbist/final
+
+eco-check-current: $(ECO)/final.odb
+	$(OPENROAD_PY) signoff/checks/current_density.py $(ECO_SIGNOFF_DIR)/ir $(ECO)/final.odb
+
+eco-check-tm2: $(ECO)/final.gds
+	$(PYTHON_EXE) signoff/checks/tm2_spacing.py $(ECO)/final.gds
+
+eco-check-port-skew: $(ECO)/final.odb
+	python3 signoff/checks/port_skew.py $(ECO)/final.odb
+
+eco-check-clock-skew: $(ECO)/final.odb
+	$(PIN) python3 signoff/checks/clock_skew.py --odb $(ECO)/final.odb --signoff-dir $(ECO_SIGNOFF_DIR) \
+	  --out $(ECO_OWN)/clock_skew --jobs 3
+
+eco-check-clock-gates: $(ECO)/final.odb
+	$(OPENROAD_PY) flow/check_clock_gates.py $(ECO)/final.odb
+
+# Port traces of the twelve locked runs against release 1.2's RTL, differing
+# only as the prediction file says, and the ECO's final netlist cycle for
+# cycle against the patched RTL.
+eco-check-port-trace: $(ECO)/final.odb $(ECO)/design.json
+	python3 signoff/checks/port_trace.py --rtl-commit $(RELEASE_1_2) --label release_1_2 --cpus $(FLOW_CPUS)
+	python3 signoff/checks/port_trace.py --rtl --design $(ECO)/design.json --label eco_rtl --cpus $(FLOW_CPUS) \
+	  --reference build/own/port_trace/release_1_2 --predicted $(ECO_PREDICTED)
+	python3 signoff/checks/port_trace.py --netlist $(ECO)/final.v --label eco_final --cpus $(FLOW_CPUS) \
+	  --gate-duty build/own/port_trace/eco_final_duty.csv --reference build/own/port_trace/release_1_2 \
+	  --predicted $(ECO_PREDICTED)
+	python3 signoff/checks/port_trace.py --compare build/own/port_trace/eco_rtl build/own/port_trace/eco_final \
+	  --cpus $(FLOW_CPUS)
+
+# The ECO's new bench cases in CI, on the patched RTL
+eco-bench: $(ECO)/design.json
+	signoff run signoff/dhp_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_ci \
+	  -j $(SIGNOFF_CORES)
 
 include flow/views.mk

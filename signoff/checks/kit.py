@@ -19,8 +19,31 @@ def env_path(name):
     return pathlib.Path(value)
 
 
+DESIGN = ROOT / "design.json"
+
+
+def use_design(path):
+    """Takes the design sources from another design file, such as build/eco/design.json.
+
+    Its paths are relative to the project folder, as in the project's own design.json.
+    """
+    global DESIGN
+    DESIGN = pathlib.Path(path).resolve()
+    require([DESIGN])
+
+
 def design():
-    return json.loads((ROOT / "design.json").read_text())
+    return json.loads(DESIGN.read_text())
+
+
+def rtl_label():
+    """Build folder name of an RTL run: rtl for design.json, rtl_eco for build/eco/design.json."""
+    return "rtl" if DESIGN == ROOT / "design.json" else f"rtl_{DESIGN.parent.name}"
+
+
+def locked_bench():
+    """The top-level testbench of the project's own design.json, which a patched copy must not change."""
+    return json.loads((ROOT / "design.json").read_text())["bench"]
 
 
 def rtl_files():

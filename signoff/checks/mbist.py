@@ -17,6 +17,9 @@ import scan_shift_sdf  # noqa: E402
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 parser.add_argument("--netlist", help="gate netlist of dhp_chip; RTL when left out")
+parser.add_argument("--design", default="design.json",
+                    help="design file, relative to the project folder, whose RTL is simulated "
+                         "without --netlist (default: design.json)")
 parser.add_argument("--sram-models", help="folder with the SRAM models (default: the kit's)")
 parser.add_argument("--sdf", help="SDF of the netlist, as scan_shift_sdf.py writes it")
 parser.add_argument("--delay", choices=["min", "typ", "max"], default="max",
@@ -25,8 +28,9 @@ parser.add_argument("--expected", default="01", help="done and fail after the te
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--out", help=f"build folder (default: {kit.BUILD}/mbist/rtl, NETLIST or NETLIST_SDF)")
 args = parser.parse_args()
+kit.use_design(kit.ROOT / args.design)
 
-label = pathlib.Path(args.netlist).stem if args.netlist else "rtl"
+label = pathlib.Path(args.netlist).stem if args.netlist else kit.rtl_label()
 if args.sdf:
     label += f"_{pathlib.Path(args.sdf).stem}"
 out = pathlib.Path(args.out or kit.BUILD / "mbist" / label).resolve()

@@ -4,6 +4,9 @@
 Exit status 0 is PASS, anything else FAIL.
 """
 import argparse
+import bisect
+import collections
+import difflib
 import hashlib
 import json
 import os
@@ -18,6 +21,9 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import kit  # noqa: E402
 
+sys.path.insert(0, str(kit.ROOT / "model"))
+import codec  # noqa: E402
+
 MONITOR = kit.CHECKS / "port_trace_monitor.sv"
 PORTS = ["adc_data", "adc_strobe", "adc_clk", "lnk_data", "lnk_clk", "cmd_in", "core_clk",
          "rst_n", "test_mode", "scan_en", "bist_en"]
@@ -25,9 +31,12 @@ CLOCK_GATE = "sg13g2_slgcp_1"
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 design_group = parser.add_mutually_exclusive_group()
-design_group.add_argument("--rtl", action="store_true", help="the working tree's RTL of design.json")
+design_group.add_argument("--rtl", action="store_true", help="the working tree's RTL of the design file")
 design_group.add_argument("--rtl-commit", metavar="COMMIT", help="the RTL files of a git commit")
 design_group.add_argument("--netlist", metavar="FILE", help="gate netlist of dhp_chip")
+parser.add_argument("--design", default="design.json",
+                    help="design file, relative to the project folder, of --rtl (default: design.json); "
+                         "the testbench and its runs are always design.json's")
 parser.add_argument("--label", help="build folder under build/own/port_trace (default: from the design)")
 parser.add_argument("--force-gate", action="append", default=[], metavar="INSTANCE=VALUE",
                     help=f"tie the GATE pin of one {CLOCK_GATE} to 0 or 1 (netlist only, repeatable)")
@@ -37,6 +46,9 @@ parser.add_argument("--runs", nargs="+", metavar="TEST", help="only these runs, 
 parser.add_argument("--compare", nargs=2, metavar=("DIR_A", "DIR_B"),
                     help="compare the traces of two build folders")
 parser.add_argument("--reference", metavar="DIR", help="after the runs, compare against this folder")
+parser.add_argument("--predicted", metavar="JSON",
+                    help="differences that the design change predicts, by run and class; every other "
+                         "difference fails, as does a class that must occur and does not")
 parser.add_argument("--settle-cycles", type=int, default=16,
                     help="core cycles with rst_n high after the first reset, before a run with a random "
                          "start state is compared (default: 16)")
@@ -44,6 +56,7 @@ parser.add_argument("--jobs", type=int, default=4, help="runs at a time (default
 parser.add_argument("--cpus", default="8-11", help="CPUs for the tool and its children (default: 8-11)")
 parser.add_argument("--run-timeout", type=int, default=600, help="seconds for each run (default: 600)")
 args = parser.parse_args()
+kit.use_design(kit.ROOT / args.design)
 
 
 def cpu_list(text):
@@ -62,7 +75,7 @@ def run_name(plusargs):
 
 
 def runs_of_design():
-    bench = kit.design()["bench"]
+    bench = kit.locked_bench()
     period = kit.design()["clocks"][0]["period_ns"]
     runs = []
     for entry in bench["plusargs"]:
@@ -231,7 +244,7 @@ def build(out, sources, gates):
                      f"(.core_clk(core_clk), .gate({{{nets}}}));")
     binds.write_text("\n".join(lines) + "\n")
 
-    bench = kit.design()["bench"]
+    bench = kit.locked_bench()
     bench_files = [kit.ROOT / name for name in bench["files"]]
     models = kit.liberty_models(out) + kit.sram_models()
     files = bench_files + [MONITOR, binds] + sources + models
@@ -355,6 +368,303 @@ def gate_duty(out, runs, gates, csv):
         print(f"{row[0]:24s} {row[1]:5d} {row[4]:>7s}  {row[9][:90]}")
 
 
+# Differences at the pins
+
+REGISTERS = {0x00: "ID", 0x01: "CONTROL", 0x02: "PED_OFFSET", 0x03: "THRESHOLD", 0x04: "STATUS",
+             0x05: "CMD_PHASE", 0x06: "FRAMES", 0x07: "BAD_ROWS", 0x08: "EXTRA_ROWS", 0x09: "SHORT_FRAMES",
+             0x0A: "TRIGGERS", 0x0B: "MISSES", 0x0C: "OVERRUNS", 0x0D: "CMD_ERRORS", 0x0E: "PED_REJECTS",
+             0x0F: "LINK_DISCARDS", 0x10: "SCRATCH", 0x11: "LAST_MEDIAN", 0x12: "BIST_FAIL",
+             0x13: "BIST_REFUSALS"}
+STIMULUS = ("adc_data", "adc_strobe", "adc_clk", "cmd_in", "core_clk", "rst_n", "test_mode", "scan_en", "bist_en")
+BEAT_CYCLES = 20
+IDLE = (codec.K28_5, True)
+START = (codec.K27_7, True)
+
+
+def core_period(records):
+    times = [when for when, clock, _ in records[:400] if clock == "core_clk"]
+    return min(later - earlier for earlier, later in zip(times, times[1:]))
+
+
+def lane_beats(records, names):
+    """Beats of the six lanes as the receiver takes them, decoded at either running disparity.
+
+    lnk_data changes just after the core edge at which lnk_clk rises, so that edge's line holds the
+    bit that the receiver samples. Symbols are aligned on the comma of lane 0.
+    """
+    data, clock = names.index("lnk_data"), names.index("lnk_clk")
+    core = [(when, values) for when, name, values in records if name == "core_clk"]
+    period = core_period(records)
+    beats = []
+    shift = [0] * 6
+    count = 0
+    aligned = False
+    previous = None
+    for index in range(1, len(core) - 1):
+        when, values = core[index]
+        if values[clock] != "0" or core[index + 1][1][clock] != "1":
+            continue
+        # lnk_clk stops under rst_n, and a receiver then aligns again
+        if previous is not None and when - previous > 3 * period:
+            aligned = False
+        previous = when
+        try:
+            lanes = int(values[data], 16)
+        except ValueError:
+            aligned = False
+            continue
+        for lane in range(6):
+            shift[lane] = ((shift[lane] << 1) | ((lanes >> lane) & 1)) & 0x3FF
+        count += 1
+        if shift[0] in (codec.COMMA_NEGATIVE, codec.COMMA_POSITIVE) and (not aligned or count != 10):
+            aligned = True
+            count = 10
+        if count < 10:
+            continue
+        count = 0
+        if not aligned:
+            continue
+        symbols = []
+        for code in shift:
+            decoded = codec.DECODE[codec.NEGATIVE].get(code) or codec.DECODE[codec.POSITIVE].get(code)
+            symbols.append(decoded[:2] if decoded else None)
+        # A bit is on the lanes from just after the edge two before its own, and a line samples
+        # just before its time, so the beat covers the lines after that edge up to this one.
+        beats.append({"start": core[max(index - 20, 0)][0] + 1, "end": core[index][0] + 1,
+                      "codes": tuple(shift), "symbols": tuple(symbols), "frame": None})
+    return beats
+
+
+def beat_kind(beat):
+    if None in beat["symbols"]:
+        return "raw"
+    if all(symbol == IDLE for symbol in beat["symbols"]):
+        return "idle"
+    if all(symbol == START for symbol in beat["symbols"]):
+        return "start"
+    return "data"
+
+
+def lane_frames(beats):
+    """Frames as byte sequences from their start beat; one that ends before its length is kept as cut."""
+    frames = []
+    current = None
+
+    def close(complete):
+        nonlocal current
+        if current is not None:
+            current["complete"] = complete
+            frames.append(current)
+        current = None
+
+    for beat in beats:
+        kind = beat_kind(beat)
+        if kind == "start":
+            close(False)
+            current = {"bytes": [], "length": 0, "start": beat["start"], "end": beat["end"]}
+            beat["frame"] = len(frames)
+            continue
+        if current is None or kind != "data":
+            close(False)
+            continue
+        beat["frame"] = len(frames)
+        current["end"] = beat["end"]
+        cut = False
+        for byte, control in beat["symbols"]:
+            if current["length"] and len(current["bytes"]) >= current["length"]:
+                break
+            if control:
+                cut = True
+                break
+            current["bytes"].append(byte)
+            if len(current["bytes"]) == 8:
+                header = current["bytes"]
+                words = ((header[6] & 1) << 8) | header[7]
+                current["length"] = {5: 10 + 8 * words, 6: 10}.get(header[0] >> 4, 0)
+                cut = not current["length"]
+                if cut:
+                    break
+        if cut:
+            close(False)
+        elif current["length"] and len(current["bytes"]) >= current["length"]:
+            close(True)
+    close(False)
+
+    for frame in frames:
+        frame["bytes"] = tuple(frame["bytes"])
+        nibble = frame["bytes"][0] >> 4 if frame["bytes"] else None
+        frame["kind"] = {5: "data frame", 6: "read-back"}.get(nibble, "frame")
+        frame["crc"] = frame["complete"] and codec.crc16(frame["bytes"][:-2]) == \
+            frame["bytes"][-2] << 8 | frame["bytes"][-1]
+        frame["name"] = frame["kind"]
+        if len(frame["bytes"]) >= 4 and nibble == 6:
+            address = ((frame["bytes"][0] & 0xF) << 4) | (frame["bytes"][1] >> 4)
+            frame["name"] = f"read-back of {REGISTERS.get(address, f'0x{address:02X}')}"
+        elif len(frame["bytes"]) >= 3 and nibble == 5:
+            number = (frame["bytes"][0] & 0xF) << 12 | frame["bytes"][1] << 4 | frame["bytes"][2] >> 4
+            frame["name"] = f"data frame {number}"
+    return frames
+
+
+def pair_frames(frames_a, frames_b):
+    """A's and B's frames in pairs: equal frames in order, then within a changed stretch frames of
+    one name (register or frame number); the rest stand alone."""
+    keys_a = [(frame["bytes"], frame["complete"]) for frame in frames_a]
+    keys_b = [(frame["bytes"], frame["complete"]) for frame in frames_b]
+    pairs = []
+    matcher = difflib.SequenceMatcher(None, keys_a, keys_b, autojunk=False)
+    for tag, a_first, a_last, b_first, b_last in matcher.get_opcodes():
+        if tag == "equal":
+            pairs += [(frames_a[a_first + k], frames_b[b_first + k]) for k in range(a_last - a_first)]
+            continue
+        left, right = frames_a[a_first:a_last], frames_b[b_first:b_last]
+        while left and right:
+            if left[0]["name"] == right[0]["name"]:
+                pairs.append((left.pop(0), right.pop(0)))
+            elif any(frame["name"] == left[0]["name"] for frame in right):
+                pairs.append((None, right.pop(0)))
+            else:
+                pairs.append((left.pop(0), None))
+        pairs += [(frame, None) for frame in left] + [(None, frame) for frame in right]
+    return pairs
+
+
+def pair_classes(frame_a, frame_b, period):
+    if frame_a is None:
+        return {f"{frame_b['kind']} only in B"}
+    if frame_b is None:
+        return {f"{frame_a['kind']} only in A"}
+    classes = set()
+    if frame_a["bytes"] != frame_b["bytes"] or frame_a["complete"] != frame_b["complete"]:
+        if not (frame_a["complete"] and frame_b["complete"]):
+            classes.add(f"{frame_a['kind']} cut elsewhere")
+        elif not (frame_a["crc"] and frame_b["crc"]):
+            classes.add(f"{frame_a['kind']} with a bad CRC")
+        elif frame_a["kind"] == "read-back":
+            classes.add(f"{frame_a['name']} value")
+        else:
+            classes.add(f"{frame_a['kind']} content")
+    cycles = round((frame_b["start"] - frame_a["start"]) / period)
+    if cycles % BEAT_CYCLES:
+        classes.add(f"{frame_a['kind']} off the beat phase")
+    elif cycles > 0:
+        classes.add(f"{frame_a['kind']} later")
+    elif cycles < 0:
+        classes.add(f"{frame_a['kind']} earlier")
+    return classes
+
+
+def classify(names, records_a, records_b, table_a, table_b, keys):
+    """Class of every differing line, from what the pins show: frames and read-backs decoded from
+    the lanes and paired as sequences, and the testbench's stimulus against the first lane difference."""
+    period = core_period(records_a)
+    beats_a, beats_b = lane_beats(records_a, names), lane_beats(records_b, names)
+    frames_a, frames_b = lane_frames(beats_a), lane_frames(beats_b)
+    pairs = pair_frames(frames_a, frames_b)
+    frame_classes = {}
+    objects = collections.Counter()
+    shifts = collections.defaultdict(list)
+    for frame_a, frame_b in pairs:
+        classes = pair_classes(frame_a, frame_b, period)
+        for frame, side in ((frame_a, "A"), (frame_b, "B")):
+            if frame is not None:
+                frame_classes[(side, id(frame))] = classes
+        for name in classes:
+            objects[name] += 1
+            if frame_a is not None and frame_b is not None:
+                shifts[name].append(round((frame_b["start"] - frame_a["start"]) / period / BEAT_CYCLES))
+
+    # The testbench reacts only to the chip's outputs, so its stimulus can follow a lane difference.
+    data, bist = names.index("lnk_data"), names.index("bist_en")
+    lane_times = [key[0] for key in keys
+                  if key in table_a and key in table_b and table_a[key][data] != table_b[key][data]]
+    first_lane = min(lane_times, default=None)
+    stimulus_times = [key[0] for key in keys if key in table_a and key in table_b and
+                      any(table_a[key][names.index(port)] != table_b[key][names.index(port)] for port in STIMULUS)]
+    # Once the stimulus differs, the lanes and lnk_clk can follow it outside frames (a soft reset or
+    # test mode at another time); frames are still compared as sequences.
+    first_stimulus = min(stimulus_times, default=None)
+
+    starts = {"A": [beat["start"] for beat in beats_a], "B": [beat["start"] for beat in beats_b]}
+    beat_lists = {"A": beats_a, "B": beats_b}
+    frame_lists = {"A": frames_a, "B": frames_b}
+
+    def beat_at(side, when):
+        number = bisect.bisect_right(starts[side], when) - 1
+        if number < 0:
+            return None
+        beat = beat_lists[side][number]
+        return beat if when < beat["end"] else None
+
+    def lane_classes(when, bist):
+        classes = set()
+        found = {side: beat_at(side, when) for side in "AB"}
+        for side, beat in found.items():
+            if beat is not None and beat["frame"] is not None:
+                classes |= frame_classes.get((side, id(frame_lists[side][beat["frame"]])), set())
+        if classes:
+            return classes
+        beat_a, beat_b = found["A"], found["B"]
+        if beat_a is not None and beat_b is not None and beat_a["codes"] != beat_b["codes"] and \
+                beat_a["symbols"] == beat_b["symbols"] and None not in beat_a["symbols"]:
+            return {"same symbols at the other running disparity"}
+        if first_stimulus is not None and when > first_stimulus:
+            return {"lanes after the stimulus differs"}
+        if beat_a is None or beat_b is None:
+            return {"lanes not aligned"}
+        if beat_a["codes"] == beat_b["codes"]:
+            return {"lanes differ between the receiver's edges"}
+        if bist:
+            return {"BIST status on the lanes"}
+        return {"lanes outside frames"}
+
+    last = {"A": records_a[-1][0], "B": records_b[-1][0]}
+    lines = collections.Counter()
+    for key in keys:
+        values_a, values_b = table_a.get(key), table_b.get(key)
+        when = key[0]
+        if values_a is None or values_b is None:
+            side, other = ("B", "A") if values_a is None else ("A", "B")
+            classes = {f"run longer in {side}"} if when > last[other] else {f"edge only in {side}"}
+        else:
+            classes = set()
+            for port, left, right in zip(names, values_a, values_b):
+                if left == right:
+                    continue
+                if port in STIMULUS:
+                    after = first_lane is not None and when > first_lane
+                    classes.add(f"stimulus {'after' if after else 'before'} the lanes differ")
+                elif port == "lnk_data":
+                    classes |= lane_classes(when, values_a[bist] == "1" or values_b[bist] == "1")
+                elif first_stimulus is not None and when > first_stimulus:
+                    classes.add(f"{port} after the stimulus differs")
+                else:
+                    classes.add(f"{port} changed")
+        for name in classes:
+            lines[name] += 1
+    return lines, objects, shifts
+
+
+def read_predicted(path):
+    """Classes of difference that a design change predicts in each run, each with must or may."""
+    path = pathlib.Path(path)
+    kit.require([path])
+    runs = json.loads(path.read_text()).get("runs")
+    if not isinstance(runs, dict):
+        kit.fail(f"{path}: no runs")
+    predicted = {}
+    for run, entry in runs.items():
+        if not isinstance(entry, dict) or not entry.get("why") or not isinstance(entry.get("classes"), list):
+            kit.fail(f"{path}: run {run} needs a reason (why) and a list of classes")
+        predicted[run] = {}
+        for item in entry["classes"]:
+            if not isinstance(item, dict) or item.get("occurs") not in ("must", "may") or \
+                    not item.get("class") or not item.get("why"):
+                kit.fail(f"{path}: run {run}: every class needs a name, occurs (must or may) and a reason")
+            predicted[run][item["class"]] = item["occurs"]
+    return predicted
+
+
 # Comparison
 
 def read_trace(path):
@@ -391,7 +701,7 @@ def settled_time(records, names, cycles):
     return None
 
 
-def compare_run(name, folder_a, folder_b, random_start):
+def compare_run(name, folder_a, folder_b, random_start, predicted, counts):
     paths = [pathlib.Path(folder) / "runs" / f"{name}.trace" for folder in (folder_a, folder_b)]
     for path in paths:
         if not path.is_file() or path.stat().st_size == 0:
@@ -434,34 +744,60 @@ def compare_run(name, folder_a, folder_b, random_start):
     if masked_a or masked_b:
         note += f"  (lnk_data left out of {masked_a} and {masked_b} lines with test_mode high)"
 
+    table_a = {(when, clock): values for when, clock, values in records_a}
     table_b = {(when, clock): values for when, clock, values in records_b}
-    keys_a = set()
-    differing = 0
+    keys = [key for key, values in table_a.items() if table_b.get(key) != values]
+    keys += [key for key in table_b if key not in table_a]
+    keys.sort()
     first = None
-    for when, clock, values in records_a:
-        keys_a.add((when, clock))
-        other = table_b.get((when, clock))
-        if other == values:
-            continue
-        differing += 1
-        if first is None:
-            if other is None:
-                first = f"{when} ps {clock}: edge only in A"
-            else:
-                ports = [f"{port} {left} / {right}" for port, left, right in zip(names_a, values, other)
-                         if left != right]
-                first = f"{when} ps {clock}: " + ", ".join(ports)
-    only_b = [key for key in table_b if key not in keys_a]
-    differing += len(only_b)
-    if first is None and only_b:
-        when, clock = min(only_b)
-        first = f"{when} ps {clock}: edge only in B"
-    if differing == 0:
+    if keys:
+        when, clock = keys[0]
+        if keys[0] not in table_b:
+            first = f"{when} ps {clock}: edge only in A"
+        elif keys[0] not in table_a:
+            first = f"{when} ps {clock}: edge only in B"
+        else:
+            ports = [f"{port} {left} / {right}" for port, left, right in
+                     zip(names_a, table_a[keys[0]], table_b[keys[0]]) if left != right]
+            first = f"{when} ps {clock}: " + ", ".join(ports)
+
+    if predicted is None:
+        if not keys:
+            print(f"run {name:12s} identical, {len(records_a)} lines{note}")
+            return True
+        print(f"run {name:12s} DIFFERS, {len(keys)} of {max(len(records_a), len(records_b))} lines, "
+              f"first at {first} (A / B){note}")
+        return False
+
+    expected = predicted.get(name)
+    if expected is None:
+        print(f"run {name:12s} FAIL  not in the predicted differences")
+        return False
+    lines, objects, shifts = collections.Counter(), collections.Counter(), {}
+    if keys:
+        lines, objects, shifts = classify(names_a, records_a, records_b, table_a, table_b, keys)
+        print(f"run {name:12s} DIFFERS, {len(keys)} of {max(len(records_a), len(records_b))} lines, "
+              f"first at {first} (A / B){note}")
+    else:
         print(f"run {name:12s} identical, {len(records_a)} lines{note}")
-        return True
-    print(f"run {name:12s} DIFFERS, {differing} of {max(len(records_a), len(records_b))} lines, "
-          f"first at {first} (A / B){note}")
-    return False
+    counts[name] = lines
+    seen = set(lines) | set(objects)
+    ok = True
+    for label in sorted(seen):
+        occurs = expected.get(label)
+        beats = sorted(set(shifts.get(label, [])))
+        shift = f", moved {beats[0]} to {beats[-1]} beats" if beats and beats != [0] else ""
+        verdict = f"predicted ({occurs})" if occurs else "NOT PREDICTED"
+        frames = f"{objects[label]:5d} frames" if objects[label] else ""
+        print(f"    {label:48s} {frames:12s} {lines[label]:7d} lines{shift:24s} {verdict}")
+        ok &= occurs is not None
+    for label, occurs in sorted(expected.items()):
+        if occurs == "must" and label not in seen:
+            print(f"    {label:48s} predicted (must) and not seen")
+            ok = False
+    if not ok:
+        print(f"run {name:12s} FAIL  the differences are not the predicted ones")
+    return ok
 
 
 def bench_results(folder):
@@ -471,17 +807,36 @@ def bench_results(folder):
 
 def compare(folder_a, folder_b, runs):
     print(f"compare: A = {folder_a}, B = {folder_b}")
+    predicted = None
+    if args.predicted:
+        predicted = read_predicted(args.predicted)
+        print(f"compare: predicted differences from {args.predicted}")
+        stray = set(predicted) - {entry["name"] for entry in runs}
+        if stray and not args.runs:
+            kit.fail(f"{args.predicted} names runs that the bench does not have: {', '.join(sorted(stray))}")
     passed = [bench_results(folder) for folder in (folder_a, folder_b)]
+    counts = {}
     results = []
     for entry in runs:
-        same = compare_run(entry["name"], folder_a, folder_b, entry["random_start"])
+        same = compare_run(entry["name"], folder_a, folder_b, entry["random_start"], predicted, counts)
         failed = [side for side, record in zip("AB", passed) if not record.get(entry["name"], False)]
         if failed:
             sides = " and ".join(failed)
             print(f"run {entry['name']:12s} FAIL  the testbench run is not recorded as passed in {sides}")
         results.append(same and not failed)
     same = sum(results)
-    print(f"compare: {same} of {len(runs)} runs identical")
+    if predicted is None:
+        print(f"compare: {same} of {len(runs)} runs identical")
+        return same == len(runs)
+
+    labels = sorted({label for lines in counts.values() for label in lines})
+    if labels:
+        print("differing lines by class and run")
+        print(f"    {'class':48s} " + " ".join(f"{entry['name'][:10]:>10s}" for entry in runs))
+        for label in labels:
+            print(f"    {label:48s} " + " ".join(f"{counts.get(entry['name'], {}).get(label, 0):10d}"
+                                                  for entry in runs))
+    print(f"compare: {same} of {len(runs)} runs as predicted")
     return same == len(runs)
 
 
@@ -495,12 +850,14 @@ if args.runs:
         kit.fail(f"no run named {', '.join(sorted(unknown))} in design.json")
     runs = [entry for entry in runs if entry["name"] in args.runs]
 
+if args.predicted and not (args.compare or args.reference):
+    kit.fail("--predicted judges a comparison; give --compare or --reference with it")
 if args.compare:
     if args.rtl or args.rtl_commit or args.netlist:
         kit.fail("--compare judges two finished folders; give no design with it")
     ok = compare(*(pathlib.Path(folder).resolve() for folder in args.compare), runs)
     if not ok:
-        kit.fail("the port traces differ")
+        kit.fail("the port traces are not as predicted" if args.predicted else "the port traces differ")
     print("PASS: PORT_TRACE compare")
     sys.exit(0)
 
@@ -508,11 +865,12 @@ if not (args.rtl or args.rtl_commit or args.netlist):
     kit.fail("give a design (--rtl, --rtl-commit or --netlist) or --compare")
 if (args.force_gate or args.gate_duty) and not args.netlist:
     kit.fail("--force-gate and --gate-duty need --netlist")
-label = args.label or ("rtl" if args.rtl else f"rtl_{args.rtl_commit}" if args.rtl_commit
+label = args.label or (kit.rtl_label() if args.rtl else f"rtl_{args.rtl_commit}" if args.rtl_commit
                        else pathlib.Path(args.netlist).stem + ("_forced" if args.force_gate else ""))
 out = (kit.BUILD / "port_trace" / label).resolve()
 out.mkdir(parents=True, exist_ok=True)
-description = args.netlist or (f"RTL of {args.rtl_commit}" if args.rtl_commit else "working tree RTL")
+description = args.netlist or (f"RTL of {args.rtl_commit}" if args.rtl_commit else
+                               "working tree RTL" if kit.rtl_label() == "rtl" else f"RTL of {kit.DESIGN}")
 print(f"design: {description}, build folder {out}, CPUs {args.cpus}")
 
 started = time.time()
@@ -532,7 +890,7 @@ results = simulate(out, runs)
 print(f"runs: {sum(results.values())} of {len(runs)} passed in {time.time() - simulate_started:.0f} s "
       f"({args.jobs} at a time); total {time.time() - started:.0f} s")
 design_digest = hashlib.sha256(b"".join(pathlib.Path(path).read_bytes() for path in sources)).hexdigest()
-(out / "runs.json").write_text(json.dumps({"design": str(args.netlist or args.rtl_commit or "rtl"),
+(out / "runs.json").write_text(json.dumps({"design": str(args.netlist or args.rtl_commit or kit.rtl_label()),
                                            "sha256": design_digest, "force_gate": args.force_gate,
                                            "runs": results}, indent=1) + "\n")
 print(f"design sources: sha256 {design_digest[:16]}")

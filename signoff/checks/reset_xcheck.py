@@ -14,12 +14,16 @@ import kit  # noqa: E402
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 parser.add_argument("--netlist", help="gate netlist of dhp_chip; RTL when left out")
+parser.add_argument("--design", default="design.json",
+                    help="design file, relative to the project folder, whose RTL is simulated "
+                         "without --netlist (default: design.json)")
 parser.add_argument("--sram-models", help="folder with the SRAM models (default: the kit's)")
 parser.add_argument("--out", help=f"build folder (default: {kit.BUILD}/reset_xcheck/rtl or /NETLIST)")
 parser.add_argument("--plusargs", nargs="*", default=[], help="e.g. +cmd_constant=0 +adc_phase_ns=7")
 args = parser.parse_args()
+kit.use_design(kit.ROOT / args.design)
 
-label = pathlib.Path(args.netlist).stem if args.netlist else "rtl"
+label = pathlib.Path(args.netlist).stem if args.netlist else kit.rtl_label()
 out = pathlib.Path(args.out or kit.BUILD / "reset_xcheck" / label).resolve()
 out.mkdir(parents=True, exist_ok=True)
 if args.netlist:

@@ -1,0 +1,124 @@
+# ECO repair on the routed database, one mode at a time: slew, capacitance,
+# hold and setup of what the ECO added. Cells of release 1.2 are kept as they
+# are, so repair can only size the new cells and put buffers on nets.
+# ECO_MODE names the mode, ECO_INPUT and ECO_OUTPUT the databases.
+
+source $::env(FLOW_DIR)/setup.tcl
+set mode $::env(ECO_MODE)
+set name $::env(ECO_OUTPUT)
+read_stage $::env(ECO_INPUT)
+set ::env(SDC_FILE) [file dirname $::env(FLOW_DIR)]/constraints/$mode.sdc
+set ::clock_tree_built 1
+read_constraints
+tighten_crossing 5.8
+set_propagated_clock [all_clocks]
+set_parasitics_model
+set_routing_settings
+set_cell_restrictions
+set block [ord::get_db_block]
+
+proc report_corners {label} {
+  global flow_corners mode
+  foreach corner $flow_corners {
+    set scene [sta::find_scene $corner]
+    puts [format "eco repair %s: %-5s %-5s setup %7.3f ns  hold %7.3f ns" $label $mode $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+  }
+}
+
+# Start cells kept
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(START_ODB)
+set kept 0
+foreach inst [[[$start_db getChip] getBlock] getInsts] {
+  set same [$block findInst [$inst getName]]
+  if {$same != "NULL" && [[$same getMaster] isCore]} {
+    $same setDoNotTouch 1
+    incr kept
+  }
+}
+puts "eco repair: $kept cells of release 1.2 kept"
+
+# Nets without wires (changed by an earlier round) count without parasitics.
+extract_routed ${name}_before
+report_corners before
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set before_nets {}
+foreach net [$block getNets] {
+  dict set before_nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+set before_insts {}
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -congestion_iterations 50
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+foreach repair {
+  {repair_timing -hold -hold_margin 0.05}
+  {repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal}
+} {
+  if {[catch $repair message]} {
+    puts "eco repair: [lindex $repair 1] stopped: $message"
+  }
+}
+report_corners repaired
+
+# Legalisation of the repair's cells, everything else locked
+set status {}
+foreach inst [$block getInsts] {
+  dict set status [$inst getName] [$inst getPlacementStatus]
+  if {[dict exists $before_insts [$inst getName]] && [$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set_placement_padding -global -left 0 -right 0
+set moving {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "PLACED"} {
+    lappend moving [sta::find_instance [$inst getName]]
+  }
+}
+if {[llength $moving] > 0} {
+  set_placement_padding -instances $moving -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances $moving -left 0 -right 0
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "LOCKED"} {
+    $inst setPlacementStatus [dict get $status [$inst getName]]
+  }
+  $inst setDoNotTouch 0
+}
+check_placement
+
+# Nets whose pins changed lose their wires, for the next round and the route
+set changed_nets 0
+foreach net [$block getNets] {
+  set net_name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  set changed [expr {![dict exists $before_nets $net_name] || [dict get $before_nets $net_name] != $pins}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $before_insts [$inst getName]]
+          || [list [[$inst getMaster] getName] {*}[$inst getLocation]] != [dict get $before_insts [$inst getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr changed_nets
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $before_insts]}]
+puts "eco repair: $mode, $added cells added, $changed_nets nets lost their wires"
+global_route -end_incremental
+global_connect
+write_stage $name

@@ -1,0 +1,147 @@
+# ECO routing: only the nets that the ECO changed lose their wires and are
+# routed again; every other net keeps release 1.2's wiring.
+# ECO_INPUT and ECO_OUTPUT name the databases, ECO_REFERENCE the database
+# whose wiring is kept (release 1.2's for the first route, the first route's
+# for the last).
+
+source $::env(FLOW_DIR)/setup.tcl
+set name $::env(ECO_OUTPUT)
+read_db $build_dir/$::env(ECO_INPUT).odb
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_routing_settings
+
+# Connections and places of the reference
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(ECO_REFERENCE)
+set start_block [[$start_db getChip] getBlock]
+proc pin_list {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set start_pins {}
+foreach net [$start_block getNets] {
+  dict set start_pins [$net getName] [pin_list $net]
+}
+set start_places {}
+foreach inst [$start_block getInsts] {
+  dict set start_places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Changed nets
+# A net is changed when it is new, when its pins differ from the reference, or
+# when one of its cells is new, resized or moved.
+set changed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set net_name [$net getName]
+  set is_changed [expr {![dict exists $start_pins $net_name] || [dict get $start_pins $net_name] != [pin_list $net]}]
+  if {!$is_changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![dict exists $start_places $inst_name]
+          || [dict get $start_places $inst_name] != [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        set is_changed 1
+        break
+      }
+    }
+  }
+  if {!$is_changed && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    set is_changed 1
+  }
+  if {$is_changed} {
+    lappend changed $net
+  }
+}
+puts "eco route: [llength $changed] changed nets routed again"
+set listing [open $report_dir/${name}_nets.txt w]
+foreach net $changed {
+  puts $listing [$net getName]
+}
+close $listing
+
+# Routing
+# Fill goes in before detailed routing, as in the flow. The router cannot move
+# a kept net's wires, so where a changed net still meets one after routing,
+# both lose their wires and are routed again, at most three times. Antenna
+# violations then get diodes and another route of their nets alone.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+proc route_nets {names label} {
+  global block fill_cells report_dir name
+  remove_fillers
+  global_route -congestion_iterations 50
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[dict exists $names [$net getName]]} {
+      if {[$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    } else {
+      $net clearGuides
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  detailed_route -output_drc $report_dir/${name}_drc_$label.rpt -verbose 1
+}
+
+proc violating_nets {report} {
+  set names {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        regsub {^net:} $source {} source
+        if {[[ord::get_db_block] findNet $source] != "NULL"} {
+          dict set names $source 1
+        }
+      }
+    }
+  }
+  close $file
+  return $names
+}
+
+set names {}
+foreach net $changed {
+  dict set names [$net getName] 1
+}
+route_nets $names 0
+set round 0
+set report $report_dir/${name}_drc_0.rpt
+while {[file size $report] > 0 && $round < 3} {
+  incr round
+  set names [violating_nets $report]
+  puts "eco route: round $round, [dict size $names] nets of the remaining violations routed again"
+  route_nets $names $round
+  set report $report_dir/${name}_drc_$round.rpt
+}
+
+set round 0
+while {[check_antennas -report_file $report_dir/${name}_antenna_$round.rpt] > 0 && $round < 3} {
+  incr round
+  set before {}
+  foreach net [$block getNets] {
+    dict set before [$net getName] [pin_list $net]
+  }
+  remove_fillers
+  repair_antennas -iterations 5 -ratio_margin 10
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}
+        && (![dict exists $before [$net getName]] || [dict get $before [$net getName]] != [pin_list $net])} {
+      dict set names [$net getName] 1
+    }
+  }
+  puts "eco route: antenna round $round, [dict size $names] nets routed again"
+  route_nets $names antenna_$round
+}
+check_antennas -report_file $report_dir/${name}_antenna.rpt
+global_connect
+write_db $build_dir/$name.odb
