@@ -396,3 +396,131 @@ planned cells. Nine faults were found.
      - The integration notes require ``test_mode`` to change only while
        ``rst_n`` is low. The locked testbench does not assert it.
      - none (listed in the README)
+
+Release 1.3 reset behaviours
+----------------------------
+
+The requirements, the changed sections of the specification and the
+interface, and the ECO plan (Waikato-DHP release 1.3 ECO plan) were reviewed
+by working concrete cases through them, from the documents alone and
+independently of the work on the patch and the plan. The review raised the
+twelve cases below, two of which the RTL already handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A read-back frame on the lanes with two requests queued when the BIST
+       hold starts added at least 3 to ``LINK_DISCARDS`` under the ECO plan and 0
+       under the specification and the interface.
+     - medium
+     - The hold now counts on the link side what it discards, as a link
+       reset does: the frame being sent, a frame whose last beat has not
+       left the lanes, the queued read-backs, and the frame manager's
+       descriptor queue and copy, all at H. The documents say so and name
+       what is still lost.
+     - ``bist`` (reads before the hold counted once), unit bench
+       ``dhp_chip_tb``
+   * - A link reset from T+20 to T+30, after the next frame has started,
+       cuts two frames, and ``frame_cut`` counted one.
+     - medium
+     - ``frame_cut`` adds the frame being sent and the tail of the last one
+       instead of ORing them.
+     - ``linkreset`` (offsets from -46 to 0 around the edge at which a
+       frame has left the lanes, 0 to 4 read-backs queued), unit bench
+       ``dhp_link_tb``
+   * - A read that acts at H-1 while the link is in reset or its queue is
+       full could be counted in both ``BIST_REFUSALS`` and
+       ``LINK_DISCARDS``.
+     - medium, conditional
+     - None needed. When the queue is full or the link is in reset, the
+       ``rb_drop`` flop takes the read-back at H, but the hold clears it
+       right after, before the registers sample it at H+1, so the read is
+       counted once, as a refusal.
+     - ``bist`` (each read of the sweep acts or is counted exactly once),
+       unit bench ``dhp_chip_tb``
+   * - A test stopped in the march could resume at the element and address
+       where it stopped and still report a whole test.
+     - high, conditional
+     - None needed. Every test passes through ``LEAD``, which clears the
+       element, address and second-operation registers before the march,
+       and ``GAP`` clears the address before the port B pass.
+     - unit bench ``dhp_mbist_tb`` (a stop in the march, then a whole test),
+       ``bist`` (a stopped test, then a whole test that reports done and
+       pass)
+   * - A register behind a clock gate that must change while its old enable
+       is low cannot be corrected by any of the transplant's corrections.
+     - medium, schedule
+     - None. The transplant's check stops the stage in that case, and the
+       register must then move to an ungated leaf. This ECO has no such
+       register.
+     - the transplant's final check
+   * - A correction chosen on the 65,536 random patterns was checked on the
+       same patterns, so a difference that they miss would show only in
+       sign-off's equivalence check after routing.
+     - low
+     - The transplant's final check draws a second, independent set of
+       65,536 patterns, and sign-off's equivalence check proves the result.
+     - the transplant's final check, sign-off's ``equiv``
+   * - A kept net whose wires the clearance removes has no guides and
+       could stay open, and a clock net could be removed.
+     - low
+     - Such a net has no wires left, so the route stage counts it as
+       changed and routes it with guides. Clock nets are left out of the
+       clearance. Where the router still meets a kept wire, both nets are
+       routed again, for up to three rounds.
+     - sign-off's LVS and DRC in the ECO sign-off
+   * - The frozen check's list of clock tree cells removed and added is
+       written by the transplant that it checks, so a new register put on
+       a gated leaf or a full one would be accepted.
+     - low
+     - Kept. The list is committed, compared with the transplant's output
+       before every sign-off run and bounded by the plan's estimate, and
+       the frozen check still fails on any other start cell moved or
+       removed.
+     - sign-off's frozen check
+   * - A trigger that acts at H-1 is counted in ``TRIGGERS`` and then
+       cleared at H with no frame, miss or refusal, and the host note named
+       only reads as lost at the start of a test.
+     - low
+     - The interface and the integration notes say what the hold counts
+       (frames and read-backs) and what it still loses (queued triggers, a
+       running fill and the frames in the hit ring).
+     - \-
+   * - A row packet that straddles a short hold was said to be accepted,
+       while the specification said that the hold clears an upload in
+       progress.
+     - low
+     - Wording corrected. The hold clears a fill in progress and any word in
+       the upload buffer. The command lane gives every word its row and
+       position, so a row packet whose words all land outside the held
+       cycles is written whole.
+     - ``bist`` (a row packet whose opcode came during a hold, then a frame
+       through every row), unit bench ``dhp_cmd_tb``
+   * - ``rst_n`` falling while a pedestal word is read or written can
+       corrupt that word, since it clears the wrapper's enable and address
+       registers asynchronously.
+     - low, release 1.2
+     - Not changed in this ECO, and listed as open.
+     - none
+   * - The ECO plan named no bench cases for the new cycle boundaries, and
+       the equivalence check proves the netlist only against the patched
+       RTL.
+     - low to medium
+     - The plan lists the top-level and unit bench cases of each behaviour
+       (Waikato-DHP release 1.3 ECO plan, Tests).
+     - ``bist``, ``linkreset``, ``resets`` and ``registers`` of the patched
+       bench, and the unit benches
+
+The cases that held are the edges of the refusal window and of the read
+window, pedestal words caught in the upload buffer, ``bist_en`` pulses of one
+and two cycles, the margin of a packet sent after ``bist_en`` falls, the cut
+boundary of a link reset at T+30 and T+31, the link's release after a link
+reset and its shortest length, the idle beats after each reset, the counter
+widths, ``BIST_REFUSALS`` against ``clear_counters``, overlapping resets, the
+lengths of packets, frames and the march, the count of new registers, test
+mode, scan insertion and the timing of the hold's start into the wrappers.

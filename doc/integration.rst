@@ -14,6 +14,8 @@ own check passing, unless a table names another run. Release 1.2 gates the
 core clock and balances the link clock against the core tree. Like release
 1.1, which moved the upper macros into data-flow order and built its own core
 clock tree, it keeps the pins, the pads and the constraints of release 1.0.
+Release 1.3 keeps the pins and pads as well, and changes four reset
+behaviours that host software and the link receivers see (Release 1.3).
 How the run was built, and what is still open, is listed at the end.
 
 Supplies
@@ -337,10 +339,73 @@ up.
    ``BIST_FAIL`` (one bit a macro) until the next ``rst_n``. A register read
    packet on ``cmd_in`` returns them in a read-back frame.
 
-The test runs once after each ``rst_n``. Raising ``bist_en`` again only holds
-the units and shows the kept result. If ``bist_en`` falls before done, the
-test stops and ``bist_done`` stays 0. ``test_mode`` and ``bist_en`` must never
-be high together.
+In release 1.2 the test runs once after each ``rst_n``, whole or stopped.
+Raising ``bist_en`` again only holds the units and shows the kept result, and
+if ``bist_en`` falls before done, the test stops and ``bist_done`` stays 0.
+Release 1.3 keeps the run after a stopped test (Release 1.3). ``test_mode``
+and ``bist_en`` must never be high together.
+
+Release 1.3
+-----------
+
+Release 1.3 is a functional ECO of release 1.2. The pins, the pads and the
+register map stay as they are, apart from the new counter ``BIST_REFUSALS`` at
+``0x13``, and four reset behaviours change as the interface document
+specifies (Waikato-DHP interface, Resets, Link frames and Memory BIST).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - Release 1.2
+     - Release 1.3
+     - Change for the host or the board
+   * - Commands during a memory test
+     - Triggers, reads, fills and pedestal row packets that meet the BIST hold are lost without a count.
+     - They are refused and counted once in ``BIST_REFUSALS``. A refused pedestal row packet is ignored to its end.
+     - Read ``BIST_REFUSALS`` after each test and send the refused commands again, a pedestal row packet whole.
+   * - Link reset at the end of a frame or with read-backs queued, and the start of a memory test
+     - A link reset loses a frame whose last beat has gone to the encoders, and the read-backs waiting in the queue, without a count. The start of a memory test loses every frame and read-back on its way without a count.
+     - ``LINK_DISCARDS`` counts each of them once. The start of a memory test still loses queued triggers, a running fill and the frames in the hit ring without a count.
+     - Expect ``LINK_DISCARDS`` to include cut frame tails, queued read-backs and the frames that a memory test stops. Let triggers and a fill finish before raising ``bist_en``.
+   * - First beats after a reset
+     - A frame's start beat can be the first beat.
+     - At least four idle beats come before the first start beat.
+     - Receivers align each lane on four K28.5 after every reset and can rely on them.
+   * - Short ``bist_en`` pulse
+     - It uses up the one test run of that ``rst_n``.
+     - A stopped test leaves the run unused, keeps its faults in ``BIST_FAIL`` and leaves ``bist_done`` at 0.
+     - Raise ``bist_en`` again for a whole test.
+
+Host software can now account for every read. Each read gives a read-back
+frame or exactly one count, in ``BIST_REFUSALS`` when it meets the BIST hold
+and in ``LINK_DISCARDS`` when a full queue, a link reset or the start of a
+memory test stops it. Triggers and fills are not covered in the same way. A
+trigger that ``TRIGGERS`` has counted and that still waits in the trigger
+queue, or is being looked up, when a test starts is lost without a count, and
+so is a fill that is still running. The frames in the hit ring are lost too,
+since the test clears the ring's index. To let triggers and a fill finish,
+wait before raising ``bist_en`` until every trigger has been answered by a
+data or miss frame and ``STATUS.fill_busy`` reads 0.
+
+After a reset the first frame can come up to four beats (80 core cycles)
+later than in release 1.2, so a host that times out on a read-back must allow
+for them.
+
+The memory test sequence changes in four places:
+
+1. Keep ``bist_en`` high until done rises on ``lnk_data[0]``. Only a whole
+   test sets ``bist_done``, and only a whole test uses up the run of that
+   ``rst_n``.
+2. After a stopped test, read ``BIST_FAIL`` before raising ``bist_en`` again
+   if its faults matter, because the next test clears it as it starts.
+   Raising ``bist_en`` again starts a whole test without ``rst_n``.
+3. Send triggers, reads, fills and pedestal row packets only after
+   ``bist_en`` has fallen. A packet that starts on ``cmd_in`` after that edge
+   is never refused, because the units and the link leave reset within 20 core
+   cycles of it, and the shortest such packet lasts 120 core cycles.
+4. Load the pedestal table again after any test, whole or stopped. A stopped
+   test leaves the macros unknown once it has raised their BIST enables.
 
 Hand-off views
 --------------

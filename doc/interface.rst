@@ -280,7 +280,12 @@ ends it and a K27.7 inside a packet discards it and starts a new one, each
 counting one. After an error the rest of the packet is ignored until the next
 K29.7, K28.5 or K27.7. Code violations between packets are not counted.
 The words of a pedestal row packet that were complete before its error stay
-written. A write to a read-only or unused address has no effect. A read of an
+written. A pedestal row packet that meets the BIST hold is refused and counted
+once in ``BIST_REFUSALS`` rather than in ``CMD_ERRORS`` (Resets). From the
+edge at which it is counted the rest of it is ignored in the same way, and the
+words it wrote before the hold stay written. Release 1.2 went on with such a
+packet, lost its words during the hold without a count and wrote the words
+after it. A write to a read-only or unused address has no effect. A read of an
 unused address returns 0.
 
 Packets act one at a time in the order they arrive. A packet acts at the fifth
@@ -289,7 +294,9 @@ same for every packet once the phase is trained. A write changes its register
 at that edge, and a read returns the register as it was just before that edge,
 so a read returns the value of every write whose packet ended before it. A
 trigger enters the queue and a fill starts at that edge. A pedestal row packet
-writes each word of eight pedestals as its last byte arrives.
+writes each word of eight pedestals as its last byte arrives. The pedestal
+unit takes the word at the fifth or sixth rising edge after the last bit of
+that byte ends, with the same delay as a packet's action after its K29.7.
 
 The pedestal table is not cleared by ``rst_n``, so its contents after power-up
 are unknown until a fill or an upload, and a memory test overwrites it (Memory
@@ -305,8 +312,10 @@ Registers
 Registers are 16 bits. Counters are 16 bits, saturate at ``0xFFFF``, and clear
 on ``rst_n`` and on ``CONTROL.clear_counters``. The Reset column gives the
 value after ``rst_n``. The soft resets and the memory test leave every register
-and counter as it is, except ``LAST_MEDIAN``, which the memory test clears, and
-the ``STATUS`` bits that show the state of the units.
+and counter as it is, ``BIST_REFUSALS`` included, except ``LAST_MEDIAN``, which
+the memory test clears, ``BIST_FAIL``, which a test clears as it starts, and
+the ``STATUS`` bits that show the state of the units. Release 1.2 cleared
+``BIST_FAIL`` only on ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +404,7 @@ the ``STATUS`` bits that show the state of the units.
      - ``LINK_DISCARDS``
      - read
      - 0
-     - frames discarded by a link reset, and read requests dropped because the read-back queue was full or during a link reset
+     - frames discarded by a link reset or at the start of the BIST hold, among them a frame whose last beat has not yet left the lanes, read-back requests waiting in the read-back queue at either, and read requests dropped because the read-back queue was full or the link was in reset
    * - ``0x10``
      - ``SCRATCH``
      - read/write
@@ -411,6 +420,16 @@ the ``STATUS`` bits that show the state of the units.
      - read
      - 0
      - bits 9:0, one per macro: pedestal banks 0 to 3, row buffer 0 and 1, hit ring 0 and 1, triggered-frame FIFO 0 and 1
+   * - ``0x13``
+     - ``BIST_REFUSALS``
+     - read
+     - 0
+     - triggers, reads, fills and pedestal row packets refused because the BIST hold kept their unit in reset (Resets)
+
+Release 1.2 had no register at ``0x13`` (a read returned 0), and its
+``LINK_DISCARDS`` counted neither a frame whose last beat had gone to the
+encoders nor the requests waiting in the read-back queue, and it counted
+nothing at the start of the BIST hold.
 
 ``rx_reset`` and ``link_reset`` are soft resets (Resets). ``retrain`` and
 ``clear_counters`` act once when written with 1. A write to ``CONTROL`` writes
@@ -494,10 +513,19 @@ first.
 A read-back frame is sent at the next frame boundary ahead of any data frame.
 Read-back requests wait in a queue of four. A request that finds the queue
 full, or that arrives during a link reset, is dropped and counted in
-``LINK_DISCARDS``. A data frame is never interrupted.
+``LINK_DISCARDS``, and so is every request still waiting when a link reset
+acts or the BIST hold starts (Resets). A data frame is never interrupted.
 
 A frame at the hit limit is 2,058 bytes and its start beat, 344 beats or 6,880
 core cycles (57.3 us).
+
+A receiver aligns each lane on the comma of K28.5 and takes the alignment as
+valid after four K28.5 in a row on that lane. So after the link leaves any
+reset (``rst_n``, ``CONTROL.link_reset`` or the BIST hold) it sends at least
+four idle beats before the start beat of a frame. Beats keep their phase, and
+a read-back or data frame that waits starts no earlier than the fifth beat,
+80 core cycles after the first one. Release 1.2 could send a start beat as the
+first beat after a reset, with no K28.5 before it.
 
 Requests that meet
 ------------------
@@ -542,7 +570,15 @@ outcomes are correct.
    * - a read-back and a data frame at one frame boundary
      - The read-back frame goes first (Link frames).
    * - the memory test and functional traffic
-     - They never share a macro cycle. Traffic during the test is ignored or lost (Resets).
+     - They never share a macro cycle. The ADC bus is ignored during the test, and commands that meet the hold are refused and counted (Resets).
+   * - a packet and the BIST hold
+     - A trigger, read, fill or pedestal row packet either acts or is counted once in ``BIST_REFUSALS``. A read whose read-back reaches the link after the hold, while the link is still in reset, is counted in ``LINK_DISCARDS`` instead. Register writes act (Resets).
+   * - a link reset and the last beat of a frame
+     - The frame is counted in ``LINK_DISCARDS`` unless its last bit has left the lanes before they go low (Resets).
+   * - a link reset and queued read-backs
+     - Each request waiting in the read-back queue is counted once in ``LINK_DISCARDS``.
+   * - the start of the BIST hold and frames, read-backs or triggers on their way
+     - Frames and read-back requests are counted in ``LINK_DISCARDS`` as at a link reset. Queued triggers, a running fill and the frames in the hit ring are lost without a count (Resets).
    * - a soft reset and traffic
      - As in Resets.
 
@@ -568,15 +604,56 @@ asynchronous event can be one edge longer.
      - From the core edge after the write acts, the ADC bus is ignored and ``STATUS.rx_in_reset`` is 1. Words received and not yet processed are dropped. The row in progress is recorded with the bad-length flag and counted in ``BAD_ROWS``, and the open frame is closed short and counted in ``SHORT_FRAMES``. The command lane and the links work on.
      - The receiver captures again from the ADC cycle that starts at the second rising edge of ``adc_clk`` after the core edge that follows the one at which the clearing write acts, and opens a frame at the next frame marker. Rows that start before that marker are dropped and counted in ``EXTRA_ROWS``. ``STATUS.rx_in_reset`` reads 0 from the third core edge after the next rising edge of ``adc_clk``.
    * - ``CONTROL.link_reset``
-     - From the core edge after the write acts every lane is low, and ``lnk_clk`` runs on. Every frame in the triggered-frame FIFO, being copied or being sent is discarded and counted in ``LINK_DISCARDS``. A frame counts as sent once its last beat has gone to the encoders, 12 core cycles before that beat reaches the lanes, so a reset that acts after that and before the beat has left cuts the end of the frame without a count. Read requests are dropped and counted until the link leaves reset, and those already queued are dropped without a count. Triggers are queued as usual and wait.
-     - The link leaves reset 7 or 8 core edges after the clearing write acts. Beats keep their phase through the reset. The first beat after it is an idle beat or, when a read-back or a frame already waits, that frame's start beat. Running disparity restarts negative, and queued triggers are served.
+     - From the core edge after the write acts every lane is low, and ``lnk_clk`` runs on. Every frame in the triggered-frame FIFO, being copied or being sent is discarded and counted in ``LINK_DISCARDS``, and so is every request waiting in the read-back queue. A frame is being sent until the receiver has sampled its last bit, at the rising edge of ``lnk_clk`` 32 core cycles after the edge T at which its last beat goes to the encoders. A write that acts at T+30 or earlier therefore cuts the frame and counts it, and one that acts at T+31 or later finds it whole and does not count it. When the next frame has started at T+20, a write that acts from T+20 to T+30 cuts both frames and counts two. Read requests that arrive are dropped and counted until the link leaves reset. Triggers are queued as usual and wait. Release 1.2 counted a frame only until its last beat had gone to the encoders and dropped the queued requests without a count.
+     - The link leaves reset 7 or 8 core edges after the clearing write acts. Beats keep their phase through the reset, and a read-back or data frame that waits starts after at least four idle beats (Link frames). Running disparity restarts negative, and queued triggers are served. Release 1.2 could send that frame's start beat as the first beat.
    * - ``bist_en`` high
-     - Lanes 0 and 1 show done and fail and the other four are low (Memory BIST). The ADC bus is ignored. Register writes and reads act, but a read sends no read-back frame, and triggers, pedestal row packets and fills are lost. None of them is counted.
-     - The units leave reset at the fifth core edge after ``bist_en`` falls when the test has ended, and by the tenth when it was still running and must first finish its tail. The receiver and the lanes then start as after ``rst_n``, while ``lnk_clk`` has run throughout.
+     - Lanes 0 and 1 show done and fail and the other four are low (Memory BIST). The ADC bus is ignored, and register writes act. Triggers, reads, fills and pedestal row packets that meet the hold are refused and counted in ``BIST_REFUSALS`` (BIST hold and commands), where release 1.2 lost them without a count. At H every frame in the triggered-frame FIFO, being copied or being sent is discarded and counted in ``LINK_DISCARDS``, and so is every request waiting in the read-back queue. The lanes go low right after H, so a frame is counted unless H is T+32 or later, when the receiver has already sampled its last bit. Every trigger in the trigger queue, one being looked up among them, a fill in progress and the frames in the hit ring, whose index the hold clears, are lost without a count. Release 1.2 counted none of these frames and requests.
+     - The units leave reset at F+2 (BIST hold and commands). The receiver and the lanes then start as after ``rst_n``, while ``lnk_clk`` has run throughout.
 
 ``rst_n`` overrides the other resets, and a unit under several resets leaves
 reset after the last of them ends. In test mode every domain takes its reset
 from ``rst_n`` and the soft resets have no effect.
+
+BIST hold and commands
+~~~~~~~~~~~~~~~~~~~~~~
+
+The BIST hold starts at the core edge H, the third rising edge of ``core_clk``
+after ``bist_en`` rises. It ends at the edge F, the third after ``bist_en``
+falls when the test has ended, and at most the eighth when the test was still
+running and must first finish its tail. The functional units are held from H
+and leave reset at F+2, so an input that reaches a unit at any edge from H to
+F+2 would be lost. A trigger, read, fill or pedestal row packet whose input
+would be lost there is refused instead, and ``BIST_REFUSALS`` counts it once.
+In the table A is the edge at which a packet acts and W the edge at which the
+pedestal unit takes a word of a row packet (Packets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Refused when
+     - Counted at
+   * - trigger, fill
+     - A lies in H to F+2
+     - A
+   * - read
+     - A lies in H-1 to F+1, so its read-back reaches the link in H to F+2
+     - A+1
+   * - pedestal row packet
+     - W of one of its words lies in H to F+2, is H-1, or is H-2 when a pixel read of the same bank delayed the word's write by a cycle
+     - W, or H for a word taken before H
+
+A read that acts at F+2 or later while the link is still in reset
+(``STATUS.link_in_reset``) is dropped and counted in ``LINK_DISCARDS``, as in
+release 1.2. A refused row packet is ignored to its end (Packets). The
+command lane gives every word its row and position, so a row packet whose
+words all fall outside these edges is written whole, even when its opcode
+arrived during the hold. Every trigger, fill and pedestal row packet therefore
+acts or is counted once. Every read gives either a read-back frame or one
+count. A read that acts from H-1 until the link has left reset is counted in
+``BIST_REFUSALS`` or ``LINK_DISCARDS`` as above, and an earlier one whose read-back still waits in
+the queue at H, or is the frame being sent, is counted in ``LINK_DISCARDS`` at
+H (Resets).
 
 Memory BIST
 -----------
@@ -588,9 +665,18 @@ and all-one words, followed by a read of port B of the two-port macros. It
 then leaves one idle cycle, lowers the BIST enables and leaves another. The test
 takes about 5,700 core cycles. While ``bist_en`` is high, ``lnk_data[0]`` is
 done and ``lnk_data[1]`` is fail. The test leaves every word of every macro at
-0, so every pedestal is 0 after a complete test and unknown after a stopped
-one, and the table must be loaded again. The result stays in ``STATUS`` and
-``BIST_FAIL`` until ``rst_n``. If ``bist_en`` falls before the end, the test
-stops with the same guard cycles and ``bist_done`` stays 0. The test runs once
-after each ``rst_n``: raising ``bist_en`` again only holds the units in reset
-and shows the kept result.
+0, so every pedestal is 0 after a whole test and the table must be loaded
+again. The result stays in ``STATUS`` and ``BIST_FAIL`` until ``rst_n``. A test
+that runs to its end uses up the run of that ``rst_n``, so raising ``bist_en``
+again only holds the units in reset and shows the kept result.
+
+A test is stopped when ``bist_en`` falls before the controller has finished
+the port B read of the last word. It stops with the same guard cycles as a
+whole test and returns to idle without using up the run. ``bist_done`` stays
+0, and ``BIST_FAIL`` keeps the faults found before the stop. The macros keep their
+contents when the test stopped before the controller raised the BIST enables,
+at the fifth core edge after H, and are unknown otherwise, so the pedestal
+table must then be loaded again. The next time ``bist_en`` is high a whole
+test starts from the beginning and clears ``BIST_FAIL``, and with it
+``STATUS.bist_fail``, as it starts. Release 1.2 used up the run with a stopped
+test as well, so ``bist_en`` could start another test only after ``rst_n``.

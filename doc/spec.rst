@@ -272,16 +272,19 @@ edge, while the units that use them are still held.
      - the frame numbering, every unit behind the receiver, registers and counters
      - one core cycle
    * - ``CONTROL.link_reset``
-     - the FIFO pointers, descriptor queue and copy of ``dhp_frame``, and the framer, read-back queue, running disparity and serializers of ``dhp_link``
+     - the FIFO pointers, descriptor queue and copy of ``dhp_frame``, and the framer, read-back queue, idle-beat count, running disparity and serializers of ``dhp_link``, after counting in ``LINK_DISCARDS`` every frame and read-back request that it stops
      - the trigger queue and trigger numbering, the hit ring and its index, the link clock and beat counter, the units before the frame manager, registers and counters
      - two core cycles
    * - BIST hold
-     - everything on ``rst_func_n``, ``adc_rst_n`` and ``rst_link_n``, among it the ring index, the trigger queue, the frame and trigger numbering, a fill or upload in progress and ``LAST_MEDIAN``
-     - registers and counters, the command lane and its training, the BIST controller and result, the link clock
+     - everything on ``rst_func_n``, ``adc_rst_n`` and ``rst_link_n``, among it the ring index, the trigger queue, the FIFO pointers, descriptor queue and copy, the read-back queue, the frame and trigger numbering, a fill in progress, a word in the upload buffer and ``LAST_MEDIAN``, after counting in ``LINK_DISCARDS`` every frame and read-back request that it stops (BIST hold)
+     - registers and counters (``BIST_REFUSALS`` among them), the command lane and its training, the BIST controller and its result until the next test starts, the link clock
      - four core cycles, set by the controller
 
-What the pins show during each reset, and when they take the first transfer
-after it, is in the interface document (Waikato-DHP interface, Resets).
+In release 1.2 a link reset counted a frame only until its last beat had gone
+to the encoders and counted no queued read-back, the BIST hold counted
+nothing that it cleared, and only ``rst_n`` cleared the BIST result. What the
+pins show during each reset, and when they take the first transfer after it,
+is in the interface document (Waikato-DHP interface, Resets).
 
 Chip reset
 ~~~~~~~~~~
@@ -357,17 +360,55 @@ every cycle in which it is 1, ``dhp_frame`` clears the pointers of the
 triggered-frame FIFO, the descriptor queue and the copy in progress, and the
 copy engine returns to idle with the trigger that it was looking up still
 queued. ``dhp_link`` stops its framer, clears the read-back queue and resets
-the running disparity of every lane. In the first such cycle
-``discard_count`` and ``frame_cut`` count the frames lost (Counter pulses).
-At the next edge ``hold_q`` rises and resets the serializers at once.
+the running disparity of every lane. We call L the edge at which the bit
+rises. At L+1 ``hold_q`` rises and resets the serializers at once.
+
+In the first cycle of the reset (the cycle after L) ``dhp_frame`` gives
+``discard_count`` and ``dhp_link`` gives ``frame_cut``, which count what the
+reset stops (Counter pulses). ``frame_cut`` is the sum ``in_frame_q +
+(last_beat_q || last_beat_out_q) + rb_count_q``. ``in_frame_q`` covers a frame
+up to the handoff T (end of phase 7) at which its last beat goes to the
+encoders. ``last_beat_q`` is set at T and cleared at the next handoff (T+20),
+and ``last_beat_out_q`` copies it at every end of phase 18 (T+11 and T+31), so
+the middle term stays high in the cycles after T up to T+30. The beat's
+symbols load into the serializers at T+12 and their last bit is sampled one
+symbol later, so the frame is counted when, and only when, ``hold_q`` clears
+the lanes before that sample (Waikato-DHP interface, Resets).
+
+The two frame terms are added because the next frame, data or read-back, can
+start at T+20 while the tail of the last one is still on its way to the
+lanes. A reset from T+20 to T+30 then cuts both, and ``in_frame_q`` and
+``last_beat_out_q`` count one each. For a single frame the two terms are
+never both 1, since ``in_frame_q`` falls at the T at which ``last_beat_q``
+rises.
+
+``rb_count_q`` adds every request still in the read-back queue, pushed at L or
+earlier and not popped. A request popped at L has started its frame and
+counts as that frame, and one whose ``rb_valid`` is high in the cycle after L
+is dropped with ``rb_drop`` as before. Both units form the same counts in the
+cycle before the BIST hold starts (BIST hold). Release 1.2 counted
+``in_frame_q`` alone, so a frame reset in the 31 cycles after its last
+handoff, and the queued requests, were lost without a count.
 
 When the bit falls, ``hold_q`` falls at the next edge, the serializers leave
 reset at the second rising edge of ``clk_link`` after that, and the release
 comes back through ``u_ready_sync``. ``halt`` falls 7 or 8 core edges after
 the bit. The divider and the beat counter are not reset, so beats keep their
-phase through the reset. At the first beat boundary without ``halt`` the
-link starts whatever waits, a read-back frame first, and otherwise sends an
-idle beat.
+phase through the reset.
+
+A receiver takes its lane alignment after four K28.5 in a row, so the link
+sends at least four idle beats before its first frame. ``idle_beats_q`` (3 bits) is
+cleared while ``halt`` is high and counts the handoffs at which ``halt`` is
+low, stopping at 4. ``start_readback`` and ``desc_ready`` also need
+``frame_allowed``, which is ``idle_beats_q[2]``. The beats handed at the first
+four handoffs after ``halt`` falls are therefore idle beats, and the earliest
+start beat is handed at the fifth, a read-back frame first. ``rst_n``,
+``CONTROL.link_reset`` and the BIST hold all end through ``halt``, so the rule
+holds after each of them. ``STATUS.link_in_reset`` still falls with ``halt``,
+and read requests from then on are queued and wait. A beat handed while
+``halt`` was still high but encoded after it fell can put a fifth idle beat on
+the lanes, which the rule allows. Release 1.2 started whatever waited at the
+first beat boundary without ``halt``.
 
 The bit must stay at 1 for two core cycles. With one, ``halt`` would drop for
 one cycle before the reset of the serializers had come back through
@@ -376,13 +417,77 @@ one cycle before the reset of the serializers had come back through
 BIST hold
 ~~~~~~~~~
 
-``bist_en`` crosses ``u_bist_sync``, and ``bist_hold`` rises at the next core
-edge. It stays high while ``bist_en`` is high and until the controller has
-finished the tail of its test. The functional units leave reset at the second
-core edge after ``bist_hold`` falls, the ADC side at the second rising edge of
-``adc_clk``, and the serializers as after a link reset. A ``bist_en`` pulse
-that the synchronizer catches for one cycle holds the units for four core
-cycles and ends the one test run that each ``rst_n`` allows.
+``bist_en`` crosses ``u_bist_sync`` into ``bist_req``, and ``bist_hold``
+rises at the next core edge. Its next-state term ``hold_next`` is high while
+``bist_req`` is high or the controller is in a state other than ``IDLE`` and
+``FINISHED``, so the hold lasts until the controller has finished the tail of
+its test. The functional units leave reset at the second core edge after
+``bist_hold`` falls, the ADC side at the second rising edge of ``adc_clk``,
+and the serializers as after a link reset.
+
+Only a whole test uses up the run of an ``rst_n``. ``done_run`` is set by the
+port B read of the last word with ``bist_req`` high, and only then does
+``TAIL_GUARD`` go to ``FINISHED``, where the controller sets ``bist_done`` and
+stays until ``rst_n``. A test stopped earlier goes back to ``IDLE``, from
+``HOLD`` if ``bist_req`` falls there and otherwise from ``TAIL_GUARD`` after
+its guard cycles. ``bist_hold`` itself is unchanged, so a stopped test holds the units
+for the same hold and guard cycles as in release 1.2. The compare pipeline
+drains in the tail, and ``bist_fail_map`` keeps the faults found before the
+stop. When ``IDLE`` sees ``bist_req`` high it clears ``bist_fail_map`` and
+``wait_count`` as it enters ``HOLD``. The second clear is needed because a test
+stopped in ``HOLD`` or ``GAP`` leaves ``wait_count`` non-zero, and the next
+test would then leave ``HOLD`` early and raise ``BIST_EN`` sooner than a first
+test does. A ``bist_en`` pulse that the synchronizer catches for one cycle
+holds the units for four core cycles and leaves the controller in ``IDLE``.
+Release 1.2 sent every stopped test to ``FINISHED``, so such a pulse ended the
+one test run that each ``rst_n`` allowed.
+
+A trigger, fill, read-back or pedestal word is taken by its unit at the edge
+R that ends its pulse (``trig_valid``, ``ped_fill_start``, ``rb_valid`` or
+``ped_wr_valid``). With H the edge at which ``bist_hold`` rises and F the edge
+at which it falls, the units on ``rst_func_n`` are reset from just after H and
+``u_rst_func`` releases them at F+2. A pulse whose R lies from H to F+2 is
+therefore lost, at H because the input is cleared right after it is taken.
+``units_held`` in ``dhp_mbist`` marks these cycles, so one window serves
+all four commands. In the cycle before R it is ``hold_next || bist_hold ||
+hold_delayed[0] || hold_delayed[1]``, that is ``bist_hold`` after R, R-1, R-2
+and R-3, where ``hold_delayed`` holds ``bist_hold`` one and two cycles back.
+``dhp_core`` forms the counter pulse ``bist_refusal`` for ``BIST_REFUSALS`` as
+``units_held && (trig_valid || ped_fill_start || rb_valid || ped_wr_valid) ||
+upload_lost``. Packets act one at a time, so at most one of these is high in a
+cycle (assertion ``one_refusal``) and one increment is enough.
+
+A pedestal word can also meet the hold in the one-word upload buffer of
+``dhp_ped``. A word taken at H-1, or at H-2 when a pixel read of its bank made
+it wait a cycle, is written to the wrapper's enable register at H and cleared
+right after. ``dhp_ped`` brings out ``upload_pending`` for this, and
+``upload_lost`` (``upload_pending && hold_starting``, where ``hold_starting``
+is ``hold_next && !bist_hold``) counts such a word at H. An upload
+waits at most one cycle, because a row packet is refused while a fill is busy
+and a fill cannot start inside a row packet. ``dhp_cmd`` forms ``row_refused``
+as ``ped_wr_valid && units_held || upload_lost`` and goes to ``STATE_DISCARD``
+at the edge at which the refusal is counted. The rest of the packet is then
+ignored as after a packet error, without a ``cmd_error`` pulse. Words come
+eight symbols apart, so a refusal never meets a decoded symbol (assertion
+``refusal_between_symbols``). Register writes are not held and act as before.
+The windows in packet terms are in the interface document (Waikato-DHP
+interface, Resets). Release 1.2 had neither ``units_held`` nor
+``bist_refusal``, and these commands were lost without a count.
+
+The hold also stops the frame manager and the link, and counts what they lose
+as a link reset does. In the cycle before H, in which ``hold_starting`` is
+high, ``dhp_frame`` gives ``discard_count`` (``dq_count + copy_active``) and
+``dhp_link`` gives ``frame_cut`` as in the first cycle of a link reset (Link
+reset), and the sum reaches ``LINK_DISCARDS`` at H. ``rst_func_n`` sets
+``hold_q`` right after H and the lanes go low at once, so the hold cuts and
+counts a frame exactly as a link reset with L at H-1 would. A read whose
+read-back reaches ``dhp_link`` at H is refused, and when the queue is full or
+the link is halted the ``rb_drop`` flop takes it at H as well. The hold clears
+that flop right after H, before ``dhp_regs`` samples it at H+1, so the read is
+counted once. What the hold still clears without a count is every trigger in
+the trigger queue, the one being looked up among them, a fill in progress,
+and the ring index, so the frames in the hit ring can no longer be found.
+Release 1.2 counted nothing at the start of the hold.
 
 Overlapping resets
 ~~~~~~~~~~~~~~~~~~
@@ -392,9 +497,12 @@ BIST state, and if ``bist_en`` is still high when the core domain is released
 the test runs again. A write that sets both soft-reset bits starts both
 sequences, which run independently and end on their own schedules. A unit
 under a soft reset and the BIST hold at once leaves reset only when both have
-ended. The receiver comes out of the BIST hold in ``WAKE``, goes straight
-through ``FLUSH`` and ``HOLD`` if its bit is still set, and waits there for
-the bit. The link keeps ``hold_q`` while either is high. Test mode masks both
+ended. When the first cycle of a link reset is also the cycle before H, the
+link side is counted once, and a link reset that rises during the hold counts
+nothing, since the hold has already counted and cleared that side. The
+receiver comes out of the BIST hold in ``WAKE``, goes straight through
+``FLUSH`` and ``HOLD`` if its bit is still set, and waits there for the
+bit. The link keeps ``hold_q`` while either is high. Test mode masks both
 soft resets and the BIST hold.
 
 Unit boundaries
@@ -592,7 +700,8 @@ A descriptor is offered only once all its words are in the FIFO.
 ``link_reset`` (level, from ``dhp_regs``, already masked in test mode) acts on
 both units in the same cycle (Resets, Link reset). ``discard_count`` (3) gives
 the number of descriptors queued and copies running in the cycle that
-``link_reset`` rises.
+``link_reset`` rises and in the cycle before ``bist_hold`` rises
+(``hold_starting``).
 
 Command lane to other units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -627,6 +736,21 @@ Command lane to other units
    * - ``retrain``
      - 1
      - pulse from ``dhp_regs``
+   * - ``units_held``
+     - 1
+     - from ``dhp_mbist``, high in the cycle before an edge at which the BIST hold keeps the units in reset (BIST hold)
+   * - ``hold_starting``
+     - 1
+     - pulse from ``dhp_mbist`` to ``dhp_core``, ``dhp_frame`` and ``dhp_link``, the cycle before ``bist_hold`` rises
+   * - ``upload_pending``
+     - 1
+     - from ``dhp_ped``, a pedestal word waits in the upload buffer
+   * - ``upload_lost``
+     - 1
+     - pulse from ``dhp_core``, the waiting word meets the start of the BIST hold
+   * - ``bist_refusal``
+     - 1
+     - counter pulse from ``dhp_core`` to ``dhp_regs``, a command refused under the BIST hold
 
 Counter pulses
 ~~~~~~~~~~~~~~
@@ -634,8 +758,16 @@ Counter pulses
 ``dhp_rx`` gives ``frame_opened``, ``bad_row``, ``extra_row`` and
 ``short_frame``. ``dhp_frame`` gives ``trigger_accepted``, ``trigger_miss``,
 ``trigger_overrun`` and ``discard_count``. ``dhp_rx`` also gives ``in_frame``
-and ``rx_in_reset``. ``dhp_link`` gives ``link_in_reset`` and ``frame_cut``,
-which marks a frame being sent in the cycle that ``link_reset`` rises.
+and ``rx_in_reset``. ``dhp_link`` gives ``link_in_reset`` and ``frame_cut``
+(3 bits), the frames and the queued read-back requests that a link reset or
+the start of the BIST hold stops (Link reset). ``discard_count`` is at most 5,
+four descriptors and one copy, and ``frame_cut`` at most 6 (1 + 1 + 4).
+``dhp_core`` adds them into ``discard_total``, the ``discard_count`` input of
+``dhp_regs``, which is 4 bits wide (at most 11). With ``rb_drop``,
+``LINK_DISCARDS`` can therefore add twelve in one cycle. ``dhp_core`` also
+gives ``bist_refusal`` (BIST hold). In release 1.2 ``frame_cut`` was one bit
+that marked a frame being sent, the sum was 3 bits, and there was no
+``bist_refusal``.
 
 Memory wrappers
 ~~~~~~~~~~~~~~~
@@ -703,10 +835,10 @@ meet).
      - A push and a pop in one cycle leave the count. A push that finds four entries is an overrun, even in a cycle with a pop. The copy engine pops a trigger only when its lookup ends without a frame start event in the meantime, and never while ``link_reset`` is 1.
    * - descriptor queue
      - copy engine (push), link (pop)
-     - A descriptor is pushed for a miss at once and for a copy when its last word is written, and the link pops one at a beat boundary.
+     - A descriptor is pushed for a miss at once and for a copy when its last word is written, and the link pops one at a beat boundary. A link reset and the start of the BIST hold count the descriptors in it and the copy in progress. Release 1.2 counted them only at a link reset.
    * - read-back queue
      - registers (push), link (pop)
-     - A push that finds four entries, or comes while the link is halted, is dropped with ``rb_drop``. The link pops at a frame boundary ahead of any descriptor. ``halt`` empties the queue without a count.
+     - A push that finds four entries, or comes while the link is halted, is dropped with ``rb_drop``. The link pops at a frame boundary ahead of any descriptor, from the fifth beat after ``halt`` falls. ``halt`` empties the queue. A link reset and the start of the BIST hold count the requests in it (Link reset, BIST hold). Release 1.2 counted them in neither case.
    * - every macro
      - BIST controller, functional units
      - The functional units are held from the cycle in which ``bist_hold`` rises, which clears the wrappers' enable registers. The controller's registered ``BIST_EN`` reaches the macros six cycles later, and it leaves at least one cycle with ``MEN`` low on each side of every change. The units leave reset only after ``BIST_EN`` has fallen.

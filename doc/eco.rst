@@ -1,0 +1,200 @@
+Waikato-DHP release 1.3 ECO plan
+================================
+
+Release 1.3 changes four reset behaviours of release 1.2 (Waikato-DHP
+specification, Resets; Waikato-DHP interface, Resets and Memory BIST) as a
+functional ECO on release 1.2's routed database. The committed RTL, flow and
+locked bench stay release 1.2's, so ``make`` still rebuilds release 1.2. The
+RTL and test changes are patches in ``eco/`` that ``make`` applies to a copy in
+``build/eco/src``, and the gate-level change is a scripted stage on
+``build/dhp/final.odb`` with its own sign-off configuration,
+``signoff/dhp_eco.toml``.
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - Logic that changes
+     - Registers
+   * - commands under the BIST hold
+     - ``dhp_mbist`` gives ``units_held`` and ``hold_starting``, ``dhp_core``
+       forms ``bist_refusal`` and ``upload_lost``, ``dhp_cmd`` sends a refused
+       row packet to its discard state, ``dhp_regs`` counts ``BIST_REFUSALS``
+       and reads it beside the read multiplexer
+     - new ``hold_delayed[1:0]``, ``bist_refusals[15:0]``; changed
+       ``u_cmd.state_q``, ``u_regs.rb_data``
+   * - link reset at a frame's end
+     - ``dhp_link`` marks a frame's last beat until its last bit has left the
+       lanes and counts it with the queued read-backs, at a link reset and
+       when the BIST hold starts; ``dhp_frame`` counts its queue when the hold
+       starts too
+     - new ``last_beat_q``, ``last_beat_out_q``; changed
+       ``u_regs.link_discards``
+   * - first beats after a reset
+     - ``dhp_link`` counts four idle beats after ``halt`` falls before a frame
+       may start
+     - new ``idle_beats_q[2:0]``; changed ``word_q``, ``stage_q``,
+       ``byte_left_q``, ``fetch_left_q``, ``in_frame_q``, the read-back queue
+       pointers, the CRC and the lanes' byte registers of ``dhp_link``, and
+       the descriptor queue pointers of ``dhp_frame``
+   * - a short ``bist_en`` pulse
+     - ``dhp_mbist`` returns to ``IDLE`` after a stopped test and clears
+       ``wait_count`` and ``bist_fail_map`` as a test starts
+     - changed ``u_mbist.state``, ``wait_count``, ``bist_fail_map``
+
+The patch is written for a small gate-level change. ``BIST_REFUSALS`` is a
+register of its own, since a tenth element of the counter array would have
+renamed every existing counter bit. It is read beside the read multiplexer,
+which then stays as it is. The refusal of a row packet overrides only
+``state_q``, after the command lane's case statement, so that the other
+registers of ``dhp_cmd`` keep their next-state functions.
+
+Deriving the gate-level change
+------------------------------
+
+``make eco-synth`` synthesizes the patched RTL three times in the flow's way:
+with clock gates, which gives ``build/eco/synth.v`` for sign-off's ``equiv``,
+and without clock gates, for both the patched and release 1.2's RTL, so that
+every register's enable stays inside its next-state cone. Register names are
+the same in all of them and in the database.
+
+``eco/transplant.py`` then works on release 1.2's final database:
+
+1. It finds the registers whose next-state function changed by simulating
+   both ungated netlists on the same 65,536 random patterns, with every
+   register output, macro output and pad input a named random source. New
+   registers are those that release 1.2 lacks.
+2. For each changed register it takes the cheapest of three corrections. A
+   clock gate whose registers all reach their new next state from their old
+   D pins under the patched netlist's own enable gets that enable on all its
+   copies. Otherwise one cell in front of the D pin (an OR, an AND or a hold
+   on a condition) with the cone of its other input replaces the old
+   function, when such a condition exists among the nets of the patched cone
+   or as an OR or AND of two of its registers. Otherwise the whole cone of the
+   patched netlist is copied in, cell for cell.
+3. Every net of a copied cone whose function a net of the start database
+   already computes is taken from there. Nets of rare or constant value,
+   buffers, delay cells, clock nets and kept nets are never tapped.
+4. Cells that fed the old D pins or old gate enables and now drive nothing
+   are removed, back through their inputs.
+5. The database's next state of every register, with clock gates read as
+   enables and scan off, is compared with the patched netlist's on the same
+   patterns, and the stage stops on any difference. Sign-off's ``equiv``
+   proves the result against ``build/eco/synth.v``.
+
+Random patterns find a change that shows in at least a few of the 65,536
+patterns. A change that shows only in rarer states would be missed here and
+would fail ``equiv``.
+
+Placement, clock and scan
+-------------------------
+
+Each new cell is seeded at the mean place of the cells that drive its inputs
+and take its output, and ``eco/place.tcl`` legalizes the new cells with every
+start cell locked, with one free site on each side. Fill cells are removed
+first and put back at the end, and no start cell moves.
+
+New registers go on the core clock tree as the tree's own leaves do. A
+register joins an ungated leaf (``clock_leaf_*``) with fewer than eight sinks
+whose buffer is within 150 um. Where none is, the transplant adds a leaf in
+the tree's own form, an ``sg13g2_buf_1`` stage and an ``sg13g2_buf_8`` leaf
+beside the nearest cluster buffer that has room. The own clock-skew check then
+holds the core tree to 0.5 ns with the new leaves.
+
+Each new register takes the asynchronous reset net of its nearest register on
+the same reset and goes into a scan chain in front of its nearest core scan
+flop, taking that flop's scan input and test enable. ``build/eco/scan_chains.json``
+records the new chain order and lengths, and the scan checks flush every
+chain with the new flops.
+
+Routing and repair
+------------------
+
+Only changed nets are routed again. ``eco/clearance.py`` also takes the wires
+off every kept net that runs over a new cell on Metal1, Via1 or Metal2, so
+that the new pins can be reached. ``eco/route.tcl`` global-routes every net,
+keeps the guides of the changed nets only, and runs the detailed router,
+which keeps the wires of every other net. ``eco/repair.tcl`` then repairs
+slew, capacitance, hold and setup in shift mode and in func mode at the slow,
+typical and fast corners, with every start cell set do-not-touch, so repair
+can only size new cells and add buffers. A second route takes the repair's
+changes, with antenna repair on the rerouted nets, and the flow's own final
+stage and GDS script finish the database.
+
+Sign-off
+--------
+
+``make eco-signoff`` runs the sign-off command with ``signoff/dhp_eco.toml``
+and every own check on ``build/eco``. The configuration has release 1.2's
+limits, modes, corners and crossings, the patched RTL and bench through
+``build/eco/design.json``, and a ``[frozen]`` table on release 1.2's final
+database that keeps placement, the clock tree, ports, pins, pin order and
+outline. ``signoff/dhp_eco_frozen.toml`` lists the cells that the ECO removes
+and adds to the clock tree, written by the transplant and compared with its
+new output before every sign-off run.
+
+Tests
+-----
+
+Every behaviour has new cases in the top-level bench and in the unit bench of
+the unit it touches. The locked bench has twelve runs already, so the cases go
+into the runs whose subject they share, after their existing steps. They are
+``eco/bench.patch`` and ``eco/unit.patch``, and each failed on release 1.2's
+RTL before the RTL patch was applied (``runs/r15-release-1-3.rst`` gives the
+lines).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - Top-level bench (run)
+     - Unit benches
+   * - commands under the BIST hold
+     - triggers, fills and reads swept edge by edge across the start and the
+       end of a hold, short row packets with their first word on each edge
+       of either end, a row packet refused at word 20 and one whose opcode
+       came during a hold, a frame through every row written, and the
+       counter kept by soft resets and cleared by ``clear_counters`` and
+       ``rst_n`` (``bist``); the register's address and clear (``registers``)
+     - ``dhp_chip_tb`` (each command at each edge from H-4 to H+8),
+       ``dhp_cmd_tb``, ``dhp_regs_tb``
+   * - link reset at a frame's end
+     - link resets at every offset from 46 cycles before to the edge at which
+       a frame's last beat has left the lanes, with 0 to 4 read-backs queued,
+       over ten passes that move the beat phase (``linkreset``)
+     - ``dhp_link_tb`` (resets from T to T+40, with queued read-backs)
+   * - first beats after a reset
+     - a watch in the link monitor of every run that wants K28.5 and four
+       idle beats after each reset, with a frame waiting at the end of a link
+       reset (``resets``) and of a hold (``bist``)
+     - ``dhp_link_tb``
+   * - a short ``bist_en`` pulse
+     - pulses of one and two cycles, a test stopped in the march and
+       ``rst_n`` during a request, each followed by a whole test that must
+       report done and pass (``bist``)
+     - ``dhp_mbist_tb``, ``dhp_chip_tb``
+
+CI runs the patched copy's model tests, unit benches and the bench, coverage
+and mutants of ``signoff/dhp_eco.toml`` (``make eco-model-test eco-unit
+eco-bench``).
+
+Estimate
+--------
+
+A trial of the stages on release 1.2's database gave the figures below. The
+release run's figures are in its run record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - registers changed, new
+     - 183, 23
+   * - cells added, removed
+     - about 700, about 180
+   * - nets routed again
+     - about 1,200 before repair
