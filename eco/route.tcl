@@ -66,7 +66,7 @@ close $listing
 # Routing
 # Fill goes in before detailed routing, as in the flow. The router cannot move
 # a kept net's wires, so where a changed net still meets one after routing,
-# both lose their wires and are routed again, at most three times. Antenna
+# both lose their wires and are routed again, at most four times. Antenna
 # violations then get diodes and another route of their nets alone.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 proc route_nets {names label} {
@@ -88,7 +88,7 @@ proc route_nets {names label} {
   filler_placement $fill_cells
   global_connect
   check_placement
-  detailed_route -output_drc $report_dir/${name}_drc_$label.rpt -verbose 1
+  detailed_route -output_drc $report_dir/${name}_drc_$label.rpt -verbose 1 -droute_end_iter $::route_iterations
 }
 
 proc violating_nets {report} {
@@ -108,6 +108,10 @@ proc violating_nets {report} {
   return $names
 }
 
+# Violations against kept wires stay however long the router searches (about
+# 230 of them after nine iterations in the first trial), so each round stops
+# after twelve and the next one takes the kept nets along.
+set route_iterations 12
 set names {}
 foreach net $changed {
   dict set names [$net getName] 1
@@ -115,9 +119,13 @@ foreach net $changed {
 route_nets $names 0
 set round 0
 set report $report_dir/${name}_drc_0.rpt
-while {[file size $report] > 0 && $round < 3} {
+while {[file exists $report] && [file size $report] > 0 && $round < 4} {
   incr round
   set names [violating_nets $report]
+  if {[dict size $names] == 0} {
+    puts "eco route: the violations of $report name no net"
+    break
+  }
   puts "eco route: round $round, [dict size $names] nets of the remaining violations routed again"
   route_nets $names $round
   set report $report_dir/${name}_drc_$round.rpt
