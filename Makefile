@@ -369,9 +369,9 @@ $(ECO)/%.json: $(ECO)/%.v
 	  > $(ECO)/logs/$*_json.log 2>&1 || { tail -20 $(ECO)/logs/$*_json.log; exit 1; }
 
 # ECO stages on release 1.2's final database
-# transplant, placement of the new cells, a first route of the changed nets,
-# repair in shift and then func (which bist shares) at every corner, the last
-# route, and the flow's own final stage and GDS on the result.
+# transplant, placement of the new cells, a first route, repair in shift and
+# then func (which bist shares) at every corner, the last route, and the
+# flow's own final stage and GDS on the result.
 .PHONY: eco eco-signoff eco-own-checks eco-bench eco-unit eco-model-test
 eco: $(ECO)/final.gds
 
@@ -395,16 +395,8 @@ $(ECO)/1_netlist.odb: $(BUILD)/final.odb $(ECO)/plain_old.json $(ECO)/plain_new.
 $(ECO)/2_place.odb: $(ECO)/1_netlist.odb eco/place.tcl
 	$(call eco_stage,eco/place.tcl,2_place)
 
-# Kept nets whose wires run over a new cell on its pin layers are routed again
-# too, or the router cannot reach the new pins.
-$(ECO)/2_clear.odb: $(ECO)/2_place.odb eco/clearance.py
-	@start=$$(date +%s); \
-	$(PIN) openroad -no_init -python -exit eco/clearance.py $(BUILD)/final.odb $< $@ \
-	  > $(ECO)/logs/2_clear.log 2>&1 || { tail -20 $(ECO)/logs/2_clear.log; exit 1; }; \
-	echo "2_clear: $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/logs/times.txt
-
-$(ECO)/3_route.odb: $(ECO)/2_clear.odb eco/route.tcl
-	$(call eco_stage,eco/route.tcl,3_route,ECO_INPUT=2_clear ECO_OUTPUT=3_route ECO_REFERENCE=$(BUILD)/final.odb)
+$(ECO)/3_route.odb: $(ECO)/2_place.odb eco/route.tcl
+	$(call eco_stage,eco/route.tcl,3_route,ECO_INPUT=2_place ECO_OUTPUT=3_route ECO_REFERENCE=$(BUILD)/final.odb)
 
 $(ECO)/4_shift.odb: $(ECO)/3_route.odb eco/repair.tcl $(ECO_DEPS) constraints/shift.sdc
 	$(call eco_stage,eco/repair.tcl,4_shift,FLOW_CORNERS='slow typ fast' ECO_MODE=shift ECO_INPUT=3_route ECO_OUTPUT=4_shift)
@@ -412,14 +404,8 @@ $(ECO)/4_shift.odb: $(ECO)/3_route.odb eco/repair.tcl $(ECO_DEPS) constraints/sh
 $(ECO)/5_func.odb: $(ECO)/4_shift.odb eco/repair.tcl $(ECO_DEPS) constraints/func.sdc
 	$(call eco_stage,eco/repair.tcl,5_func,FLOW_CORNERS='slow typ fast' ECO_MODE=func ECO_INPUT=4_shift ECO_OUTPUT=5_func)
 
-$(ECO)/5_clear.odb: $(ECO)/5_func.odb eco/clearance.py
-	@start=$$(date +%s); \
-	$(PIN) openroad -no_init -python -exit eco/clearance.py $(ECO)/3_route.odb $< $@ \
-	  > $(ECO)/logs/5_clear.log 2>&1 || { tail -20 $(ECO)/logs/5_clear.log; exit 1; }; \
-	echo "5_clear: $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/logs/times.txt
-
-$(ECO)/9_eco.odb: $(ECO)/5_clear.odb eco/route.tcl
-	$(call eco_stage,eco/route.tcl,9_eco,ECO_INPUT=5_clear ECO_OUTPUT=9_eco ECO_REFERENCE=$(ECO)/3_route.odb)
+$(ECO)/9_eco.odb: $(ECO)/5_func.odb eco/route.tcl
+	$(call eco_stage,eco/route.tcl,9_eco,ECO_INPUT=5_func ECO_OUTPUT=9_eco ECO_REFERENCE=$(ECO)/3_route.odb)
 
 $(ECO)/final.odb: $(ECO)/9_eco.odb flow/final.tcl flow/notch_fill.tcl
 	$(call eco_stage,flow/final.tcl,9_final)
@@ -516,6 +502,19 @@ eco-check-port-trace: $(ECO)/final.odb $(ECO)/design.json
 	  --predicted $(ECO_PREDICTED)
 	python3 signoff/checks/port_trace.py --compare build/own/port_trace/eco_rtl build/own/port_trace/eco_final \
 	  --cpus $(FLOW_CPUS)
+
+# Hand-off views, routed SDF runs and the power report of the ECO's build, by
+# the release 1.2 targets on build/eco; the ECO's stages are not remade there.
+.PHONY: eco-views eco-check-sdf eco-power-report
+ECO_AS_BUILD := BUILD=$(ECO) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) -o $(ECO)/final.odb -o $(ECO)/final.gds
+eco-views:
+	$(MAKE) --no-print-directory views $(ECO_AS_BUILD)
+
+eco-check-sdf:
+	$(MAKE) --no-print-directory -j 4 check-sdf $(ECO_AS_BUILD)
+
+eco-power-report:
+	$(MAKE) --no-print-directory power-report $(ECO_AS_BUILD)
 
 # The ECO's new bench cases in CI, on the patched RTL
 eco-bench: $(ECO)/design.json

@@ -469,10 +469,10 @@ twelve cases below, two of which the RTL already handled.
    * - A kept net whose wires the clearance removes has no guides and
        could stay open, and a clock net could be removed.
      - low
-     - Such a net has no wires left, so the route stage counts it as
-       changed and routes it with guides. Clock nets are left out of the
-       clearance. Where the router still meets a kept wire, both nets are
-       routed again, for up to three rounds.
+     - The clearance is gone. Routing the changed nets alone left shorts
+       against the row buffer's supply pins in the first ECO run, so every
+       signal and clock net is now routed again on fresh global routes, and
+       no kept wire remains over a new cell.
      - sign-off's LVS and DRC in the ECO sign-off
    * - The frozen check's list of clock tree cells removed and added is
        written by the transplant that it checks, so a new register put on

@@ -113,16 +113,17 @@ chain with the new flops.
 Routing and repair
 ------------------
 
-Only changed nets are routed again. ``eco/clearance.py`` also takes the wires
-off every kept net that runs over a new cell on Metal1, Via1 or Metal2, so
-that the new pins can be reached. ``eco/route.tcl`` global-routes every net,
-keeps the guides of the changed nets only, and runs the detailed router,
-which keeps the wires of every other net. ``eco/repair.tcl`` then repairs
-slew, capacitance, hold and setup in shift mode and in func mode at the slow,
-typical and fast corners, with every start cell set do-not-touch, so repair
-can only size new cells and add buffers. A second route takes the repair's
-changes, with antenna repair on the rerouted nets, and the flow's own final
-stage and GDS script finish the database.
+Every signal and clock net is routed again on fresh global routes, as the
+flow's own last ECO round does, so the frozen figure ``nets_rerouted`` counts
+them all. A route of the changed nets alone, with the wiring of every other
+net kept, was tried first: after twelve router iterations about 220 shorts
+remained, most of them new wires against the row buffer's Metal4 supply pins,
+and the router did not clear them (run record r15). ``eco/repair.tcl`` then
+repairs slew, capacitance, hold and setup in shift mode and in func mode at the
+slow, typical and fast corners, with every start cell set do-not-touch, so
+repair can only size new cells and add buffers. A second route takes the
+repair's changes, with antenna repair, and the flow's own final stage and GDS
+script finish the database.
 
 Sign-off
 --------
@@ -196,5 +197,5 @@ release run's figures are in its run record.
      - 183, 23
    * - cells added, removed
      - about 700, about 180
-   * - nets routed again
+   * - nets changed
      - about 1,200 before repair

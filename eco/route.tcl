@@ -1,5 +1,8 @@
-# ECO routing: only the nets that the ECO changed lose their wires and are
-# routed again; every other net keeps release 1.2's wiring.
+# ECO routing: every signal and clock net is routed again on fresh global
+# routes, as the flow's own last ECO round does. A route of the changed nets
+# alone, with the other nets' wires kept, left about 220 shorts after twelve
+# router iterations, most of them new wires against the row buffer's Metal4
+# supply pins, and the router did not clear them (run record r15).
 # ECO_INPUT and ECO_OUTPUT name the databases, ECO_REFERENCE the database
 # whose wiring is kept (release 1.2's for the first route, the first route's
 # for the last).
@@ -56,7 +59,7 @@ foreach net [$block getNets] {
     lappend changed $net
   }
 }
-puts "eco route: [llength $changed] changed nets routed again"
+puts "eco route: [llength $changed] nets changed against the reference"
 set listing [open $report_dir/${name}_nets.txt w]
 foreach net $changed {
   puts $listing [$net getName]
@@ -64,10 +67,9 @@ foreach net $changed {
 close $listing
 
 # Routing
-# Fill goes in before detailed routing, as in the flow. The router cannot move
-# a kept net's wires, so where a changed net still meets one after routing,
-# both lose their wires and are routed again, at most four times. Antenna
-# violations then get diodes and another route of their nets alone.
+# Fill goes in before detailed routing, as in the flow. Where violations
+# remain, their nets are routed again, at most four times, and antenna
+# violations then get diodes and another route of their nets.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 proc route_nets {names label} {
   global block fill_cells report_dir name
@@ -88,7 +90,7 @@ proc route_nets {names label} {
   filler_placement $fill_cells
   global_connect
   check_placement
-  detailed_route -output_drc $report_dir/${name}_drc_$label.rpt -verbose 1 -droute_end_iter $::route_iterations
+  detailed_route -output_drc $report_dir/${name}_drc_$label.rpt -verbose 1
 }
 
 proc violating_nets {report} {
@@ -108,13 +110,11 @@ proc violating_nets {report} {
   return $names
 }
 
-# Violations against kept wires stay however long the router searches (about
-# 230 of them after nine iterations in the first trial), so each round stops
-# after twelve and the next one takes the kept nets along.
-set route_iterations 12
 set names {}
-foreach net $changed {
-  dict set names [$net getName] 1
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set names [$net getName] 1
+  }
 }
 route_nets $names 0
 set round 0
