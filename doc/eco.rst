@@ -81,9 +81,10 @@ the same in all of them and in the database.
 4. Cells that fed the old D pins or old gate enables and now drive nothing
    are removed, back through their inputs.
 5. The database's next state of every register, with clock gates read as
-   enables and scan off, is compared with the patched netlist's on the same
-   patterns, and the stage stops on any difference. Sign-off's ``equiv``
-   proves the result against ``build/eco/synth.v``.
+   enables and scan off, is compared with the patched netlist's on a second,
+   independent set of 65,536 patterns, and the stage stops on any
+   difference. Sign-off's ``equiv`` proves the result against
+   ``build/eco/synth.v``.
 
 Random patterns find a change that shows in at least a few of the 65,536
 patterns. A change that shows only in rarer states would be missed here and

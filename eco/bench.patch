@@ -1,5 +1,5 @@
 diff --git a/tb/dhp_tb.sv b/tb/dhp_tb.sv
-index 82fa2fe..f75380c 100644
+index 82fa2fe..0a4dfd8 100644
 --- a/tb/dhp_tb.sv
 +++ b/tb/dhp_tb.sv
 @@ -24,6 +24,7 @@ module dhp_tb;
@@ -613,7 +613,7 @@ index 82fa2fe..f75380c 100644
      packet_start(8'h00);
      packet_end();
      reg_check(REG_CMD_ERRORS, 16'd1);
-@@ -1668,10 +2196,56 @@ module dhp_tb;
+@@ -1668,10 +2196,59 @@ module dhp_tb;
      int done_cycles;
      int fail_seen;
      int done_seen;
@@ -622,6 +622,9 @@ index 82fa2fe..f75380c 100644
 +    int trigger_end;
 +    int read_start;
 +    int read_end;
++    int words;
++    int unsigned starts;
++    logic [15:0] discards;
 +    string trigger_outcomes;
 +    string fill_outcomes;
 +    string outcomes;
@@ -670,10 +673,33 @@ index 82fa2fe..f75380c 100644
      number = next_frame;
      for (int f = 0; f < 3; f++) push_frame(64, 4, 8);
      wait_closed(number, 500.0);
-@@ -1724,6 +2298,66 @@ module dhp_tb;
+@@ -1724,6 +2301,89 @@ module dhp_tb;
      send_trigger(number, EXPECT_DATA);
      wait_frames_done(100_000.0);
      reg_check(REG_STATUS, 16'h000A, 16'h001B);
++
++    // Three copies of a small frame, one on the lanes and two in the FIFO behind it. A hold that
++    // starts then discards all three and counts them, as a link reset does.
++    wait_adc_idle();
++    number = next_frame;
++    push_frame(24, 4, 8);
++    push_frame(1, 0, 0);
++    adc_idle(4);
++    wait_closed(number, 300.0);
++    reg_read(REG_LINK_DISCARDS, discards);
++    words = frames[number].words.size();
++    check(words >= 20 && 3 * words <= 512, $sformatf("frame of %0d words for the hold over queued frames", words));
++    starts = link.start_beats;
++    for (int i = 0; i < 3; i++) send_trigger(number, EXPECT_DISCARD);
++    cmd.wait_sent();
++    core_cycles(8 * words);
++    hold_window(edge_now() + 2, edge_now() + 4);
++    check(link.start_beats == starts + 1, $sformatf("hold over queued frames: %0d frames started, expected 1",
++                                                    link.start_beats - starts));
++    trigger_queue.delete();
++    outstanding_words = 0;
++    core_cycles(200);
++    reg_check(REG_LINK_DISCARDS, 16'(discards + 16'd3));
 +
 +    // commands on each core edge around both ends of the hold, which now only holds the units
 +    scratch_value = 16'hB157;

@@ -175,7 +175,7 @@ index 9c8e74d..553f716 100644
      // two-port macros have no collision handling
      a_ring_collision: assert property (@(posedge clk) disable iff (!rst_n) !(rec_valid && ring_rd_en && wr_abs[8:0] == cp_read[8:0]));
 diff --git a/rtl/dhp_link.sv b/rtl/dhp_link.sv
-index c07c491..10ba76f 100644
+index c07c491..248c511 100644
 --- a/rtl/dhp_link.sv
 +++ b/rtl/dhp_link.sv
 @@ -9,6 +9,7 @@ module dhp_link (
@@ -230,7 +230,7 @@ index c07c491..10ba76f 100644
  
      dhp_reset_sync u_rst_link (
          .clk(clk_link),
-@@ -204,6 +215,40 @@ module dhp_link (
+@@ -204,6 +215,45 @@ module dhp_link (
  
      assign handoff = !divider_q && (link_count_q == 4'd3);
  
@@ -243,9 +243,14 @@ index c07c491..10ba76f 100644
 +        if (!rst_n) begin
 +            last_beat_q <= 1'b0;
 +            last_beat_out_q <= 1'b0;
++        end else if (halt) begin
++            // A reset counts the tail once, in its first cycle, so the marks go with it. Kept
++            // through the reset, they counted the same tail again when a BIST hold followed.
++            last_beat_q <= 1'b0;
++            last_beat_out_q <= 1'b0;
 +        end else begin
 +            if (handoff) begin
-+                last_beat_q <= in_frame_q && (stage_q == STAGE_FILL) && !halt;
++                last_beat_q <= in_frame_q && (stage_q == STAGE_FILL);
 +            end
 +            if (divider_q && (link_count_q == 4'd9)) begin
 +                last_beat_out_q <= last_beat_q;
@@ -271,7 +276,7 @@ index c07c491..10ba76f 100644
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              encode_q <= 1'b0;
-@@ -269,8 +314,8 @@ module dhp_link (
+@@ -269,8 +319,8 @@ module dhp_link (
      assign rb_drop = rb_drop_q;
  
      // frame choice at a beat boundary, read-back first
@@ -282,7 +287,7 @@ index c07c491..10ba76f 100644
      assign start_data = desc_ready && desc_valid;
      assign frame_start = start_readback || start_data;
  
-@@ -396,6 +441,9 @@ module dhp_link (
+@@ -396,6 +446,9 @@ module dhp_link (
          end
      end
  

@@ -245,23 +245,24 @@ index 92503a7..ce5593b 100644
          .trigger_accepted (trigger_accepted),
          .trigger_miss     (trigger_miss),
 diff --git a/tb/unit/dhp_link_tb.sv b/tb/unit/dhp_link_tb.sv
-index 11457cb..16ebfa3 100644
+index 11457cb..1d05429 100644
 --- a/tb/unit/dhp_link_tb.sv
 +++ b/tb/unit/dhp_link_tb.sv
-@@ -96,6 +96,7 @@ module dhp_link_tb;
+@@ -96,6 +96,8 @@ module dhp_link_tb;
      logic        word_ready;
      logic [63:0] word_data = '0;
      logic        link_in_reset;
 +    logic [2:0]  frame_cut;
++    logic        hold_start = 1'b0;
      logic        bist_active = 1'b0;
      logic        bist_done = 1'b0;
      logic        bist_fail = 1'b0;
-@@ -107,11 +108,11 @@ module dhp_link_tb;
+@@ -107,11 +109,11 @@ module dhp_link_tb;
  
      dhp_link dut (
          .clk(clk), .rst_n(rst_n), .rst_raw_n(rst_n), .test_mode(test_mode), .link_reset(link_reset),
 -        .bist_hold(bist_hold), .rb_valid(rb_valid), .rb_addr(rb_addr), .rb_data(rb_data),
-+        .bist_hold(bist_hold), .hold_starting(1'b0), .rb_valid(rb_valid), .rb_addr(rb_addr), .rb_data(rb_data),
++        .bist_hold(bist_hold), .hold_starting(hold_start), .rb_valid(rb_valid), .rb_addr(rb_addr), .rb_data(rb_data),
          .rb_drop(rb_drop), .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_frame(desc_frame),
          .desc_trigger(desc_trigger), .desc_miss(desc_miss), .desc_short(desc_short),
          .desc_words(desc_words), .word_valid(word_valid), .word_ready(word_ready),
@@ -270,7 +271,7 @@ index 11457cb..16ebfa3 100644
          .bist_done(bist_done), .bist_fail(bist_fail), .scan_out(scan_out), .lnk_data(lnk_data),
          .lnk_clk(lnk_clk));
  
-@@ -224,8 +225,129 @@ module dhp_link_tb;
+@@ -224,8 +226,157 @@ module dhp_link_tb;
      int         frames_aborted = 0;
      int         idle_beats = 0;
      bit         tolerate = 1;
@@ -397,10 +398,38 @@ index 11457cb..16ebfa3 100644
 +        expect_data.delete();
 +    endtask
 +
++    // link reset after a frame's last beat, then a BIST hold that starts while the link is still in reset
++    task automatic reset_then_hold(int edges, int gap, int expect_cut);
++        bit was_in_frame;
++        int cut_before;
++        add_frame(1, 0, 0);
++        was_in_frame = 0;
++        while (1) begin
++            @(negedge clk);
++            if (was_in_frame && !dut.in_frame_q) break;
++            was_in_frame = dut.in_frame_q;
++        end
++        repeat (edges) @(negedge clk);
++        cut_before = cut_total;
++        link_reset = 1'b1;
++        repeat (gap) @(negedge clk);
++        hold_start = 1'b1;
++        @(negedge clk);
++        hold_start = 1'b0;
++        repeat (30) @(negedge clk);
++        link_reset = 1'b0;
++        $display("reset %0d edges after the last beat, hold start %0d edges later: counted %0d", edges, gap, cut_total - cut_before);
++        if (cut_total - cut_before != expect_cut) fail($sformatf("reset then hold: counted %0d, expected %0d", cut_total - cut_before, expect_cut));
++        wait (!link_in_reset);
++        repeat (200) @(negedge clk);
++        expect_data.delete();
++        expect_readback.delete();
++    endtask
++
      task automatic check_frame();
          byte unsigned body [$];
          byte unsigned expected [$];
-@@ -317,7 +439,7 @@ module dhp_link_tb;
+@@ -317,7 +468,7 @@ module dhp_link_tb;
      endtask
  
      always @(negedge lnk_clk) begin
@@ -409,7 +438,7 @@ index 11457cb..16ebfa3 100644
              for (int i = 0; i < 6; i++) window[i] = {window[i][8:0], lnk_data[i]};
              if (!aligned) begin
                  if (window[0] == 10'b0011111010 || window[0] == 10'b1100000101) begin
-@@ -403,6 +525,25 @@ module dhp_link_tb;
+@@ -403,6 +554,28 @@ module dhp_link_tb;
          repeat (3000) @(negedge clk);
          if (expect_data.size() != 0 || expect_readback.size() != 0) fail("frames missing");
  
@@ -427,6 +456,9 @@ index 11457cb..16ebfa3 100644
 +        reset_after_last_beat(40, 1, 0, 0, 1);
 +        reset_after_last_beat(0, 40, 3, 4, 0);
 +        reset_after_last_beat(31, 40, 3, 3, 1);
++        reset_then_hold(5, 5, 1);
++        reset_then_hold(5, 20, 1);
++        reset_then_hold(40, 5, 0);
 +        aligned = 0;
 +        in_frame = 0;
 +        receiver_off = 0;
