@@ -5,12 +5,8 @@ except = [
   "ANTENNA_12",
   "_23201_",
   "_23204_",
-  "_23212_",
-  "_23213_",
-  "_23217_",
   "_23219_",
   "_23220_",
-  "_23223_",
   "_23227_",
   "_35044_",
   "_35045_",
@@ -45,11 +41,10 @@ except = [
   "_35089_",
   "_35090_",
   "_35091_",
-  "_35092_",
-  "_35094_",
   "_35095_",
   "_35097_",
   "_35098_",
+  "_35099_",
   "_35100_",
   "_35101_",
   "_35102_",
@@ -93,12 +88,10 @@ except = [
   "_36113_",
   "_36114_",
   "_36115_",
-  "_37429_",
-  "_37430_",
-  "_37433_",
-  "_37440_",
-  "_37441_",
-  "_37442_",
+  "_36116_",
+  "_36117_",
+  "_37489_",
+  "_37490_",
   "_37491_",
   "_37492_",
   "_38509_",
@@ -156,12 +149,15 @@ except = [
   "clock_leaf_eco_1",
   "clock_leaf_eco_2",
   "clock_leaf_eco_3",
+  "clock_leaf_eco_4",
   "clock_stage_eco_1",
   "clock_stage_eco_2",
   "clock_stage_eco_3",
+  "clock_stage_eco_4",
   "fanout19",
   "fanout20",
   "max_length132",
+  "max_length480",
   "rebuffer6377",
   "rebuffer6379",
   "rebuffer6380",
@@ -171,6 +167,7 @@ except = [
   "rebuffer9018",
   "rebuffer9020",
   "rebuffer9021",
+  "rebuffer9022",
   "rebuffer9026",
   "rebuffer9034",
   "rebuffer9040",
@@ -199,6 +196,7 @@ except = [
   "u_core.u_regs.bist_refusals[8]$_DFFE_PN0P_",
   "u_core.u_regs.bist_refusals[9]$_DFFE_PN0P_",
   "wire464",
+  "wire479",
   "wire5458",
   "wire5459",
 ]
