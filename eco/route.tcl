@@ -1,8 +1,10 @@
-# ECO routing: every signal and clock net is routed again on fresh global
-# routes, as the flow's own last ECO round does. A route of the changed nets
-# alone, with the other nets' wires kept, left about 220 shorts after twelve
-# router iterations, most of them new wires against the row buffer's Metal4
-# supply pins, and the router did not clear them (run record r15).
+# ECO routing: only the nets that the ECO changed lose their wires and are
+# routed again; every other net keeps release 1.2's wiring.
+# The database carries release 1.2's global routes (guides), and the global
+# router skips a net that has wires. So every net loses its guides, the nets
+# to be routed lose their wires first, and the global router then gives them
+# fresh guides. With the old guides kept, the changed nets followed their
+# release 1.2 routes and about 220 shorts remained (run record r15).
 # ECO_INPUT and ECO_OUTPUT name the databases, ECO_REFERENCE the database
 # whose wiring is kept (release 1.2's for the first route, the first route's
 # for the last).
@@ -59,7 +61,7 @@ foreach net [$block getNets] {
     lappend changed $net
   }
 }
-puts "eco route: [llength $changed] nets changed against the reference"
+puts "eco route: [llength $changed] changed nets routed again"
 set listing [open $report_dir/${name}_nets.txt w]
 foreach net $changed {
   puts $listing [$net getName]
@@ -74,19 +76,16 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 proc route_nets {names label} {
   global block fill_cells report_dir name
   remove_fillers
-  global_route -congestion_iterations 50
   foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
-    if {[dict exists $names [$net getName]]} {
-      if {[$net getWire] != "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    } else {
-      $net clearGuides
+    $net clearGuides
+    if {[dict exists $names [$net getName]] && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
+  global_route -congestion_iterations 50 -verbose
   filler_placement $fill_cells
   global_connect
   check_placement
@@ -111,10 +110,8 @@ proc violating_nets {report} {
 }
 
 set names {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    dict set names [$net getName] 1
-  }
+foreach net $changed {
+  dict set names [$net getName] 1
 }
 route_nets $names 0
 set round 0
