@@ -469,10 +469,8 @@ twelve cases below, two of which the RTL already handled.
    * - A kept net whose wires the clearance removes has no guides and
        could stay open, and a clock net could be removed.
      - low
-     - The clearance is gone. Routing the changed nets alone left shorts
-       against the row buffer's supply pins in the first ECO run, so every
-       signal and clock net is now routed again on fresh global routes, and
-       no kept wire remains over a new cell.
+     - The clearance is gone. The route stage routes every net again on
+       fresh global routes, so no kept wire remains over a new cell.
      - sign-off's LVS and DRC in the ECO sign-off
    * - The frozen check's list of clock tree cells removed and added is
        written by the transplant that it checks, so a new register put on

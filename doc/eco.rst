@@ -115,16 +115,20 @@ Routing and repair
 ------------------
 
 Every signal and clock net is routed again on fresh global routes, as the
-flow's own last ECO round does, so the frozen figure ``nets_rerouted`` counts
-them all. A route of the changed nets alone, with the wiring of every other
-net kept, was tried first: after twelve router iterations about 220 shorts
-remained, most of them new wires against the row buffer's Metal4 supply pins,
-and the router did not clear them (run record r15). ``eco/repair.tcl`` then
-repairs slew, capacitance, hold and setup in shift mode and in func mode at the
-slow, typical and fast corners, with every start cell set do-not-touch, so
-repair can only size new cells and add buffers. A second route takes the
-repair's changes, with antenna repair, and the flow's own final stage and GDS
-script finish the database.
+flow's own route stage does, so the frozen figure ``nets_rerouted`` counts
+them all. The database carries release 1.2's global routes, and the global
+router skips a net that has wires, so ``eco/route.tcl`` takes the guides and
+wires off every net first. Routing the changed nets alone was tried first: on
+the old guides about 220 shorts remained, and on fresh guides about 870 in the
+first iterations, most of them new Metal2 wires against kept ones over the new
+cells (run record r15). Where violations remain after a route, the nets they
+name are routed again, up to four rounds.
+
+``eco/repair.tcl`` then repairs slew, capacitance, hold and setup in shift
+mode and in func mode at the slow, typical and fast corners, with every start
+cell set do-not-touch, so repair can only size new cells and add buffers. A
+second route takes the repair's changes, with antenna repair, and the flow's own final stage and GDS script finish the
+database.
 
 Sign-off
 --------

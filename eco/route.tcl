@@ -1,10 +1,10 @@
-# ECO routing: only the nets that the ECO changed lose their wires and are
-# routed again; every other net keeps release 1.2's wiring.
-# The database carries release 1.2's global routes (guides), and the global
-# router skips a net that has wires. So every net loses its guides, the nets
-# to be routed lose their wires first, and the global router then gives them
-# fresh guides. With the old guides kept, the changed nets followed their
-# release 1.2 routes and about 220 shorts remained (run record r15).
+# ECO routing: every signal and clock net is routed again on fresh global
+# routes, as the flow's own route stage does. The database carries release
+# 1.2's guides and the global router skips a net that has wires, so every
+# net loses its guides and its wires first. Routing the changed nets alone
+# left about 220 shorts with the old guides and 870 with fresh ones, most of
+# them new Metal2 wires against kept ones over the new cells (run record
+# r15).
 # ECO_INPUT and ECO_OUTPUT name the databases, ECO_REFERENCE the database
 # whose wiring is kept (release 1.2's for the first route, the first route's
 # for the last).
@@ -61,7 +61,7 @@ foreach net [$block getNets] {
     lappend changed $net
   }
 }
-puts "eco route: [llength $changed] changed nets routed again"
+puts "eco route: [llength $changed] nets changed against the reference, every net routed again"
 set listing [open $report_dir/${name}_nets.txt w]
 foreach net $changed {
   puts $listing [$net getName]
@@ -110,8 +110,10 @@ proc violating_nets {report} {
 }
 
 set names {}
-foreach net $changed {
-  dict set names [$net getName] 1
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set names [$net getName] 1
+  }
 }
 route_nets $names 0
 set round 0
