@@ -86,6 +86,7 @@ proc route_nets {names label} {
     }
   }
   global_route -congestion_iterations 50 -verbose
+  repair_antennas -iterations 5 -ratio_margin 20
   filler_placement $fill_cells
   global_connect
   check_placement
@@ -130,23 +131,14 @@ while {[file exists $report] && [file size $report] > 0 && $round < 4} {
   set report $report_dir/${name}_drc_$round.rpt
 }
 
+# Antenna diodes go in on the global routes, before detailed routing, as in
+# the flow's route stage. Repair on the detailed routes crashed here (signal
+# 11 in repair_antennas after a route of every net), so a remaining violation
+# takes another route of every net.
 set round 0
-while {[check_antennas -report_file $report_dir/${name}_antenna_$round.rpt] > 0 && $round < 3} {
+while {[check_antennas -report_file $report_dir/${name}_antenna_$round.rpt] > 0 && $round < 2} {
   incr round
-  set before {}
-  foreach net [$block getNets] {
-    dict set before [$net getName] [pin_list $net]
-  }
-  remove_fillers
-  repair_antennas -iterations 5 -ratio_margin 10
-  set names {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}
-        && (![dict exists $before [$net getName]] || [dict get $before [$net getName]] != [pin_list $net])} {
-      dict set names [$net getName] 1
-    }
-  }
-  puts "eco route: antenna round $round, [dict size $names] nets routed again"
+  puts "eco route: antenna round $round, every net routed again"
   route_nets $names antenna_$round
 }
 check_antennas -report_file $report_dir/${name}_antenna.rpt
