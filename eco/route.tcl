@@ -11,7 +11,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 set name $::env(ECO_OUTPUT)
-read_db $build_dir/$::env(ECO_INPUT).odb
+read_stage $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -132,9 +132,9 @@ while {[file exists $report] && [file size $report] > 0 && $round < 4} {
 }
 
 # Antenna diodes go in on the global routes, before detailed routing, as in
-# the flow's route stage. Repair on the detailed routes crashed here (signal
-# 11 in repair_antennas after a route of every net), so a remaining violation
-# takes another route of every net.
+# the flow's route stage, and a remaining violation takes another route of
+# every net. repair_antennas needs the Liberty views: without them it stopped
+# with signal 11 as it placed its first diode.
 set round 0
 while {[check_antennas -report_file $report_dir/${name}_antenna_$round.rpt] > 0 && $round < 2} {
   incr round
