@@ -37,6 +37,7 @@ foreach inst [[[$start_db getChip] getBlock] getInsts] {
     incr kept
   }
 }
+odb::dbDatabase_destroy $start_db
 puts "eco repair: $kept cells of release 1.2 kept"
 
 # Nets without wires (changed by an earlier round) count without parasitics.

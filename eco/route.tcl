@@ -32,6 +32,9 @@ set start_places {}
 foreach inst [$start_block getInsts] {
   dict set start_places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# A second database in the session made repair_antennas stop with signal 11
+# as it placed its first diode, so the reference goes once it is read.
+odb::dbDatabase_destroy $start_db
 
 # Changed nets
 # A net is changed when it is new, when its pins differ from the reference, or
@@ -133,8 +136,7 @@ while {[file exists $report] && [file size $report] > 0 && $round < 4} {
 
 # Antenna diodes go in on the global routes, before detailed routing, as in
 # the flow's route stage, and a remaining violation takes another route of
-# every net. repair_antennas needs the Liberty views: without them it stopped
-# with signal 11 as it placed its first diode.
+# every net.
 set round 0
 while {[check_antennas -report_file $report_dir/${name}_antenna_$round.rpt] > 0 && $round < 2} {
   incr round
