@@ -32,8 +32,6 @@ set start_places {}
 foreach inst [$start_block getInsts] {
   dict set start_places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-# A second database in the session made repair_antennas stop with signal 11
-# as it placed its first diode, so the reference goes once it is read.
 odb::dbDatabase_destroy $start_db
 
 # Changed nets
@@ -76,6 +74,33 @@ close $listing
 # remain, their nets are routed again, at most four times, and antenna
 # violations then get diodes and another route of their nets.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Antenna repair names its diodes ANTENNA_ and the count of such cells, so a
+# diode that the transplant removed (ANTENNA_12 with its dead net) made it
+# reuse the name of the last one, and it stopped with signal 11. A placeholder
+# takes each missing number while it works.
+proc repair_antennas_numbered {} {
+  global block
+  set numbers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+      lappend numbers $number
+    }
+  }
+  set placeholders {}
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  if {[llength $numbers] > 0} {
+    for {set number 1} {$number < [tcl::mathfunc::max {*}$numbers]} {incr number} {
+      if {$number ni $numbers} {
+        lappend placeholders [odb::dbInst_create $block $master ANTENNA_$number]
+      }
+    }
+  }
+  repair_antennas -iterations 5 -ratio_margin 20
+  foreach inst $placeholders {
+    odb::dbInst_destroy $inst
+  }
+}
+
 proc route_nets {names label} {
   global block fill_cells report_dir name
   remove_fillers
@@ -89,7 +114,7 @@ proc route_nets {names label} {
     }
   }
   global_route -congestion_iterations 50 -verbose
-  repair_antennas -iterations 5 -ratio_margin 20
+  repair_antennas_numbered
   filler_placement $fill_cells
   global_connect
   check_placement
