@@ -78,7 +78,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # diode that the transplant removed (ANTENNA_12 with its dead net) made it
 # reuse the name of the last one, and it stopped with signal 11. A placeholder
 # takes each missing number while it works.
-proc repair_antennas_numbered {} {
+proc repair_antennas_numbered {margin} {
   global block
   set numbers {}
   foreach inst [$block getInsts] {
@@ -95,7 +95,7 @@ proc repair_antennas_numbered {} {
       }
     }
   }
-  repair_antennas -iterations 5 -ratio_margin 20
+  repair_antennas -iterations 5 -ratio_margin $margin
   foreach inst $placeholders {
     odb::dbInst_destroy $inst
   }
@@ -114,7 +114,7 @@ proc route_nets {names label} {
     }
   }
   global_route -congestion_iterations 50 -verbose
-  repair_antennas_numbered
+  repair_antennas_numbered 20
   filler_placement $fill_cells
   global_connect
   check_placement
@@ -160,13 +160,19 @@ while {[file exists $report] && [file size $report] > 0 && $round < 4} {
 }
 
 # Antenna diodes go in on the global routes, before detailed routing, as in
-# the flow's route stage, and a remaining violation takes another route of
-# every net.
+# the flow's route stage. What the detailed routes still show gets diodes on
+# them and another detailed route, as in the flow's last ECO round. In the
+# first run that finished this stage, two more routes of every net each left
+# a few violations (49, then 7).
 set round 0
-while {[check_antennas -report_file $report_dir/${name}_antenna_$round.rpt] > 0 && $round < 2} {
+while {[check_antennas -report_file $report_dir/${name}_antenna_$round.rpt] > 0 && $round < 3} {
   incr round
-  puts "eco route: antenna round $round, every net routed again"
-  route_nets $names antenna_$round
+  puts "eco route: antenna round $round"
+  remove_fillers
+  repair_antennas_numbered 10
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $report_dir/${name}_drc_antenna_$round.rpt -verbose 1
 }
 check_antennas -report_file $report_dir/${name}_antenna.rpt
 global_connect
