@@ -27,6 +27,8 @@ proc report_corners {label} {
 }
 
 # Start cells kept
+# Fill goes first, since kept cells cannot be removed.
+remove_fillers
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $::env(START_ODB)
 set kept 0
@@ -55,7 +57,6 @@ foreach inst [$block getInsts] {
   dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-remove_fillers
 global_route -congestion_iterations 50
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
