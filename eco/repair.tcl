@@ -59,13 +59,13 @@ foreach inst [$block getInsts] {
 
 global_route -congestion_iterations 50
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
 foreach repair {
+  {repair_design -slew_margin 20 -cap_margin 20}
   {repair_timing -hold -hold_margin 0.05}
   {repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal}
 } {
   if {[catch $repair message]} {
-    puts "eco repair: [lindex $repair 1] stopped: $message"
+    puts "eco repair: [lindex $repair 0] [lindex $repair 1] stopped: $message"
   }
 }
 report_corners repaired
