@@ -1,6 +1,9 @@
 # ECO repair on the routed database, one mode at a time: slew, capacitance,
-# hold and setup of what the ECO added. Cells of release 1.2 are kept as they
-# are, so repair can only size the new cells and put buffers on nets.
+# hold and setup of what the ECO added. Repair may size any cell and put
+# buffers on nets, and legalisation moves only its new cells. Keeping every
+# cell of release 1.2 as it was stopped repair_design at the first net whose
+# loads it could not split (RSZ-3006), with the new high-fanout nets still
+# unbuffered and func setup at -3.8 ns.
 # ECO_MODE names the mode, ECO_INPUT and ECO_OUTPUT the databases.
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -26,21 +29,8 @@ proc report_corners {label} {
   }
 }
 
-# Start cells kept
-# Fill goes first, since kept cells cannot be removed.
+# Fill goes out for the repair's new cells.
 remove_fillers
-set start_db [odb::dbDatabase_create]
-odb::read_db $start_db $::env(START_ODB)
-set kept 0
-foreach inst [[[$start_db getChip] getBlock] getInsts] {
-  set same [$block findInst [$inst getName]]
-  if {$same != "NULL" && [[$same getMaster] isCore]} {
-    $same setDoNotTouch 1
-    incr kept
-  }
-}
-odb::dbDatabase_destroy $start_db
-puts "eco repair: $kept cells of release 1.2 kept"
 
 # Nets without wires (changed by an earlier round) count without parasitics.
 extract_routed ${name}_before
@@ -89,12 +79,16 @@ if {[llength $moving] > 0} {
   set_placement_padding -instances $moving -left 1 -right 1
   detailed_placement
   set_placement_padding -instances $moving -left 0 -right 0
+  # Where the padding leaves no room (six overlaps in the first func round),
+  # the new cells are placed again without it.
+  if {[catch check_placement]} {
+    detailed_placement
+  }
 }
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] == "LOCKED"} {
     $inst setPlacementStatus [dict get $status [$inst getName]]
   }
-  $inst setDoNotTouch 0
 }
 check_placement
 
