@@ -125,8 +125,11 @@ cells (run record r15). Where violations remain after a route, the nets they
 name are routed again, up to four rounds.
 
 ``eco/repair.tcl`` then repairs slew, capacitance, hold and setup in shift
-mode and in func mode at the slow, typical and fast corners, with every start
-cell set do-not-touch, so repair can only size new cells and add buffers. A
+mode and in func mode at the slow, typical and fast corners. Repair may size
+any cell and add buffers, and legalisation moves only the new cells, so no
+start cell moves. Keeping every start cell as it was stopped repair_design at
+the first net whose loads it could not split, with the new high-fanout nets
+still unbuffered (func setup -3.8 ns at slow in the first run). A
 second route takes the repair's changes, with antenna repair, and the flow's own final stage and GDS script finish the
 database.
 
