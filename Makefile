@@ -370,8 +370,8 @@ $(ECO)/%.json: $(ECO)/%.v
 
 # ECO stages on release 1.2's final database
 # transplant, placement of the new cells, a first route, repair in shift and
-# then func (which bist shares) at every corner, the last route, and the
-# flow's own final stage and GDS on the result.
+# then func (which bist shares) at every corner, a second route, setup repair
+# on its wires, the last route, and the flow's own final stage and GDS.
 .PHONY: eco eco-signoff eco-own-checks eco-bench eco-unit eco-model-test
 eco: $(ECO)/final.gds
 
@@ -404,8 +404,18 @@ $(ECO)/4_shift.odb: $(ECO)/3_route.odb eco/repair.tcl $(ECO_DEPS) constraints/sh
 $(ECO)/5_func.odb: $(ECO)/4_shift.odb eco/repair.tcl $(ECO_DEPS) constraints/func.sdc
 	$(call eco_stage,eco/repair.tcl,5_func,FLOW_CORNERS='slow typ fast' ECO_MODE=func ECO_INPUT=4_shift ECO_OUTPUT=5_func)
 
-$(ECO)/9_eco.odb: $(ECO)/5_func.odb eco/route.tcl
-	$(call eco_stage,eco/route.tcl,9_eco,ECO_INPUT=5_func ECO_OUTPUT=9_eco ECO_REFERENCE=$(ECO)/3_route.odb)
+$(ECO)/6_route.odb: $(ECO)/5_func.odb eco/route.tcl
+	$(call eco_stage,eco/route.tcl,6_route,ECO_INPUT=5_func ECO_OUTPUT=6_route ECO_REFERENCE=$(ECO)/3_route.odb)
+
+# Setup once more on the routed wires, with 0.3 ns to spare for the last
+# route. Repair in the func round sees the nets that it changes without wires:
+# in the first run that round read +0.599 ns at slow, and after the route the
+# new cone of the descriptor count read -2.58 ns.
+$(ECO)/7_setup.odb: $(ECO)/6_route.odb eco/repair.tcl $(ECO_DEPS) constraints/func.sdc
+	$(call eco_stage,eco/repair.tcl,7_setup,FLOW_CORNERS=slow ECO_MODE=func ECO_SETUP_MARGIN=0.3 ECO_INPUT=6_route ECO_OUTPUT=7_setup)
+
+$(ECO)/9_eco.odb: $(ECO)/7_setup.odb eco/route.tcl
+	$(call eco_stage,eco/route.tcl,9_eco,ECO_INPUT=7_setup ECO_OUTPUT=9_eco ECO_REFERENCE=$(ECO)/6_route.odb)
 
 $(ECO)/final.odb: $(ECO)/9_eco.odb flow/final.tcl flow/notch_fill.tcl
 	$(call eco_stage,flow/final.tcl,9_final)

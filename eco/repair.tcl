@@ -4,7 +4,8 @@
 # cell of release 1.2 as it was stopped repair_design at the first net whose
 # loads it could not split (RSZ-3006), with the new high-fanout nets still
 # unbuffered and func setup at -3.8 ns.
-# ECO_MODE names the mode, ECO_INPUT and ECO_OUTPUT the databases.
+# ECO_MODE names the mode, ECO_INPUT and ECO_OUTPUT the databases, and
+# ECO_SETUP_MARGIN the setup margin (0.1 ns unless given).
 
 source $::env(FLOW_DIR)/setup.tcl
 set mode $::env(ECO_MODE)
@@ -49,11 +50,15 @@ foreach inst [$block getInsts] {
 
 global_route -congestion_iterations 50
 global_route -start_incremental
-foreach repair {
+set setup_margin 0.1
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+foreach repair [subst {
   {repair_design -slew_margin 20 -cap_margin 20}
   {repair_timing -hold -hold_margin 0.05}
-  {repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal}
-} {
+  {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal}
+}] {
   if {[catch $repair message]} {
     puts "eco repair: [lindex $repair 0] [lindex $repair 1] stopped: $message"
   }
