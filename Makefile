@@ -407,12 +407,13 @@ $(ECO)/5_func.odb: $(ECO)/4_shift.odb eco/repair.tcl $(ECO_DEPS) constraints/fun
 $(ECO)/6_route.odb: $(ECO)/5_func.odb eco/route.tcl
 	$(call eco_stage,eco/route.tcl,6_route,ECO_INPUT=5_func ECO_OUTPUT=6_route ECO_REFERENCE=$(ECO)/3_route.odb)
 
-# Setup once more on the routed wires, with 0.3 ns to spare for the last
-# route. Repair in the func round sees the nets that it changes without wires:
-# in the first run that round read +0.599 ns at slow, and after the route the
-# new cone of the descriptor count read -2.58 ns.
+# Setup once more after the second route, with 0.3 ns to spare for the last
+# route and the calibrated wire model on every net. Repair in the func round
+# sees the nets that it changes without wires: in the first run that round
+# read +0.599 ns at slow, and after the route the new cone of the descriptor
+# count read -2.58 ns.
 $(ECO)/7_setup.odb: $(ECO)/6_route.odb eco/repair.tcl $(ECO_DEPS) constraints/func.sdc
-	$(call eco_stage,eco/repair.tcl,7_setup,FLOW_CORNERS=slow ECO_MODE=func ECO_SETUP_MARGIN=0.3 ECO_INPUT=6_route ECO_OUTPUT=7_setup)
+	$(call eco_stage,eco/repair.tcl,7_setup,FLOW_CORNERS=slow ECO_MODE=func ECO_SETUP_MARGIN=0.3 ECO_PARASITICS=placement ECO_INPUT=6_route ECO_OUTPUT=7_setup)
 
 $(ECO)/9_eco.odb: $(ECO)/7_setup.odb eco/route.tcl
 	$(call eco_stage,eco/route.tcl,9_eco,ECO_INPUT=7_setup ECO_OUTPUT=9_eco ECO_REFERENCE=$(ECO)/6_route.odb)

@@ -34,7 +34,15 @@ proc report_corners {label} {
 remove_fillers
 
 # Nets without wires (changed by an earlier round) count without parasitics.
-extract_routed ${name}_before
+# ECO_PARASITICS=placement takes the calibrated wire model for every net
+# instead: on extracted wires the setup round after a route could only
+# resize, since rebuffering found no global route for its nets (RSZ-0075),
+# and it stopped at -0.347 ns from -2.58.
+if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) == "placement"} {
+  estimate_parasitics -placement
+} else {
+  extract_routed ${name}_before
+}
 report_corners before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
