@@ -73,6 +73,39 @@ foreach repair [subst {
 }
 report_corners repaired
 
+# Start cells that repair made wider go back to their old size where they
+# now overlap a neighbour, since no start cell may move. In the first setup
+# round six of 149 upsized cells did, and legalisation failed on them.
+set rows {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {PLACED FIRM LOCKED FIXED} && [[$inst getMaster] getType] != "CORE_SPACER"} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+}
+set restored 0
+foreach inst [$block getInsts] {
+  set inst_name [$inst getName]
+  if {![dict exists $before_insts $inst_name]} {
+    continue
+  }
+  set old_master [lindex [dict get $before_insts $inst_name] 0]
+  if {[[$inst getMaster] getName] == $old_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach other [dict get $rows [$box yMin]] {
+    lassign $other x0 x1 other_name
+    if {$other_name != $inst_name && [dict exists $before_insts $other_name]
+        && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+      $inst swapMaster [[ord::get_db] findMaster $old_master]
+      incr restored
+      break
+    }
+  }
+}
+puts "eco repair: $restored resized start cells back to their old size"
+
 # Legalisation of the repair's cells, everything else locked
 set status {}
 foreach inst [$block getInsts] {
