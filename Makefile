@@ -371,7 +371,8 @@ $(ECO)/%.json: $(ECO)/%.v
 # ECO stages on release 1.2's final database
 # transplant, placement of the new cells, a first route, repair in shift and
 # then func (which bist shares) at every corner, a second route, setup repair
-# on its wires, the last route, and the flow's own final stage and GDS.
+# on the wire model, a third route, setup repair on its extracted wires, the
+# last route, and the flow's own final stage and GDS.
 .PHONY: eco eco-signoff eco-own-checks eco-bench eco-unit eco-model-test
 eco: $(ECO)/final.gds
 
@@ -415,8 +416,18 @@ $(ECO)/6_route.odb: $(ECO)/5_func.odb eco/route.tcl
 $(ECO)/7_setup.odb: $(ECO)/6_route.odb eco/repair.tcl $(ECO_DEPS) constraints/func.sdc
 	$(call eco_stage,eco/repair.tcl,7_setup,FLOW_CORNERS=slow ECO_MODE=func ECO_SETUP_MARGIN=0.3 ECO_PARASITICS=placement ECO_INPUT=6_route ECO_OUTPUT=7_setup)
 
-$(ECO)/9_eco.odb: $(ECO)/7_setup.odb eco/route.tcl
-	$(call eco_stage,eco/route.tcl,9_eco,ECO_INPUT=7_setup ECO_OUTPUT=9_eco ECO_REFERENCE=$(ECO)/6_route.odb)
+$(ECO)/8_route.odb: $(ECO)/7_setup.odb eco/route.tcl
+	$(call eco_stage,eco/route.tcl,8_route,ECO_INPUT=7_setup ECO_OUTPUT=8_route ECO_REFERENCE=$(ECO)/6_route.odb)
+
+# The wire model read the descriptor count's new cone 1.4 ns faster than the
+# extracted wires did (+0.151 ns against -1.217 ns after the route in the
+# first run), so a last setup round sizes cells on the extracted wires, with
+# the same margin, before the last route.
+$(ECO)/8_setup.odb: $(ECO)/8_route.odb eco/repair.tcl $(ECO_DEPS) constraints/func.sdc
+	$(call eco_stage,eco/repair.tcl,8_setup,FLOW_CORNERS=slow ECO_MODE=func ECO_SETUP_MARGIN=0.3 ECO_INPUT=8_route ECO_OUTPUT=8_setup)
+
+$(ECO)/9_eco.odb: $(ECO)/8_setup.odb eco/route.tcl
+	$(call eco_stage,eco/route.tcl,9_eco,ECO_INPUT=8_setup ECO_OUTPUT=9_eco ECO_REFERENCE=$(ECO)/8_route.odb)
 
 $(ECO)/final.odb: $(ECO)/9_eco.odb flow/final.tcl flow/notch_fill.tcl
 	$(call eco_stage,flow/final.tcl,9_final)
