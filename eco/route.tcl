@@ -62,7 +62,7 @@ foreach net [$block getNets] {
     lappend changed $net
   }
 }
-puts "eco route: [llength $changed] nets changed against the reference, every net routed again"
+puts "eco route: [llength $changed] nets changed against the reference"
 set listing [open $report_dir/${name}_nets.txt w]
 foreach net $changed {
   puts $listing [$net getName]
@@ -138,10 +138,18 @@ proc violating_nets {report} {
   return $names
 }
 
+# ECO_ROUTE_SCOPE=changed routes the changed nets alone, for the last route
+# after a repair round, so that the wires that the round timed stay.
 set names {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
+if {[info exists ::env(ECO_ROUTE_SCOPE)] && $::env(ECO_ROUTE_SCOPE) == "changed"} {
+  foreach net $changed {
     dict set names [$net getName] 1
+  }
+} else {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set names [$net getName] 1
+    }
   }
 }
 route_nets $names 0
