@@ -64,8 +64,8 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
 }
 foreach repair [subst {
   {repair_design -slew_margin 20 -cap_margin 20}
-  {repair_timing -hold -hold_margin 0.05}
   {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal}
+  {repair_timing -hold -hold_margin 0.05}
 }] {
   if {[catch $repair message]} {
     puts "eco repair: [lindex $repair 0] [lindex $repair 1] stopped: $message"
@@ -105,6 +105,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco repair: $restored resized start cells back to their old size"
+report_corners restored
 
 # Legalisation of the repair's cells, everything else locked
 set status {}
