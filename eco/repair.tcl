@@ -107,6 +107,31 @@ foreach inst [$block getInsts] {
 puts "eco repair: $restored resized start cells back to their old size"
 report_corners restored
 
+# A second pass then works on the new cells alone, with every start cell
+# kept at its size. In the last round of the first run the returned cells
+# took setup from +0.127 to -0.746 ns at slow.
+if {$restored > 0} {
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before_insts [$inst getName]] && [[$inst getMaster] isCore] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+  }
+  foreach repair [subst {
+    {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal}
+    {repair_timing -hold -hold_margin 0.05}
+  }] {
+    if {[catch $repair message]} {
+      puts "eco repair: second pass [lindex $repair 1] stopped: $message"
+    }
+  }
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+  report_corners second
+}
+
 # Legalisation of the repair's cells, everything else locked
 set status {}
 foreach inst [$block getInsts] {
