@@ -426,7 +426,7 @@ $(ECO)/8_route.odb: $(ECO)/7_setup.odb eco/route.tcl
 # so that every other wire stays as timed. After a route of every net instead,
 # the first run read -1.045 ns of setup and -0.080 ns of hold.
 $(ECO)/8_setup.odb: $(ECO)/8_route.odb eco/repair.tcl $(ECO_DEPS) constraints/func.sdc
-	$(call eco_stage,eco/repair.tcl,8_setup,FLOW_CORNERS='slow fast' ECO_MODE=func ECO_SETUP_MARGIN=0.3 ECO_INPUT=8_route ECO_OUTPUT=8_setup)
+	$(call eco_stage,eco/repair.tcl,8_setup,FLOW_CORNERS='slow fast' ECO_MODE=func ECO_SETUP_MARGIN=0.3 ECO_MOVE_RESIZED=1 ECO_INPUT=8_route ECO_OUTPUT=8_setup)
 
 $(ECO)/9_eco.odb: $(ECO)/8_setup.odb eco/route.tcl
 	$(call eco_stage,eco/route.tcl,9_eco,ECO_INPUT=8_setup ECO_OUTPUT=9_eco ECO_REFERENCE=$(ECO)/8_route.odb ECO_ROUTE_SCOPE=changed)

@@ -76,6 +76,10 @@ report_corners repaired
 # Start cells that repair made wider go back to their old size where they
 # now overlap a neighbour, since no start cell may move. In the first setup
 # round six of 149 upsized cells did, and legalisation failed on them.
+# With ECO_MOVE_RESIZED=1 they keep their new size and legalisation may move
+# them, which the last round needs: with 24 of them back at their old size,
+# setup read -0.746 ns at slow, and no second pass on the new cells alone
+# gained anything.
 set rows {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {PLACED FIRM LOCKED FIXED} && [[$inst getMaster] getType] != "CORE_SPACER"} {
@@ -91,6 +95,9 @@ foreach inst [$block getInsts] {
   }
   set old_master [lindex [dict get $before_insts $inst_name] 0]
   if {[[$inst getMaster] getName] == $old_master} {
+    continue
+  }
+  if {[info exists ::env(ECO_MOVE_RESIZED)] && $::env(ECO_MOVE_RESIZED)} {
     continue
   }
   set box [$inst getBBox]
@@ -136,7 +143,8 @@ if {$restored > 0} {
 set status {}
 foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
-  if {[dict exists $before_insts [$inst getName]] && [$inst getPlacementStatus] == "PLACED"} {
+  if {[dict exists $before_insts [$inst getName]] && [$inst getPlacementStatus] == "PLACED"
+      && [lindex [dict get $before_insts [$inst getName]] 0] == [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
