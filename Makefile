@@ -422,14 +422,15 @@ $(ECO)/8_route.odb: $(ECO)/7_setup.odb eco/route.tcl
 # The wire model read the descriptor count's new cone 1.4 ns faster than the
 # extracted wires did (+0.151 ns against -1.217 ns after the route in the
 # first run), so a last round repairs setup at slow and hold at fast on the
-# extracted wires, and the last route takes only the nets that it changed,
-# so that every other wire stays as timed. After a route of every net instead,
-# the first run read -1.045 ns of setup and -0.080 ns of hold.
+# extracted wires before the last route. A last route of the changed nets
+# alone stopped on kept wires that the router read back as diagonal steps
+# (DRT-1010 on nets at the macros' pins), as release 1.2's ECO stage had
+# found, so the last route takes every net again.
 $(ECO)/8_setup.odb: $(ECO)/8_route.odb eco/repair.tcl $(ECO_DEPS) constraints/func.sdc
 	$(call eco_stage,eco/repair.tcl,8_setup,FLOW_CORNERS='slow fast' ECO_MODE=func ECO_SETUP_MARGIN=0.3 ECO_MOVE_RESIZED=1 ECO_INPUT=8_route ECO_OUTPUT=8_setup)
 
 $(ECO)/9_eco.odb: $(ECO)/8_setup.odb eco/route.tcl
-	$(call eco_stage,eco/route.tcl,9_eco,ECO_INPUT=8_setup ECO_OUTPUT=9_eco ECO_REFERENCE=$(ECO)/8_route.odb ECO_ROUTE_SCOPE=changed)
+	$(call eco_stage,eco/route.tcl,9_eco,ECO_INPUT=8_setup ECO_OUTPUT=9_eco ECO_REFERENCE=$(ECO)/8_route.odb)
 
 $(ECO)/final.odb: $(ECO)/9_eco.odb flow/final.tcl flow/notch_fill.tcl
 	$(call eco_stage,flow/final.tcl,9_final)
