@@ -478,7 +478,7 @@ eco-signoff: $(ECO)/final.gds $(ECO)/design.json
 	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
 	exit $$status
 
-eco-signoff-run:
+eco-signoff-run: $(ECO)/design.json
 	cmp $(ECO)/frozen_except.toml signoff/dhp_eco_frozen.toml \
 	  || { echo "signoff/dhp_eco_frozen.toml differs from the transplant's list"; exit 1; }
 	signoff run signoff/dhp_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) \

@@ -96,7 +96,7 @@ Placement, clock and scan
 Each new cell is seeded at the mean place of the cells that drive its inputs
 and take its output, and ``eco/place.tcl`` legalizes the new cells with every
 start cell locked, with one free site on each side. Fill cells are removed
-first and put back at the end, and no start cell moves.
+first and put back at the end, and no start cell moves here.
 
 New registers go on the core clock tree as the tree's own leaves do. A
 register joins an ungated leaf (``clock_leaf_*``) with fewer than eight sinks
@@ -121,16 +121,21 @@ router skips a net that has wires, so ``eco/route.tcl`` takes the guides and
 wires off every net first. Routing the changed nets alone was tried first: on
 the old guides about 220 shorts remained, and on fresh guides about 870 in the
 first iterations, most of them new Metal2 wires against kept ones over the new
-cells (run record r15). Where violations remain after a route, the nets they
-name are routed again, up to four rounds.
+cells. After a repair round, a route of its changed nets alone stopped on kept
+wires that the router read back as diagonal steps (DRT-1010), as release 1.2's
+own ECO stage had found (run record r15).
 
-``eco/repair.tcl`` then repairs slew, capacitance, hold and setup in shift
-mode and in func mode at the slow, typical and fast corners. Repair may size
-any cell and add buffers, and legalisation moves only the new cells, so no
-start cell moves. Keeping every start cell as it was stopped repair_design at
-the first net whose loads it could not split, with the new high-fanout nets
-still unbuffered (func setup -3.8 ns at slow in the first run). A
-second route takes the repair's changes, with antenna repair, and the flow's own final stage and GDS script finish the
+Repair follows the first route in shift mode and in func mode at the slow,
+typical and fast corners (``eco/repair.tcl``). It may size any cell and add
+buffers, and legalisation moves only new cells. It sees the nets that it
+changes without wires, so its figures are optimistic, and the new cone of the
+frame manager's descriptor count read -2.58 ns at slow after the next route.
+Two setup rounds therefore follow, each before a route of every net: one on
+the flow's calibrated wire model, where rebuffering works, and a last one on
+the extracted wires, which repairs setup at slow and hold at fast. In that
+last round, start cells that repair made wider keep their new size and may
+move where they overlap a neighbour; returned to their old size they left
+setup at -0.746 ns. The flow's own final stage and GDS script finish the
 database.
 
 Sign-off
