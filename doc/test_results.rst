@@ -72,6 +72,22 @@ In ``linkreset`` the bench raises ``test_mode``, and the final netlist then
 drives the scan chains' last flops on ``lnk_data``, which the RTL does not
 have, so ``lnk_data`` is left out of exactly those lines.
 
+Release 1.3
+~~~~~~~~~~~
+
+The same checks ran on the ECO's final netlist of run ``r5``
+(``build/eco``, without delays). The scan flush of the six chains, with the
+23 new flops in their chains (``build/eco/scan_chains.json``), the reset
+check on the patched RTL and on the netlist, and the memory BIST pass. The
+port traces of the patched RTL are identical to release 1.2's RTL
+(``ddcbae8``) in all twelve locked runs, with no difference that the
+prediction file (``signoff/checks/release_1_3_predicted_differences.json``)
+would have allowed. On the ECO's final netlist every run fails at the end of
+the first read-back frame (``link: lane 4 after the CRC is not K28.5``),
+because one register of the link (``u_link.stage_q[0]``) differs from the
+patched RTL (run record Release 1.3 runs). The routed SDF runs were not
+taken on that netlist.
+
 Scan chains
 -----------
 

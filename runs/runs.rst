@@ -374,3 +374,25 @@ column.
      - 775,335
      - 34,918
      - r14
+   * - r5 release 1.2 rebuilt in a clean clone
+     - ``168db3d``
+     - GDS (``make gds``), sign-off not repeated
+     - +0.117 (flow's final report)
+     -
+     - +0.058 (flow, fast)
+     - 0
+     - 0 (router)
+     -
+     -
+     - r15
+   * - r5 release 1.3 ECO on it
+     - ``9eb9535``
+     - ECO sign-off, ``SIGNOFF FAIL`` (``equiv``, ``frozen``, hold, power)
+     - +0.021
+     -
+     - -0.0001
+     - 0
+     - 0 (router)
+     -
+     -
+     - r15

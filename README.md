@@ -11,18 +11,47 @@ pad ring with seal ring and fill (die 4240 x 1810.62 um, core 3529.44 x
 
 ![layout](doc/images/layout.png)
 
-The routed layout of run `r4` (supply wiring hidden; seal ring and fill are
-in the GDS only), made by `flow/picture.tcl`.
+The routed layout of run `r4`, release 1.2 (supply wiring hidden; seal ring
+and fill are in the GDS only), made by `flow/picture.tcl`.
 
-**Signed off in run `r4` (release 1.2):** `SIGNOFF PASS` for `dhp` in every mode at every corner, from a clean clone of main with an empty build folder, with every own check passing.
+**Signed off: release 1.2, run `r4`.** `SIGNOFF PASS` for `dhp` in every
+mode at every corner, from a clean clone with an empty build folder, with
+every own check passing.
+
+**Release 1.3 (run `r5`) is not signed off.** Its RTL, tests, specification
+and ECO stages are in place, and the patched RTL passes the bench, coverage
+and mutants of `signoff/dhp_eco.toml` in CI. The ECO's final database fails
+sign-off: one register of the link (`u_link.stage_q[0]`) differs from the
+patched RTL (`equiv`), so the final netlist fails the bench and the power
+workload, and the frozen check counts 189 moved cells. The causes and the
+fix are in `runs/r15-release-1-3.rst` and under open items below.
 
 ## Releases
 
 | Release | Commit built | Records | Run | Result |
 |---|---|---|---|---|
+| 1.3 | the last ECO commit (RTL and flow of 1.2 with `eco/`) | this landing | `r5` | not signed off: `equiv`, `frozen`, hold -0.1 ps, workload on the netlist (`runs/r15-release-1-3.rst`) |
 | 1.2 | `ddcbae8` | the commits after it (documents and records only) | `r4` | `SIGNOFF PASS`, own checks pass |
 | 1.1 | `277eec4` | `d1e3684`, `8eafb41`, `5820186` | `s13` | `SIGNOFF PASS`, own checks pass |
 | 1.0 | `9d17ca0` (RTL and flow of `4d8bf34`) | `48b8ede` | `s11` | `SIGNOFF PASS`, own checks pass |
+
+Release 1.3 changes four reset behaviours of release 1.2 that broke the
+requirements' reset rule or could waste the one memory test of each `rst_n`:
+packets taken for units that the BIST hold keeps in reset, frames and
+read-backs cut by a link reset without a count, a frame start with no comma
+after a reset, and a short `bist_en` pulse that used up the test. The new
+rules are in the specification and interface (Resets, Registers, Link frames,
+Memory BIST), the host and board changes in `doc/integration.rst`, and the
+ECO plan, its tests and its review in `doc/eco.rst` and
+`doc/design_review.rst`. It is a functional ECO on release 1.2's routed
+database: the committed RTL, flow and locked bench stay release 1.2's, the
+RTL, bench and model changes are the patches in `eco/`, and `make eco`
+applies the matching gate-level change to release 1.2's final database
+(`eco/transplant.py`, then placement of the new cells with every start cell
+locked, routing, repair, the flow's final stage and the GDS). `make
+eco-signoff` signs it off with `signoff/dhp_eco.toml`, which keeps the
+specification's limits and adds a `[frozen]` table on release 1.2's database
+and the release's own targets. Runs: `runs/r15-release-1-3.rst`.
 
 Each release run is `make signoff` in a clean clone of main beside the
 specification's lock, with an empty build folder and seven flow threads.
@@ -61,6 +90,23 @@ Figures of release 1.2, run `r4` (`runs/signoff.csv`, `runs/r14-release-1-2.rst`
 | Current density | under 70% of the LEF limit at 1.25 x peak power | at most 21.7% (Metal1 rails) | `r4`, own check |
 | Size | about 31,000 cells | 22,448 logic cells synthesized, 34,918 standard cells placed | `r4` |
 | DRC, LVS | clean | DRC 0 markers, LVS clean | `r4` |
+
+## Release 1.3 against release 1.2
+
+Figures of the release run `r5` (`runs/r15-release-1-3.rst`). Release 1.3 is
+not signed off, so the table gives what that run measured.
+
+| Item | Release 1.2 (`r4`) | Release 1.3 (`r5`) | Target |
+|---|---|---|---|
+| Sign-off of the ECO database | | `equiv` fails on `u_link.stage_q[0]`, `frozen` fails (moved cells), hold -0.0001 ns, power and IR have no workload; the rest that ran passes | missed |
+| The four behaviours | as listed | every new case fails on release 1.2's RTL and passes on the patched RTL (CI and sign-off `bench`); the ECO's final netlist fails the bench (`stage_q[0]`) | missed on the netlist |
+| Port behaviour, twelve existing runs | | patched RTL identical to release 1.2's in all twelve (no predicted difference occurs); final netlist fails every run | missed on the netlist |
+| Start cells moved; cells added and removed | | 189 moved; transplant 713 added (23 registers), 166 removed | missed (0 moved) |
+| Die, pins, pad order | 7,677,029 um2 | unchanged (`frozen` ports, pins, pin order and outline pass) | met |
+| Setup, slow, func and bist / shift | +0.257 / +2.588 ns | +0.021 / +2.588 ns | missed / met |
+| Hold, fast, every mode | +0.058 ns | -0.0001 ns | missed |
+| Scan chains | six, every flop | six, every flop with the 23 new ones, flushed without delays | met (routed SDF not run) |
+| TopMetal2 spacing, LVS, routing, antennas | met | met | met |
 
 ## Release 1.2 against release 1.1
 
@@ -111,7 +157,29 @@ clock skew, the clock gates against the plan (`flow/check_clock_gates.py`)
 and the port traces of the final netlist against release 1.1's RTL.
 `signoff/pending` is empty.
 
+Closed for release 1.3: the specification, interface and integration notes
+of the four behaviours, the RTL, unit bench, top-level bench and model
+patches in `eco/` (every new case fails on release 1.2's RTL and passes on
+the patched RTL; 21 of 22 mutants of the new logic caught, one equivalent),
+the ECO plan and its review, the ECO stages from transplant to GDS, and CI
+on the patched copy. LVS, routing, antennas, crossings, structure, the scan
+flush of the six chains with the 23 new flops, the reset and BIST checks and
+the clock gate check pass on the ECO's database.
+
 Open, or noticed and left:
+
+- Release 1.3's gate-level ECO is not signed off (`signoff/pending`). The
+  transplant corrected `u_link.stage_q[0]` with one cell chosen and checked
+  on random patterns, and the choice is wrong in states that the patterns
+  did not reach; sign-off's `equiv` finds it, and the final netlist fails the
+  bench at the end of the first read-back frame. Every correction must be
+  proved before use. The repair rounds also moved 189 start cells (upsized
+  cells of the last setup round and clock-tree cells whose status was not
+  `PLACED`), the exception list names a diode that the frozen check does
+  not count, and hold at fast misses by 0.1 ps. Setup at slow is +0.021 ns
+  against the release's target of +0.20. Power, IR drop, current density,
+  clock skew, the views and the routed SDF runs of the ECO were not taken
+  from a passing database.
 
 - With gates the power follows the activity. The locked `peak` run streams
   six frames and then drains the links with the ADC idle, so its enable
@@ -129,16 +197,20 @@ Open, or noticed and left:
   mutant draw: 27 of 30 caught, survivors 12, 16 and 29 as before.
 - `test_mode` must change only while `rst_n` is low (integration notes); the
   locked testbench does not assert it.
-- Found while writing the reset and collision sections of the specification,
-  and written there as the RTL behaves: with `bist_en` high the command lane
-  still takes trigger, read and pedestal packets for units held in reset,
-  which are lost without a count (the requirements want no port to accept a
-  transfer while the logic behind it is in reset); the first beat after a
-  link reset can be a frame start with no comma before it; a link reset in
-  the last beats of a frame cuts its CRC without counting the frame, and it
-  drops queued read-backs without a count; a `bist_en` pulse of one cycle
-  uses up the one BIST run of each `rst_n`. None is changed, since each needs
-  an RTL change with a new bench case, and the top-level bench is locked.
+- The four reset behaviours that release 1.2 wrote down as the RTL behaved
+  (commands taken while the BIST hold kept their units in reset, frames and
+  read-backs cut by a link reset without a count, a frame start with no comma
+  after a reset, a short `bist_en` pulse that used up the test) are fixed in
+  release 1.3's RTL and tests; its gate-level ECO is not signed off (below). Still lost without a count when the BIST hold starts:
+  triggers waiting in the trigger queue, a fill in progress and the ring's
+  frames, since the hold clears them (interface, Resets).
+- `rst_n` falling during a pedestal macro access can corrupt that word,
+  although the specification says the macros keep their contents (release
+  1.2 behaviour, found in the review of release 1.3, not changed).
+- `BIST_REFUSALS` saturation is checked in the unit bench only (65,535
+  refusals are out of reach of the top-level bench), and `BIST_FAIL`
+  keeping the faults of a stopped test and clearing at the next start is
+  checked in the unit bench only, since the pins cannot inject a macro fault.
 - The long-wire buffers (3,757) stay above release 1.1's target of half of
   release 1.0's 3,866; their cause is unchanged (pedestal write data from
   one merged register set to all four banks, the BIST fail map's fan-in).
@@ -160,8 +232,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's
 tests, the unit benches (`make unit`),
 `signoff run signoff/dhp.toml --only lock,design,bench,coverage,mutants`
 (`make bench`), the flow through detailed placement with its checks, the
-floorplan and scan chain check (`flow/check_floorplan.py`) and
-`signoff run --early` on the placed database.
+floorplan and scan chain check (`flow/check_floorplan.py`),
+`signoff run --early` on the placed database, and for release 1.3 the
+patched copy's model tests and unit benches and
+`signoff run signoff/dhp_eco.toml --only lock,design,bench,coverage,mutants`
+(`make eco-model-test eco-unit eco-bench`). It takes about 16 minutes.
 
 - `make gds` builds the layout into `build/dhp/`, each stage from the database
   of the one before: synthesis with clock gates (`flow/synth.tcl`),
@@ -180,6 +255,15 @@ floorplan and scan chain check (`flow/check_floorplan.py`) and
   each back; `make power-report` splits the sign-off power by unit and draws
   the IR-drop map, with the flops gated and free; `make -j 4 check-sdf` runs
   the scan and BIST simulations with routed SDF (about 25 minutes).
+- `make eco` builds release 1.3 into `build/eco/` from release 1.2's
+  `build/dhp/final.odb`: the patched copy (`build/eco/src`), three syntheses,
+  the transplant, placement, a route, repair in shift and func, a second
+  route, the flow's final stage and the GDS. `make eco-signoff` runs the
+  sign-off command with `signoff/dhp_eco.toml` and the own checks on it
+  (`eco-check-*`, the port traces against release 1.2 with
+  `signoff/checks/release_1_3_predicted_differences.json`), and
+  `make eco-views eco-check-sdf eco-power-report` run release 1.2's targets
+  on the ECO's build.
 - Trials: `flow/power_estimate.tcl` estimates the peak power of a database
   after the tree stage, and `signoff/checks/port_trace.py` compares port
   traces of RTL and netlists, ties a gate's enable for a mutant and writes
