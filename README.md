@@ -30,7 +30,7 @@ fix are in `runs/r15-release-1-3.rst` and under open items below.
 
 | Release | Commit built | Records | Run | Result |
 |---|---|---|---|---|
-| 1.3 | the last ECO commit (RTL and flow of 1.2 with `eco/`) | this landing | `r5` | not signed off: `equiv`, `frozen`, hold -0.1 ps, workload on the netlist (`runs/r15-release-1-3.rst`) |
+| 1.3 | `9eb9535` (release 1.2 with `eco/`; stages restarted at earlier commits, see the run record) | `c3d6599` and later | `r5` | not signed off: `equiv`, `frozen`, hold -0.1 ps, workload on the netlist (`runs/r15-release-1-3.rst`) |
 | 1.2 | `ddcbae8` | the commits after it (documents and records only) | `r4` | `SIGNOFF PASS`, own checks pass |
 | 1.1 | `277eec4` | `d1e3684`, `8eafb41`, `5820186` | `s13` | `SIGNOFF PASS`, own checks pass |
 | 1.0 | `9d17ca0` (RTL and flow of `4d8bf34`) | `48b8ede` | `s11` | `SIGNOFF PASS`, own checks pass |
@@ -101,7 +101,7 @@ not signed off, so the table gives what that run measured.
 | Sign-off of the ECO database | | `equiv` fails on `u_link.stage_q[0]`, `frozen` fails (moved cells), hold -0.0001 ns, power and IR have no workload; the rest that ran passes | missed |
 | The four behaviours | as listed | every new case fails on release 1.2's RTL and passes on the patched RTL (CI and sign-off `bench`); the ECO's final netlist fails the bench (`stage_q[0]`) | missed on the netlist |
 | Port behaviour, twelve existing runs | | patched RTL identical to release 1.2's in all twelve (no predicted difference occurs); final netlist fails every run | missed on the netlist |
-| Start cells moved; cells added and removed | | 189 moved; transplant 713 added (23 registers), 166 removed | missed (0 moved) |
+| Start cells moved; cells added and removed | | 189 moved; transplant 693 added (23 registers), 166 removed | missed (0 moved) |
 | Die, pins, pad order | 7,677,029 um2 | unchanged (`frozen` ports, pins, pin order and outline pass) | met |
 | Setup, slow, func and bist / shift | +0.257 / +2.588 ns | +0.021 / +2.588 ns | missed / met |
 | Hold, fast, every mode | +0.058 ns | -0.0001 ns | missed |
