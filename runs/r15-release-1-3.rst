@@ -189,7 +189,11 @@ did not pass. The first failures, from the sign-off log:
            fail listed: 1 frozen.except names that match no change: ANTENNA_12
    ERROR power        the workload test=peak fails on the final netlist: BENCH ERROR 19705.7 ns: link: lane 4 after the CRC is not K28.5
 
-The equivalence check is the one that matters. The transplant corrected
+Of the rest, ``drc``, ``lvs``, ``routing``, ``antenna``, ``placement``,
+``structure``, ``crossings``, ``grid``, ``macros``, ``electrical``,
+``clocks``, ``corners``, ``parasitics``, ``sdc``, ``constrained``,
+``exceptions``, ``bench`` and ``coverage`` pass. The equivalence check is
+the one that matters. The transplant corrected
 ``stage_q[0]`` (a bit of the link's one-hot frame stage) with one cell whose
 other input it chose by its value on 65,536 random patterns, and the function
 is wrong in states that neither that set nor the independent check set hit.

@@ -106,7 +106,7 @@ not signed off, so the table gives what that run measured.
 | Setup, slow, func and bist / shift | +0.257 / +2.588 ns | +0.021 / +2.588 ns | missed / met |
 | Hold, fast, every mode | +0.058 ns | -0.0001 ns | missed |
 | Scan chains | six, every flop | six, every flop with the 23 new ones, flushed without delays | met (routed SDF not run) |
-| TopMetal2 spacing, LVS, routing, antennas | met | met | met |
+| TopMetal2 spacing, DRC, LVS, routing, antennas | met | met (sign-off `drc`, `lvs`, `routing`, `antenna` pass) | met |
 
 ## Release 1.2 against release 1.1
 
