@@ -359,7 +359,7 @@ $(ECO)/synth.v: $(ECO_SRC)/.patched flow/config.mk flow/synth.tcl $(SDC)
 	$(call eco_synth,$@,$(ECO)/orfs,$(ECO_RTL))
 
 $(ECO)/plain_new.v: $(ECO_SRC)/.patched flow/config.mk eco/synth_plain.tcl $(SDC)
-	$(call eco_synth,$@,$(ECO)/orfs_plain_new,$(ECO_RTL),SYNTH_SCRIPT=$(PROJECT)/eco/synth_plain.tcl)
+	$(call eco_synth,$@,$(ECO)/orfs_plain_new,$(ECO_RTL),SYNTH_SCRIPT=$(PROJECT)/eco/synth_plain.tcl ABC_AREA=0)
 
 $(ECO)/plain_old.v: $(RTL) flow/config.mk eco/synth_plain.tcl $(SDC)
 	$(call eco_synth,$@,$(ECO)/orfs_plain_old,$(addprefix $(PROJECT)/,$(RTL)),SYNTH_SCRIPT=$(PROJECT)/eco/synth_plain.tcl)
@@ -427,7 +427,7 @@ $(ECO)/8_route.odb: $(ECO)/7_setup.odb eco/route.tcl
 # (DRT-1010 on nets at the macros' pins), as release 1.2's ECO stage had
 # found, so the last route takes every net again.
 $(ECO)/8_setup.odb: $(ECO)/8_route.odb eco/repair.tcl $(ECO_DEPS) constraints/func.sdc
-	$(call eco_stage,eco/repair.tcl,8_setup,FLOW_CORNERS='slow fast' ECO_MODE=func ECO_SETUP_MARGIN=0.3 ECO_MOVE_RESIZED=1 ECO_INPUT=8_route ECO_OUTPUT=8_setup)
+	$(call eco_stage,eco/repair.tcl,8_setup,FLOW_CORNERS='slow fast' ECO_MODE=func ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.08 ECO_INPUT=8_route ECO_OUTPUT=8_setup)
 
 $(ECO)/9_eco.odb: $(ECO)/8_setup.odb eco/route.tcl
 	$(call eco_stage,eco/route.tcl,9_eco,ECO_INPUT=8_setup ECO_OUTPUT=9_eco ECO_REFERENCE=$(ECO)/8_route.odb)

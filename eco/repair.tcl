@@ -4,8 +4,9 @@
 # cell of release 1.2 as it was stopped repair_design at the first net whose
 # loads it could not split (RSZ-3006), with the new high-fanout nets still
 # unbuffered and func setup at -3.8 ns.
-# ECO_MODE names the mode, ECO_INPUT and ECO_OUTPUT the databases, and
-# ECO_SETUP_MARGIN the setup margin (0.1 ns unless given).
+# ECO_MODE names the mode, ECO_INPUT and ECO_OUTPUT the databases,
+# ECO_SETUP_MARGIN the setup margin (0.1 ns unless given) and ECO_HOLD_MARGIN
+# the hold margin (0.05 ns unless given).
 
 source $::env(FLOW_DIR)/setup.tcl
 set mode $::env(ECO_MODE)
@@ -62,10 +63,14 @@ set setup_margin 0.1
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
+set hold_margin 0.05
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 foreach repair [subst {
   {repair_design -slew_margin 20 -cap_margin 20}
   {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal}
-  {repair_timing -hold -hold_margin 0.05}
+  {repair_timing -hold -hold_margin $hold_margin}
 }] {
   if {[catch $repair message]} {
     puts "eco repair: [lindex $repair 0] [lindex $repair 1] stopped: $message"
@@ -73,37 +78,39 @@ foreach repair [subst {
 }
 report_corners repaired
 
-# Start cells that repair made wider go back to their old size where they
-# now overlap a neighbour, since no start cell may move. In the first setup
-# round six of 149 upsized cells did, and legalisation failed on them.
-# With ECO_MOVE_RESIZED=1 they keep their new size and legalisation may move
-# them, which the last round needs: with 24 of them back at their old size,
-# setup read -0.746 ns at slow, and no second pass on the new cells alone
-# gained anything.
+# The start cells, release 1.2's cells that the transplant kept, may change
+# size but never move (the plan's rule and sign-off's frozen placement).
+# One that repair made wider goes back to its old size where it now overlaps
+# another start cell or a fixed cell; cells that the ECO added make room.
+# In the first release run the last round let 23 upsized start cells move
+# instead, which the frozen check counted.
+set start_cells {}
+set listing [open $build_dir/start_cells.txt]
+foreach line [split [string trim [read $listing]] "\n"] {
+  dict set start_cells $line 1
+}
+close $listing
 set rows {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {PLACED FIRM LOCKED FIXED} && [[$inst getMaster] getType] != "CORE_SPACER"} {
     set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] [$inst getPlacementStatus]]
   }
 }
 set restored 0
 foreach inst [$block getInsts] {
   set inst_name [$inst getName]
-  if {![dict exists $before_insts $inst_name]} {
+  if {![dict exists $start_cells $inst_name]} {
     continue
   }
   set old_master [lindex [dict get $before_insts $inst_name] 0]
   if {[[$inst getMaster] getName] == $old_master} {
     continue
   }
-  if {[info exists ::env(ECO_MOVE_RESIZED)] && $::env(ECO_MOVE_RESIZED)} {
-    continue
-  }
   set box [$inst getBBox]
   foreach other [dict get $rows [$box yMin]] {
-    lassign $other x0 x1 other_name
-    if {$other_name != $inst_name && [dict exists $before_insts $other_name]
+    lassign $other x0 x1 other_name other_status
+    if {$other_name != $inst_name && ([dict exists $start_cells $other_name] || $other_status == "FIXED")
         && $x0 < [$box xMax] && $x1 > [$box xMin]} {
       $inst swapMaster [[ord::get_db] findMaster $old_master]
       incr restored
@@ -127,7 +134,7 @@ if {$restored > 0} {
   }
   foreach repair [subst {
     {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal}
-    {repair_timing -hold -hold_margin 0.05}
+    {repair_timing -hold -hold_margin $hold_margin}
   }] {
     if {[catch $repair message]} {
       puts "eco repair: second pass [lindex $repair 1] stopped: $message"
@@ -139,12 +146,16 @@ if {$restored > 0} {
   report_corners second
 }
 
-# Legalisation of the repair's cells, everything else locked
+# Legalisation of the repair's cells: every start cell is locked, whatever its
+# size, and the cells that the ECO added before this round stay unless they
+# were resized
 set status {}
 foreach inst [$block getInsts] {
-  dict set status [$inst getName] [$inst getPlacementStatus]
-  if {[dict exists $before_insts [$inst getName]] && [$inst getPlacementStatus] == "PLACED"
-      && [lindex [dict get $before_insts [$inst getName]] 0] == [[$inst getMaster] getName]} {
+  set inst_name [$inst getName]
+  dict set status $inst_name [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] == "PLACED" && ([dict exists $start_cells $inst_name]
+      || ([dict exists $before_insts $inst_name]
+          && [lindex [dict get $before_insts $inst_name] 0] == [[$inst getMaster] getName]))} {
     $inst setPlacementStatus LOCKED
   }
 }

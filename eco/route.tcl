@@ -95,7 +95,20 @@ proc repair_antennas_numbered {margin} {
       }
     }
   }
+  # Diode placement legalises its diodes and moved 166 start cells of the
+  # first release run out of their way, so every placed cell is locked while
+  # it works and only the diodes find free sites.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED" && [[$inst getMaster] getType] != "CORE_ANTENNACELL"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   repair_antennas -iterations 5 -ratio_margin $margin
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   foreach inst $placeholders {
     odb::dbInst_destroy $inst
   }

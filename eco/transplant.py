@@ -5,8 +5,9 @@
 #
 # OLD.json and NEW.json are the release 1.2 and patched RTL synthesized without clock gates, so that
 # every register's enable sits in its next-state cone. A register has changed when its next-state
-# function over the same-named registers, macro outputs and pads differs between the two; we compare
-# them by random simulation of 65,536 patterns, and sign-off's equiv proves the result. A changed or
+# function over the same-named registers, macro outputs and pads differs between the two; random
+# simulation of 65,536 patterns finds the differences, and a SAT proof (Yosys) stands behind every
+# register taken as unchanged and every cheaper implementation chosen below. A changed or
 # new register gets the cone from NEW.json, cell for cell, and the cells that fed its old D pin and
 # now drive nothing are removed. New registers join the nearest free clock leaf of their clock, the
 # reset net of their nearest neighbour on the same reset, and the scan chain in front of their
@@ -55,6 +56,7 @@ def read_liberty(path):
         if match and cell and pin:
             functions[cell][pin] = match.group(1)
     compiled = {}
+    texts.update(functions)
     for cell, pins in functions.items():
         if cell in sequential:
             continue
@@ -68,6 +70,7 @@ def read_liberty(path):
     return compiled, sequential
 
 
+texts = {}
 functions, sequential = read_liberty(liberty_path)
 
 
@@ -159,6 +162,175 @@ class Netlist:
         return self.value(self.cells[self.flops[key]]["connections"]["D"][0])
 
 
+# Proofs
+# Random patterns only choose: every choice that the transplant makes from them (a register left
+# as it was, a new clock gate enable, a one-cell correction, a net of the start database that
+# stands in for a net of the patched netlist) is proved with Yosys's SAT solver before it is
+# used, and a choice whose proof fails or is not decided within the time limit is dropped for
+# the next one (in the end the register's whole cone, copied cell for cell). Each proof is a
+# small combinational module over the leaves (register outputs, macro pins and pads) that states
+# the equality of two functions.
+import os
+import subprocess
+import tempfile
+
+PROOF_TIMEOUT = 60
+sys.setrecursionlimit(100000)
+
+
+class Proof:
+    def __init__(self):
+        self.inputs = {}
+        self.lines = []
+        self.memo = {}
+
+    def wire(self, expression):
+        name = "w%d" % len(self.lines)
+        self.lines.append("  wire %s = %s;" % (name, expression))
+        return name
+
+    def leaf(self, key, invert=False):
+        if key not in self.inputs:
+            self.inputs[key] = "i%d" % len(self.inputs)
+        return ("~" if invert else "") + self.inputs[key]
+
+    def cell(self, cell_type, pin, arguments):
+        text = texts[cell_type][pin].strip()
+        if text in ("0", "1"):
+            return "1'b" + text
+        text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+        return self.wire(re.sub(r"[A-Za-z_]\w*", lambda m: "(%s)" % arguments[m.group(0)], text))
+
+    def db(self, net):
+        if net is None:
+            return "1'b0"
+        name = net.getName()
+        if ("db", name) in self.memo:
+            return self.memo[("db", name)]
+        if name in scan_nets:
+            result = "1'b0"
+        else:
+            driver = driver_iterm(net)
+            if driver is None:
+                bterms = net.getBTerms()
+                result = self.leaf("PORT:" + plain(bterms[0].getName())) if bterms else "1'b0"
+            else:
+                inst = driver.getInst()
+                master = inst.getMaster().getName()
+                pin = driver.getMTerm().getName()
+                if master in sequential or master not in functions:
+                    if master == SCAN_FLOP:
+                        result = self.leaf("Q:" + register_key(inst.getName()), pin == "Q_N")
+                    else:
+                        result = self.leaf("PIN:%s/%s" % (plain(inst.getName()), pin))
+                else:
+                    names, _ = functions[master][pin]
+                    result = self.cell(master, pin, {n: self.db(inst.findITerm(n).getNet()) for n in names})
+        self.memo[("db", name)] = result
+        return result
+
+    def nl(self, netlist, bit):
+        if bit in ("0", "x", "z"):
+            return "1'b0"
+        if bit == "1":
+            return "1'b1"
+        if (id(netlist), bit) in self.memo:
+            return self.memo[(id(netlist), bit)]
+        key = netlist.leaf(bit)
+        if key is not None:
+            result = self.leaf(key, key.startswith("Q:") and netlist.driver[bit][1] == "Q_N")
+        else:
+            name, pin = netlist.driver[bit]
+            cell = netlist.cells[name]
+            names, _ = functions[cell["type"]][pin]
+            result = self.cell(cell["type"], pin, {n: self.nl(netlist, cell["connections"][n][0]) for n in names})
+        self.memo[(id(netlist), bit)] = result
+        return result
+
+    def module(self, name, pairs):
+        ports = sorted(self.inputs.values(), key=lambda p: int(p[1:]))
+        text = ["module %s(%s);" % (name, ", ".join(ports + ["ok"]))]
+        text += ["  input %s;" % p for p in ports]
+        text += ["  output ok;"] + self.lines
+        text += ["  assign ok = %s;" % " & ".join("~((%s) ^ (%s))" % pair for pair in pairs), "endmodule", ""]
+        return "\n".join(text)
+
+
+BATCH = 48
+
+
+def run_proofs(batches, folder, stage):
+    """batches: [(labels, [(left, right) builder])]; returns the set of proved batch indices, and
+    the number decided."""
+    workers = max(1, len(os.sched_getaffinity(0)))
+    scripts = [[] for _ in range(workers)]
+    sources = [[] for _ in range(workers)]
+    for index, (labels, states) in enumerate(batches):
+        proof = Proof()
+        pairs = [state(proof) for state in states]
+        module = "ob_%d" % index
+        sources[index % workers].append(proof.module(module, pairs))
+        scripts[index % workers].append("log PROOF %s\nsat -prove ok 1 -timeout %d %s\n"
+                                        % (module, PROOF_TIMEOUT, module))
+    processes = []
+    for worker in range(workers):
+        if not scripts[worker]:
+            continue
+        base = os.path.join(folder, "%s_%d" % (stage, worker))
+        with open(base + ".v", "w") as source:
+            source.write("".join(sources[worker]))
+        with open(base + ".ys", "w") as script:
+            script.write("read_verilog %s.v\n" % base + "".join(scripts[worker]))
+        log = open(base + ".log", "w")
+        processes.append((subprocess.Popen(["yosys", "-s", base + ".ys"], stdout=log, stderr=subprocess.STDOUT),
+                          log, base + ".log"))
+    proved, decided = set(), 0
+    for process, log, path in processes:
+        process.wait()
+        log.close()
+        current = None
+        for line in open(path):
+            match = re.search(r"PROOF (ob_\d+)$", line.strip())
+            if match:
+                current = int(match.group(1)[3:])
+                continue
+            if current is not None and "SAT proof finished - no model found: SUCCESS!" in line:
+                proved.add(current)
+                decided += 1
+                current = None
+            elif current is not None and "SAT proof finished - model found: FAIL!" in line:
+                decided += 1
+                current = None
+    return proved, decided
+
+
+def prove(obligations):
+    """obligations: {label: function(proof) -> (left, right)}; returns {label: True or False}.
+    Obligations go in batches of 48, whose conjunction is proved in one module; the obligations of
+    a batch that fails or is not decided are proved one by one."""
+    labels = sorted(obligations, key=str)
+    if not labels:
+        return {}
+    folder = tempfile.mkdtemp(prefix="eco_proof_", dir=os.path.dirname(os.path.abspath(out_path)))
+    batches = [labels[i:i + BATCH] for i in range(0, len(labels), BATCH)]
+    proved, _ = run_proofs([(b, [obligations[l] for l in b]) for b in batches], folder, "batch")
+    results = {label: True for index in proved for label in batches[index]}
+    single = [label for index, batch in enumerate(batches) if index not in proved for label in batch]
+    decided = len(results)
+    if single:
+        proved, count = run_proofs([([l], [obligations[l]]) for l in single], folder, "single")
+        decided += count
+        for index, label in enumerate(single):
+            results[label] = index in proved
+    failed = [l for l in labels if not results[l]]
+    say("proofs: %d run, %d proved, %d failed, %d undecided (%s)"
+        % (len(labels), len(labels) - len(failed), decided - (len(labels) - len(failed)),
+           len(labels) - decided, os.path.basename(folder)))
+    for label in failed[:20]:
+        say("unproved %s" % (label,))
+    return results
+
+
 old = Netlist(old_path)
 new = Netlist(new_path)
 gated = Netlist(gated_path)
@@ -166,8 +338,20 @@ gated = Netlist(gated_path)
 changed = sorted(k for k in new.flops if k in old.flops and new.next_state(k) != old.next_state(k))
 added = sorted(k for k in new.flops if k not in old.flops)
 dropped = sorted(k for k in old.flops if k not in new.flops)
-say("registers: %d in release 1.2, %d patched, %d changed, %d new, %d gone"
-    % (len(old.flops), len(new.flops), len(changed), len(added), len(dropped)))
+
+
+def d_bit(netlist, key):
+    return netlist.cells[netlist.flops[key]]["connections"]["D"][0]
+
+
+# A register whose next state the patterns find unchanged is proved unchanged.
+same = [k for k in new.flops if k in old.flops and k not in set(changed)]
+results = prove({("same", k): (lambda k: lambda p: (p.nl(old, d_bit(old, k)), p.nl(new, d_bit(new, k))))(k)
+                 for k in same})
+late = sorted(k for k in same if not results[("same", k)])
+changed = sorted(changed + late)
+say("registers: %d in release 1.2, %d patched, %d changed (%d of them found by proof alone), %d new, %d gone"
+    % (len(old.flops), len(new.flops), len(changed), len(late), len(added), len(dropped)))
 for key in changed:
     say("changed " + key)
 for key in added:
@@ -308,7 +492,7 @@ def db_value(net):
 # A net of the patched netlist whose function a net of the start database already computes is
 # taken from there, so that only the logic that is really new is added. Nets of rare or constant
 # value are never matched, since random patterns cannot tell them apart, and buffers, delay cells
-# and clock or kept nets are not tapped. Sign-off's equiv proves what is matched.
+# and clock or kept nets are not tapped. Each match is proved before it is used.
 RARE = 64
 available = {}
 for net in block.getNets():
@@ -369,9 +553,8 @@ def build(bit, owner, netlist=None):
             net = block.findBTerm(rest).getNet()
         built[(id(netlist), bit)] = net
         return net
-    value = netlist.value(bit)
-    if value in available and block.findNet(available[value]) is not None:
-        net = block.findNet(available[value])
+    if reusable(netlist, bit):
+        net = block.findNet(available[netlist.value(bit)])
         built[(id(netlist), bit)] = net
         reused[owner] += 1
         return net
@@ -412,56 +595,69 @@ for key, flop in db_flops.items():
     gate = gate_of(flop.findITerm("CLK").getNet())
     if gate is not None and key in new.flops:
         groups[db_value(gate.findITerm("GATE").getNet())].append(key)
-
-handled = set()
-old_enable_nets = []
 changed_set = set(changed)
-for enable_old, keys in groups.items():
-    if not changed_set.intersection(keys):
-        continue
-    bits = {gated_enable(key) for key in keys}
-    values_new = {gated.value(bit) for bit in bits if bit is not None}
-    if None in bits or len(values_new) != 1:
-        say("gate    kept for %d registers (%s ...): the patched netlist gates them %s"
-            % (len(keys), sorted(keys)[0], "not all" if None in bits else "by %d enables" % len(values_new)))
-        continue
-    enable_new = values_new.pop()
-    fits = True
-    for key in keys:
-        d_old = db_value(db_flops[key].findITerm("D").getNet())
-        held = leaf_value("Q:" + key)
-        if ((enable_new & d_old) | (~enable_new & held)) & MASK != new.next_state(key):
-            fits = False
-            break
-    if not fits:
-        say("gate    kept for %d registers (%s ...): %s does not reach its new next state under the new enable"
-            % (len(keys), sorted(keys)[0], key))
-        continue
-    handled.update(keys)
-    if enable_new == enable_old:
-        continue
-    owner = "gate of " + sorted(keys)[0]
-    net = build(sorted(bits)[0], owner, gated)
-    for copy in gate_copies[enable_old]:
-        old_enable_nets.append(copy.findITerm("GATE").getNet().getName())
-        copy.findITerm("GATE").disconnect()
-        copy.findITerm("GATE").connect(net)
-    say("gate    %d copies take a new enable for %d registers (%s ...)"
-        % (len(gate_copies[enable_old]), len(keys), sorted(keys)[0]))
+
+
+def held_leaf(proof, key):
+    return proof.leaf("Q:" + key)
+
+
+def gate_plans(blocked):
+    """Groups of registers whose clock gates take the patched netlist's enable instead of new cones."""
+    plans = []
+    for enable_old, keys in groups.items():
+        if not changed_set.intersection(keys) or ("gate", min(keys)) in blocked:
+            continue
+        bits = {gated_enable(key) for key in keys}
+        values_new = {gated.value(bit) for bit in bits if bit is not None}
+        if None in bits or len(values_new) != 1:
+            if ("gate", enable_old) not in said:
+                say("gate    kept for %d registers (%s ...): the patched netlist gates them %s"
+                    % (len(keys), sorted(keys)[0], "not all" if None in bits else "by %d enables" % len(values_new)))
+                said.add(("gate", enable_old))
+            continue
+        enable_new = values_new.pop()
+        fits = True
+        for key in keys:
+            d_old = db_value(db_flops[key].findITerm("D").getNet())
+            held = leaf_value("Q:" + key)
+            if ((enable_new & d_old) | (~enable_new & held)) & MASK != new.next_state(key):
+                fits = False
+                break
+        if not fits:
+            if ("gate", enable_old) not in said:
+                say("gate    kept for %d registers (%s ...): %s does not reach its new next state under the new enable"
+                    % (len(keys), sorted(keys)[0], key))
+                said.add(("gate", enable_old))
+            continue
+        plans.append((enable_old, enable_new, sorted(keys), sorted(bits)[0]))
+    return plans
+
+
+said = set()
+
 
 # Small corrections
 # Where the new next state is the old D pin's function with one more term (an OR, an AND, or a hold
 # on a condition), a single cell in front of the D pin and the term's own cone replace the whole
-# cone. The term is a net of the patched cone, found by its function; the cheapest choice wins.
-def cost(bit, memo={}):
-    if isinstance(bit, str) or new.leaf(bit) is not None or new.value(bit) in available:
+# cone. The term is a net of the patched cone, found by its function; the cheapest proved choice
+# wins.
+cost_memo = {}
+
+
+def reusable(netlist, bit):
+    return netlist.value(bit) in available and (id(netlist), bit) not in no_reuse
+
+
+def cost(bit):
+    if isinstance(bit, str) or new.leaf(bit) is not None or reusable(new, bit):
         return 0
-    if bit not in memo:
+    if bit not in cost_memo:
         name, _ = new.driver[bit]
         cell = new.cells[name]
-        memo[bit] = 1 + sum(cost(bits[0]) for pin, bits in cell["connections"].items()
-                            if cell["port_directions"][pin] == "input")
-    return memo[bit]
+        cost_memo[bit] = 1 + sum(cost(bits[0]) for pin, bits in cell["connections"].items()
+                                 if cell["port_directions"][pin] == "input")
+    return cost_memo[bit]
 
 
 def cone_bits(bit):
@@ -479,11 +675,27 @@ def cone_bits(bit):
     return seen
 
 
-def plan_for(key, flop):
-    d_bit = new.cells[new.flops[key]]["connections"]["D"][0]
-    best = (cost(d_bit), "cone", d_bit)
+OPTIONS = ("or", "or_not", "and", "and_not", "hold_low", "hold_high")
+
+
+def options_of(old, term, held):
+    return {"or": old | term, "or_not": old | (~term & MASK), "and": old & term, "and_not": old & ~term,
+            "hold_low": (term & old) | (~term & held), "hold_high": (~term & old) | (term & held)}
+
+
+def option_expression(kind, old, term, held):
+    return {"or": "(%s) | (%s)", "or_not": "(%s) | ~(%s)", "and": "(%s) & (%s)", "and_not": "(%s) & ~(%s)",
+            "hold_low": "((%s) & (%s)) | (~(%s) & (%s))", "hold_high": "(~(%s) & (%s)) | ((%s) & (%s))"}[kind] % {
+        "or": (old, term), "or_not": (old, term), "and": (old, term), "and_not": (old, term),
+        "hold_low": (term, old, term, held), "hold_high": (term, old, term, held)}[kind]
+
+
+def plan_for(key, flop, blocked):
+    """The cheapest correction of the register that the patterns allow and no proof has refused."""
+    d_new = d_bit(new, key)
+    best = (cost(d_new), "cone", d_new)
     d_net = flop.findITerm("D").getNet()
-    if d_net is None:
+    if d_net is None or ("cone", key) in blocked:
         return best
     old = db_value(d_net)
     gate = gate_of(flop.findITerm("CLK").getNet())
@@ -494,7 +706,7 @@ def plan_for(key, flop):
     def effective(value):
         return ((enable & value) | (~enable & held)) & MASK
 
-    bits = cone_bits(d_bit)
+    bits = cone_bits(d_new)
     candidates = [(bit, new.value(bit), cost(bit) + 1) for bit in bits]
     # terms of two register outputs of the cone, for an enable that the cone never forms alone
     leaves = sorted(b for b in bits if new.leaf(b) is not None and new.leaf(b).startswith("Q:"))[:40]
@@ -506,23 +718,135 @@ def plan_for(key, flop):
     for bit, term, price in candidates:
         if RARE > bin(term).count("1") or bin(term).count("1") > PATTERNS - RARE:
             continue
-        options = {
-            "or": old | term, "or_not": old | (~term & MASK), "and": old & term, "and_not": old & ~term,
-            "hold_low": (term & old) | (~term & held), "hold_high": (~term & old) | (term & held)}
-        for kind, value in options.items():
-            if price < best[0] and effective(value & MASK) == target:
+        for kind, value in options_of(old, term, held).items():
+            if price < best[0] and effective(value & MASK) == target and ("fix", key, kind, bit) not in blocked:
                 best = (price, kind, bit)
     return best
 
+
+def term_expression(proof, bit):
+    if isinstance(bit, tuple):
+        operation, first, second = bit
+        return "(%s) %s (%s)" % (proof.nl(new, first), "|" if operation == "or" else "&", proof.nl(new, second))
+    return proof.nl(new, bit)
+
+
+def reuse_points(bit, netlist, points, seen):
+    """The bits that build() would take from the start database, without building anything."""
+    pending = [bit]
+    while pending:
+        b = pending.pop()
+        if isinstance(b, str) or (id(netlist), b) in seen:
+            continue
+        seen.add((id(netlist), b))
+        if netlist.leaf(b) is not None:
+            continue
+        if reusable(netlist, b):
+            points.add((netlist, b))
+            continue
+        name, _ = netlist.driver[b]
+        cell = netlist.cells[name]
+        pending.extend(bits[0] for pin, bits in cell["connections"].items()
+                       if cell["port_directions"][pin] == "input")
+
+
+def gate_obligation(key, bit):
+    def state(proof):
+        enable = proof.nl(gated, bit)
+        old_d = proof.db(db_flops[key].findITerm("D").getNet())
+        return ("((%s) & (%s)) | (~(%s) & (%s))" % (enable, old_d, enable, held_leaf(proof, key)),
+                proof.nl(new, d_bit(new, key)))
+    return state
+
+
+def fix_obligation(key, kind, bit):
+    def state(proof):
+        flop = db_flops[key]
+        old_d = proof.db(flop.findITerm("D").getNet())
+        gate = gate_of(flop.findITerm("CLK").getNet())
+        value = option_expression(kind, old_d, term_expression(proof, bit), held_leaf(proof, key))
+        if gate is not None:
+            enable = proof.db(gate.findITerm("GATE").getNet())
+            value = "((%s) & (%s)) | (~(%s) & (%s))" % (enable, value, enable, held_leaf(proof, key))
+        return value, proof.nl(new, d_bit(new, key))
+    return state
+
+
+def reuse_obligation(netlist, bit):
+    def state(proof):
+        return proof.nl(netlist, bit), proof.db(block.findNet(available[netlist.value(bit)]))
+    return state
+
+
+no_reuse = set()
+blocked = set()
+refusals = collections.Counter()
+proved = {}
+for attempt in range(1, 21):
+    cost_memo.clear()
+    plans = gate_plans(blocked)
+    handled = {key for plan in plans for key in plan[2]}
+    fixes = {key: plan_for(key, db_flops[key], blocked) for key in changed if key not in handled}
+    obligations = {}
+    points, seen = set(), set()
+    for enable_old, enable_new, keys, bit in plans:
+        for key in keys:
+            obligations[("gate", keys[0], key)] = gate_obligation(key, bit)
+        if enable_new != enable_old:
+            reuse_points(bit, gated, points, seen)
+    for key, (price, kind, bit) in fixes.items():
+        if kind == "cone":
+            reuse_points(bit, new, points, seen)
+            continue
+        obligations[("fix", key, kind, bit)] = fix_obligation(key, kind, bit)
+        for b in (bit[1:] if isinstance(bit, tuple) else (bit,)):
+            reuse_points(b, new, points, seen)
+    for key in added:
+        reuse_points(d_bit(new, key), new, points, seen)
+    for netlist, bit in points:
+        obligations[("reuse", id(netlist), bit)] = reuse_obligation(netlist, bit)
+    fresh = {label: state for label, state in obligations.items() if label not in proved}
+    say("proof round %d: %d clock gate groups, %d corrections, %d reused nets, %d new obligations"
+        % (attempt, len(plans), sum(1 for f in fixes.values() if f[1] != "cone"), len(points), len(fresh)))
+    proved.update(prove(fresh))
+    refused = [label for label in obligations if not proved[label]]
+    if not refused:
+        break
+    for label in refused:
+        if label[0] == "gate":
+            blocked.add(("gate", label[1]))
+        elif label[0] == "fix":
+            blocked.add(label)
+            refusals[label[1]] += 1
+            if refusals[label[1]] >= 3:
+                blocked.add(("cone", label[1]))
+        else:
+            no_reuse.add((label[1], label[2]))
+else:
+    sys.exit("eco: the proofs did not settle in 20 rounds")
+
+# The proved plan goes into the database.
+old_enable_nets = []
+for enable_old, enable_new, keys, bit in plans:
+    if enable_new == enable_old:
+        continue
+    owner = "gate of " + keys[0]
+    net = build(bit, owner, gated)
+    for copy in gate_copies[enable_old]:
+        old_enable_nets.append(copy.findITerm("GATE").getNet().getName())
+        copy.findITerm("GATE").disconnect()
+        copy.findITerm("GATE").connect(net)
+    say("gate    %d copies take a new enable for %d registers (%s ...)"
+        % (len(gate_copies[enable_old]), len(keys), keys[0]))
 
 corrections = collections.Counter()
 old_d_nets = []
 for key in [k for k in changed if k not in handled] + added:
     flop = db_flops[key]
     d_pin = flop.findITerm("D")
-    price, kind, bit = plan_for(key, flop) if key in changed else (0, "cone", None)
+    price, kind, bit = fixes[key] if key in fixes else (0, "cone", None)
     if kind == "cone":
-        net = build(new.cells[new.flops[key]]["connections"]["D"][0], key)
+        net = build(d_bit(new, key), key)
         if d_pin.getNet() is not None:
             old_d_nets.append(d_pin.getNet())
             d_pin.disconnect()
@@ -816,7 +1140,8 @@ json.dump(chains, open(chains_out, "w"))
 with open(out_path.rsplit("/", 1)[0] + "/frozen_except.toml", "w") as listing:
     listing.write("# Written by eco/transplant.py: the cells that the ECO removed, its new registers and\n")
     listing.write("# the buffers of its new clock leaves.\n[frozen]\nexcept = [\n")
-    names = [plain(name) for name, _ in removed] + [plain(inst.getName()) for inst in created
+    # Diodes are left out: the frozen check does not count them.
+    names = [plain(name) for name, master in removed if master != "sg13g2_antennanp"] + [plain(inst.getName()) for inst in created
              if inst.getMaster().getName() == SCAN_FLOP or inst.getName().startswith("clock_")]
     for name in sorted(set(names)):
         listing.write("  %s,\n" % json.dumps(name))
@@ -825,3 +1150,11 @@ with open(out_path.rsplit("/", 1)[0] + "/frozen_except.toml", "w") as listing:
 with open(out_path.rsplit("/", 1)[0] + "/new_cells.txt", "w") as listing:
     for inst in created:
         listing.write(inst.getName() + "\n")
+# The start cells that stay, which no later stage may move: every logic, clock and pad cell of the
+# start database that the transplant kept (fill and diodes come and go with routing).
+created_names = {inst.getName() for inst in created}
+with open(out_path.rsplit("/", 1)[0] + "/start_cells.txt", "w") as listing:
+    for inst in block.getInsts():
+        kind = inst.getMaster().getType()
+        if inst.getName() not in created_names and kind not in ("CORE_SPACER", "CORE_ANTENNACELL"):
+            listing.write(inst.getName() + "\n")
