@@ -426,11 +426,21 @@ $(ECO)/8_route.odb: $(ECO)/7_setup.odb eco/route.tcl
 # alone stopped on kept wires that the router read back as diagonal steps
 # (DRT-1010 on nets at the macros' pins), as release 1.2's ECO stage had
 # found, so the last route takes every net again.
+#
+# Hold is repaired in a round of its own with the fast corner alone loaded:
+# with several corners in one session a divided clock takes the slow
+# corner's latency up to its divider at the fast one too, and in the first
+# release run the round with slow and fast loaded read +0.054 ns of hold at
+# fast, and sign-off, one corner at a time, read -0.0001 ns after the last
+# route on a path from the link's clock divider.
 $(ECO)/8_setup.odb: $(ECO)/8_route.odb eco/repair.tcl $(ECO_DEPS) constraints/func.sdc
-	$(call eco_stage,eco/repair.tcl,8_setup,FLOW_CORNERS='slow fast' ECO_MODE=func ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.08 ECO_INPUT=8_route ECO_OUTPUT=8_setup)
+	$(call eco_stage,eco/repair.tcl,8_setup,FLOW_CORNERS=slow ECO_MODE=func ECO_STEPS='design setup' ECO_SETUP_MARGIN=0.3 ECO_INPUT=8_route ECO_OUTPUT=8_setup)
 
-$(ECO)/9_eco.odb: $(ECO)/8_setup.odb eco/route.tcl
-	$(call eco_stage,eco/route.tcl,9_eco,ECO_INPUT=8_setup ECO_OUTPUT=9_eco ECO_REFERENCE=$(ECO)/8_route.odb)
+$(ECO)/8_hold.odb: $(ECO)/8_setup.odb eco/repair.tcl $(ECO_DEPS) constraints/func.sdc
+	$(call eco_stage,eco/repair.tcl,8_hold,FLOW_CORNERS=fast ECO_MODE=func ECO_STEPS=hold ECO_HOLD_MARGIN=0.08 ECO_INPUT=8_setup ECO_OUTPUT=8_hold)
+
+$(ECO)/9_eco.odb: $(ECO)/8_hold.odb eco/route.tcl
+	$(call eco_stage,eco/route.tcl,9_eco,ECO_INPUT=8_hold ECO_OUTPUT=9_eco ECO_REFERENCE=$(ECO)/8_route.odb)
 
 $(ECO)/final.odb: $(ECO)/9_eco.odb flow/final.tcl flow/notch_fill.tcl
 	$(call eco_stage,flow/final.tcl,9_final)

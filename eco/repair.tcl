@@ -67,11 +67,17 @@ set hold_margin 0.05
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
-foreach repair [subst {
-  {repair_design -slew_margin 20 -cap_margin 20}
-  {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal}
-  {repair_timing -hold -hold_margin $hold_margin}
-}] {
+# ECO_STEPS chooses among design, setup and hold (all three unless given).
+set steps {design setup hold}
+if {[info exists ::env(ECO_STEPS)]} {
+  set steps $::env(ECO_STEPS)
+}
+set repairs [dict create \
+  design [list repair_design -slew_margin 20 -cap_margin 20] \
+  setup [list repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal] \
+  hold [list repair_timing -hold -hold_margin $hold_margin]]
+foreach step $steps {
+  set repair [dict get $repairs $step]
   if {[catch $repair message]} {
     puts "eco repair: [lindex $repair 0] [lindex $repair 1] stopped: $message"
   }
@@ -132,10 +138,11 @@ if {$restored > 0} {
       lappend kept $inst
     }
   }
-  foreach repair [subst {
-    {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal}
-    {repair_timing -hold -hold_margin $hold_margin}
-  }] {
+  foreach step $steps {
+    if {$step == "design"} {
+      continue
+    }
+    set repair [dict get $repairs $step]
     if {[catch $repair message]} {
       puts "eco repair: second pass [lindex $repair 1] stopped: $message"
     }
