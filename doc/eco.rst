@@ -59,14 +59,20 @@ Deriving the gate-level change
 with clock gates, which gives ``build/eco/synth.v`` for sign-off's ``equiv``,
 and without clock gates, for both the patched and release 1.2's RTL, so that
 every register's enable stays inside its next-state cone. Register names are
-the same in all of them and in the database.
+the same in all of them and in the database. The patched RTL's ungated
+synthesis, whose cells the transplant copies, maps for delay (``ABC_AREA=0``)
+rather than for area as the flow does: its cones go into gaps between kept
+cells and get longer wires than the flow's, and in the first release run the
+area-mapped copy of the ``LINK_DISCARDS`` adder and its saturation set the
+worst setup path (+0.021 ns at slow).
 
 ``eco/transplant.py`` then works on release 1.2's final database:
 
 1. It finds the registers whose next-state function changed by simulating
    both ungated netlists on the same 65,536 random patterns, with every
-   register output, macro output and pad input a named random source. New
-   registers are those that release 1.2 lacks.
+   register output, macro output and pad input a named random source. A
+   register that the patterns find unchanged is proved unchanged (below).
+   New registers are those that release 1.2 lacks.
 2. For each changed register it takes the cheapest of three corrections. A
    clock gate whose registers all reach their new next state from their old
    D pins under the patched netlist's own enable gets that enable on all its
@@ -83,12 +89,28 @@ the same in all of them and in the database.
 5. The database's next state of every register, with clock gates read as
    enables and scan off, is compared with the patched netlist's on a second,
    independent set of 65,536 patterns, and the stage stops on any
-   difference. Sign-off's ``equiv`` proves the result against
+   difference. Sign-off's ``equiv`` judges the result against
    ``build/eco/synth.v``.
 
-Random patterns find a change that shows in at least a few of the 65,536
-patterns. A change that shows only in rarer states would be missed here and
-would fail ``equiv``.
+The patterns only choose. Every choice taken from them is proved before it
+is used: a register left as it was (its next state in release 1.2's and the
+patched ungated netlist), a gate's new enable (each register behind the gate,
+old D pin under the new enable, against its patched next state), a one-cell
+correction (the old D function with the cell and its term, through the
+register's clock gate, against the patched next state) and each net of the
+start database that stands in for a net of the patched netlist. Each proof is
+a combinational module over the leaves that states the equality, proved by
+Yosys's ``sat -prove`` with a time limit of 60 s; proofs go in batches of 48,
+and a batch that fails is proved one by one. A choice whose proof fails or is
+not decided is dropped: the register takes its next cheapest correction, after
+three refused corrections its whole cone, and a refused net is built from the
+patched netlist's cells. The rounds repeat until every choice in use is
+proved. In the first release run the transplant chose a one-cell correction
+for ``u_link.stage_q[0]`` on patterns alone, and the choice was wrong in
+states that neither pattern set reached; ``equiv`` failed on it, and the final
+netlist failed the bench. With the proofs that correction is refused and the
+register takes its cone. The proof modules and logs stay in
+``build/eco/eco_proof_*``.
 
 Placement, clock and scan
 -------------------------
@@ -96,7 +118,10 @@ Placement, clock and scan
 Each new cell is seeded at the mean place of the cells that drive its inputs
 and take its output, and ``eco/place.tcl`` legalizes the new cells with every
 start cell locked, with one free site on each side. Fill cells are removed
-first and put back at the end, and no start cell moves here.
+first and put back at the end, and no start cell moves here. The transplant
+lists the start cells that stay (``build/eco/start_cells.txt``: every logic,
+clock and pad cell of release 1.2 that it kept), and every later stage keeps
+them where they are.
 
 New registers go on the core clock tree as the tree's own leaves do. A
 register joins an ungated leaf (``clock_leaf_*``) with fewer than eight sinks
@@ -125,18 +150,29 @@ cells. After a repair round, a route of its changed nets alone stopped on kept
 wires that the router read back as diagonal steps (DRT-1010), as release 1.2's
 own ECO stage had found (run record r15).
 
+Antenna repair in each route places its diodes with every placed cell
+locked. It legalises the diodes it adds, and in the first release run it moved
+166 start cells out of their way over the four routes.
+
 Repair follows the first route in shift mode and in func mode at the slow,
 typical and fast corners (``eco/repair.tcl``). It may size any cell and add
-buffers, and legalisation moves only new cells. It sees the nets that it
-changes without wires, so its figures are optimistic, and the new cone of the
-frame manager's descriptor count read -2.58 ns at slow after the next route.
-Two setup rounds therefore follow, each before a route of every net: one on
-the flow's calibrated wire model, where rebuffering works, and a last one on
-the extracted wires, which repairs setup at slow and hold at fast. In that
-last round, start cells that repair made wider keep their new size and may
-move where they overlap a neighbour; returned to their old size they left
-setup at -0.746 ns. The flow's own final stage and GDS script finish the
-database.
+buffers. Legalisation moves only the cells that the ECO added; every start
+cell is locked whatever its size, and a start cell that repair made wider
+keeps its new size only where it overlaps no other start cell and no fixed
+cell, and goes back to its old size otherwise. In the first release run the
+last round let such cells move instead (23 of them), which the frozen check
+counted. Repair sees the nets that it changes without wires, so its figures
+are optimistic, and the new cone of the frame manager's descriptor count read
+-2.58 ns at slow after the next route. Two setup rounds therefore follow, each
+before a route of every net: one on the flow's calibrated wire model, where
+rebuffering works, and a last one on the extracted wires. That last one
+repairs setup with the slow corner alone loaded, and then hold in a round of
+its own with the fast corner alone loaded and 0.08 ns to spare: with several
+corners in one session a divided clock takes the slow corner's latency up to
+its divider at the fast one too, and in the first release run a round with
+both loaded read +0.054 ns of hold at fast, and sign-off -0.0001 ns after the
+last route, on a path from the link's clock divider. The flow's own final
+stage and GDS script finish the database.
 
 Sign-off
 --------
