@@ -154,15 +154,14 @@ if {$restored > 0} {
 }
 
 # Legalisation of the repair's cells: every start cell is locked, whatever its
-# size, and the cells that the ECO added before this round stay unless they
-# were resized
+# size, and the cells that the ECO added may move. With the ECO's cells of
+# earlier rounds locked too, an upsized start cell that overlapped one of them
+# stopped legalisation (DPL-0033) in a trial.
 set status {}
 foreach inst [$block getInsts] {
   set inst_name [$inst getName]
   dict set status $inst_name [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] == "PLACED" && ([dict exists $start_cells $inst_name]
-      || ([dict exists $before_insts $inst_name]
-          && [lindex [dict get $before_insts $inst_name] 0] == [[$inst getMaster] getName]))} {
+  if {[$inst getPlacementStatus] == "PLACED" && [dict exists $start_cells $inst_name]} {
     $inst setPlacementStatus LOCKED
   }
 }
