@@ -166,10 +166,15 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -global -left 0 -right 0
+# Only the round's new and resized cells get a free site on each side; the
+# ECO's cells of earlier rounds may move but take no padding, which moved
+# most of them in a trial (1,609 nets lost their wires).
 set moving {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "PLACED"} {
-    lappend moving [sta::find_instance [$inst getName]]
+  set inst_name [$inst getName]
+  if {[$inst getPlacementStatus] == "PLACED" && (![dict exists $before_insts $inst_name]
+      || [lindex [dict get $before_insts $inst_name] 0] != [[$inst getMaster] getName])} {
+    lappend moving [sta::find_instance $inst_name]
   }
 }
 if {[llength $moving] > 0} {
