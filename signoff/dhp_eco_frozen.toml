@@ -2,13 +2,14 @@
 # the buffers of its new clock leaves.
 [frozen]
 except = [
-  "ANTENNA_12",
   "_23201_",
   "_23204_",
   "_23219_",
   "_23220_",
   "_23227_",
-  "_35044_",
+  "_23399_",
+  "_23400_",
+  "_35043_",
   "_35045_",
   "_35046_",
   "_35051_",
@@ -38,20 +39,19 @@ except = [
   "_35080_",
   "_35082_",
   "_35086_",
+  "_35088_",
   "_35089_",
   "_35090_",
   "_35091_",
   "_35095_",
   "_35097_",
   "_35098_",
-  "_35099_",
   "_35100_",
   "_35101_",
   "_35102_",
   "_35103_",
   "_35104_",
   "_35105_",
-  "_35106_",
   "_35107_",
   "_35108_",
   "_35109_",
@@ -67,6 +67,7 @@ except = [
   "_35121_",
   "_35122_",
   "_35123_",
+  "_35124_",
   "_35125_",
   "_35126_",
   "_35127_",
@@ -90,6 +91,8 @@ except = [
   "_36115_",
   "_36116_",
   "_36117_",
+  "_37487_",
+  "_37488_",
   "_37489_",
   "_37490_",
   "_37491_",
@@ -117,6 +120,7 @@ except = [
   "_40227_",
   "_40228_",
   "_40229_",
+  "_40230_",
   "_40231_",
   "_40232_",
   "_40233_",
@@ -125,10 +129,18 @@ except = [
   "_40312_",
   "_40313_",
   "_40320_",
+  "_40322_",
+  "_40323_",
+  "_40324_",
+  "_40325_",
+  "_40326_",
+  "_40327_",
+  "_40328_",
+  "_40329_",
+  "_40330_",
   "_40472_",
   "_40473_",
   "_40474_",
-  "_40475_",
   "_40476_",
   "_40477_",
   "_40478_",
@@ -150,10 +162,14 @@ except = [
   "clock_leaf_eco_2",
   "clock_leaf_eco_3",
   "clock_leaf_eco_4",
+  "clock_leaf_eco_5",
+  "clock_leaf_eco_6",
   "clock_stage_eco_1",
   "clock_stage_eco_2",
   "clock_stage_eco_3",
   "clock_stage_eco_4",
+  "clock_stage_eco_5",
+  "clock_stage_eco_6",
   "fanout19",
   "fanout20",
   "max_length132",
