@@ -96,47 +96,75 @@ foreach line [split [string trim [read $listing]] "\n"] {
   dict set start_cells $line 1
 }
 close $listing
-set rows {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {PLACED FIRM LOCKED FIXED} && [[$inst getMaster] getType] != "CORE_SPACER"} {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] [$inst getPlacementStatus]]
-  }
+# Each start cell that had to go back is then kept at its old size, and
+# repair runs again with every other cell free, so that it can size a
+# neighbour on the path that has room or buffer instead; new overlaps go back
+# in turn, for at most four passes. In the last round of the first run the
+# returned cells took setup from +0.127 to -0.746 ns at slow; in a trial a
+# second pass with every start cell kept left setup at -0.026 ns, where the
+# first pass had reached +0.202.
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
-set restored 0
-foreach inst [$block getInsts] {
-  set inst_name [$inst getName]
-  if {![dict exists $start_cells $inst_name]} {
-    continue
-  }
-  set old_master [lindex [dict get $before_insts $inst_name] 0]
-  if {[[$inst getMaster] getName] == $old_master} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach other [dict get $rows [$box yMin]] {
-    lassign $other x0 x1 other_name other_status
-    if {$other_name != $inst_name && ([dict exists $start_cells $other_name] || $other_status == "FIXED")
-        && $x0 < [$box xMax] && $x1 > [$box xMin]} {
-      $inst swapMaster [[ord::get_db] findMaster $old_master]
-      incr restored
-      break
-    }
-  }
-}
-puts "eco repair: $restored resized start cells back to their old size"
-report_corners restored
-
-# A second pass then works on the new cells alone, with every start cell
-# kept at its size. In the last round of the first run the returned cells
-# took setup from +0.127 to -0.746 ns at slow.
-if {$restored > 0} {
-  set kept {}
+proc restore_overlaps {} {
+  global block start_cells before_insts pinned row_spans
+  set rows {}
   foreach inst [$block getInsts] {
-    if {[dict exists $before_insts [$inst getName]] && [[$inst getMaster] isCore] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend kept $inst
+    if {[$inst getPlacementStatus] in {PLACED FIRM LOCKED FIXED} && [[$inst getMaster] getType] != "CORE_SPACER"} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] [$inst getPlacementStatus]]
     }
+  }
+  set restored 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {![dict exists $start_cells $inst_name]} {
+      continue
+    }
+    set old_master [lindex [dict get $before_insts $inst_name] 0]
+    if {[[$inst getMaster] getName] == $old_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    # a cell that now reaches past the end of its row (at a macro's cut-out)
+    # counts as overlapping
+    set inside 0
+    foreach segment [dict get $row_spans [$box yMin]] {
+      lassign $segment x0 x1
+      if {$x0 <= [$box xMin] && [$box xMax] <= $x1} {
+        set inside 1
+      }
+    }
+    set others [dict get $rows [$box yMin]]
+    if {!$inside} {
+      set others [list [list [$box xMin] [$box xMax] {} FIXED]]
+    }
+    foreach other $others {
+      lassign $other x0 x1 other_name other_status
+      if {$other_name != $inst_name && ([dict exists $start_cells $other_name] || $other_status == "FIXED")
+          && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+        $inst swapMaster [[ord::get_db] findMaster $old_master]
+        if {![$inst isDoNotTouch]} {
+          $inst setDoNotTouch 1
+          lappend pinned $inst
+        }
+        incr restored
+        break
+      }
+    }
+  }
+  return $restored
+}
+
+set pinned {}
+for {set pass 1} {1} {incr pass} {
+  set restored [restore_overlaps]
+  puts "eco repair: $restored resized start cells back to their old size"
+  report_corners "restored $pass"
+  if {$restored == 0 || $pass > 4} {
+    break
   }
   foreach step $steps {
     if {$step == "design"} {
@@ -144,13 +172,13 @@ if {$restored > 0} {
     }
     set repair [dict get $repairs $step]
     if {[catch $repair message]} {
-      puts "eco repair: second pass [lindex $repair 1] stopped: $message"
+      puts "eco repair: pass $pass [lindex $repair 1] stopped: $message"
     }
   }
-  foreach inst $kept {
-    $inst setDoNotTouch 0
-  }
-  report_corners second
+  report_corners "pass $pass"
+}
+foreach inst $pinned {
+  $inst setDoNotTouch 0
 }
 
 # Legalisation of the repair's cells: every start cell is locked, whatever its
