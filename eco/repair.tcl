@@ -34,14 +34,19 @@ proc report_corners {label} {
 # Fill goes out for the repair's new cells.
 remove_fillers
 
-# Nets without wires (changed by an earlier round) count without parasitics.
-# ECO_PARASITICS=placement takes the calibrated wire model for every net
-# instead: on extracted wires the setup round after a route could only
+# Extracted wires, or with ECO_PARASITICS=placement the calibrated wire model
+# for every net: on extracted wires the setup round after a route could only
 # resize, since rebuffering found no global route for its nets (RSZ-0075),
 # and it stopped at -0.347 ns from -2.58.
-if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) == "placement"} {
-  estimate_parasitics -placement
-} else {
+#
+# On extracted wires the nets that repair adds or changes are estimated on the
+# calibrated wire model: the model's estimate comes first, and the extracted
+# parasitics then replace it on every routed net. Without the estimate such
+# nets counted with no wire at all, and in a trial the last setup round put an
+# sg13g2_buf_1 on a clock gate enable net of eight gates that read 198 fF and
+# 1.14 ns once routed (+0.132 ns at slow before the route, -0.295 after).
+estimate_parasitics -placement
+if {!([info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) == "placement")} {
   extract_routed ${name}_before
 }
 report_corners before
