@@ -439,8 +439,28 @@ $(ECO)/8_setup.odb: $(ECO)/8_route.odb eco/repair.tcl $(ECO_DEPS) constraints/fu
 $(ECO)/8_hold.odb: $(ECO)/8_setup.odb eco/repair.tcl $(ECO_DEPS) constraints/func.sdc
 	$(call eco_stage,eco/repair.tcl,8_hold,FLOW_CORNERS=fast ECO_MODE=func ECO_STEPS=hold ECO_HOLD_MARGIN=0.08 ECO_INPUT=8_setup ECO_OUTPUT=8_hold)
 
-$(ECO)/9_eco.odb: $(ECO)/8_hold.odb eco/route.tcl
-	$(call eco_stage,eco/route.tcl,9_eco,ECO_INPUT=8_hold ECO_OUTPUT=9_eco ECO_REFERENCE=$(ECO)/8_route.odb)
+$(ECO)/9_route.odb: $(ECO)/8_hold.odb eco/route.tcl
+	$(call eco_stage,eco/route.tcl,9_route,ECO_INPUT=8_hold ECO_OUTPUT=9_route ECO_REFERENCE=$(ECO)/8_route.odb)
+
+# A last fix round on the routed database: setup at slow and hold at fast,
+# each with its corner alone, and a route that keeps the global routes of the
+# unchanged nets, so that the route moves the timing little. In the first
+# trial the last route on fresh global routes took the worst setup slack
+# from +0.302 to -0.100 ns at slow, and hold at fast from +0.080 to -0.004 ns.
+# In a trial on the first release database the round took setup from -0.100
+# to +0.074 ns and hold from -0.004 to +0.010 ns at sign-off, the route losing
+# 0.025 ns of setup and 0.070 ns of hold against what the repairs had read
+# (with margins of 0.15 and 0.08 ns), so the round repairs with 0.3 and
+# 0.12 ns. The fix round's route writes 9_eco, which the flow's final stage
+# reads.
+$(ECO)/9_setup.odb: $(ECO)/9_route.odb eco/repair.tcl $(ECO_DEPS) constraints/func.sdc
+	$(call eco_stage,eco/repair.tcl,9_setup,FLOW_CORNERS=slow ECO_MODE=func ECO_STEPS='design setup' ECO_SETUP_MARGIN=0.3 ECO_INPUT=9_route ECO_OUTPUT=9_setup)
+
+$(ECO)/9_hold.odb: $(ECO)/9_setup.odb eco/repair.tcl $(ECO_DEPS) constraints/func.sdc
+	$(call eco_stage,eco/repair.tcl,9_hold,FLOW_CORNERS=fast ECO_MODE=func ECO_STEPS=hold ECO_HOLD_MARGIN=0.12 ECO_INPUT=9_setup ECO_OUTPUT=9_hold)
+
+$(ECO)/9_eco.odb: $(ECO)/9_hold.odb eco/route.tcl
+	$(call eco_stage,eco/route.tcl,9_eco,ECO_ROUTE_SCOPE=guides ECO_INPUT=9_hold ECO_OUTPUT=9_eco ECO_REFERENCE=$(ECO)/9_route.odb)
 
 $(ECO)/final.odb: $(ECO)/9_eco.odb flow/final.tcl flow/notch_fill.tcl
 	$(call eco_stage,flow/final.tcl,9_final)

@@ -114,11 +114,43 @@ proc repair_antennas_numbered {margin} {
   }
 }
 
+# The router cannot read back some of its own wires at the pins of macros and
+# pads (DRT-1010, non-orthogonal steps on Metal2 at row buffer pins and on
+# Metal3 at the link pads in a trial of a route of the changed nets alone), so
+# a route that keeps wires takes the wires off every net at such a pin too.
+proc macro_nets {} {
+  global block
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  return $names
+}
+
+# ECO_ROUTE_SCOPE=guides keeps the global routes of the nets that did not
+# change, gives the changed ones new global routes, and then routes every net
+# again in detail along its global route: each full route on fresh global
+# routes moved the worst slack by tenths of a nanosecond (in the first trial
+# of the last rounds, +0.302 ns at slow before the last route and -0.100 after
+# it), and the router cannot read back some of its own wires at the pins of
+# macros and pads (DRT-1010), so no wire is kept.
 proc route_nets {names label} {
   global block fill_cells report_dir name
   remove_fillers
+  set keep_guides [expr {[info exists ::env(ECO_ROUTE_SCOPE)] && $::env(ECO_ROUTE_SCOPE) == "guides"}]
   foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {$keep_guides && ![dict exists $names [$net getName]]} {
       continue
     }
     $net clearGuides
@@ -127,6 +159,13 @@ proc route_nets {names label} {
     }
   }
   global_route -congestion_iterations 50 -verbose
+  if {$keep_guides} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
   repair_antennas_numbered 20
   filler_placement $fill_cells
   global_connect
@@ -154,9 +193,13 @@ proc violating_nets {report} {
 # ECO_ROUTE_SCOPE=changed routes the changed nets alone, for the last route
 # after a repair round, so that the wires that the round timed stay.
 set names {}
-if {[info exists ::env(ECO_ROUTE_SCOPE)] && $::env(ECO_ROUTE_SCOPE) == "changed"} {
+if {[info exists ::env(ECO_ROUTE_SCOPE)] && $::env(ECO_ROUTE_SCOPE) in {changed guides}} {
   foreach net $changed {
     dict set names [$net getName] 1
+  }
+  if {$::env(ECO_ROUTE_SCOPE) == "changed"} {
+    set names [dict merge $names [macro_nets]]
+    puts "eco route: [dict size $names] nets routed again, the changed ones and those at macro and pad pins"
   }
 } else {
   foreach net [$block getNets] {
