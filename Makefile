@@ -229,13 +229,14 @@ own-checks: $(OWN_CHECKS)
 # Power by unit and the IR-drop map of a sign-off run
 .PHONY: power-report
 POWER_REPORT := $(BUILD)/power
+IR_MAP_IMAGE ?= doc/images/ir_map.png
 power-report:
 	@mkdir -p $(POWER_REPORT)
 	$(OPENROAD_PY) flow/power_units.py $(SIGNOFF_DIR) $(POWER_REPORT) > $(POWER_REPORT)/units.log 2>&1 \
 	  || { tail -20 $(POWER_REPORT)/units.log; exit 1; }
 	$(OPENROAD_PY) flow/ir_map.py $(SIGNOFF_DIR) $(POWER_REPORT)/ir_map.png > $(POWER_REPORT)/ir_map.log 2>&1 \
 	  || { tail -20 $(POWER_REPORT)/ir_map.log; exit 1; }
-	cp $(POWER_REPORT)/ir_map.png doc/images/ir_map.png
+	cp $(POWER_REPORT)/ir_map.png $(IR_MAP_IMAGE)
 	@cat $(POWER_REPORT)/units.txt
 
 check-reset:
@@ -568,8 +569,10 @@ eco-views:
 eco-check-sdf:
 	$(MAKE) --no-print-directory -j 4 check-sdf $(ECO_AS_BUILD)
 
+# The ECO's IR map goes beside release 1.2's (run r7 wrote over release 1.2's
+# picture before this setting existed, in its own clone).
 eco-power-report:
-	$(MAKE) --no-print-directory power-report $(ECO_AS_BUILD)
+	$(MAKE) --no-print-directory power-report $(ECO_AS_BUILD) IR_MAP_IMAGE=doc/images/ir_map_1_3.png
 
 # The ECO's new bench cases in CI, on the patched RTL
 eco-bench: $(ECO)/design.json

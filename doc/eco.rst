@@ -62,7 +62,7 @@ every register's enable stays inside its next-state cone. Register names are
 the same in all of them and in the database. The patched RTL's ungated
 synthesis, whose cells the transplant copies, maps for delay (``ABC_AREA=0``)
 rather than for area as the flow does: its cones go into gaps between kept
-cells and get longer wires than the flow's, and in the first release run the
+cells and get longer wires than the flow's, and in run r5 the
 area-mapped copy of the ``LINK_DISCARDS`` adder and its saturation set the
 worst setup path (+0.021 ns at slow).
 
@@ -105,7 +105,7 @@ and a batch that fails is proved one by one. A choice whose proof fails or is
 not decided is dropped: the register takes its next cheapest correction, after
 three refused corrections its whole cone, and a refused net is built from the
 patched netlist's cells. The rounds repeat until every choice in use is
-proved. In the first release run the transplant chose a one-cell correction
+proved. In run r5 the transplant chose a one-cell correction
 for ``u_link.stage_q[0]`` on patterns alone, and the choice was wrong in
 states that neither pattern set reached; ``equiv`` failed on it, and the final
 netlist failed the bench. With the proofs that correction is refused and the
@@ -151,7 +151,7 @@ wires that the router read back as diagonal steps (DRT-1010), as release 1.2's
 own ECO stage had found (run record r15).
 
 Antenna repair in each route places its diodes with every placed cell
-locked. It legalises the diodes it adds, and in the first release run it moved
+locked. It legalises the diodes it adds, and in run r5 it moved
 166 start cells out of their way over the four routes.
 
 Repair follows the first route in shift mode and in func mode at the slow,
@@ -159,7 +159,7 @@ typical and fast corners (``eco/repair.tcl``). It may size any cell and add
 buffers. Legalisation moves only the cells that the ECO added; every start
 cell is locked whatever its size, and a start cell that repair made wider
 keeps its new size only where it overlaps no other start cell and no fixed
-cell, and goes back to its old size otherwise. In the first release run the
+cell, and goes back to its old size otherwise. In run r5 the
 last round let such cells move instead (23 of them), which the frozen check
 counted. Repair sees the nets that it changes without wires, so its figures
 are optimistic, and the new cone of the frame manager's descriptor count read
@@ -169,10 +169,28 @@ rebuffering works, and a last one on the extracted wires. That last one
 repairs setup with the slow corner alone loaded, and then hold in a round of
 its own with the fast corner alone loaded and 0.08 ns to spare: with several
 corners in one session a divided clock takes the slow corner's latency up to
-its divider at the fast one too, and in the first release run a round with
+its divider at the fast one too, and in run r5 a round with
 both loaded read +0.054 ns of hold at fast, and sign-off -0.0001 ns after the
-last route, on a path from the link's clock divider. The flow's own final
-stage and GDS script finish the database.
+last route, on a path from the link's clock divider.
+
+On extracted wires, repair estimates the nets that it adds or changes on the
+calibrated wire model, and the extracted parasitics stand for every routed
+net. Without that estimate such nets counted with no wire at all, and in a
+trial the last setup round put an ``sg13g2_buf_1`` on a clock gate enable of
+eight gates that read 1.14 ns once routed.
+
+Each route on fresh global routes moved the worst slack by tenths of a
+nanosecond: in run r6 the last setup round read +0.302 ns at
+slow and the route after it -0.100 ns, and the hold round +0.080 ns at fast
+and the route -0.004 ns. A last fix round therefore follows the last full
+route (``9_route``): setup at slow with 0.3 ns to spare, hold at fast with
+0.12 ns, and a route that keeps the global routes of every unchanged net,
+gives the changed nets new ones and routes every net again in detail along
+them (``ECO_ROUTE_SCOPE=guides``, written as ``9_eco``). No wire is kept:
+the router cannot read back some of its own wires at the pins of macros and
+pads (DRT-1010), and a trial that kept the unchanged nets' wires ended with
+about 390,000 violations. The flow's own final stage and GDS script finish
+the database.
 
 Sign-off
 --------
@@ -245,6 +263,6 @@ release run's figures are in its run record.
    * - registers changed, new
      - 183, 23
    * - cells added, removed
-     - about 700, about 180
+     - about 800, about 180 (about 700 and 180 with the area-mapped copy)
    * - nets changed
      - about 1,200 before repair

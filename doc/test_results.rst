@@ -75,18 +75,22 @@ have, so ``lnk_data`` is left out of exactly those lines.
 Release 1.3
 ~~~~~~~~~~~
 
-The same checks ran on the ECO's final netlist of run ``r5``
-(``build/eco``, without delays). The scan flush of the six chains, with the
-23 new flops in their chains (``build/eco/scan_chains.json``), the reset
-check on the patched RTL and on the netlist, and the memory BIST pass. The
-port traces of the patched RTL are identical to release 1.2's RTL
-(``ddcbae8``) in all twelve locked runs, with no difference that the
+The same checks ran on the ECO's final netlist of the release run ``r7``
+(``build/eco``). The scan flush of the six chains, with the 23 new flops in
+their chains (``build/eco/scan_chains.json``), the reset check on the patched
+RTL and on the netlist, and the memory BIST pass, without delays and with the
+routed SDF of the slow and the fast corner (BIST done 5,653 and 5,652 core
+cycles after ``bist_en``; chains of 1,066 to 1,082 shift cycles). The port
+traces of the patched RTL and of the final netlist are identical to release
+1.2's RTL (``ddcbae8``) in all twelve locked runs, with no difference that the
 prediction file (``signoff/checks/release_1_3_predicted_differences.json``)
-would have allowed. On the ECO's final netlist every run fails at the end of
-the first read-back frame (``link: lane 4 after the CRC is not K28.5``),
-because one register of the link (``u_link.stage_q[0]``) differs from the
-patched RTL (run record Release 1.3 runs). The routed SDF runs were not
-taken on that netlist.
+would have allowed: the locked runs do not reach the changed cases. The new
+cases are in the patched bench, which sign-off's ``gatesim`` ran on the
+synthesized and the final netlist from four start states each (24 of 24
+pass). In the first release run ``r5`` every run failed on the final netlist
+at the end of the first read-back frame, because one register of the link
+(``u_link.stage_q[0]``) differed from the patched RTL (run record Release 1.3
+runs).
 
 Scan chains
 -----------

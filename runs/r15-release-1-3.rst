@@ -2,7 +2,9 @@ Release 1.3 runs
 ================
 
 Release 1.3 changes four reset behaviours of release 1.2 as a functional ECO
-on release 1.2's routed database (``doc/eco.rst``). The release run is ``r5``:
+on release 1.2's routed database (``doc/eco.rst``). This record keeps the
+first release run, ``r5``, which did not sign off; the release run is now
+``r7`` (run record Release 1.3 release run r7). Run ``r5`` was
 a clean clone of ``main`` beside the specification's lock with an empty build
 folder, in which ``make gds`` rebuilt release 1.2's database at commit
 ``168db3d`` (the same RTL, flow and scripts as ``ddcbae8``), and the ECO

@@ -396,3 +396,58 @@ column.
      -
      -
      - r15
+   * - e6 release 1.3 trial on r5's release 1.2 database
+     - ``491b8ad`` to ``028e7a0``
+     - final; sign-off ``slack`` and ``frozen`` (pass) only
+     - -0.295
+     -
+     - +0.052
+     - 0
+     - 0 (router)
+     -
+     -
+     - r16
+   * - r6 release 1.2 rebuilt in a clean clone
+     - ``604101b``
+     - GDS (``make gds``), sign-off not repeated
+     - +0.257 (flow's final report)
+     -
+     - +0.054 (flow, fast)
+     - 0
+     - 0 (router)
+     -
+     -
+     - r16
+   * - r6 release 1.3 ECO on it, trial
+     - ``9d2dbaa`` to ``028e7a0``
+     - final; sign-off ``slack`` and ``frozen`` (pass) only
+     - -0.100
+     -
+     - -0.004
+     - 0
+     - 0 (router)
+     -
+     -
+     - r16
+   * - r6 fix round trial (route on kept global routes)
+     - the route scope of ``69bc919``, margins 0.15 and 0.08 ns
+     - fix round; sign-off ``slack`` and ``frozen`` (pass) only
+     - +0.074
+     -
+     - +0.010
+     - 0
+     - 0 (router)
+     -
+     -
+     - r16
+   * - r7 release 1.3 ECO on r6's transplant
+     - ``028e7a0``, ``69bc919``
+     - ECO sign-off, ``SIGNOFF OPEN`` (``goals``: setup and hold targets)
+     - +0.039
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 786,856
+     - 37,837
+     - r16

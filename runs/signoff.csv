@@ -14,3 +14,18 @@ dhp,setup_slack_ns,0.256549
 dhp,synth_cells,24135
 dhp,timed_endpoints,61273
 dhp,wire_length_um,3.19652e+06
+dhp_eco,bench_row_cycles,76
+dhp_eco,cell_area_um2,786856
+dhp_eco,core_area_um2,3.88231e+06
+dhp_eco,die_area_um2,7.67703e+06
+dhp_eco,excepted_endpoints,700
+dhp_eco,exceptions,15
+dhp_eco,hold_slack_ns,0.020447
+dhp_eco,max_delays_ns,6
+dhp_eco,multicycles,3
+dhp_eco,period_ns,8.333
+dhp_eco,power_mw,50.7148
+dhp_eco,setup_slack_ns,0.039239
+dhp_eco,synth_cells,24056
+dhp_eco,timed_endpoints,61480
+dhp_eco,wire_length_um,3.32187e+06

@@ -12,25 +12,31 @@ pad ring with seal ring and fill (die 4240 x 1810.62 um, core 3529.44 x
 ![layout](doc/images/layout.png)
 
 The routed layout of run `r4`, release 1.2 (supply wiring hidden; seal ring
-and fill are in the GDS only), made by `flow/picture.tcl`.
+and fill are in the GDS only), made by `flow/picture.tcl`. Release 1.3's
+database of run `r7` looks the same at this scale
+(`doc/images/layout_1_3.png`).
 
 **Signed off: release 1.2, run `r4`.** `SIGNOFF PASS` for `dhp` in every
 mode at every corner, from a clean clone with an empty build folder, with
 every own check passing.
 
-**Release 1.3 (run `r5`) is not signed off.** Its RTL, tests, specification
-and ECO stages are in place, and the patched RTL passes the bench, coverage
-and mutants of `signoff/dhp_eco.toml` in CI. The ECO's final database fails
-sign-off: one register of the link (`u_link.stage_q[0]`) differs from the
-patched RTL (`equiv`), so the final netlist fails the bench and the power
-workload, and the frozen check counts 189 moved cells. The causes and the
-fix are in `runs/r15-release-1-3.rst` and under open items below.
+**Release 1.3, run `r7`: `SIGNOFF OPEN`, not signed off.** Sign-off of the
+ECO's database with `signoff/dhp_eco.toml` passes all 29 checks that apply,
+among them `equiv` and `rtl` against the patched RTL, `frozen` (no start cell
+moved), `gatesim` (every bench run, the new cases included, on the final
+netlist), `slack`, `power`, `ir`, `drc` and `lvs`, and every own check
+passes. Only `goals` is open: the release's own targets of +0.20 ns of setup
+at slow (+0.039 ns) and +0.05 ns of hold at fast (+0.020 ns) are missed and
+stand in `signoff/pending` with their causes. The first release run, `r5`,
+failed `equiv` on one link register; the transplant now proves every choice
+that it takes from random patterns.
 
 ## Releases
 
 | Release | Commit built | Records | Run | Result |
 |---|---|---|---|---|
-| 1.3 | `9eb9535` (release 1.2 with `eco/`; stages restarted at earlier commits, see the run record) | `c3d6599` and later | `r5` | not signed off: `equiv`, `frozen`, hold -0.1 ps, workload on the netlist (`runs/r15-release-1-3.rst`) |
+| 1.3 | release 1.2 at `604101b` and the transplant, placement and first route at `9d2dbaa` in the clean clone `r6`; the repair rounds to the third route at `028e7a0`; the fix round, final stage and GDS at `69bc919` (run record Release 1.3 release run r7) | the commits after `69bc919` | `r7` | `SIGNOFF OPEN`: 29 checks pass, `goals` open (setup +0.039 ns, hold +0.020 ns against the release's +0.20 and +0.05); own checks pass |
+| 1.3, first run | `9eb9535` | `c3d6599` to `604101b` | `r5` | `SIGNOFF FAIL`: `equiv`, `frozen`, hold (run record Release 1.3 runs) |
 | 1.2 | `ddcbae8` | the commits after it (documents and records only) | `r4` | `SIGNOFF PASS`, own checks pass |
 | 1.1 | `277eec4` | `d1e3684`, `8eafb41`, `5820186` | `s13` | `SIGNOFF PASS`, own checks pass |
 | 1.0 | `9d17ca0` (RTL and flow of `4d8bf34`) | `48b8ede` | `s11` | `SIGNOFF PASS`, own checks pass |
@@ -51,7 +57,8 @@ applies the matching gate-level change to release 1.2's final database
 locked, routing, repair, the flow's final stage and the GDS). `make
 eco-signoff` signs it off with `signoff/dhp_eco.toml`, which keeps the
 specification's limits and adds a `[frozen]` table on release 1.2's database
-and the release's own targets. Runs: `runs/r15-release-1-3.rst`.
+and the release's own targets. Runs: `runs/r16-release-1-3-r7.rst` (the
+release run) and `runs/r15-release-1-3.rst` (the first run).
 
 Each release run is `make signoff` in a clean clone of main beside the
 specification's lock, with an empty build folder and seven flow threads.
@@ -93,20 +100,35 @@ Figures of release 1.2, run `r4` (`runs/signoff.csv`, `runs/r14-release-1-2.rst`
 
 ## Release 1.3 against release 1.2
 
-Figures of the release run `r5` (`runs/r15-release-1-3.rst`). Release 1.3 is
-not signed off, so the table gives what that run measured.
+Figures of the release run `r7` (`runs/r16-release-1-3-r7.rst`,
+`runs/signoff.csv`), sign-off with `signoff/dhp_eco.toml` and the own checks
+on `build/eco`.
 
-| Item | Release 1.2 (`r4`) | Release 1.3 (`r5`) | Target |
+| Item | Release 1.2 (`r4`) | Release 1.3 (`r7`) | Target |
 |---|---|---|---|
-| Sign-off of the ECO database | | `equiv` fails on `u_link.stage_q[0]`, `frozen` fails (moved cells), hold -0.0001 ns, power and IR have no workload; the rest that ran passes | missed |
-| The four behaviours | as listed | every new case fails on release 1.2's RTL and passes on the patched RTL (CI and sign-off `bench`); the ECO's final netlist fails the bench (`stage_q[0]`) | missed on the netlist |
-| Port behaviour, twelve existing runs | | patched RTL identical to release 1.2's in all twelve (no predicted difference occurs); final netlist fails every run | missed on the netlist |
-| Start cells moved; cells added and removed | | 189 moved; transplant 693 added (23 registers), 166 removed | missed (0 moved) |
+| Sign-off of the ECO database | | `SIGNOFF OPEN`: 29 checks pass (`frozen`, `equiv`, `rtl`, `bench`, `gatesim`, `slack`, `power`, `ir`, `drc`, `lvs` among them), `goals` open; own checks pass | missed (`goals`) |
+| The four behaviours | as listed | every new case fails on release 1.2's RTL (run record Release 1.3 runs) and passes on the patched RTL (`bench`) and on the synthesized and final netlists from four start states (`gatesim`, 24 of 24) | met |
+| Port behaviour, twelve existing runs | | identical to release 1.2's RTL in all twelve, patched RTL and final netlist (`eco-check-port-trace`); no predicted difference occurs, since the locked runs do not reach the changed cases | met |
+| Start cells moved; cells added and removed | | 0 moved (`cells_moved`); 1,027 added (806 by the transplant, 23 of them registers, the rest repair), 178 removed, 28 resized; `nets_rerouted` 27,507 | met (plan: about 800 and 180 from the transplant) |
 | Die, pins, pad order | 7,677,029 um2 | unchanged (`frozen` ports, pins, pin order and outline pass) | met |
-| Setup, slow, func and bist / shift | +0.257 / +2.588 ns | +0.021 / +2.588 ns | missed / met |
-| Hold, fast, every mode | +0.058 ns | -0.0001 ns | missed |
-| Scan chains | six, every flop | six, every flop with the 23 new ones, flushed without delays | met (routed SDF not run) |
-| TopMetal2 spacing, DRC, LVS, routing, antennas | met | met (sign-off `drc`, `lvs`, `routing`, `antenna` pass) | met |
+| Setup, slow, func and bist / shift | +0.257 / +2.588 ns | +0.039 / +2.588 ns | missed / met (at least +0.20 / +2.0) |
+| Hold, fast, every mode; `lnk_data` against `lnk_clk` | +0.058; +0.222 ns | +0.020 (shift), +0.021 (func, bist); +0.224 ns | missed; met (at least +0.05; +0.105) |
+| `clk_core` skew (own check); clock slew, typ | 0.348 ns slow; 86 ps | 0.374 ns slow, 0.260 typ, 0.183 fast; 86 ps | met (at most 0.5 ns; 125 ps) |
+| Peak-workload power (typ) | 50.35 mW | 50.715 mW (clock tree 17.72 mW) | met (at most 50.9 mW) |
+| Scan chains | six, every flop | six, every flop with the 23 new ones, flushed without delays and with routed SDF at slow and fast (1,066 to 1,082 shift cycles) | met |
+| Memory BIST on the final netlist | done, pass | done in 5,652 / 5,653 core cycles (fast / slow SDF), pass | met |
+| IR drop, current density, TM2 spacing, DRC, LVS | met | 0.32% (3.86 mV, worst rail), 21.9% of the LEF limit (Metal1 rails) at 1.25 x, 5.00 um, 0 markers, clean | met |
+
+The setup and hold targets were missed after three runs with different
+changes (`r5`: +0.021 / -0.0001 ns; `r6` with the fix round as a trial:
++0.074 / +0.010 ns; `r7`: +0.039 / +0.020 ns). Setup: the correction cells sit
+on release 1.2 paths that had about 0.3 ns (worst: `u_regs.link_reset` to
+`u_link.word_q[13]` through a hold multiplexer), start cells that would need
+a larger size overlap kept neighbours and keep their size, and each route
+after repair takes back 0.03 to 0.4 ns. Hold: the path from the link's clock
+divider to its beat counter (`u_link.divider_q` to `u_link.link_count_q[0]`)
+reads +0.08 to +0.09 ns in every hold round and loses 0.06 to 0.08 ns in the
+route after it.
 
 ## Release 1.2 against release 1.1
 
@@ -162,24 +184,32 @@ of the four behaviours, the RTL, unit bench, top-level bench and model
 patches in `eco/` (every new case fails on release 1.2's RTL and passes on
 the patched RTL; 21 of 22 mutants of the new logic caught, one equivalent),
 the ECO plan and its review, the ECO stages from transplant to GDS, and CI
-on the patched copy. LVS, routing, antennas, crossings, structure, the scan
-flush of the six chains with the 23 new flops, the reset and BIST checks and
-the clock gate check pass on the ECO's database.
+on the patched copy. On run `r7`'s ECO database every sign-off check but
+`goals` passes, and so do the own checks: reset from an unknown state on the
+patched RTL and the final netlist, scan flush of the six chains with the 23
+new flops, memory BIST, current density, TopMetal2 spacing, port skew, core
+clock skew, the clock gates (625, as in release 1.2) and the port traces.
+The hand-off views (`make eco-views`, 13 views read back), the routed SDF
+runs (`make eco-check-sdf`) and the power report (`make eco-power-report`,
+`doc/images/ir_map_1_3.png`) were taken from it.
 
 Open, or noticed and left:
 
-- Release 1.3's gate-level ECO is not signed off (`signoff/pending`). The
-  transplant corrected `u_link.stage_q[0]` with one cell chosen and checked
-  on random patterns, and the choice is wrong in states that the patterns
-  did not reach; sign-off's `equiv` finds it, and the final netlist fails the
-  bench at the end of the first read-back frame. Every correction must be
-  proved before use. The repair rounds also moved 189 start cells (upsized
-  cells of the last setup round and clock-tree cells whose status was not
-  `PLACED`), the exception list names a diode that the frozen check does
-  not count, and hold at fast misses by 0.1 ps. Setup at slow is +0.021 ns
-  against the release's target of +0.20. Power, IR drop, current density,
-  clock skew, the views and the routed SDF runs of the ECO were not taken
-  from a passing database.
+- Release 1.3's own setup and hold targets are missed (+0.039 ns at slow
+  against +0.20, +0.020 ns at fast against +0.05; causes above), so its
+  sign-off reads `SIGNOFF OPEN` and `signoff/pending` lists the three goal
+  rows. The specification's limits (slack of at least 0) are met.
+- The ECO's stages of run `r7` ran at three commits on one build (release
+  1.2 and the transplant in the clean clone `r6`, the later rounds in `r7`);
+  a rebuild from the last commit redoes every ECO stage, and since the
+  multithreaded router repeats only nearly, its figures will differ a little.
+  Every stage's script is unchanged since the stage ran, except the route
+  script, whose later change adds the fix round's scope only, and the power
+  report's target, which wrote the ECO's IR map over release 1.2's in the
+  `r7` clone before it got its own file name.
+- Sign-off's mutant draw on the patched RTL leaves survivor 13
+  (`u_frame.u_ring.bist_a_wen_q` inverted, release 1.2 logic), as in run
+  `r5`; no better test has been written for it yet.
 
 - With gates the power follows the activity. The locked `peak` run streams
   six frames and then drains the links with the ADC idle, so its enable
@@ -201,7 +231,8 @@ Open, or noticed and left:
   (commands taken while the BIST hold kept their units in reset, frames and
   read-backs cut by a link reset without a count, a frame start with no comma
   after a reset, a short `bist_en` pulse that used up the test) are fixed in
-  release 1.3's RTL and tests; its gate-level ECO is not signed off (below). Still lost without a count when the BIST hold starts:
+  release 1.3 (its sign-off is open on its own timing targets, above). Still
+  lost without a count when the BIST hold starts:
   triggers waiting in the trigger queue, a fill in progress and the ring's
   frames, since the hold clears them (interface, Resets).
 - `rst_n` falling during a pedestal macro access can corrupt that word,
@@ -257,8 +288,14 @@ patched copy's model tests and unit benches and
   the scan and BIST simulations with routed SDF (about 25 minutes).
 - `make eco` builds release 1.3 into `build/eco/` from release 1.2's
   `build/dhp/final.odb`: the patched copy (`build/eco/src`), three syntheses,
-  the transplant, placement, a route, repair in shift and func, a second
-  route, the flow's final stage and the GDS. `make eco-signoff` runs the
+  the transplant with a SAT proof (Yosys) of every choice that it takes from
+  random patterns, placement of the new cells, a route, repair in shift and
+  func, a setup round on the wire model, a second route, setup at slow and
+  hold at fast each with its corner alone, a third route, a fix round (setup,
+  hold, and a route that keeps the unchanged nets' global routes), the flow's
+  final stage and the GDS. Every stage after the transplant keeps release
+  1.2's cells in place. From release 1.2's database it takes about 85 minutes
+  at seven threads, the GDS included. `make eco-signoff` runs the
   sign-off command with `signoff/dhp_eco.toml` and the own checks on it
   (`eco-check-*`, the port traces against release 1.2 with
   `signoff/checks/release_1_3_predicted_differences.json`), and
