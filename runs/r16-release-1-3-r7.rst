@@ -185,8 +185,10 @@ and bist, +2.588 ns in shift; hold +0.020 ns at fast (shift), +0.021 ns
 cases included, on the synthesized and the final netlist from four start
 states each. The three goals open are the pending rows: setup at slow in
 func and in bist (+0.039 against +0.20 ns) and hold (+0.020 against
-+0.05 ns). Sign-off's mutant draw keeps survivor 13
-(``u_frame.u_ring.bist_a_wen_q`` inverted), as in ``r5``.
++0.05 ns). Sign-off's mutant draw (90% caught) keeps survivors 13
+(``u_frame.u_ring.bist_a_wen_q`` inverted), 17 (``u_rx.u_alive_sync.meta``
+never reset) and 29 (``u_link.next_valid_q`` never reset), all in release 1.2
+logic; CI's run of the same draw at ``e5ede77`` printed the same three.
 
 The worst setup path at slow runs from ``u_regs.link_reset`` through release
 1.2's link control logic to ``u_link.word_q[13]``, whose last cell is a

@@ -207,9 +207,13 @@ Open, or noticed and left:
   script, whose later change adds the fix round's scope only, and the power
   report's target, which wrote the ECO's IR map over release 1.2's in the
   `r7` clone before it got its own file name.
-- Sign-off's mutant draw on the patched RTL leaves survivor 13
-  (`u_frame.u_ring.bist_a_wen_q` inverted, release 1.2 logic), as in run
-  `r5`; no better test has been written for it yet.
+- Sign-off's mutant draw on the patched RTL (90% caught) leaves survivors
+  13 (`u_frame.u_ring.bist_a_wen_q` inverted; by reasoning, not simulated:
+  the BIST then writes where it reads, with the data that the march expects
+  there), 17 (the receiver's
+  `u_alive_sync.meta` without reset) and 29 (`u_link.next_valid_q` without
+  reset), all in release 1.2 logic and the latter two as in release 1.2's
+  own draw; no better test has been written for them in this release.
 
 - With gates the power follows the activity. The locked `peak` run streams
   six frames and then drains the links with the ADC idle, so its enable
