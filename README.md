@@ -177,7 +177,7 @@ RTL and netlist, scan shift of the six chains, memory BIST on the final
 netlist, current density, TopMetal2 spacing, utilization, port skew, core
 clock skew, the clock gates against the plan (`flow/check_clock_gates.py`)
 and the port traces of the final netlist against release 1.1's RTL.
-`signoff/pending` is empty.
+`signoff/pending` has no row for `dhp`.
 
 Closed for release 1.3: the specification, interface and integration notes
 of the four behaviours, the RTL, unit bench, top-level bench and model
