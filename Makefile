@@ -171,7 +171,7 @@ clean-flow:
 .PHONY: ci ci-deps model-test bench
 SIGNOFF_CORES ?= 8
 
-ci: ci-deps model-test unit bench ci-flow eco-model-test eco-unit eco-bench
+ci: ci-deps model-test unit bench ci-flow
 
 ci-deps:
 	python3 -m pip install --quiet --disable-pip-version-check pytest
@@ -310,13 +310,15 @@ check-port-trace: $(BUILD)/final.odb
 	python3 signoff/checks/port_trace.py --netlist $(BUILD)/final.v --label final --cpus $(FLOW_CPUS) \
 	  --gate-duty build/own/port_trace/final_duty.csv --reference build/own/port_trace/release_1_1
 
-# Release 1.3: functional ECO on release 1.2's routed database
-# The committed RTL, bench and model stay release 1.2's. The patches in eco/
-# are applied to a copy, which is synthesized three times: with clock gates as
-# the flow does (the netlist that sign-off's equiv proves against), and without
-# them for the patched and the committed RTL, whose next-state cones the
-# transplant compares and copies. The stages then work on release 1.2's final
-# database, each writing its own.
+# Functional ECO on the routed database
+# An ECO's RTL, bench and model changes are patches in eco/ (none at present;
+# release 1.3's are at its commit, and are part of the RTL since release 2.0).
+# The patches are applied to a copy, which is synthesized three times: with
+# clock gates as the flow does (the netlist that sign-off's equiv proves
+# against), and without them for the patched and the committed RTL, whose
+# next-state cones the transplant compares and copies. The stages then work on
+# the final database, each writing its own. An ECO brings its own sign-off
+# configuration with a [frozen] table, as release 1.3's signoff/dhp_eco.toml.
 ECO := $(PROJECT)/build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -329,7 +331,7 @@ ECO_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
   $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist, \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 
-.PHONY: eco-src eco-synth eco-design eco-unit eco-bench
+.PHONY: eco-src eco-synth eco-design
 eco-src: $(ECO_SRC)/.patched
 eco-design: $(ECO)/design.json
 eco-synth: $(ECO)/synth.v $(ECO)/plain_old.json $(ECO)/plain_new.json
@@ -374,8 +376,8 @@ $(ECO)/%.json: $(ECO)/%.v
 # then func (which bist shares) at every corner, a second route, setup repair
 # on the wire model, a third route, setup repair on its extracted wires, the
 # last route, and the flow's own final stage and GDS.
-.PHONY: eco eco-signoff eco-own-checks eco-bench eco-unit eco-model-test
-eco: $(ECO)/final.gds
+.PHONY: eco-gds
+eco-gds: $(ECO)/final.gds
 
 # $(1) stage script, $(2) database written, $(3) settings
 define eco_stage
@@ -475,108 +477,5 @@ $(ECO)/final.gds: $(ECO)/final.odb flow/gds.py
 	  -rd width=$$(echo "($$y1 - $$y0) / 1000" | bc -l) -rd height=$$(echo "($$x1 - $$x0) / 1000" | bc -l) \
 	  -rd input=$(ECO)/10_fill.gds -rd output=$@ >> $(ECO)/logs/10_gds.log 2>&1 || { tail -20 $(ECO)/logs/10_gds.log; exit 1; }; \
 	echo "10_gds: $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/logs/times.txt
-
-# Unit benches and model tests of the patched copy
-ECO_UNIT_DIR := build/eco_unit
-eco-unit: $(ECO_SRC)/.patched
-	@mkdir -p $(ECO_UNIT_DIR)
-	@for bench in $(basename $(notdir $(wildcard $(ECO_SRC)/tb/unit/*_tb.sv))); do \
-	  verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --top-module $$bench \
-	    -Mdir $(ECO_UNIT_DIR)/$$bench $(SRAM_MODELS) $(ECO_RTL) $(ECO_SRC)/tb/unit/$$bench.sv \
-	    > $(ECO_UNIT_DIR)/$$bench.log 2>&1 || { tail -20 $(ECO_UNIT_DIR)/$$bench.log; exit 1; }; \
-	  $(ECO_UNIT_DIR)/$$bench/V$$bench > $(ECO_UNIT_DIR)/$$bench.run 2>&1; \
-	  grep -q "BENCH PASS" $(ECO_UNIT_DIR)/$$bench.run || { tail -20 $(ECO_UNIT_DIR)/$$bench.run; exit 1; }; \
-	  echo "$$bench: BENCH PASS"; \
-	done
-
-eco-model-test: $(ECO_SRC)/.patched
-	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model
-
-# ECO sign-off: the command with the ECO's configuration on the ECO's
-# database, then the own checks on it. The list of cells that the frozen
-# check may find removed is written by the transplant and committed in
-# signoff/dhp_eco_frozen.toml; the target stops when the two differ.
-ECO_OWN := build/own/eco
-ECO_PREDICTED := signoff/checks/release_1_3_predicted_differences.json
-RELEASE_1_2 := ddcbae8
-ECO_OWN_CHECKS := eco-check-reset eco-check-reset-netlist eco-check-scan eco-check-bist eco-check-current \
-  eco-check-tm2 eco-check-port-skew eco-check-clock-skew eco-check-clock-gates eco-check-port-trace
-.PHONY: eco-signoff-run $(ECO_OWN_CHECKS)
-
-eco-signoff: $(ECO)/final.gds $(ECO)/design.json
-	@status=0; \
-	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
-	exit $$status
-
-eco-signoff-run: $(ECO)/design.json
-	cmp $(ECO)/frozen_except.toml signoff/dhp_eco_frozen.toml \
-	  || { echo "signoff/dhp_eco_frozen.toml differs from the transplant's list"; exit 1; }
-	signoff run signoff/dhp_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) \
-	  -D layout=$(patsubst $(PROJECT)/%,%,$(ECO)) $(SIGNOFF_FLAGS)
-
-eco-own-checks: $(ECO_OWN_CHECKS)
-
-eco-check-reset: $(ECO)/design.json
-	python3 signoff/checks/reset_xcheck.py --design $(ECO)/design.json --out $(ECO_OWN)/reset_xcheck/rtl
-
-eco-check-reset-netlist: $(ECO)/final.odb
-	python3 signoff/checks/reset_xcheck.py --netlist $(ECO)/final.v --out $(ECO_OWN)/reset_xcheck/final
-
-eco-check-scan: $(ECO)/final.odb
-	python3 signoff/checks/scan_shift.py $(ECO)/final.v --chains $(ECO)/scan_chains.json --simulator verilator \
-	  --out $(ECO_OWN)/scan_shift/final
-
-eco-check-bist: $(ECO)/final.odb
-	python3 signoff/checks/mbist.py --netlist $(ECO)/final.v --out $(ECO_OWN)/mbist/final
-
-eco-check-current: $(ECO)/final.odb
-	$(OPENROAD_PY) signoff/checks/current_density.py $(ECO_SIGNOFF_DIR)/ir $(ECO)/final.odb
-
-eco-check-tm2: $(ECO)/final.gds
-	$(PYTHON_EXE) signoff/checks/tm2_spacing.py $(ECO)/final.gds
-
-eco-check-port-skew: $(ECO)/final.odb
-	python3 signoff/checks/port_skew.py $(ECO)/final.odb
-
-eco-check-clock-skew: $(ECO)/final.odb
-	$(PIN) python3 signoff/checks/clock_skew.py --odb $(ECO)/final.odb --signoff-dir $(ECO_SIGNOFF_DIR) \
-	  --out $(ECO_OWN)/clock_skew --jobs 3
-
-eco-check-clock-gates: $(ECO)/final.odb
-	$(OPENROAD_PY) flow/check_clock_gates.py $(ECO)/final.odb
-
-# Port traces of the twelve locked runs against release 1.2's RTL, differing
-# only as the prediction file says, and the ECO's final netlist cycle for
-# cycle against the patched RTL.
-eco-check-port-trace: $(ECO)/final.odb $(ECO)/design.json
-	python3 signoff/checks/port_trace.py --rtl-commit $(RELEASE_1_2) --label release_1_2 --cpus $(FLOW_CPUS)
-	python3 signoff/checks/port_trace.py --rtl --design $(ECO)/design.json --label eco_rtl --cpus $(FLOW_CPUS) \
-	  --reference build/own/port_trace/release_1_2 --predicted $(ECO_PREDICTED)
-	python3 signoff/checks/port_trace.py --netlist $(ECO)/final.v --label eco_final --cpus $(FLOW_CPUS) \
-	  --gate-duty build/own/port_trace/eco_final_duty.csv --reference build/own/port_trace/release_1_2 \
-	  --predicted $(ECO_PREDICTED)
-	python3 signoff/checks/port_trace.py --compare build/own/port_trace/eco_rtl build/own/port_trace/eco_final \
-	  --cpus $(FLOW_CPUS)
-
-# Hand-off views, routed SDF runs and the power report of the ECO's build, by
-# the release 1.2 targets on build/eco; the ECO's stages are not remade there.
-.PHONY: eco-views eco-check-sdf eco-power-report
-ECO_AS_BUILD := BUILD=$(ECO) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) -o $(ECO)/final.odb -o $(ECO)/final.gds
-eco-views:
-	$(MAKE) --no-print-directory views $(ECO_AS_BUILD)
-
-eco-check-sdf:
-	$(MAKE) --no-print-directory -j 4 check-sdf $(ECO_AS_BUILD)
-
-# The ECO's IR map goes beside release 1.2's (run r7 wrote over release 1.2's
-# picture before this setting existed, in its own clone).
-eco-power-report:
-	$(MAKE) --no-print-directory power-report $(ECO_AS_BUILD) IR_MAP_IMAGE=doc/images/ir_map_1_3.png
-
-# The ECO's new bench cases in CI, on the patched RTL
-eco-bench: $(ECO)/design.json
-	signoff run signoff/dhp_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_ci \
-	  -j $(SIGNOFF_CORES)
 
 include flow/views.mk

@@ -517,3 +517,41 @@ def test_committed_case_is_current(tmp_path):
     names = ["config.memh", "ped_rows.memh", "pixels.memh", "expected.memh"]
     match, mismatch, errors = filecmp.cmpfiles(committed, directory, names, shallow=False)
     assert match == names, (mismatch, errors)
+
+
+# BIST hold and link resets
+
+def test_commands_refused_under_the_bist_hold():
+    chip = model.DhpModel()
+    chip.fill_pedestals(7)
+    chip.units_held = True
+    packets = [
+        model.read_packet(model.REGISTERS["SCRATCH"]),
+        model.trigger_packet(3),
+        model.pedestal_fill_packet(9),
+        model.pedestal_row_packet(5, [1] * model.CHANNELS),
+        model.write_packet(model.REGISTERS["SCRATCH"], 0x1234),
+    ]
+    chip.command(model.encode_bits(model.command_characters(packets)))
+    assert chip.counter("bist_refusals") == 4
+    assert chip.counter("cmd_errors") == 0
+    assert chip.readbacks == [] and chip.descriptors == []
+    assert chip.pedestals[5] == [7] * model.CHANNELS
+    assert chip.read_register(model.REGISTERS["SCRATCH"]) == 0x1234
+
+    chip.units_held = False
+    chip.command(model.encode_bits(model.command_characters([
+        model.read_packet(model.REGISTERS["BIST_REFUSALS"]),
+        model.write_packet(model.REGISTERS["CONTROL"], 0x0008),
+        model.read_packet(model.REGISTERS["BIST_REFUSALS"]),
+    ])))
+    values = [model.parse_frame_header(header)["value"] for header in chip.readbacks]
+    assert values == [4, 0]
+
+
+def test_link_sends_four_idle_beats_after_a_reset():
+    data = model.frame_bytes(model.readback_header(0x13, 0x0002))
+    frames = model.decode_link(model.link_symbols_after_reset([data]), align=model.ALIGN_BEATS)
+    assert model.parse_frame_header(frames[0][0])["value"] == 2
+    with pytest.raises(model.LinkError):
+        model.decode_link(model.link_symbols([data], idle=1), align=model.ALIGN_BEATS)

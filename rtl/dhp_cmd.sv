@@ -23,6 +23,8 @@ module dhp_cmd (
     output logic        ped_fill_start,
     output logic [7:0]  ped_fill_value,
     input  logic        ped_fill_busy,
+    input  logic        units_held,
+    input  logic        upload_lost,
 
     output logic        cmd_trained,
     output logic [1:0]  cmd_phase,
@@ -92,6 +94,7 @@ module dhp_cmd (
     logic        is_end;
     logic        is_idle;
     logic        known_opcode;
+    logic        row_refused;
 
     // line sample: endpoint of the two-cycle path from cmd_in, nothing may sit in front of it
     always_ff @(posedge clk or negedge rst_n) begin
@@ -234,6 +237,11 @@ module dhp_cmd (
 
     assign pedestal_index = count_q[7:0] - 8'd1;
 
+    // A pedestal row packet is refused when one of its words meets the BIST hold: the word reaches
+    // the pedestal unit while it is held, or it still waits in the unit's upload buffer when the
+    // hold starts. The rest of the packet is then ignored as after an error.
+    assign row_refused = (ped_wr_valid && units_held) || upload_lost;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state_q <= STATE_IDLE;
@@ -360,7 +368,16 @@ module dhp_cmd (
                     end
                 endcase
             end
+
+            // A refused row packet is ignored to its end, as after an error. The override comes last
+            // and touches only the state, since a refusal never meets a symbol.
+            if (aligned_q && row_refused) begin
+                state_q <= STATE_DISCARD;
+            end
         end
     end
+
+    // Words come eight symbols apart, so a refusal never meets a symbol.
+    refusal_between_symbols: assert property (@(posedge clk) disable iff (!rst_n) !(row_refused && dec_valid));
 
 endmodule

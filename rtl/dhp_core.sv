@@ -61,6 +61,7 @@ module dhp_core #(
     logic        ped_fill_start;
     logic [7:0]  ped_fill_value;
     logic        ped_fill_busy;
+    logic        upload_pending;
     logic [7:0]  ped_offset;
 
     // common-mode unit to frame manager
@@ -86,8 +87,8 @@ module dhp_core #(
     logic        word_ready;
     logic [63:0] word_data;
     logic [2:0]  discard_count;
-    logic        frame_cut;
-    logic [2:0]  discard_total;
+    logic [2:0]  frame_cut;
+    logic [3:0]  discard_total;
 
     // command lane and registers
     logic        reg_wr;
@@ -121,6 +122,10 @@ module dhp_core #(
     // memory BIST
     logic        bist_req;
     logic        bist_hold;
+    logic        units_held;
+    logic        hold_starting;
+    logic        upload_lost;
+    logic        bist_refusal;
     logic        bist_active;
     logic        bist_done;
     logic        bist_fail;
@@ -237,6 +242,7 @@ module dhp_core #(
         .ped_fill_start   (ped_fill_start),
         .ped_fill_value   (ped_fill_value),
         .ped_fill_busy    (ped_fill_busy),
+        .upload_pending   (upload_pending),
         .ped_offset       (ped_offset),
         .bist_en          (bist_bus_en),
         .bist_a_men       (bist_a_men),
@@ -312,6 +318,7 @@ module dhp_core #(
         .word_ready       (word_ready),
         .word_data        (word_data),
         .link_reset       (link_reset_masked),
+        .hold_starting    (hold_starting),
         .discard_count    (discard_count),
         .trigger_accepted (trigger_accepted),
         .trigger_miss     (trigger_miss),
@@ -336,6 +343,7 @@ module dhp_core #(
         .test_mode     (test_mode),
         .link_reset    (link_reset_masked),
         .bist_hold     (bist_hold),
+        .hold_starting (hold_starting),
         .rb_valid      (rb_valid),
         .rb_addr       (rb_addr),
         .rb_data       (rb_data),
@@ -379,15 +387,27 @@ module dhp_core #(
         .ped_fill_start (ped_fill_start),
         .ped_fill_value (ped_fill_value),
         .ped_fill_busy  (ped_fill_busy),
+        .units_held     (units_held),
+        .upload_lost    (upload_lost),
         .cmd_trained    (cmd_trained),
         .cmd_phase      (cmd_phase),
         .cmd_error      (cmd_error),
         .ped_reject     (ped_reject)
     );
 
+    // commands refused under the BIST hold
+    // Triggers, fills, read-backs and pedestal words all reach their unit one edge after the pulse,
+    // so one window serves them all. A pedestal word also meets the hold while it waits in the
+    // upload buffer of dhp_ped.
+    assign upload_lost = upload_pending && hold_starting;
+    assign bist_refusal = (units_held && (trig_valid || ped_fill_start || rb_valid || ped_wr_valid)) || upload_lost;
+
+    // Packets act one at a time, so at most one command can be refused in a cycle.
+    one_refusal: assert property (@(posedge clk_core) disable iff (!rst_core_n) ({2'b00, trig_valid} + {2'b00, ped_fill_start} + {2'b00, rb_valid} + {2'b00, ped_wr_valid || upload_lost}) <= 3'd1);
+
     // registers
-    // frames lost to a link reset: queued, being copied, or being sent
-    assign discard_total = discard_count + {2'b00, frame_cut};
+    // frames lost to a link reset: queued, being copied or being sent, and queued read-backs
+    assign discard_total = {1'b0, discard_count} + {1'b0, frame_cut};
 
     dhp_regs u_regs (
         .clk              (clk_core),
@@ -423,6 +443,7 @@ module dhp_core #(
         .trigger_overrun  (trigger_overrun),
         .cmd_error        (cmd_error),
         .ped_reject       (ped_reject),
+        .bist_refusal     (bist_refusal),
         .discard_count    (discard_total),
         .rb_drop          (rb_drop)
     );
@@ -433,6 +454,8 @@ module dhp_core #(
         .rst_n             (rst_core_n),
         .bist_req          (bist_req),
         .bist_hold         (bist_hold),
+        .units_held        (units_held),
+        .hold_starting     (hold_starting),
         .bist_en           (bist_bus_en),
         .bist_a_men        (bist_a_men),
         .bist_a_wen        (bist_a_wen),

@@ -31,6 +31,7 @@ module dhp_frame (
     output logic [63:0] word_data,
 
     input  logic        link_reset,
+    input  logic        hold_starting,
     output logic [2:0]  discard_count,
     output logic        trigger_accepted,
     output logic        trigger_miss,
@@ -475,7 +476,7 @@ module dhp_frame (
         end
     end
 
-    assign discard_count = (link_reset & ~link_reset_q) ? (dq_count + {2'b00, copy_active}) : 3'd0;
+    assign discard_count = ((link_reset & ~link_reset_q) | hold_starting) ? (dq_count + {2'b00, copy_active}) : 3'd0;
 
     // two-port macros have no collision handling
     a_ring_collision: assert property (@(posedge clk) disable iff (!rst_n) !(rec_valid && ring_rd_en && wr_abs[8:0] == cp_read[8:0]));

@@ -9,6 +9,7 @@ module dhp_link (
     input  logic        test_mode,
     input  logic        link_reset,
     input  logic        bist_hold,
+    input  logic        hold_starting,
 
     input  logic        rb_valid,
     input  logic [7:0]  rb_addr,
@@ -27,7 +28,7 @@ module dhp_link (
     input  logic [63:0] word_data,
 
     output logic        link_in_reset,
-    output logic        frame_cut,
+    output logic [2:0]  frame_cut,
 
     input  logic        bist_active,
     input  logic        bist_done,
@@ -74,6 +75,12 @@ module dhp_link (
 
     logic        in_frame_q;
     logic        link_reset_q;
+    logic        last_beat_q;
+    logic        last_beat_out_q;
+    logic        cut_now;
+    logic        frame_tail;
+    logic [2:0]  idle_beats_q;
+    logic        frame_allowed;
     logic        start_readback;
     logic        start_data;
     logic        frame_start;
@@ -139,7 +146,7 @@ module dhp_link (
 
     assign rst_link_in_n = rst_raw_n && (test_mode || !hold_q);
 
-    // frame cut by a link reset
+    // frames and read-backs cut by a link reset
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             link_reset_q <= 1'b0;
@@ -148,7 +155,11 @@ module dhp_link (
         end
     end
 
-    assign frame_cut = link_reset && !link_reset_q && in_frame_q;
+    // A frame still on its way and a read-back frame that has started after it are two frames.
+    // The BIST hold clears the link at once, so it counts in the cycle before, like a link reset.
+    assign cut_now = (link_reset && !link_reset_q) || hold_starting;
+    assign frame_tail = last_beat_q || last_beat_out_q;
+    assign frame_cut = cut_now ? ({2'b00, in_frame_q} + {2'b00, frame_tail} + rb_count_q) : 3'd0;
 
     dhp_reset_sync u_rst_link (
         .clk(clk_link),
@@ -203,6 +214,45 @@ module dhp_link (
     end
 
     assign handoff = !divider_q && (link_count_q == 4'd3);
+
+    // last beat of a frame until its last bit has left the lanes
+    // The beat goes to the encoders at the end of phase 7 and its last bit is sampled at the end of
+    // phase 19 of the next beat, 32 core cycles later. A reset whose hold_q rises at that edge or
+    // later leaves the frame whole. last_beat_q covers the beat up to the next handoff, and
+    // last_beat_out_q the symbols on the lanes up to the end of phase 18 of the next beat.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_beat_q <= 1'b0;
+            last_beat_out_q <= 1'b0;
+        end else if (halt) begin
+            // A reset counts the tail once, in its first cycle, so the marks go with it. Kept
+            // through the reset, they counted the same tail again when a BIST hold followed.
+            last_beat_q <= 1'b0;
+            last_beat_out_q <= 1'b0;
+        end else begin
+            if (handoff) begin
+                last_beat_q <= in_frame_q && (stage_q == STAGE_FILL);
+            end
+            if (divider_q && (link_count_q == 4'd9)) begin
+                last_beat_out_q <= last_beat_q;
+            end
+        end
+    end
+
+    // idle beats after a reset
+    // A receiver takes its lane alignment after four commas in a row, so the first four beats
+    // after halt falls are idle beats and a frame starts at the fifth at the earliest.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle_beats_q <= 3'd0;
+        end else if (halt) begin
+            idle_beats_q <= 3'd0;
+        end else if (handoff && !idle_beats_q[2]) begin
+            idle_beats_q <= idle_beats_q + 3'd1;
+        end
+    end
+
+    assign frame_allowed = idle_beats_q[2];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -269,8 +319,8 @@ module dhp_link (
     assign rb_drop = rb_drop_q;
 
     // frame choice at a beat boundary, read-back first
-    assign start_readback = handoff && !in_frame_q && !halt && (rb_count_q != 3'd0);
-    assign desc_ready = handoff && !in_frame_q && !halt && (rb_count_q == 3'd0);
+    assign start_readback = handoff && frame_allowed && !in_frame_q && !halt && (rb_count_q != 3'd0);
+    assign desc_ready = handoff && frame_allowed && !in_frame_q && !halt && (rb_count_q == 3'd0);
     assign start_data = desc_ready && desc_valid;
     assign frame_start = start_readback || start_data;
 
@@ -395,6 +445,9 @@ module dhp_link (
             end
         end
     end
+
+    // A frame never starts before four idle beats after a reset.
+    idle_before_frame: assert property (@(posedge clk) disable iff (!rst_n) !(frame_start && !idle_beats_q[2]));
 
     // An incomplete beat at its handoff would put stale bytes on the lanes.
     beat_complete: assert property (@(posedge clk) disable iff (!rst_n) !(rst_n && handoff && in_frame_q && !halt) || slot_q == 3'd6);

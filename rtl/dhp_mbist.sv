@@ -2,13 +2,16 @@
 // When bist_req rises we hold the functional units in reset, leave the macros idle for a few cycles,
 // raise the registered BIST enable and run March C- on port A of all wrappers at once, then read
 // every word again on port B of the two-port wrappers. Each read is compared three cycles later,
-// when its data leaves the wrapper, and the result is kept until rst_n (one run per reset).
+// when its data leaves the wrapper, and the result is kept until rst_n (one complete run per reset).
+// A run stopped before its last port B read goes back to idle, and the next request starts over.
 module dhp_mbist (
     input  logic        clk,
     input  logic        rst_n,
 
     input  logic        bist_req,
     output logic        bist_hold,
+    output logic        units_held,
+    output logic        hold_starting,
 
     output logic        bist_en,
     output logic        bist_a_men,
@@ -65,6 +68,8 @@ module dhp_mbist (
     logic        second_op;
     logic [8:0]  address;
     logic        done_run;
+    logic        hold_next;
+    logic [1:0]  hold_delayed;
 
     logic        single_op;
     logic        is_write;
@@ -107,6 +112,7 @@ module dhp_mbist (
             case (state)
                 IDLE: begin
                     if (bist_req) begin
+                        wait_count <= 2'd0;
                         state <= HOLD;
                     end
                 end
@@ -114,7 +120,7 @@ module dhp_mbist (
                 HOLD: begin
                     wait_count <= wait_count + 2'd1;
                     if (!bist_req) begin
-                        state <= FINISHED;
+                        state <= IDLE;
                     end else if (wait_count == HOLD_LAST) begin
                         state <= ENABLE;
                     end
@@ -178,7 +184,7 @@ module dhp_mbist (
                 end
 
                 TAIL_GUARD: begin
-                    state <= FINISHED;
+                    state <= done_run ? FINISHED : IDLE;
                 end
 
                 default: begin
@@ -275,13 +281,17 @@ module dhp_mbist (
         mismatch[9] = half_bad(fifo_bist_rdata[63:32], check_one[9]);
     end
 
-    // result, kept until rst_n
+    // result, kept until rst_n or the start of the next run
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_fail_map <= 10'd0;
             bist_done <= 1'b0;
         end else begin
-            bist_fail_map <= bist_fail_map | (check_macro & mismatch);
+            if ((state == IDLE) && bist_req) begin
+                bist_fail_map <= 10'd0;
+            end else begin
+                bist_fail_map <= bist_fail_map | (check_macro & mismatch);
+            end
             if ((state == FINISHED) && done_run) begin
                 bist_done <= 1'b1;
             end
@@ -289,15 +299,36 @@ module dhp_mbist (
     end
 
     // hold and active follow the request, and stay high until the run has ended
+    assign hold_next = bist_req || ((state != IDLE) && (state != FINISHED));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_hold <= 1'b0;
         end else begin
-            bist_hold <= bist_req || ((state != IDLE) && (state != FINISHED));
+            bist_hold <= hold_next;
         end
     end
 
     assign bist_active = bist_hold;
+
+    // units held
+    // The units on rst_func_n are reset from just after the edge at which bist_hold rises to the
+    // second edge after it falls. A command pulse reaches its unit at the edge that ends it and is
+    // lost when that edge lies in this window, which is the next value of bist_hold, its value and
+    // two delayed copies. A pulse taken at the rising edge itself is cleared at once, so it is lost too.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_delayed <= 2'd0;
+        end else begin
+            hold_delayed <= {hold_delayed[0], bist_hold};
+        end
+    end
+
+    assign units_held = hold_next || bist_hold || (|hold_delayed);
+    assign hold_starting = hold_next && !bist_hold;
+
+    // A run always leaves with the macro enables low.
+    idle_enable_low: assert property (@(posedge clk) disable iff (!rst_n) !((state == IDLE) && (bist_en || bist_a_men || bist_b_men)));
 
     // The fail flag is the OR of the map, so that no path ORs the compares of
     // all ten macros in front of one register.

@@ -34,6 +34,7 @@ module dhp_ped (
     input  logic        ped_fill_start,
     input  logic [7:0]  ped_fill_value,
     output logic        ped_fill_busy,
+    output logic        upload_pending,
     input  logic [7:0]  ped_offset,
 
     input  logic        bist_en,
@@ -72,7 +73,6 @@ module dhp_ped (
     end
 
     // upload buffer
-    logic        upload_pending;
     logic [1:0]  upload_bank;
     logic [8:0]  upload_addr;
     logic [63:0] upload_data;

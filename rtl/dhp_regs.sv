@@ -38,7 +38,8 @@ module dhp_regs (
     input  logic        trigger_overrun,
     input  logic        cmd_error,
     input  logic        ped_reject,
-    input  logic [2:0]  discard_count,
+    input  logic        bist_refusal,
+    input  logic [3:0]  discard_count,
     input  logic        rb_drop
 );
 
@@ -62,6 +63,7 @@ module dhp_regs (
     localparam logic [7:0] ADDR_SCRATCH       = 8'h10;
     localparam logic [7:0] ADDR_LAST_MEDIAN   = 8'h11;
     localparam logic [7:0] ADDR_BIST_FAIL     = 8'h12;
+    localparam logic [7:0] ADDR_BIST_REFUSALS = 8'h13;
 
     localparam logic [15:0] CHIP_ID = 16'hD4B1;
 
@@ -71,6 +73,8 @@ module dhp_regs (
     logic clear_counters;
     logic [COUNTERS-1:0] count_pulse;
     logic [15:0] counter [COUNTERS];
+    logic [15:0] bist_refusals;
+    logic [15:0] refusals_read;
     logic [16:0] discard_sum;
     logic [15:0] link_discards;
     logic [15:0] scratch;
@@ -122,7 +126,19 @@ module dhp_regs (
         end
     end
 
-    // link discards add up to eight a cycle
+    // Commands refused under the BIST hold count like the events above. The counter stays out of
+    // the array, since a tenth element would move every other counter's flops in the netlist.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_refusals <= 16'h0000;
+        end else if (clear_counters) begin
+            bist_refusals <= 16'h0000;
+        end else if (bist_refusal && (bist_refusals != 16'hFFFF)) begin
+            bist_refusals <= bist_refusals + 16'd1;
+        end
+    end
+
+    // link discards add up to eleven a cycle
     assign discard_sum = {1'b0, link_discards} + {13'd0, discard_count} + {16'd0, rb_drop};
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -164,6 +180,10 @@ module dhp_regs (
         endcase
     end
 
+    // BIST_REFUSALS is read beside the multiplexer, so that a gate-level change leaves the
+    // multiplexer as it is.
+    assign refusals_read = (reg_addr == ADDR_BIST_REFUSALS) ? bist_refusals : 16'h0000;
+
     // read-back answer
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -174,7 +194,7 @@ module dhp_regs (
             rb_valid <= reg_rd;
             if (reg_rd) begin
                 rb_addr <= reg_addr;
-                rb_data <= read_value;
+                rb_data <= read_value | refusals_read;
             end
         end
     end

@@ -28,6 +28,8 @@ module dhp_tb_cmd
   int bit_index = 10;
   logic [29:0] history = '0;
   int unsigned cycle = 0;
+  // core edge at which the latest symbol started; symbols start every 30 edges
+  int unsigned load_cycle = 0;
   int unsigned symbols_sent = 0;
   int unsigned data_sent = 0;
   int bench_errors = 0;
@@ -101,6 +103,7 @@ module dhp_tb_cmd
     logic value;
     if (int'(cycle % 3) == phase) begin
       if (bit_index == 10) begin
+        load_cycle = cycle;
         shift = next_code();
         bit_index = 0;
       end

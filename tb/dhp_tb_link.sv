@@ -38,6 +38,31 @@ module dhp_tb_link
   realtime frame_start = 0.0;
   realtime last_edge = 0.0;
 
+  // start beats seen, for tests that time a command against a frame
+  int unsigned start_beats = 0;
+
+  // lnk_clk edges, the last one with a lane high, and where the lanes went low for a reset
+  int unsigned samples = 0;
+  int unsigned last_high = 0;
+  int unsigned low_from = 0;
+  int unsigned data_end_sample = 0;
+
+  // Beats after a reset. A K28.5 at negative disparity starts with two low bits, so when the lanes
+  // come back with it the comma on lane 0 completes seven edges after the first high bit on lanes 2
+  // to 5. The watch locks on that comma, which also serves after a BIST hold, where the beat phase
+  // starts again, and then counts the idle beats.
+  bit watch = 1'b0;
+  bit watch_locked = 1'b0;
+  int watch_bits = 0;
+  logic [9:0] watch_shift [6];
+  realtime watch_edge = 0.0;
+  int low_bits = 0;
+  bit reset_seen = 1'b0;
+  bit returning = 1'b0;
+  int unsigned return_sample = 0;
+  int idle_after_reset = 0;
+  int early_starts = 0;
+
   function automatic void fail(input string message);
     if (lenient) return;
     errors++;
@@ -66,6 +91,91 @@ module dhp_tb_link
     reset_start = 1'b1;
   endfunction
 
+  function automatic void start_watch();
+    watch = 1'b1;
+    watch_locked = 1'b0;
+    watch_edge = 0.0;
+    reset_seen = 1'b1;
+    returning = 1'b0;
+    idle_after_reset = 0;
+  endfunction
+
+  function automatic void early_beat(input string what);
+    early_starts++;
+    errors++;
+    $display("BENCH ERROR %0t: link: %s (%b %b %b %b %b %b) after %0d idle beats since the lanes left reset",
+             $realtime, what, watch_shift[0], watch_shift[1], watch_shift[2], watch_shift[3], watch_shift[4],
+             watch_shift[5], idle_after_reset);
+    reset_seen = 1'b0;
+    returning = 1'b0;
+  endfunction
+
+  // A receiver takes its lane alignment as valid after four K28.5 in a row, so every beat up to
+  // the fourth after the lanes come back from a reset must be idle.
+  function automatic void watch_beat();
+    decode_t symbol;
+    bit idle;
+    bit start;
+    idle = 1'b1;
+    start = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      symbol = decode_table[watch_shift[i]];
+      idle &= symbol.valid && symbol.k && symbol.value == K28_5;
+      start &= symbol.valid && symbol.k && symbol.value == K27_7;
+    end
+    if (idle) begin
+      idle_after_reset++;
+      if (idle_after_reset == 4) begin
+        reset_seen = 1'b0;
+        returning = 1'b0;
+      end
+    end else begin
+      if (start) early_beat("frame start beat");
+      else early_beat("non-idle beat");
+    end
+  endfunction
+
+  function automatic void watch_sample();
+    bit comma;
+    if (watch_edge > 0.0 && ($realtime - watch_edge > clock_period + 1.0 || $realtime - watch_edge < clock_period - 1.0)) begin
+      watch_locked = 1'b0;
+      reset_seen = 1'b0;
+      returning = 1'b0;
+    end
+    watch_edge = $realtime;
+    samples++;
+    if (lnk_data != '0) last_high = samples;
+    if (lnk_data[5:2] == '0) low_bits++;
+    else low_bits = 0;
+    // no lane holds one level for more than five bits, so eight low bits on lanes 2 to 5 are a reset
+    if (low_bits == 8) begin
+      low_from = last_high + 1;
+      reset_seen = 1'b1;
+      returning = 1'b0;
+      idle_after_reset = 0;
+    end
+    if (!watch) return;
+    for (int i = 0; i < 6; i++) watch_shift[i] = {watch_shift[i][8:0], lnk_data[i]};
+    if (reset_seen && !returning && lnk_data[5:2] != '0) begin
+      returning = 1'b1;
+      return_sample = samples;
+    end
+    comma = watch_shift[0] == COMMA_NEG || watch_shift[0] == COMMA_POS;
+    watch_bits++;
+    if (comma) begin
+      watch_locked = 1'b1;
+      watch_bits = 10;
+    end
+    if (returning && samples == return_sample + 7 && watch_shift[0] != COMMA_NEG) begin
+      early_beat("first symbol not K28.5");
+      return;
+    end
+    if (watch_locked && watch_bits == 10) begin
+      watch_bits = 0;
+      if (returning && samples >= return_sample + 7) watch_beat();
+    end
+  endfunction
+
   function automatic void finish_frame();
     LinkFrame frame;
     logic [15:0] crc;
@@ -83,6 +193,7 @@ module dhp_tb_link
     end
     frame.start_time = frame_start;
     frame.end_time = $realtime;
+    if (frame.header[63:60] == 4'h5) data_end_sample = samples;
     if (!frame.crc_ok) fail($sformatf("bad CRC on frame with header %h", frame.header));
     if (frame.header[63:60] == 4'h5) begin
       data_frames.push_back(frame);
@@ -142,6 +253,7 @@ module dhp_tb_link
     if (all_start) begin
       if (in_frame) abort_frame("start beat inside a frame");
       in_frame = 1'b1;
+      start_beats++;
       current_is_data = 1'b0;
       current_words = 0;
       expected_bytes = 0;
@@ -184,6 +296,7 @@ module dhp_tb_link
   endfunction
 
   always @(posedge lnk_clk) begin
+    watch_sample();
     if (check_clock && last_edge > 0.0) begin
       if ($realtime - last_edge > clock_period + 0.05 || $realtime - last_edge < clock_period - 0.05) begin
         fail($sformatf("lnk_clk period %0.3f ns", $realtime - last_edge));

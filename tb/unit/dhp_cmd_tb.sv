@@ -80,6 +80,8 @@ module dhp_cmd_tb;
     logic        ped_fill_start;
     logic [7:0]  ped_fill_value;
     logic        ped_fill_busy = 1'b0;
+    logic        units_held;
+    logic        upload_lost = 1'b0;
     logic        cmd_trained;
     logic [1:0]  cmd_phase;
     logic        cmd_error;
@@ -92,7 +94,8 @@ module dhp_cmd_tb;
         .reg_rd(reg_rd), .reg_addr(reg_addr), .reg_wdata(reg_wdata), .trig_valid(trig_valid),
         .trig_frame(trig_frame), .ped_wr_valid(ped_wr_valid), .ped_wr_row(ped_wr_row),
         .ped_wr_col(ped_wr_col), .ped_wr_data(ped_wr_data), .ped_fill_start(ped_fill_start),
-        .ped_fill_value(ped_fill_value), .ped_fill_busy(ped_fill_busy), .cmd_trained(cmd_trained),
+        .ped_fill_value(ped_fill_value), .ped_fill_busy(ped_fill_busy), .units_held(units_held),
+        .upload_lost(upload_lost), .cmd_trained(cmd_trained),
         .cmd_phase(cmd_phase), .cmd_error(cmd_error), .ped_reject(ped_reject));
 
     int errors = 0;
@@ -171,6 +174,53 @@ module dhp_cmd_tb;
     end
 
     string expect_q [$];
+
+    // BIST hold seen from the command lane: held from a given word of a row packet, or a word
+    // lost in the upload buffer two cycles after it was sent
+    int   words_seen = 0;
+    int   held_word = -1;
+    int   lost_word = -1;
+    int   hold_cycles = 0;
+
+    assign units_held = (hold_cycles != 0) || (ped_wr_valid && (words_seen == held_word));
+
+    always @(posedge clk) begin
+        if (ped_wr_valid) words_seen <= words_seen + 1;
+    end
+
+    always @(negedge clk) begin
+        if (hold_cycles != 0) hold_cycles <= hold_cycles - 1;
+    end
+
+    always @(negedge clk) begin
+        if (ped_wr_valid && (words_seen == lost_word)) begin
+            @(negedge clk);
+            upload_lost = 1'b1;
+            @(negedge clk);
+            upload_lost = 1'b0;
+        end
+    end
+
+    task automatic refused_row(string what, int held, int lost, int words_expected);
+        logic [7:0] bytes [$];
+        logic [63:0] word;
+        words_seen = 0;
+        held_word = held;
+        lost_word = lost;
+        bytes.push_back(8'h30);
+        bytes.push_back(8'd9);
+        for (int i = 0; i < 256; i++) bytes.push_back(8'(i * 3));
+        for (int c = 0; c < words_expected; c++) begin
+            for (int k = 0; k < 8; k++) word[8 * k +: 8] = bytes[2 + 8 * c + k];
+            expect_q.push_back($sformatf("ped 9 %0d %016x", c, word));
+        end
+        packet(bytes);
+        packet('{8'h10, 8'h02, 8'h00, 8'h21});
+        expect_q.push_back("wr 02 0021");
+        compare(what, 0, 0);
+        held_word = -1;
+        lost_word = -1;
+    endtask
 
     task automatic packet(logic [7:0] bytes [$]);
         send(8'hFB, 1'b1);
@@ -316,6 +366,15 @@ module dhp_cmd_tb;
         packet('{8'h30, 8'h07, 8'h01, 8'h02});
         compare("pedestal row during a fill", 0, 1);
         ped_fill_busy = 1'b0;
+
+        // pedestal rows that meet the BIST hold: the rest of the packet is ignored, the next acts
+        refused_row("row held at its first word", 0, -1, 1);
+        refused_row("row held at word 13", 13, -1, 14);
+        refused_row("row held at its last word", 31, -1, 32);
+        refused_row("row with word 6 lost in the upload buffer", -1, 6, 7);
+        refused_row("row with its last word lost in the upload buffer", -1, 31, 32);
+        hold_cycles = 150;
+        refused_row("row with its opcode in the hold", -1, -1, 32);
 
         // retrain at another phase and arrival
         drain();

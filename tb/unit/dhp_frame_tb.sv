@@ -57,6 +57,7 @@ module dhp_frame_tb;
         .word_ready       (word_ready),
         .word_data        (word_data),
         .link_reset       (link_reset),
+        .hold_starting    (1'b0),
         .discard_count    (discard_count),
         .trigger_accepted (trigger_accepted),
         .trigger_miss     (trigger_miss),

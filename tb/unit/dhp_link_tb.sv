@@ -96,6 +96,8 @@ module dhp_link_tb;
     logic        word_ready;
     logic [63:0] word_data = '0;
     logic        link_in_reset;
+    logic [2:0]  frame_cut;
+    logic        hold_start = 1'b0;
     logic        bist_active = 1'b0;
     logic        bist_done = 1'b0;
     logic        bist_fail = 1'b0;
@@ -107,11 +109,11 @@ module dhp_link_tb;
 
     dhp_link dut (
         .clk(clk), .rst_n(rst_n), .rst_raw_n(rst_n), .test_mode(test_mode), .link_reset(link_reset),
-        .bist_hold(bist_hold), .rb_valid(rb_valid), .rb_addr(rb_addr), .rb_data(rb_data),
+        .bist_hold(bist_hold), .hold_starting(hold_start), .rb_valid(rb_valid), .rb_addr(rb_addr), .rb_data(rb_data),
         .rb_drop(rb_drop), .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_frame(desc_frame),
         .desc_trigger(desc_trigger), .desc_miss(desc_miss), .desc_short(desc_short),
         .desc_words(desc_words), .word_valid(word_valid), .word_ready(word_ready),
-        .word_data(word_data), .link_in_reset(link_in_reset), .bist_active(bist_active),
+        .word_data(word_data), .link_in_reset(link_in_reset), .frame_cut(frame_cut), .bist_active(bist_active),
         .bist_done(bist_done), .bist_fail(bist_fail), .scan_out(scan_out), .lnk_data(lnk_data),
         .lnk_clk(lnk_clk));
 
@@ -224,7 +226,156 @@ module dhp_link_tb;
     int         frames_aborted = 0;
     int         idle_beats = 0;
     bit         tolerate = 1;
+    bit         receiver_off = 0;
     string      order = "";
+
+    // Symbols as a receiver sees them, each bit taken at the rising edge of lnk_clk that ends it.
+    // The serializers' load marks where a symbol starts, and the symbol loaded is kept to compare.
+    localparam logic [9:0] K28_5_NEGATIVE = 10'b0011111010;
+    localparam logic [9:0] K28_5_POSITIVE = 10'b1100000101;
+    localparam logic [9:0] K27_7_NEGATIVE = 10'b1101101000;
+    localparam logic [9:0] K27_7_POSITIVE = 10'b0010010111;
+    logic [9:0] sent_symbol [6];
+    logic [9:0] seen_symbol [6];
+    int         seen_bits = -1;
+    string      lane_zero_symbols = "";
+    bit         watch_symbol = 0;
+    bit         watch_started = 0;
+    bit         watched_done = 0;
+    bit         watched_whole = 0;
+
+    // hold_q as it was before the edge: a reset acting at the sampling edge itself comes too late
+    logic hold_before = 1'b0;
+    always @(negedge clk) hold_before = dut.hold_q;
+
+    always @(posedge lnk_clk) begin
+        if (!rst_n || hold_before) begin
+            seen_bits = -1;
+            if (watch_symbol) begin
+                watch_symbol = 0;
+                watched_done = 1;
+            end
+        end else begin
+            if (seen_bits >= 0 && seen_bits < 10) begin
+                for (int i = 0; i < 6; i++) seen_symbol[i] = {seen_symbol[i][8:0], lnk_data[i]};
+                seen_bits++;
+                if (seen_bits == 10) begin
+                    if (seen_symbol[0] == K28_5_NEGATIVE || seen_symbol[0] == K28_5_POSITIVE) begin
+                        lane_zero_symbols = {lane_zero_symbols, "i"};
+                    end else if (seen_symbol[0] == K27_7_NEGATIVE || seen_symbol[0] == K27_7_POSITIVE) begin
+                        lane_zero_symbols = {lane_zero_symbols, "s"};
+                    end else begin
+                        lane_zero_symbols = {lane_zero_symbols, "d"};
+                    end
+                    if (watch_symbol && watch_started) begin
+                        watch_symbol = 0;
+                        watched_done = 1;
+                        watched_whole = 1;
+                        for (int i = 0; i < 6; i++) if (seen_symbol[i] != sent_symbol[i]) watched_whole = 0;
+                    end
+                end
+            end
+            if (dut.load_q) begin
+                if (watch_symbol) watch_started = 1;
+                sent_symbol[0] = dut.g_lane[0].u_lane.symbol_q;
+                sent_symbol[1] = dut.g_lane[1].u_lane.symbol_q;
+                sent_symbol[2] = dut.g_lane[2].u_lane.symbol_q;
+                sent_symbol[3] = dut.g_lane[3].u_lane.symbol_q;
+                sent_symbol[4] = dut.g_lane[4].u_lane.symbol_q;
+                sent_symbol[5] = dut.g_lane[5].u_lane.symbol_q;
+                seen_bits = 0;
+            end
+        end
+    end
+
+    // discards counted by the link
+    int cut_total = 0;
+    always @(posedge clk) cut_total += int'(frame_cut);
+
+    // last beat of a frame: its handoff edge, then a link reset a given number of edges later
+    task automatic reset_after_last_beat(int edges, int words, int readbacks, int expect_cut, bit expect_whole);
+        bit was_in_frame;
+        int cut_before;
+        add_frame(words, 0, 0);
+        was_in_frame = 0;
+        while (1) begin
+            @(negedge clk);
+            if (was_in_frame && !dut.in_frame_q) break;
+            was_in_frame = dut.in_frame_q;
+            if (dut.in_frame_q && readbacks != 0) begin
+                for (int r = 0; r < readbacks; r++) readback(8'h30 + 8'(r), 16'(r), 0);
+                readbacks = 0;
+            end
+        end
+        watch_symbol = 1;
+        watch_started = 0;
+        watched_done = 0;
+        watched_whole = 0;
+        repeat (edges) @(negedge clk);
+        cut_before = cut_total;
+        link_reset = 1'b1;
+        repeat (3) @(negedge clk);
+        link_reset = 1'b0;
+        repeat (30) @(negedge clk);
+        watch_symbol = 0;
+        if ((cut_total - cut_before != expect_cut) || (watched_whole != expect_whole)) begin
+            fail($sformatf("reset %0d edges after the last beat of a frame: counted %0d, lanes whole %0d, expected %0d and %0d",
+                           edges, cut_total - cut_before, watched_whole, expect_cut, expect_whole));
+        end
+        wait (!link_in_reset);
+        repeat (200) @(negedge clk);
+        expect_data.delete();
+        expect_readback.delete();
+    endtask
+
+    // idle symbols on lane 0 from a reset to the first start symbol, with a frame waiting
+    task automatic idle_beats_after_reset(string what, bit by_bist_hold);
+        int idles;
+        repeat (3) @(negedge clk);
+        if (by_bist_hold) bist_hold = 1'b1;
+        else link_reset = 1'b1;
+        repeat (4) @(negedge clk);
+        bist_hold = 1'b0;
+        link_reset = 1'b0;
+        lane_zero_symbols = "";
+        add_frame(2, 0, 0);
+        repeat (400) @(negedge clk);
+        idles = 0;
+        while (idles < lane_zero_symbols.len() && lane_zero_symbols[idles] == "i") idles++;
+        if (idles == lane_zero_symbols.len() || idles != 4) begin
+            fail($sformatf("%s: %0d idle symbols before the first start symbol (%s), expected 4", what, idles,
+                           lane_zero_symbols));
+        end
+        expect_data.delete();
+    endtask
+
+    // link reset after a frame's last beat, then a BIST hold that starts while the link is still in reset
+    task automatic reset_then_hold(int edges, int gap, int expect_cut);
+        bit was_in_frame;
+        int cut_before;
+        add_frame(1, 0, 0);
+        was_in_frame = 0;
+        while (1) begin
+            @(negedge clk);
+            if (was_in_frame && !dut.in_frame_q) break;
+            was_in_frame = dut.in_frame_q;
+        end
+        repeat (edges) @(negedge clk);
+        cut_before = cut_total;
+        link_reset = 1'b1;
+        repeat (gap) @(negedge clk);
+        hold_start = 1'b1;
+        @(negedge clk);
+        hold_start = 1'b0;
+        repeat (30) @(negedge clk);
+        link_reset = 1'b0;
+        $display("reset %0d edges after the last beat, hold start %0d edges later: counted %0d", edges, gap, cut_total - cut_before);
+        if (cut_total - cut_before != expect_cut) fail($sformatf("reset then hold: counted %0d, expected %0d", cut_total - cut_before, expect_cut));
+        wait (!link_in_reset);
+        repeat (200) @(negedge clk);
+        expect_data.delete();
+        expect_readback.delete();
+    endtask
 
     task automatic check_frame();
         byte unsigned body [$];
@@ -317,7 +468,7 @@ module dhp_link_tb;
     endtask
 
     always @(negedge lnk_clk) begin
-        if (rst_n && !test_mode && !bist_active) begin
+        if (rst_n && !test_mode && !bist_active && !receiver_off) begin
             for (int i = 0; i < 6; i++) window[i] = {window[i][8:0], lnk_data[i]};
             if (!aligned) begin
                 if (window[0] == 10'b0011111010 || window[0] == 10'b1100000101) begin
@@ -402,6 +553,28 @@ module dhp_link_tb;
         readback(8'h21, 16'h4321, 0);
         repeat (3000) @(negedge clk);
         if (expect_data.size() != 0 || expect_readback.size() != 0) fail("frames missing");
+
+        // the link's own checks of the reset rules, with the frame receiver off
+        receiver_off = 1;
+        tolerate = 1;
+        idle_beats_after_reset("link reset", 0);
+        idle_beats_after_reset("BIST hold", 1);
+        reset_after_last_beat(0, 1, 0, 1, 0);
+        reset_after_last_beat(11, 1, 0, 1, 0);
+        reset_after_last_beat(12, 1, 0, 1, 0);
+        reset_after_last_beat(29, 1, 0, 1, 0);
+        reset_after_last_beat(30, 1, 0, 1, 0);
+        reset_after_last_beat(31, 1, 0, 0, 1);
+        reset_after_last_beat(40, 1, 0, 0, 1);
+        reset_after_last_beat(0, 40, 3, 4, 0);
+        reset_after_last_beat(31, 40, 3, 3, 1);
+        reset_then_hold(5, 5, 1);
+        reset_then_hold(5, 20, 1);
+        reset_then_hold(40, 5, 0);
+        aligned = 0;
+        in_frame = 0;
+        receiver_off = 0;
+        repeat (400) @(negedge clk);
 
         // BIST status and scan outputs
         bist_active = 1'b1;

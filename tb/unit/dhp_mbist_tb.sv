@@ -159,6 +159,9 @@ module dhp_mbist_tb;
     int a_writes;
     int b_reads;
     int hold_cycles_before_enable;
+    int lead_cycles;
+    int lead_at_enable;
+    logic enable_seen;
 
     always @(negedge clk) begin
         en_history <= {en_history[1:0], bist_en};
@@ -167,6 +170,10 @@ module dhp_mbist_tb;
         if (bist_a_men && bist_a_wen) a_writes <= a_writes + 1;
         if (bist_b_men && bist_b_ren) b_reads <= b_reads + 1;
         if (bist_hold && !bist_en) hold_cycles_before_enable <= hold_cycles_before_enable + 1;
+        if (!bist_hold) enable_seen <= 1'b0;
+        if (bist_en) enable_seen <= 1'b1;
+        if (bist_en && !enable_seen) lead_at_enable <= lead_cycles;
+        if (bist_hold && !bist_en && !enable_seen) lead_cycles <= lead_cycles + 1;
         if ((bist_a_men || bist_b_men) && !bist_en) begin
             $display("ERROR: access with bist_en low at %0t", $time);
             errors++;
@@ -289,6 +296,52 @@ module dhp_mbist_tb;
         #1;
         check("early abort: enable never raised", (a_reads == 0) && !bist_en && !bist_hold);
         check("early abort: not done", !bist_done);
+
+        // A run stopped in mid-march keeps its faults, and the next request runs the whole test
+        // from the start and clears them first.
+        reset_chip();
+        stuck_ped = 1'b1;
+        #1 bist_req = 1'b1;
+        repeat (2000) @(posedge clk);
+        #1 bist_req = 1'b0;
+        stuck_ped = 1'b0;
+        g_ped[1].u_bank.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[137][40] = 1'b0;
+        repeat (10) @(posedge clk);
+        #1;
+        check("stopped run: fault kept", bist_fail_map == 10'b00_00_00_0010);
+        check("stopped run: not done", !bist_done);
+        lead_cycles = 0;
+        a_reads = 0;
+        a_writes = 0;
+        b_reads = 0;
+        hold_cycles_before_enable = 0;
+        bist_req = 1'b1;
+        repeat (3) @(posedge clk);
+        #1;
+        check("restart: fail map cleared at the start", bist_fail_map == 10'd0);
+        full_run(10'd0, "restart after a stopped run");
+        check($sformatf("restart: %0d hold cycles before the enable, expected 5", lead_at_enable), lead_at_enable == 5);
+
+        // A request that the synchronizer passes for one cycle, then one of two cycles, leave the
+        // run unused, and the following run waits its whole hold before the enable rises.
+        reset_chip();
+        #1 bist_req = 1'b1;
+        @(posedge clk);
+        #1 bist_req = 1'b0;
+        repeat (4) @(posedge clk);
+        #1;
+        check("one-cycle request: hold released", !bist_hold);
+        repeat (6) @(posedge clk);
+        #1 bist_req = 1'b1;
+        repeat (2) @(posedge clk);
+        #1 bist_req = 1'b0;
+        repeat (10) @(posedge clk);
+        #1;
+        check("short requests: no access", (a_reads == 0) && (a_writes == 0) && !bist_done);
+        lead_cycles = 0;
+        hold_cycles_before_enable = 0;
+        full_run(10'd0, "run after short requests");
+        check($sformatf("after short requests: %0d hold cycles before the enable, expected 5", lead_at_enable), lead_at_enable == 5);
 
         if (errors == 0) begin
             $display("BENCH PASS");

@@ -22,8 +22,9 @@ module dhp_regs_tb;
     logic [9:0]  bist_fail_map = 10'h2A5;
     logic [7:0]  last_median = 8'h5C;
     logic [8:0]  pulses = 9'd0;
-    logic [2:0]  discard_count = 3'd0;
+    logic [3:0]  discard_count = 4'd0;
     logic        rb_drop = 1'b0;
+    logic        bist_refusal = 1'b0;
     int          errors = 0;
 
     always #4.1665 clk = ~clk;
@@ -62,6 +63,7 @@ module dhp_regs_tb;
         .trigger_overrun  (pulses[6]),
         .cmd_error        (pulses[7]),
         .ped_reject       (pulses[8]),
+        .bist_refusal     (bist_refusal),
         .discard_count    (discard_count),
         .rb_drop          (rb_drop)
     );
@@ -123,6 +125,7 @@ module dhp_regs_tb;
         expect_reg(8'h05, 16'h0002);
         for (int a = 'h06; a <= 'h0F; a++) expect_reg(a[7:0], 16'h0000);
         for (int a = 'h13; a < 'h100; a += 17) expect_reg(a[7:0], 16'h0000);
+        expect_reg(8'h14, 16'h0000);
 
         // read/write and read-only
         write_reg(8'h02, 16'hFF47);
@@ -168,13 +171,13 @@ module dhp_regs_tb;
         for (int i = 0; i < 9; i++) pulse(i, i + 1);
         for (int i = 0; i < 9; i++) expect_reg(8'h06 + i[7:0], 16'(i + 1));
         @(posedge clk);
-        #1 discard_count = 3'd5;
+        #1 discard_count = 4'd5;
         rb_drop = 1'b1;
         @(posedge clk);
-        #1 discard_count = 3'd7;
+        #1 discard_count = 4'd7;
         rb_drop = 1'b0;
         @(posedge clk);
-        #1 discard_count = 3'd0;
+        #1 discard_count = 4'd0;
         rb_drop = 1'b1;
         @(posedge clk);
         #1 rb_drop = 1'b0;
@@ -191,12 +194,42 @@ module dhp_regs_tb;
         expect_reg(8'h0D, 16'hFFFF);
         expect_reg(8'h0C, 16'h0000);
         @(posedge clk);
-        #1 discard_count = 3'd7;
+        #1 discard_count = 4'd7;
         rb_drop = 1'b1;
         repeat (8200) @(posedge clk);
-        #1 discard_count = 3'd0;
+        #1 discard_count = 4'd0;
         rb_drop = 1'b0;
         expect_reg(8'h0F, 16'hFFFF);
+
+        // a link reset that cuts a frame and four queued read-backs besides five queued frames
+        write_reg(8'h01, 16'h0008);
+        @(posedge clk);
+        #1 discard_count = 4'd10;
+        rb_drop = 1'b1;
+        @(posedge clk);
+        #1 discard_count = 4'd0;
+        rb_drop = 1'b0;
+        expect_reg(8'h0F, 16'd11);
+
+        // BIST_REFUSALS counts, clears with the other counters and saturates
+        expect_reg(8'h13, 16'h0000);
+        repeat (3) begin
+            @(posedge clk);
+            #1 bist_refusal = 1'b1;
+            @(posedge clk);
+            #1 bist_refusal = 1'b0;
+        end
+        expect_reg(8'h13, 16'd3);
+        expect_reg(8'h12, 16'h02A5);
+        write_reg(8'h13, 16'h1234);
+        expect_reg(8'h13, 16'd3);
+        write_reg(8'h01, 16'h0008);
+        expect_reg(8'h13, 16'h0000);
+        @(posedge clk);
+        #1 bist_refusal = 1'b1;
+        repeat (65540) @(posedge clk);
+        #1 bist_refusal = 1'b0;
+        expect_reg(8'h13, 16'hFFFF);
 
         // rst_n clears everything
         rst_n = 1'b0;
@@ -204,6 +237,7 @@ module dhp_regs_tb;
         #1 rst_n = 1'b1;
         expect_reg(8'h0D, 16'h0000);
         expect_reg(8'h0F, 16'h0000);
+        expect_reg(8'h13, 16'h0000);
         expect_reg(8'h02, 16'd32);
         expect_reg(8'h10, 16'h0000);
 
