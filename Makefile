@@ -141,8 +141,11 @@ $(BUILD)/9_2_eco_func.odb: $(BUILD)/9_1_eco_shift.odb $(ECO_DEPS) constraints/fu
 $(BUILD)/9_3_eco_typ.odb: $(BUILD)/9_2_eco_func.odb $(ECO_DEPS) constraints/func.sdc
 	$(call run_stage,eco,9_3_eco_typ,FLOW_CORNERS=typ ECO_MODE=func ECO_INPUT=9_2_eco_func ECO_OUTPUT=9_3_eco_typ ECO_ROUTE=0)
 
+# The fast round repairs hold with 0.1 ns to spare, since the last round's
+# route took up to 0.08 ns of hold from the link's divider paths in release
+# 1.3's runs, and release 2.0 must keep 0.05 ns at sign-off.
 $(BUILD)/9_4_eco_fast.odb: $(BUILD)/9_3_eco_typ.odb $(ECO_DEPS) constraints/func.sdc
-	$(call run_stage,eco,9_4_eco_fast,FLOW_CORNERS=fast ECO_MODE=func ECO_INPUT=9_3_eco_typ ECO_OUTPUT=9_4_eco_fast ECO_ROUTE=0)
+	$(call run_stage,eco,9_4_eco_fast,FLOW_CORNERS=fast ECO_MODE=func ECO_INPUT=9_3_eco_typ ECO_OUTPUT=9_4_eco_fast ECO_ROUTE=0 ECO_HOLD_MARGIN=0.1)
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_4_eco_fast.odb $(ECO_DEPS) constraints/func.sdc
 	$(call run_stage,eco,9_eco,FLOW_CORNERS=slow ECO_MODE=func ECO_INPUT=9_4_eco_fast ECO_OUTPUT=9_eco ECO_ROUTE=1)
@@ -303,12 +306,21 @@ check-clock-gates: $(BUILD)/final.odb
 	$(OPENROAD_PY) flow/check_clock_gates.py $(BUILD)/final.odb
 
 # Port traces of the final netlist in the twelve bench runs, cycle for cycle
-# against release 1.1's RTL (the clock gates must not show at the ports)
-RELEASE_1_1 := 277eec4
+# against release 1.3's RTL, the first commit that holds it in rtl/ (the clock
+# gates and spare cells must not show at the ports)
+RELEASE_1_3 := 140bf16
 check-port-trace: $(BUILD)/final.odb
-	python3 signoff/checks/port_trace.py --rtl-commit $(RELEASE_1_1) --label release_1_1 --cpus $(FLOW_CPUS)
+	python3 signoff/checks/port_trace.py --rtl-commit $(RELEASE_1_3) --label release_1_3 --cpus $(FLOW_CPUS)
 	python3 signoff/checks/port_trace.py --netlist $(BUILD)/final.v --label final --cpus $(FLOW_CPUS) \
-	  --gate-duty build/own/port_trace/final_duty.csv --reference build/own/port_trace/release_1_1
+	  --gate-duty build/own/port_trace/final_duty.csv --reference build/own/port_trace/release_1_3
+
+# Long-wire buffers of the final database by the net that they repair
+.PHONY: wire-census
+wire-census: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/reports
+	$(OPENROAD_PY) flow/wire_census.py $(BUILD)/final.odb $(BUILD)/reports/wire_census.txt > $(LOGS)/wire_census.log 2>&1 \
+	  || { tail -20 $(LOGS)/wire_census.log; exit 1; }
+	@cat $(BUILD)/reports/wire_census.txt
 
 # Functional ECO on the routed database
 # An ECO's RTL, bench and model changes are patches in eco/ (none at present;

@@ -127,12 +127,16 @@ proc strengthen_macro_drivers {} {
 
 remove_rebuffer_chains
 global_route -start_incremental
+set hold_margin 0.05
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 strengthen_macro_drivers
 buffer_weak_drivers 0.8
 repair_design -slew_margin 20 -cap_margin 20
 strengthen_gate_drivers
 foreach repair {
-  {repair_timing -hold -hold_margin 0.05}
+  {repair_timing -hold -hold_margin $hold_margin}
   {repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal}
 } {
   if {[catch $repair message]} {

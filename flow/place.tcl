@@ -32,10 +32,13 @@ foreach name {u_core.u_bist_sync.meta$_DFF_PN0_ u_core.u_bist_sync.q$_DFF_PN0_} 
 }
 
 # Slew, capacitance and the fanout limit of 8
-# Wires over 300 um are buffered: an unbuffered 500 um net costs 1.5 ns behind a
-# small gate at the slow corner.
+# No wire-length limit is given. Up to release 1.3 every wire over 300 um was
+# buffered, although the resizer reads any limit under 3,397 um here as a
+# delay loss (RSZ-0065): 3,757 long-wire buffers in release 1.2, and 701 with
+# the limit gone in trial t1 at the same slack after the global-route repair.
+# Slow nets are left to the timing repair below.
 estimate_parasitics -placement
-repair_design -max_wire_length 300
+repair_design
 
 # Macro outputs
 # The macros' outputs may drive 64 fF at most, and the flow's wire model reads

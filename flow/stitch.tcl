@@ -359,7 +359,7 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
-repair_design -max_wire_length 300
+repair_design
 foreach net $held {
   $net setDoNotTouch 0
 }

@@ -104,3 +104,32 @@ reason = "receiver soft reset and BIST hold from the core domain assert the ADC 
 [[timing.macro_pin]]
 name = ["u_pad_lnk_data_*/pad", "u_pad_lnk_clk/pad"]
 reason = "the board's 5 pF load on each link output exceeds the 2.1 pF max_capacitance of sg13g2_IOPadOut16mA, whose delay tables reach 15 pF"
+
+# Release 2.0's own targets, against releases 1.2 (run r4) and 1.3 (run r7)
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.20
+
+[[goal]]
+figure = "setup_slack_bist_slow_1p08V_125C_ns"
+min = 0.20
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 2.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 125
+
+[[goal]]
+figure = "power_mw"
+max = 50.9
+
+[[goal]]
+figure = "wire_length_um"
+max = 3200000
