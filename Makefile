@@ -174,13 +174,18 @@ clean-flow:
 .PHONY: ci ci-deps model-test bench
 SIGNOFF_CORES ?= 8
 
-ci: ci-deps model-test unit bench ci-flow
+ci: ci-deps model-test unit formal bench ci-flow
 
 ci-deps:
 	python3 -m pip install --quiet --disable-pip-version-check pytest
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
+
+# Equivalence proofs of the reset mutants that sign-off's draw leaves
+.PHONY: formal
+formal:
+	tests/formal/prove.sh
 
 # Unit benches, each with the kit's models of the three macros, the pads and
 # the cells that the RTL instantiates

@@ -310,6 +310,108 @@ What the runs do not cover
 - The reset check runs without delays, with ``rst_n`` alone at its minimum
   length and idle commas on the command lane.
 
+Mutant survivors
+----------------
+
+Sign-off's mutant draw on release 1.3's RTL (``signoff run signoff/dhp.toml
+--only lock,design,bench,coverage,mutants``) catches 27 of the 30 mutants
+drawn over all modules and 20 of 20 in control logic, and the command proves
+one more equivalent. Three survive, and the top-level bench cannot see any of
+them at the chip's pins. Two change no output in any run that the
+specification allows, and the third changes only what the memory test can find in a faulty
+macro, while the bench's macro models have no faults. We therefore answer them
+with a unit bench and two proofs of our own. Sign-off's draw runs only the
+bench of ``design.json``, so it still lists all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Test or proof that kills it
+     - Run on the mutant and on the RTL
+   * - 13: ``u_frame.u_ring.bist_a_wen_q`` inverted (``dhp_sram_ring``)
+     - In the hit ring's macros every port A write of the march becomes an
+       access with neither ``WEN`` nor ``REN``, and every read becomes a write
+       of the expected word with ``REN`` high, which the macro returns as the
+       read data. The test still passes on good macros and leaves every word
+       at 0, but it cannot find a faulty cell in the hit ring.
+     - Unit bench ``dhp_mbist_tb``, run ``faults``: a hit ring cell stuck at 0
+       (macro 0, word 300, bit 7) must set bit 6 of ``BIST_FAIL``.
+     - Mutant: ``faults: done after 5648 cycles, fail map 0100100010``, then
+       ``BENCH FAIL: 2 errors``. RTL: fail map ``0101100010``, ``BENCH PASS``.
+   * - 17: ``u_rx.u_alive_sync.meta`` without reset (``dhp_rx``,
+       ``dhp_sync``)
+     - The flop keeps taking the ADC side's alive flag while the receiver's
+       core side is in reset, where the RTL holds it at 0.
+     - Proof ``tests/formal/rx_alive_meta.sby``: the mutant's flop equals the
+       RTL's whenever ``rst_func_n`` is high. Its only load,
+       ``u_alive_sync.q``, reads it only then, so no output of ``dhp_rx``
+       changes.
+     - ``spec_clocks``: PASS (abc pdr, under 1 s). ``any_clocks``, with both
+       clocks free: counterexample at step 7, as expected.
+   * - 29: ``u_link.next_valid_q`` without reset (``dhp_link``)
+     - The flop is cleared at the first core edge in reset, through ``halt``,
+       instead of at once.
+     - Proof ``tests/formal/link_next_valid.sby``: ``dhp_link`` against a copy
+       with the mutant, every output in every step.
+     - ``mutant``: PASS (abc scorr, then pdr, 10 s). ``control``, with the
+       reset taken off ``divider_q`` instead: counterexample at step 1 on
+       ``lnk_clk``, as expected.
+
+Mutant 13 was applied by hand to a copy of the RTL and of the unit bench
+outside the repository, with ``bist_a_wen_q`` taken from ``~bist_a_wen`` in
+the bench's ``u_ring`` alone. The unit bench's planted faults already catch
+it, which the run records of release 1.3 had argued only by reasoning.
+
+We also tried a checker bound to the macro pins in the top-level bench. It
+failed on the mutant at the first write of the march (``BIST port A access
+with WEN 0 and REN 0``), and with it the draw caught 28 of 30, mutant 13 in
+run ``test=registers``. Sign-off's design check refuses such a bench
+(``bench/inside``: the bench reaches inside the design), so the checker is not
+kept. What it checked besides the access kinds, the idle cycle on each side of
+a change of the BIST enable, ``dhp_mbist_tb`` already checks on the BIST bus.
+
+The proofs run in SymbiYosys with multiclock on, from a start of zeros like
+sign-off's own proofs. Each task reads the RTL unchanged with read_slang and
+makes the mutant in Yosys on a copy, by tying the reset pin of the one flop
+inactive, which is how the draw applies a lost reset. The core clock has one
+edge a step.
+
+In ``link_next_valid`` every input of ``dhp_link`` is free in every step,
+``test_mode`` and both resets among them. ``in_reset_q`` resets to 1, so
+``halt`` is high as soon as ``rst_n`` falls and the mutant's flop takes 0 at
+the first core edge. Until then ``in_frame_q`` is 0, and nothing reads
+``next_valid_q``. The proof needs no assumption. The control task shows that
+the same set-up finds a lost reset that does matter.
+
+In ``rx_alive_meta`` the receiver sits behind its core reset synchronizer
+``u_rst_func`` as in ``dhp_core``. ``rst_n``, ``bist_hold``,
+``rx_soft_reset``, ``rx_ready`` and the ADC bus are free in every step, and
+``test_mode`` is 0. Every level of ``adc_clk`` lasts at least two steps, one
+core period, and may last for ever, as a stopped clock does. The
+specification's clocks meet this with margin (9.875 ns against 8.333 ns).
+Both sources of ``rst_func_n`` also reset the ADC side and clear the alive
+flag at once. When the source releases, the core side leaves reset at the
+second ``clk_core`` edge, and the flag rises at the third ``adc_clk`` edge at
+the earliest, so it is 0 at every core edge in reset for any phase of the two
+clocks. With an ADC clock faster than the core, which the specification never
+gives, the flag can already be high at the release edge. That is the
+counterexample of ``any_clocks``, and sign-off's own proof, which takes every
+input as free, the clocks among them, leaves the mutant undecided.
+
+Not covered: shift mode (``test_mode`` high) in ``rx_alive_meta``, where the
+RTL drives ``lnk_data`` from the tied scan outputs, and start states other
+than all zeros. The draw itself was not changed, and neither was the bench.
+Sign-off measured its 12 runs at 4.2 s of simulation and 166 s for the bench
+check with the build, and at 5.2 s and 199 s in a later run that shared its
+two CPUs with other jobs.
+
+.. code-block:: sh
+
+   tests/formal/prove.sh                  # both proofs with their controls, about 25 s
+   make build/unit/dhp_mbist_tb.pass      # the unit bench with the planted faults
+
 Commands
 --------
 

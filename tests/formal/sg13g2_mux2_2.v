@@ -1,0 +1,9 @@
+// Function of the kit's clock multiplexer cell, for the proofs
+module sg13g2_mux2_2 (
+    output wire X,
+    input  wire A0,
+    input  wire A1,
+    input  wire S
+);
+    assign X = S ? A1 : A0;
+endmodule
