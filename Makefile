@@ -126,8 +126,11 @@ $(BUILD)/8_route.odb: $(BUILD)/$(ROUTE_INPUT).odb flow/route.tcl
 # cells in place. In run p6 the shift round came last and its hold chain on
 # adc_strobe (3.5 ns at slow) took func setup of trail_cap[32] to -0.021 ns.
 ECO_DEPS := flow/eco.tcl flow/setup.tcl flow/rc_calibrated.tcl
+# Both hold rounds, shift here and func at fast below, keep 0.1 ns to spare:
+# with 0.05 ns, trial t3 ended at +0.052 ns at sign-off, on the shift-mode
+# paths from the receiver FIFO to its read register.
 $(BUILD)/9_1_eco_shift.odb: $(BUILD)/8_route.odb $(ECO_DEPS) constraints/shift.sdc
-	$(call run_stage,eco,9_1_eco_shift,FLOW_CORNERS='slow typ fast' ECO_MODE=shift ECO_INPUT=8_route ECO_OUTPUT=9_1_eco_shift ECO_ROUTE=0)
+	$(call run_stage,eco,9_1_eco_shift,FLOW_CORNERS='slow typ fast' ECO_MODE=shift ECO_INPUT=8_route ECO_OUTPUT=9_1_eco_shift ECO_ROUTE=0 ECO_HOLD_MARGIN=0.1)
 
 $(BUILD)/9_2_eco_func.odb: $(BUILD)/9_1_eco_shift.odb $(ECO_DEPS) constraints/func.sdc
 	$(call run_stage,eco,9_2_eco_func,FLOW_CORNERS='slow typ fast' ECO_MODE=func ECO_INPUT=9_1_eco_shift ECO_OUTPUT=9_2_eco_func ECO_ROUTE=0)
@@ -141,7 +144,7 @@ $(BUILD)/9_2_eco_func.odb: $(BUILD)/9_1_eco_shift.odb $(ECO_DEPS) constraints/fu
 $(BUILD)/9_3_eco_typ.odb: $(BUILD)/9_2_eco_func.odb $(ECO_DEPS) constraints/func.sdc
 	$(call run_stage,eco,9_3_eco_typ,FLOW_CORNERS=typ ECO_MODE=func ECO_INPUT=9_2_eco_func ECO_OUTPUT=9_3_eco_typ ECO_ROUTE=0)
 
-# The fast round repairs hold with 0.1 ns to spare, since the last round's
+# The fast round repairs hold with 0.1 ns to spare as well, since the last
 # route took up to 0.08 ns of hold from the link's divider paths in release
 # 1.3's runs, and release 2.0 must keep 0.05 ns at sign-off.
 $(BUILD)/9_4_eco_fast.odb: $(BUILD)/9_3_eco_typ.odb $(ECO_DEPS) constraints/func.sdc

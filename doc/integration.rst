@@ -348,7 +348,8 @@ and ``bist_en`` must never be high together.
 Release 1.3
 -----------
 
-Release 1.3 is a functional ECO of release 1.2. The pins, the pads and the
+Release 1.3 is a functional ECO of release 1.2, and release 2.0 has the same
+behaviour in its RTL and is built from it. The pins, the pads and the
 register map stay as they are, apart from the new counter ``BIST_REFUSALS`` at
 ``0x13``, and four reset behaviours change as the interface document
 specifies (Waikato-DHP interface, Resets, Link frames and Memory BIST).

@@ -105,6 +105,9 @@ the design's size. It is neither padded nor cut to meet the plan. The outline
 was fixed at freeze from the south pad pitch and 52% utilization: a die of
 4240.00 x 1810.62 um (7,677,100 um2). Changes after the freeze each name the
 report, review or failing test that asked for them in their commit message.
+Release 1.3's four reset behaviours were made first as an ECO on release 1.2's
+routed database. From release 2.0 they are in the RTL (commit ``140bf16``),
+and the chip is built from it like any other release.
 
 Clocking
 --------

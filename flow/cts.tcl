@@ -708,8 +708,17 @@ proc rebuild_falling_branch {} {
     }
   }
 
-  set location [$mux getLocation]
-  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_8] clk_adc_fall_inverter]
+  # The inverter stands below the mux, level with the flops. In trial t3 the
+  # placer put the mux 220 um further north than in release 1.2, and an
+  # sg13g2_inv_8 beside it gave the outer groups' buffers 0.6 to 0.9 ns of
+  # input slew and the flops 0.51 ns of offset from the clock's mean at slow,
+  # over the 0.395 ns bar. Level with the flops, an sg13g2_inv_16 gave 0.25 ns.
+  set flop_y 0
+  foreach flop $falling {
+    incr flop_y [lindex [$flop getLocation] 1]
+  }
+  set location [list [lindex [$mux getLocation] 0] [expr {$flop_y / [llength $falling]}]]
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_16] clk_adc_fall_inverter]
   $inverter setLocation {*}$location
   $inverter setPlacementStatus PLACED
   [$inverter findITerm A] connect $root
