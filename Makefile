@@ -32,7 +32,7 @@ define run_stage
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: synth floorplan macros scan pdn place stitch dplace cts cts-repair report check-floorplan early ci-flow clean-flow
+.PHONY: synth floorplan macros scan pdn place stitch spares dplace cts cts-repair report check-floorplan early ci-flow clean-flow
 .PHONY: route eco final gds
 
 synth: $(BUILD)/synth.v
@@ -42,6 +42,7 @@ scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb
 stitch: $(BUILD)/5_stitch.odb
+spares: $(BUILD)/5_spare.odb
 dplace: $(BUILD)/6_dplace.odb
 cts: $(BUILD)/7_1_tree.odb
 cts-repair: $(BUILD)/7_cts.odb
@@ -80,7 +81,10 @@ $(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl $(SDC)
 $(BUILD)/5_stitch.odb: $(BUILD)/5_place.odb flow/stitch.tcl $(SDC)
 	$(call run_stage,stitch,5_stitch)
 
-$(BUILD)/6_dplace.odb: $(BUILD)/5_stitch.odb flow/dplace.tcl
+$(BUILD)/5_spare.odb: $(BUILD)/5_stitch.odb flow/spares.tcl
+	$(call run_stage,spares,5_spare)
+
+$(BUILD)/6_dplace.odb: $(BUILD)/5_spare.odb flow/dplace.tcl
 	$(call run_stage,dplace,6_dplace)
 
 $(BUILD)/7_1_tree.odb: $(BUILD)/6_dplace.odb flow/cts.tcl $(SDC)
@@ -220,7 +224,7 @@ bench:
 SIGNOFF_DIR ?= build/signoff/dhp
 OPENROAD_PY := $(PIN) openroad -no_init -python -exit
 OWN_CHECKS := check-reset check-reset-netlist check-scan check-bist check-current \
-  check-tm2 check-utilization check-port-skew check-clock-skew check-clock-gates check-port-trace
+  check-tm2 check-utilization check-port-skew check-clock-skew check-clock-gates check-port-trace check-spares
 .PHONY: signoff signoff-run own-checks $(OWN_CHECKS)
 
 signoff: $(BUILD)/final.gds
@@ -295,10 +299,15 @@ check-tm2: $(BUILD)/final.gds
 	$(PYTHON_EXE) signoff/checks/tm2_spacing.py $(BUILD)/final.gds
 
 # The target is the specification's 52% for the frozen netlist on its floorplan,
-# scan flops included; the placed figure, with repair and hold buffers, is
-# sign-off's utilisation_pct.
-check-utilization: $(BUILD)/4_pdn.odb
-	$(OPENROAD_PY) signoff/checks/utilization.py $(BUILD)/4_pdn.odb
+# scan flops included and spare cells left out, which are shown beside it; the
+# placed figure, with repair and hold buffers, is sign-off's utilisation_pct.
+check-utilization: $(BUILD)/4_pdn.odb $(BUILD)/5_spare.odb
+	$(OPENROAD_PY) signoff/checks/utilization.py $(BUILD)/4_pdn.odb --spares $(BUILD)/5_spare.odb
+
+# Every spare kind within 200 um of every logic cell, inputs tied within the
+# island, outputs open, cells on the rows
+check-spares: $(BUILD)/final.odb
+	$(OPENROAD_PY) signoff/checks/spare_cells.py $(BUILD)/final.odb
 
 check-port-skew: $(BUILD)/7_cts.odb
 	python3 signoff/checks/port_skew.py $(BUILD)/7_cts.odb

@@ -649,3 +649,225 @@ leave the link clock's captures out of hold repair, the functional
 constraints are then repaired at the typical, the fast and the slow corner
 alone, each in a session of its own. The last round routes the whole design
 again.
+
+Spare cells
+-----------
+
+The core carries islands of spare cells, so that a later logic change can be
+made in the metal layers alone. Every island holds one cell of each kind in
+the table, in two adjacent placement rows, powered by the rails like every
+other cell. The lower row has the tie-low cell, the flop, the inverter and
+the NOR2, the upper row the tie-high cell, the NAND2, the multiplexer and
+the AND-OR. Each tie cell drives exactly eight pins, the kit's fanout limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Inputs tied to
+     - Width (um)
+   * - ``flop``
+     - ``sg13g2_sdfrbp_1``
+     - ``tielo`` (D, SCD, SCE, CLK, RESET_B)
+     - 18.24
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - ``tiehi``
+     - 1.92
+   * - ``nor2``
+     - ``sg13g2_nor2_2``
+     - ``tielo``
+     - 2.88
+   * - ``nand2``
+     - ``sg13g2_nand2_2``
+     - ``tiehi``
+     - 2.88
+   * - ``mux2``
+     - ``sg13g2_mux2_2``
+     - ``tiehi``
+     - 5.28
+   * - ``a21o``
+     - ``sg13g2_a21o_2``
+     - ``tiehi`` (A1, A2), ``tielo`` (B1)
+     - 3.84
+   * - ``tielo``, ``tiehi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 
+     - 1.92 each
+
+The flop is the flow's scan flop. Its clock is tied low and its reset is
+held asserted, so it never toggles and its Q stays at 0. Every output of
+every spare is left open. With B1 low the AND-OR serves as an AND2 (A1, A2),
+an OR2 (A1 and B1, A2 left high) or itself without a change of tie. An island is 27.84 um wide (one free site on each
+side of each cell, as the flow pads its cells) and 7.56 um high, and its
+eight cells take 147 um2.
+
+Grid and count
+~~~~~~~~~~~~~~
+
+Every kind must lie within 200 um of every logic cell, measured as
+``|dx| + |dy|`` between the cells' centres, which is about the length of the
+wire that an ECO would route. For a square grid of pitch p, the farthest
+point of a grid cell is p/2 + p/2 = p from the grid point at its middle. A
+kind stands up to 14.4 um from its island's centre (the NOR2 at the east end
+of the lower row), and we leave about 5 um for legalization, so
+p + 14.4 + 5 <= 200 um gives a pitch of at most 180 um.
+
+The core is split into ceil(3529.44 / 180) = 20 columns and
+ceil(1099.98 / 180) = 7 rows, so the grid has 140 points at a pitch of
+176.5 um by 157.1 um, and the farthest point of a grid cell is
+88.2 + 78.6 = 166.8 um from its island's centre.
+
+``flow/spares.tcl`` places an island at each point, or at the free place
+nearest to it where the point falls on a macro, its halo or a channel's soft
+blockage. Logic in the channels between the pedestal banks and between the
+macros of the top row can still be out of reach, and the later stages put
+buffers and hold cells wherever the legalizer allows, the soft-blocked
+channels included. The stage therefore measures every logic cell and every
+30 um of every second row outside the macros and their halos against every
+kind, with 190 um as its reach to leave 10 um for legalization, and adds an
+island at the free place nearest to the farthest point until every point is
+within reach. Logic cells that global placement left on a macro or outside
+the core are taken at the nearest row, where legalization will put them.
+On release 1.2's placed netlist, measured on its cells alone, the stage
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - grid points (20 x 7)
+     - 140
+   * - of them moved off macros, halos and blockages
+     - 45
+   * - islands added for channel logic
+     - 5
+   * - islands
+     - 145
+   * - spare cells
+     - 1,160
+   * - spare cell area
+     - 21,310 um2 (0.55% of the core)
+   * - utilization of the netlist on its floorplan, without and with spares
+     - 51.1% and 51.6%
+
+Names
+~~~~~
+
+A spare is named ``spare_<column>_<row>_<kind>``, where the column counts
+from 00 in the west and the row from 00 in the south, and the tie cells are
+``spare_<column>_<row>_tiehi`` and ``spare_<column>_<row>_tielo``. Their
+nets are ``spare_<column>_<row>_high`` and ``spare_<column>_<row>_low``. An
+island that was moved keeps the name of its grid point. An island added for
+coverage takes the column of the grid cell that holds the logic it serves
+and a row from 07 on, so ``spare_04_07_nand2`` would be the NAND2 of the
+first island added in column 04, which holds most of the channel between
+pedestal banks 0 and 1. An
+ECO script finds the nearest spare of a kind by querying ``spare_*_<kind>``
+and the instances' places.
+
+Scan
+~~~~
+
+The spare stage runs after the chains are stitched, so no spare flop is on a
+chain. We keep them off for two reasons. A flop on a chain would need the
+tester's clock and ``scan_en`` on its pins, and then it could not be left
+without a clock until an ECO needs it. It would also change the chain
+lengths that the scan shift simulation checks. A spare flop that an ECO puts
+to use keeps SCE tied low, so it captures its D pin in every mode and is not
+scanned. ``flow/check_floorplan.py`` checks that every functional scan flop
+is on exactly one chain and no spare flop is on any chain, and the report
+stage accepts the spare flops' clock pins, and nothing else, as unclocked
+register pins.
+
+What keeps them
+~~~~~~~~~~~~~~~
+
+The stage sets dont_touch on every spare and on the island's two nets. The
+repairs (``repair_design``, ``repair_timing`` for setup and hold, the
+rebuffer chain removal and the ECO stage's buffer and driver changes) then
+leave them alone, and OpenDB itself refuses to destroy, disconnect or rewire
+them (ODB-0362, ODB-0370 and ODB-0372). ``global_connect`` passes over cells
+with dont_touch, so the stage joins their supply pins to VDD and VSS itself.
+
+The detailed placement of ``flow/dplace.tcl`` legalizes the spares once
+(they moved 3.3 um on average and 37.6 um at most on release 1.2's netlist),
+and the stage then sets them LOCKED. Every later detailed placement, in the
+tree and repair stages, around the macro diodes and repairs of the route
+stage, and in each ECO round, works around them, and fill goes into the gaps
+that they leave. The ECO round locks the cells that it keeps in place and
+afterwards unlocks only those, so the spares stay LOCKED.
+
+A dont_touch flop on a clock net stops the tree builder, which must
+disconnect the flop's clock pin to hang it on a buffer (ODB-0370). The spare
+flops' clock pins are tied, our own core and link trees take only the loads
+of their source nets, and the tree builder runs on the ADC clock's net alone,
+so no stage touches a spare flop.
+On a copy of release 1.2's stitched database the tree stage and the repair
+after it ran with dont_touch set and left every spare's place, master and
+connections as detailed placement had left them.
+
+``make check-spares`` (``signoff/checks/spare_cells.py``) holds the final
+database to this plan: every kind within 200 um of every logic cell (every
+core cell but spares, fill, decap, taps and antenna diodes), every spare
+input on a tie net of its own island, every tie net inside its island, every
+output open, every supply pin on VDD or VSS, and every spare on a row and
+its sites. It prints the counts and the worst distance of each kind. On a
+copy of release 1.2's database after the tree and repair the worst distances
+are 170.5 um (NOR2, MUX2) to 178.0 um (A21O). It fails on release 1.2's final
+database, which has no spares, and on the same database with island 00_00
+removed, where 13 to 17 logic cells of the receiver band's west end lie up
+to 307.6 um from the nearest spare of a kind.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A change that the spares can build is made on the final database without
+moving, adding or removing a cell. Signal routing on Metal1 to Metal5 and
+Via1 to Via4 may change. The grid on TopMetal1 and TopMetal2 with its
+vias, every cell's place and orientation, and the fill stay. The ECO script:
+
+#. reads ``final.odb`` and sign-off's extracted parasitics of each corner,
+#. runs ``global_route -start_incremental``,
+#. clears dont_touch on the spares that it uses and their tie nets,
+   disconnects their inputs from the tie nets and connects them, and their
+   outputs, to the changed logic, while unused inputs stay tied (a spare
+   flop takes D from the logic, CLK from a leaf of the same gated or ungated
+   branch as the logic that it serves, chosen for hold slack, and RESET_B
+   from the reset of its domain, ``rst_core_n`` for a register bit or
+   ``rst_func_n`` for one that the BIST hold must clear, with SCD and SCE
+   left tied low),
+#. destroys the wires of every net whose pins changed
+   (``odb::dbWire_destroy``),
+#. runs ``global_route -end_incremental`` and ``detailed_route``,
+#. writes the database, DEF and netlist as the flow's final stage does, but
+   without that stage's fill removal and notch fill, and streams the GDS with
+   ``flow/gds.py``.
+
+No detailed placement, fill insertion or repair that adds cells may run.
+An antenna diode would be a base-layer change too, so a rerouted net that
+breaks an antenna rule has to be fixed by routing or by a nearer spare. The
+spares' smallest gate area (0.2262 um2 on the flop's D and SCD and the AND-OR's
+inputs) allows about 226 um of Metal2 wire at the ratio limit of 200, about
+the 200 um reach, so the ECO script runs ``check_antennas`` before it writes.
+Only signal nets may change. The supply straps and rails share Metal1 and
+Metal5 with the signals, so the ECO script compares the special wiring of
+``VDD`` and ``VSS`` before and after and stops on any difference.
+The ECO brings its own sign-off configuration with the specification's
+limits, and its ``[frozen]`` table keeps everything but the signal metals.
+A spare flop that the ECO connects to a clock leaf adds a sink to the core
+tree, so it is listed under ``except``:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/dhp/final.odb"
+   keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+   layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+   except = ["spare_05_02_flop"]
+   reason = "the ECO clocks spare flop spare_05_02_flop from a core leaf of its logic's branch"
+
+Here ``base_layers`` means the same cells in the same places, fill included,
+which is what makes the change metal-only.

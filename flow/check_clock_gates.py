@@ -69,9 +69,14 @@ check(len(gates) > 0, f"{len(gates)} clock gates in the core tree")
 gated = collections.Counter()
 flops = collections.Counter()
 bad = collections.defaultdict(list)
+# Spare flops have their clock tied and are counted apart.
+spare_flops = 0
 for inst in block.getInsts():
     if inst.getMaster().getName() == "sg13g2_sdfrbp_1":
-        flops[unit(inst.getName())] += 1
+        if re.match(r"spare_\d+_\d+_flop$", inst.getName()):
+            spare_flops += 1
+        else:
+            flops[unit(inst.getName())] += 1
 
 for gate in gates:
     name = gate.getName()
@@ -113,5 +118,6 @@ for reason in ["clock input not on a cluster buffer", "enable tied or undriven",
 for name in sorted(flops):
     print(f"     {name:<12} {gated[name]:5d} of {flops[name]:5d} scan flops behind a gate")
 print(f"     {'total':<12} {sum(gated.values()):5d} of {sum(flops.values()):5d}")
+print(f"     {spare_flops} spare flops, not clocked")
 print(f"{len(failures)} failed")
 sys.exit(1 if failures else 0)

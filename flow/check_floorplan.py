@@ -41,14 +41,19 @@ def um(value):
     return value / dbu
 
 
-# Utilization: cells and macros over the core
+# Utilization: cells and macros over the core, spare cells included
+SPARE = re.compile(r"^spare_\d+_\d+_\w+$")
 cell_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in insts
                 if i.getMaster().isCore())
+spare_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in insts
+                 if i.getMaster().isCore() and SPARE.match(i.getName()))
 macros = [i for i in insts if i.getMaster().getType() == "BLOCK"]
 macro_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in macros)
 utilization = 100.0 * (cell_area + macro_area) / (core.dx() * core.dy())
+without_spares = 100.0 * (cell_area - spare_area + macro_area) / (core.dx() * core.dy())
 check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
-      f"utilization {utilization:.1f}% within {UTILIZATION[0]}..{UTILIZATION[1]}%")
+      f"utilization {utilization:.1f}% within {UTILIZATION[0]}..{UTILIZATION[1]}% "
+      f"({without_spares:.1f}% without the spare cells)")
 
 # Macros: count, orientation, grid, channels and halos
 check(len(macros) == 10, f"{len(macros)} macros placed")
@@ -139,7 +144,9 @@ for edge, order in (("south", SOUTH), ("north", NORTH), ("west", WEST), ("east",
     check(names == order, f"{edge} pads in the written order ({len(names)} pads)")
 
 # Scan flop replacement
+# Spare flops are scan flops too, but stay off the chains.
 flops = [i for i in insts if re.match(r"sg13g2_s?df", i.getMaster().getName())]
+spare_flops = {i.getName() for i in flops if SPARE.match(i.getName())}
 plain = [i for i in flops if i.getMaster().getName() != "sg13g2_sdfrbp_1"]
 check(len(flops) > 0 and not plain,
       f"{len(flops) - len(plain)} flops are sg13g2_sdfrbp_1, {len(plain)} are not")
@@ -203,8 +210,9 @@ for chain in range(6):
         net = inst.findITerm(out).getNet()
     lengths.append(length)
     check(closed, f"chain {chain} runs from adc_data[{chain}] to lnk_data[{chain}] ({length} flops)")
-scan_flops = {i.getName() for i in flops if i.getMaster().getName() == "sg13g2_sdfrbp_1"}
+scan_flops = {i.getName() for i in flops if i.getMaster().getName() == "sg13g2_sdfrbp_1"} - spare_flops
 check(chained == scan_flops, f"{len(chained)} of {len(scan_flops)} scan flops on a chain")
+check(not chained & spare_flops, f"{len(chained & spare_flops)} of {len(spare_flops)} spare flops on a chain")
 check(len(lengths) == 6 and max(lengths) - min(lengths) <= max(lengths) // 10,
       f"chain lengths {lengths} within 10% of each other")
 

@@ -151,12 +151,15 @@ foreach repair {
   }
 }
 
+# The spare cells are locked already and stay so after the round.
+set locked {}
 foreach inst [$block getInsts] {
   set inst_name [$inst getName]
   if {[dict exists $before_insts $inst_name]
       && [lindex [dict get $before_insts $inst_name] 0] == [[$inst getMaster] getName]
       && [$inst getPlacementStatus] == "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 # The locked cells already stand closer than the flow's one-site padding in
@@ -173,10 +176,8 @@ foreach inst [$block getInsts] {
 set_placement_padding -instances $moving -left 1 -right 1
 detailed_placement
 set_placement_padding -instances $moving -left 0 -right 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement
 

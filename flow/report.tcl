@@ -19,25 +19,37 @@ set_parasitics_model
 estimate_parasitics -placement
 
 # Scan data and scan enable of the flops stay open until the chains are
-# stitched, so those pins alone may be unconstrained endpoints.
+# stitched, so those pins alone may be unconstrained endpoints. The spare
+# flops have their clock tied low, so their clock pins alone may be unclocked.
 sta::with_output_to_variable setup_messages {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
 set open_scan_pins 0
+set spare_clock_pins 0
+set unclocked_pins 0
 set setup_faults 0
 foreach line [split $setup_messages "\n"] {
   set line [string trim $line]
   if {$line == "" || [string match "Warning: There are * unconstrained endpoints." $line]} {
     continue
   }
-  if {[regexp {/SC[DE]$} $line]} {
+  if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $line match count]} {
+    set unclocked_pins $count
+  } elseif {[regexp {/SC[DE]$} $line]} {
     incr open_scan_pins
+  } elseif {[regexp {^spare_\d+_\d+_flop/CLK$} $line]} {
+    incr spare_clock_pins
   } else {
     incr setup_faults
     puts "check_setup: $line"
   }
 }
+if {$unclocked_pins != $spare_clock_pins} {
+  incr setup_faults
+  puts "check_setup: $unclocked_pins unclocked register pins, $spare_clock_pins of them on spare flops"
+}
 puts "check_setup: $open_scan_pins scan data and enable pins open until stitching"
+puts "check_setup: $spare_clock_pins spare flops with their clock tied"
 if {$setup_faults > 0} {
   lappend failures "check_setup: $setup_faults findings besides the open scan pins"
 }
