@@ -144,19 +144,6 @@ set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use sg13g2_buf_1
 strengthen_gate_drivers
-
-# The test pads' nets drive the trees that stitching built, and a hold cell
-# there drives a whole tree: in release run r9 the shift round put an
-# sg13g2_dlygate4sd3_1 on the scan enable pad's net, which drove 390 fF
-# against 300 once routed. Hold cells go on the tree's later nets instead.
-set test_pad_nets {}
-foreach pad {u_pad_scan_en u_pad_test_mode} {
-  set net [[[$block findInst $pad] findITerm p2c] getNet]
-  if {![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend test_pad_nets $net
-  }
-}
 foreach repair {
   {repair_timing -hold -hold_margin $hold_margin}
   {repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal}
@@ -164,9 +151,6 @@ foreach repair {
   if {[catch $repair message]} {
     puts "eco: [lindex $repair 1] stopped: $message"
   }
-}
-foreach net $test_pad_nets {
-  $net setDoNotTouch 0
 }
 
 # The spare cells are locked already and stay so after the round.
