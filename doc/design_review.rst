@@ -522,3 +522,102 @@ reset and its shortest length, the idle beats after each reset, the counter
 widths, ``BIST_REFUSALS`` against ``clear_counters``, overlapping resets, the
 lengths of packets, frames and the march, the count of new registers, test
 mode, scan insertion and the timing of the hold's start into the wrappers.
+
+Release 2.0 plan
+----------------
+
+The requirements, the specification's changed sections (Resets, BIST hold,
+Memory BIST, and the interface's Resets, Registers, Link frames and Memory
+BIST) and the release 2.0 plan with the floorplan's Spare cells section were
+reviewed from the documents alone, by working the cases below through them.
+No tool was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Coverage was measured only over the cells present at the spare stage.
+       A buffer that a later stage puts in a channel, for example at
+       (2823.5, 887.5) between the two ring macros, stands at least 207.6 um
+       from every kind.
+     - medium
+     - The stage also measures every 30 um of every second free row outside
+       the macros and halos, soft-blocked channels included, and adds islands
+       there.
+     - ``make check-spares`` on the release run's final database
+   * - The stage allowed 10 um for legalization, while detailed placement
+       moved islands up to 37.6 um, so a cell measured at 189 um could end at
+       up to 226.6 um.
+     - medium
+     - Not changed: the final database is judged by ``make check-spares``
+       with the 200 um rule, and its worst distance per kind is recorded.
+       The islands are locked after their one legalization.
+     - ``make check-spares`` on the release run's final database
+   * - The margins rested on global-route trials. No run combined the flow
+       without the length rule, the spares and the new hold margin, and a
+       0.1 ns hold margin less a route loss of up to 0.08 ns leaves 0.02 ns.
+     - medium
+     - Trial ``t3`` ran the flow without the length rule to sign-off (setup
+       +0.271 ns, hold +0.052 ns), and its misses were fixed (runs record
+       Release 2.0 runs). Both hold rounds keep 0.1 ns. The release run
+       combines everything.
+     - trial ``t3``, release runs ``r9`` and ``r10`` (run record Release 2.0 runs)
+   * - A spare flop used in an ECO kept RESET_B on the tie-low net, so Q
+       would stay 0, and a flop without reset breaks the reset rule. Its clock
+       leaf was not specified beyond "nearest".
+     - medium
+     - The metal-only method says how a spare flop is connected: D from the
+       logic, CLK from a leaf of the same branch chosen for hold slack,
+       RESET_B from its domain's reset, SCD and SCE tied low.
+     - none until an ECO uses a flop (listed in the README)
+   * - The AND-OR had every input tied high, so as an AND2 with B1 tied its
+       output is 1, and moving B1 to tie-low gives that net nine loads.
+     - low
+     - B1 is tied low and the inverter's input high, so each tie still drives
+       eight pins and the AND-OR serves as AND2, OR2 or AND-OR without a
+       change of tie.
+     - ``make check-spares`` (ties within the island)
+   * - ``make check-spares`` requires every spare to be tied and open, so it
+       fails on any database after an ECO that uses a spare.
+     - low
+     - Not changed yet. An ECO must give the check its list of used spares.
+     - none (listed in the README)
+   * - A spare input of 0.2262 um2 gate area allows about 226 um of unjoined
+       metal at the antenna ratio limit, about the 200 um reach, and an ECO
+       may add no diode.
+     - low
+     - The metal-only method runs ``check_antennas`` before it writes.
+     - none until an ECO
+   * - The ``[frozen]`` table froze only the TopMetal layers, while the grid
+       also uses Metal5 stripes, Metal1 rails and via stacks.
+     - low
+     - Only signal nets may change, and the ECO script compares the supply
+       nets' special wiring before and after.
+     - none until an ECO
+   * - The pedestal write-data cure was costed at "at least 256 flops, about
+       16,000 um2", against release 1.2's 874 buffers rather than the 215
+       that remain without the length rule.
+     - low
+     - Restated as about 224 flops (15,400 um2) against 215 buffers (about
+       2,800 um2). The decision to keep the RTL stands.
+     - document only
+   * - The naming example put the channel between pedestal banks 0 and 1 in
+       column 05, where most of it lies in column 04.
+     - low
+     - Example corrected.
+     - document only
+
+The cases that held are an island beside the densest channel and under the
+straps (no island stands under a Metal5 macro stripe, and the TopMetal
+straps lie above the signal layers), an unused spare flop in every mode (Q
+stays 0, no reset bypass, clock mux or ``scan_en`` reaches it, and the chain
+lengths do not change), a tie net shared by an island (eight loads, under
+30 um), the kinds and counts for a read-multiplexer term or a new sticky
+status bit, the timing of a 200 um leg at 120 MHz (about 0.3 to 0.4 ns for
+two legs and a gate), the pedestal write data under ``rst_n`` and the BIST
+hold (release 1.3's RTL, unchanged), and the arithmetic of the census, the
+island geometry, the grid and the utilization.

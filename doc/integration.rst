@@ -8,9 +8,12 @@ clock use the north edge. The pins and their protocols are specified in the
 Waikato-DHP interface, and the bond pads with their positions are listed in
 the pad order table (Pad order).
 
-The figures here are from run ``r4`` (commit ``ddcbae8``), the run of
-release 1.2, which ended in ``SIGNOFF PASS`` with 29 checks passed and every
-own check passing, unless a table names another run. Release 1.2 gates the
+The figures here are from run ``r9`` (commit ``7cb3d1e``), the release
+run of release 2.0, unless a table or sentence names another run. It ended in
+``SIGNOFF FAIL`` on one capacitance item in shift mode, with the port traces
+of one bench run open (Open items). Release 2.0 has release 1.3's behaviour
+in its RTL and adds spare cells, and its pins, pads and constraints are those
+of release 1.0. Release 1.2 gates the
 core clock and balances the link clock against the core tree. Like release
 1.1, which moved the upper macros into data-flow order and built its own core
 clock tree, it keeps the pins, the pads and the constraints of release 1.0.
@@ -28,8 +31,9 @@ each of the north, east and west edges, and none on the south. Every edge
 carries one ``IOVDD`` and one ``IOVSS`` pad.
 
 At the peak workload (ADC at full rate, every row at the hit limit, triggers
-paced by the links) the chip draws 50.35 mW at the typical corner. The core
-grid carries 38.31 mW of it, or 31.9 mA at 1.2 V. Release 1.1 (run ``s13``)
+paced by the links) the chip draws 50.30 mW at the typical corner (run
+``r9``; release 1.2, run ``r4``, 50.35 mW). The core grid carries
+38.26 mW of it, or 31.9 mA at 1.2 V. Release 1.1 (run ``s13``)
 drew 69.76 mW and release 1.0 (run ``s11``) 79.67 mW. With the clock gates
 the current follows the activity, so it steps when gated units start and
 stop, and the bench's peak run is about half idle after its six frames.
@@ -455,8 +459,10 @@ netlist and parasitics.
 Open items
 ----------
 
-Run ``r4`` passed every sign-off check that applies and every own check,
-and nothing is on the pending list. What it leaves for integration:
+Run ``r9`` passed every sign-off check but ``electrical`` (one hold cell on
+the scan enable pad's net at 390.1 fF against 300, in shift mode only) and
+every own check but the port-trace comparison in the ``bist`` run. Both are
+on the pending list (README). What it leaves for integration:
 
 .. list-table::
    :header-rows: 1
@@ -465,16 +471,16 @@ and nothing is on the pending list. What it leaves for integration:
      - State
      - Effect for integration
    * - Build
-     - ``r4`` built commit ``ddcbae8`` in a clean clone with an empty build
-       folder, every stage from synthesis. Releases 1.0 (``s11``,
-       ``9d17ca0``) and 1.1 (``s13``, ``277eec4``) remain buildable from
-       their own commits
+     - ``r9`` built commit ``7cb3d1e`` in a clean clone with an empty
+       build folder, every stage from synthesis. Releases 1.0 to 1.3 remain
+       buildable from their own commits (README, Releases)
      - none at the pins: the three releases have the same pins, pads and
        constraints, and release 1.2's final netlist gives the same port
        traces as release 1.1's RTL in all twelve bench runs
    * - Margins
-     - setup +0.257 ns at slow (func and bist), hold +0.058 ns at fast,
-       ``lnk_data`` hold at fast +0.222 ns, clock slew 86 ps at typ
+     - setup +0.299 ns at slow (func and bist), hold +0.095 ns at fast in every mode,
+       ``lnk_data`` hold at fast +0.221 ns, clock slew 108 ps at typ
+       (run ``r9``)
      - none beyond the constraints
    * - Power
      - 50.35 mW at the peak workload, measured over the bench's ``peak``

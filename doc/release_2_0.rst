@@ -167,7 +167,9 @@ route after repair is +0.28 ns, on pedestal bank 2's BIST data, and
 hold, the shift round and the round with the fast corner alone now keep
 0.1 ns to spare (0.05 ns before), so the last route's loss stays inside the
 target. The pedestal read path keeps its place beside the banks
-(Waikato-DHP floorplan, Bands and macros).
+(Waikato-DHP floorplan, Bands and macros). The release run ``r9`` ended at
++0.299 ns of setup at slow and +0.095 ns of hold at fast in every mode (run
+record Release 2.0 runs).
 
 Function
 --------

@@ -5,10 +5,11 @@ Three of the project's own checks simulate the chip from its pins: the scan
 shift check flushes the six scan chains, the memory BIST check runs the march
 test to done, and the reset check looks for unknown outputs after reset in a
 four-state simulation. A fourth compares the chip's port traces in the
-twelve bench runs with those of release 1.1's RTL. They run in ``make
-signoff`` after the sign-off command. This page gives their results on the
-final netlist of run ``r4`` (commit ``ddcbae8``), the run of release 1.2 (run
-record Release 1.2 runs),
+twelve bench runs with those of the reference release's RTL. They run in
+``make signoff`` after the sign-off command. The table gives their results
+on the final netlist of run ``r4`` (commit ``ddcbae8``), the run of release
+1.2 (run record Release 1.2 runs), and the sections after it those of
+release 2.0 (run ``r9``) and release 1.3,
 with the routed delays from that run's extracted parasitics where the
 simulator can use them (``make -j 4 check-sdf``).
 
@@ -71,6 +72,45 @@ record (Clock gate enables) gives one such mutant for each kind of enable.
 In ``linkreset`` the bench raises ``test_mode``, and the final netlist then
 drives the scan chains' last flops on ``lnk_data``, which the RTL does not
 have, so ``lnk_data`` is left out of exactly those lines.
+
+Release 2.0
+~~~~~~~~~~~
+
+The same checks ran on the final netlist of the release run ``r9`` (commit
+``7cb3d1e``), with the routed SDF of that run's extraction where the simulator
+can use them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Delays
+     - Result
+   * - Scan shift (Verilator)
+     - none
+     - PASS: six chains of 1,070 or 1,071 shift cycles, 0, 1, 0011 and random flushed with 0 mismatches in 4 x 2,174 cycles
+   * - Scan shift (Icarus)
+     - SDF, slow and fast
+     - PASS at slow and fast: random flush with 0 mismatches in 1,100 cycles, no SDF error
+   * - Memory BIST
+     - none; SDF, slow; SDF, fast
+     - PASS: done 5,650, 5,653 (slow) and 5,652 (fast) core cycles after ``bist_en`` rose, fail 0
+   * - Reset, four-state
+     - none
+     - PASS on the RTL and on the final netlist
+   * - Port traces
+     - none
+     - FAIL: eleven of twelve runs identical to release 1.3's RTL (``140bf16``); ``bist`` differs from 42.27 ms on (one ``lnk_clk`` period late at each BIST hold start, one beat behind from about 300 ms). The synthesized netlist is identical in that run
+   * - Spare cells (``check-spares``)
+     - none
+     - PASS: 145 islands, every kind within 169.1 to 175.5 um of every logic cell, ties, open outputs and rows as planned
+
+The 145 spare flops are on no chain and the scan check takes the chains
+from the flow's chain list, so the spares do not change the flush. The port
+traces are compared with release 1.3's RTL at ``140bf16``, the first commit
+that holds it in ``rtl/``, in all twelve locked runs; sign-off's ``gatesim``
+ran every bench run, the four behaviours' cases among them, on the
+synthesized and the final netlist (24 of 24).
 
 Release 1.3
 ~~~~~~~~~~~

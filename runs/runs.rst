@@ -451,3 +451,102 @@ column.
      - 786,856
      - 37,837
      - r16
+   * - t0 release 1.3 RTL, 300 um wire-length rule
+     - ``140bf16``
+     - global route
+     - +0.28
+     - 0
+     - +0.05
+     - 0
+     -
+     -
+     - 36,205
+     - r17
+   * - t1 no wire-length rule
+     - ``140bf16`` with the rule taken out
+     - global route
+     - +0.29
+     - 0
+     - +0.08
+     - 0
+     -
+     -
+     - 33,118
+     - r17
+   * - t2 1000 um wire-length rule
+     - ``140bf16`` with a 1000 um rule
+     - global route
+     - +0.21
+     - 0
+     - +0.05
+     - 0
+     -
+     -
+     - 33,299
+     - r17
+   * - t3 flow without the rule, to sign-off
+     - ``7210540``
+     - sign-off, ``SIGNOFF FAIL`` (``electrical``, ``record``); port skew own check fails
+     - +0.271
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 751,544
+     - 34,551
+     - r17
+   * - t4 fixes of t3
+     - ``9d59f96``
+     - first ECO round, EST-0104
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r17
+   * - t5 CI flow with spare cells
+     - ``804863f``
+     - detailed placement, CI checks pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r17
+   * - r8 release 2.0, first release run
+     - ``804863f``
+     - first ECO round, EST-0104
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r17
+   * - r9 release 2.0 release run
+     - ``7cb3d1e``
+     - sign-off, ``SIGNOFF FAIL`` (``electrical``, one net in shift); own checks pass but the port traces
+     - +0.299
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 773,098
+     - 35,739
+     - r17
+   * - r10 test pads' nets kept out of repair
+     - ``570cd70``
+     - sign-off stopped, ``slack`` (shift hold -0.043) and ``electrical`` failed
+     - +0.299
+     -
+     - -0.043
+     - 0
+     -
+     -
+     -
+     - r17
