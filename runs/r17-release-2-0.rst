@@ -332,3 +332,25 @@ Release 2.0 against releases 1.3 and 1.2
      - met
      - 0.33%, 19.9%, 5.00 um, 0, clean
      - met
+
+Trial t6: a shift round with its own route on r9's database
+-----------------------------------------------------------
+
+After the release run, ``flow/eco.tcl`` ran once more on a copy of ``r9``'s
+routed ``9_eco.odb`` as a sixth round in shift mode (slow and fast loaded,
+``ECO_ROUTE=1``), followed by the flow's final stage, the GDS and
+``make signoff-run``, in a build folder of its own. The round saw the
+routed net::
+
+  hold7087/X                              0.30    0.39   -0.09 (VIOLATED)
+  [INFO RSZ-0036] Found 1 capacitance violations.
+  [INFO RSZ-0039] Resized 1 instances.
+  eco: shift, 66 cells added, 64 nets lost their wires
+
+and after its route no capacitance or slew report of sign-off shows a pin
+over its limit in any mode or corner. Sign-off's ``electrical`` check still
+failed one item (``28 of 29 items passed``); its report had not been written
+when this record was made, and the timing reports show ``fanout4512/X``
+driving 9 loads against 8 in every mode. ``slack`` (57 of 57), ``ir``,
+``lvs``, ``rtl`` and ``mutants`` passed; DRC had not finished. ``t6`` is a
+trial on another run's database, so the round is not in the flow.

@@ -78,7 +78,7 @@ with routed SDF at slow and fast, all on run `r9`'s build. Sign-off passes every
 
 Open, or noticed and left:
 
-- `electrical`, capacitance in shift mode: `hold7087`, an `sg13g2_dlygate4sd3_1` that hold repair in the shift round put on `scan_en_core`, drives the scan enable tree with 390.1 fF at slow (349.1 typ, 308.1 fast) against 300. The ECO rounds in between see its net without wires, since only the last round routes, and func and bist hold `scan_en` at 0, so only shift mode checks it. Attempts: trial `t3` (a repair `sg13g2_buf_1` at 342.8 fF, fixed by keeping `sg13g2_buf_1` out of the rounds' `repair_design`), `r8` (an estimate ahead of the extraction, which stopped on EST-0104), `r10` (no hold cell on the test pads' nets, which left -0.043 ns of shift hold and another hold cell at 301.5 fF). The next attempt is a scripted fix round on the routed database that buffers such drivers and routes again.
+- `electrical`, capacitance in shift mode: `hold7087`, an `sg13g2_dlygate4sd3_1` that hold repair in the shift round put on `scan_en_core`, drives the scan enable tree with 390.1 fF at slow (349.1 typ, 308.1 fast) against 300. The ECO rounds in between see its net without wires, since only the last round routes, and func and bist hold `scan_en` at 0, so only shift mode checks it. Attempts: trial `t3` (a repair `sg13g2_buf_1` at 342.8 fF, fixed by keeping `sg13g2_buf_1` out of the rounds' `repair_design`), `r8` (an estimate ahead of the extraction, which stopped on EST-0104), `r10` (no hold cell on the test pads' nets, which left -0.043 ns of shift hold and another hold cell at 301.5 fF). Trial `t6`, a sixth round in shift mode with its own route on a copy of `r9`'s routed database, cleared the capacitance miss, but sign-off's `electrical` still failed one item there (a fanout of 9 against 8 in the timing reports), so the round is not in the flow yet (run record, Trial t6).
 - Port traces, run `bist`: at each start of the BIST hold the final netlist's lanes go low one `lnk_clk` period after release 1.3's RTL's, and from about 300 ms on the lanes run one beat behind; the bench itself passes on the netlist (`gatesim`). The synthesized netlist gives traces identical to the RTL's in that run, so the layout's netlist is suspected, most likely its clock network in the zero-delay simulation where the divided link clock and the core flops change in one time step. Not settled: no simulation with delays was run of that bench run.
 - Sign-off's mutant draw still lists survivors 13, 17 and 29. Mutant 13 is
   caught only by the unit bench, which the draw does not run (a checker bound
