@@ -32,8 +32,8 @@ define run_stage
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: synth floorplan macros scan pdn place stitch spares dplace cts cts-repair report check-floorplan early ci-flow clean-flow
-.PHONY: route eco final gds
+.PHONY: synth floorplan macros scan pdn place stitch spares dplace cts scan-enable cts-repair report check-floorplan early ci-flow clean-flow
+.PHONY: route eco electrical final gds
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -45,6 +45,7 @@ stitch: $(BUILD)/5_stitch.odb
 spares: $(BUILD)/5_spare.odb
 dplace: $(BUILD)/6_dplace.odb
 cts: $(BUILD)/7_1_tree.odb
+scan-enable: $(BUILD)/7_2_scan_enable.odb
 cts-repair: $(BUILD)/7_cts.odb
 report: $(BUILD)/reports/6_dplace.txt
 
@@ -90,7 +91,12 @@ $(BUILD)/6_dplace.odb: $(BUILD)/5_spare.odb flow/dplace.tcl
 $(BUILD)/7_1_tree.odb: $(BUILD)/6_dplace.odb flow/cts.tcl $(SDC)
 	$(call run_stage,cts,7_1_tree)
 
-$(BUILD)/7_cts.odb: $(BUILD)/7_1_tree.odb flow/cts_repair.tcl $(SDC)
+# The scan enable tree's hold delay is sized in shift mode once the clock
+# tree stands.
+$(BUILD)/7_2_scan_enable.odb: $(BUILD)/7_1_tree.odb flow/scan_enable.tcl constraints/shift.sdc
+	$(call run_stage,scan_enable,7_2_scan_enable)
+
+$(BUILD)/7_cts.odb: $(BUILD)/7_2_scan_enable.odb flow/cts_repair.tcl $(SDC)
 	$(call run_stage,cts_repair,7_cts)
 
 # The report stage fails on an unconstrained endpoint, a constraint that
@@ -117,6 +123,7 @@ KLAYOUT := $(PIN) env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.te
 
 route: $(BUILD)/8_route.odb
 eco: $(BUILD)/9_eco.odb
+electrical: $(BUILD)/9_6_electrical.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -129,7 +136,7 @@ $(BUILD)/8_route.odb: $(BUILD)/$(ROUTE_INPUT).odb flow/route.tcl
 # (shared by bist), so that func setup is repaired with the shift round's hold
 # cells in place. In run p6 the shift round came last and its hold chain on
 # adc_strobe (3.5 ns at slow) took func setup of trail_cap[32] to -0.021 ns.
-ECO_DEPS := flow/eco.tcl flow/setup.tcl flow/rc_calibrated.tcl
+ECO_DEPS := flow/eco.tcl flow/estimate.tcl flow/setup.tcl flow/rc_calibrated.tcl
 # Both hold rounds, shift here and func at fast below, keep 0.1 ns to spare:
 # with 0.05 ns, trial t3 ended at +0.052 ns at sign-off, on the shift-mode
 # paths from the receiver FIFO to its read register.
@@ -154,10 +161,30 @@ $(BUILD)/9_3_eco_typ.odb: $(BUILD)/9_2_eco_func.odb $(ECO_DEPS) constraints/func
 $(BUILD)/9_4_eco_fast.odb: $(BUILD)/9_3_eco_typ.odb $(ECO_DEPS) constraints/func.sdc
 	$(call run_stage,eco,9_4_eco_fast,FLOW_CORNERS=fast ECO_MODE=func ECO_INPUT=9_3_eco_typ ECO_OUTPUT=9_4_eco_fast ECO_ROUTE=0 ECO_HOLD_MARGIN=0.1)
 
-$(BUILD)/9_eco.odb: $(BUILD)/9_4_eco_fast.odb $(ECO_DEPS) constraints/func.sdc
-	$(call run_stage,eco,9_eco,FLOW_CORNERS=slow ECO_MODE=func ECO_INPUT=9_4_eco_fast ECO_OUTPUT=9_eco ECO_ROUTE=1)
+# Shift hold once more after the func rounds, which can take it from the
+# shift round's margin. Judging the earlier rounds' nets on their estimates,
+# the func rounds add fewer hold cells, and on release run r9's routed
+# database the receiver's scan input paths (adc_data to trail_cap) then read
+# +0.019 ns at fast after the fast round and -0.013 ns after the last route.
+$(BUILD)/9_5_eco_shift.odb: $(BUILD)/9_4_eco_fast.odb $(ECO_DEPS) constraints/shift.sdc
+	$(call run_stage,eco,9_5_eco_shift,FLOW_CORNERS='slow typ fast' ECO_MODE=shift ECO_INPUT=9_4_eco_fast ECO_OUTPUT=9_5_eco_shift ECO_ROUTE=0 ECO_HOLD_MARGIN=0.1)
 
-$(BUILD)/final.odb: $(BUILD)/9_eco.odb flow/final.tcl flow/notch_fill.tcl
+# The last round keeps 0.5 ns of setup where the others keep 0.3, since its
+# full route took 0.15 to 0.18 ns from the histogram's paths (px_data_q to
+# cum_count) in two trials on release run r9's routed database, where they
+# had started at +0.314 ns, and left func setup at +0.137 ns at slow.
+$(BUILD)/9_eco.odb: $(BUILD)/9_5_eco_shift.odb $(ECO_DEPS) constraints/func.sdc
+	$(call run_stage,eco,9_eco,FLOW_CORNERS=slow ECO_MODE=func ECO_INPUT=9_5_eco_shift ECO_OUTPUT=9_eco ECO_ROUTE=1 ECO_SETUP_MARGIN=0.5)
+
+# Slew, capacitance and fanout on the extracted wires in every mode at every
+# corner, with the offending drivers buffered and their nets routed again
+# until none is left. The rounds above judge bist mode only through func's
+# constraints, and the last route can lengthen a net that a round judged on
+# its estimate.
+$(BUILD)/9_6_electrical.odb: $(BUILD)/9_eco.odb flow/electrical.tcl $(ECO_DEPS) constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
+	$(call run_stage,electrical,9_6_electrical,ELECTRICAL_STAGE=9_6_electrical ELECTRICAL_INPUT=9_eco)
+
+$(BUILD)/final.odb: $(BUILD)/9_6_electrical.odb flow/final.tcl flow/notch_fill.tcl
 	$(call run_stage,final,9_final)
 
 # The kit's sealring.py takes its width along y and its height along x, so the

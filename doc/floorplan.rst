@@ -280,8 +280,8 @@ leaves through a ``sg13g2_mux2_1`` in front of the pad of ``lnk_data[i]``,
 whose select is ``test_mode``. Synthesis folds the link unit's tied
 ``scan_out`` away, so the multiplexer is added in the layout. With
 ``test_mode`` low it passes the functional lane unchanged. Every ``SCE`` pin
-hangs on the ``scan_en`` pad's net, which the stage then buffers to the
-fanout limit of 8. Only the nets that stitching adds or loads are repaired,
+is joined to ``scan_en`` through a buffer tree of its own (Scan enable tree
+below). Only the nets that stitching adds or loads are repaired,
 since a second pass over the functional nets would split the large buffers
 that setup repair chose.
 
@@ -647,8 +647,203 @@ constraints, in which ``scan_en`` is free under its tester budget, and once
 with the functional ones (which BIST mode shares). Since those two rounds
 leave the link clock's captures out of hold repair, the functional
 constraints are then repaired at the typical, the fast and the slow corner
-alone, each in a session of its own. The last round routes the whole design
-again.
+alone, each in a session of its own. A second shift round follows, since
+the functional rounds can take shift-mode hold below the first round's
+margin. The last round routes the whole design again.
+
+Only the last round routes, so the nets that an earlier round added or
+changed have no detailed wires in the rounds after it. Each round therefore
+writes the global-route estimate of those nets in a session of its own
+(``flow/estimate.tcl``) and merges it, corner by corner, into the OpenRCX
+extraction of the routed nets. Every net is then timed with wire, and a hold
+cell that the shift round puts on a long net reads its real load in the
+functional rounds too. Over the 2,838 nets that the shift round of release
+run ``r9`` left without wires, the estimates add up to 97% of the capacitance
+that the extraction found after the last route.
+
+The func and bist constraints hold ``scan_en`` at 0, so no functional round
+checks the scan enable tree. After the last route, ``flow/electrical.tcl``
+(stage ``9_6_electrical``) extracts the design and checks slew, capacitance
+and fanout in every mode at every corner, one session each, against the
+Liberty and SDC limits that sign-off applies. Antenna diodes do not count as
+fanout, and the link pads' outside pins, which face the board, are left to
+sign-off's own rule for them. A driver that misses gets a repeater: halfway
+to its farthest load for capacitance or slew, a delay cell of its own kind
+if it is a hold cell, and ``sg13g2_buf_4`` cells for groups of far loads
+when it drives more than eight. The new cells are legalized with every
+other cell locked, only the touched nets lose their wires, and they are
+routed again on incremental global routes. The stage then checks again and
+fails if a miss is left after two repairs. It prints setup and hold for
+every mode and corner, and the final stage starts from its database.
+
+Scan enable tree
+----------------
+
+``scan_en`` enters at ``u_pad_scan_en`` on the east edge and reaches the
+``SCE`` pin of every scan flop and every clock gate. When the chains are
+stitched that is 6,429 ``sg13g2_sdfrbp_1`` (4.39 fF each at slow) and 139
+``sg13g2_slgcp_1`` (2.18 fF). After the clock tree, 645 gate copies take the
+place of the 139 gates. We build the distribution as a balanced buffer tree
+of our own. In the func and bist modes ``scan_en`` is held at 0, so only
+shift mode times it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Cell
+     - Fanout
+     - Worst load, slow
+     - Worst slew, slow
+   * - delay
+     - 3
+     - ``sg13g2_dlygate4sd3_1`` (2), ``sg13g2_dlygate4sd1_1``
+     - 1
+     - 20 / 19 fF
+     - 0.14 / 0.13 ns
+   * - root
+     - 1
+     - ``sg13g2_buf_16``
+     - 2
+     - 462 / 373 fF
+     - 0.48 / 0.50 ns
+   * - 4
+     - 2
+     - ``sg13g2_buf_16``
+     - 8
+     - 626 / 662 fF
+     - 0.28 / 0.44 ns
+   * - 3
+     - 15
+     - ``sg13g2_buf_16``
+     - 8
+     - 297 / 368 fF
+     - 0.15 / 0.29 ns
+   * - 2
+     - 118
+     - ``sg13g2_buf_8``
+     - 8
+     - 168 / 327 fF
+     - 0.15 / 0.36 ns
+   * - 1 (leaves)
+     - 939
+     - ``sg13g2_buf_4``
+     - 8
+     - 142 / 273 fF
+     - 0.24 / 0.48 ns
+
+Each pair of figures gives the scan enable stage's reading on the placed
+design, with the flow's wire model, and the final database's with extracted
+wires, for the netlist of release 2.0. The slew is taken at the loads of each
+level, and the fanout leaves antenna diodes aside.
+
+Sizing
+~~~~~~
+
+The core holds about one ``SCE`` pin per 590 um2, so a leaf of seven pins
+covers about 65 x 65 um and needs about 150 um of wire. At the slow corner's
+0.163 fF/um (``flow/rc_calibrated.tcl``) that is 25 fF, besides 31 fF of
+pins. An ``sg13g2_buf_2`` could drive it, but the leaves also drive the
+clock gates' test enables, and ``strengthen_gate_drivers`` turns any
+``sg13g2_buf_1`` or ``sg13g2_buf_2`` on such a net into an ``sg13g2_buf_4``.
+The leaves are therefore ``sg13g2_buf_4`` from the start. A group of eight
+leaves covers about 180 x 180 um, with about 500 um of wire and 28 fF of
+pins, about 110 fF for an ``sg13g2_buf_8``. Above that the nets span from
+0.5 mm to half the core and carry 300 to 600 fF, so every buffer there is an
+``sg13g2_buf_16``. A leaf that straddles a macro channel reaches 142 fF,
+which its ``sg13g2_buf_4`` drives at 0.24 ns.
+
+Building it
+~~~~~~~~~~~
+
+``flow/stitch.tcl`` builds the tree right after stitching, ahead of the
+spare cells and detailed placement, so legalization places its cells. The
+pins are split by location, recursively along the longer side of their
+bounding box, into ceil(n / 7) groups of even size, and each group gets a
+leaf buffer at its centre. A buffer that would land on a macro, its 12 um
+halo or a hard blockage moves to the nearest edge. The leaf buffers are
+split the same way into groups of eight, and so on until eight or fewer are
+left, which the root drives. The root stands at the east edge of the core,
+level with the pad. Stitching's own repair holds the tree's nets.
+
+A leaf takes seven pins, not eight, because the clock tree stage copies each
+clock gate once for every leaf of its flops and hangs the copy's ``SCE`` on
+the scan enable net of its first flop. The scan enable stage
+(``flow/scan_enable.tcl``, database ``7_2_scan_enable``) runs right after the
+clock tree. Where a leaf now drives more than eight pins, its gate copies go,
+farthest first, to the nearest leaf with room (207 of the 645 copies). The
+stage fails if any ``SCE`` pin is off the leaves.
+
+Shift-mode hold
+~~~~~~~~~~~~~~~
+
+In shift mode ``scan_en`` has an input delay of 0 ns (min) against
+``clk_core``, so every ``SCE`` pin needs hold against its own clock. The
+clock tree is 14 cells deep from the pad and the enable tree 5, so without
+delay the enable arrives first. On the placed design at the fast corner the
+worst pin (``u_core.u_cm.u_hits.entry_hits[214]``, behind gate copy
+``clock_gate_491``) sees the clock at 1.14 ns. With 0.05 ns of uncertainty
+and a library hold time of -0.10 ns, the enable must arrive after 1.09 ns.
+Port and pad take 0.13 ns, the root and the four levels 0.59 ns, so hold
+misses by 0.37 ns (0.94 ns at slow, where that clock arrives at 2.75 ns).
+
+We keep 0.2 ns to spare: 0.1 ns for the hold margin of the shift-mode ECO
+round and 0.1 ns for the step from placement estimates to extracted wires.
+That needs 0.57 ns of delay at fast, which is two ``sg13g2_dlygate4sd3_1``
+(0.23 ns each at fast, 0.54 ns at slow) and one ``sg13g2_dlygate4sd1_1``
+(0.11 ns). The scan enable stage reads ``constraints/shift.sdc`` at the slow
+and fast corners and puts delay cells between the pad and the root, one at a
+time, until hold from ``scan_en`` has 0.2 ns at both corners. The last cell
+is then the shortest delay gate that still meets it. Each delay cell drives
+only the next one or the root (4 to 20 fF), never the tree. With the delay
+in place, hold from ``scan_en`` is +0.20 ns at fast and +0.45 ns at slow,
+and setup +7.8 ns at slow.
+
+Keeping it out of repair
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan enable stage marks every tree buffer and delay cell dont_touch, and
+every net of the tree but one. The net into the root buffer, whose only load
+is the root, stays open, so that a later hold repair can still add delay
+ahead of the root. On dont_touch cells and nets the repairs do nothing:
+``repair_design`` neither buffers nor resizes the tree, ``repair_timing``
+puts no hold or setup buffer on it and removes none of its buffers, and the
+ECO rounds' ``buffer_weak_drivers`` skips dont_touch cells.
+``strengthen_gate_drivers`` changes only ``sg13g2_buf_1`` and
+``sg13g2_buf_2`` drivers, and the leaves are ``sg13g2_buf_4``. With the
+tree in place the five ECO rounds add no cell to it, and hold from
+``scan_en`` on the final database is +0.17 ns at fast and +0.28 ns at slow.
+
+Note that the database refuses any new connection to a dont_touch net
+(ODB-0373), and antenna repair must put diodes on the tree's long nets. The
+repair after the tree (``flow/cts_repair.tcl``) therefore releases the nets
+before routing, and every ECO round (``flow/eco.tcl``) holds them again
+through its repairs and releases them before its placement and route. The
+cells stay dont_touch from the scan enable stage on. The nets cannot be
+marked before the clock tree either, because the tree stage connects the
+gate copies to the leaves.
+
+Test mode
+~~~~~~~~~
+
+``test_mode`` (``u_pad_test_mode``, west edge) has 16 loads after
+stitching: the two clock muxes, the six scan output muxes and eight gates of
+the reset bypasses and soft-reset masks. One of them is an
+``sg13g2_inv_1`` from synthesis whose output feeds ten more. ``test_mode``
+is constant in every mode, so it times nowhere, no hold repair acts on it and
+it needs no delay. For the same reason the repairs that read the
+constraints never buffer it, and sign-off does not judge its nets. In run
+``r9``'s final database the inverter still drove ten loads (381 fF behind an
+``sg13g2_buf_4`` that the shift ECO round had added), over the kit's fanout
+limit of 8, and the worst slew on the fan-out was 0.74 ns at slow.
+Stitching's repair therefore takes ``test_mode``'s fan-out through buffers
+and inverters together with the new nets. On the placed design that puts
+eight of the inverter's loads behind an ``sg13g2_buf_1`` (270 fF, 1.7 ns),
+and the shift ECO round's ``buffer_weak_drivers`` later strengthens the weak
+drivers as before. On the final database no net of the fan-out drives more
+than eight loads, the largest load is 377 fF on an ``sg13g2_buf_8`` and the
+worst slew is 0.71 ns at slow.
 
 Spare cells
 -----------

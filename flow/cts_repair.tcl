@@ -1,7 +1,7 @@
 # Setup and hold repair on the clock trees, at the slow and the fast corner
 
 source $::env(FLOW_DIR)/setup.tcl
-read_stage 7_1_tree
+read_stage 7_2_scan_enable
 
 set ::clock_tree_built 1
 read_constraints
@@ -52,5 +52,18 @@ foreach corner $flow_corners {
   report_checks -corner $corner -path_delay min_max -group_path_count 1 -format end
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# The scan enable tree's nets are released before routing, since antenna
+# repair must put diodes on them and the database refuses any new connection
+# to a dont_touch net (ODB-0373). Its cells stay dont_touch, and the ECO
+# rounds hold the nets again around their repairs.
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch] && [regexp {^(scan_enable_|scan_en_core$)} [$net getName]]} {
+    $net setDoNotTouch 0
+    incr released
+  }
+}
+puts "scan enable: $released nets of the tree released for routing"
 
 write_stage 7_cts

@@ -1,8 +1,9 @@
 # Hold and electrical ECO on the routed database, one mode at a time
 # ECO_MODE names the mode and its SDC, ECO_INPUT and ECO_OUTPUT the databases,
 # FLOW_CORNERS the corners. The stage runs for shift, then for func (which
-# bist shares) at every corner, then for func at the typical, the fast and the
-# slow corner alone, and the last round also routes (ECO_ROUTE).
+# bist shares) at every corner, then for func at the typical and the fast
+# corner alone, for shift again, and for func at the slow corner, the last
+# round, which also routes (ECO_ROUTE).
 
 source $::env(FLOW_DIR)/setup.tcl
 set mode $::env(ECO_MODE)
@@ -31,7 +32,16 @@ proc report_corners {label} {
 # Global routes of every net, which the repairs rebuild changed nets from
 global_route -congestion_iterations 50
 
-extract_routed ${name}_before
+# Parasitics
+# Nets that an earlier round added or changed have no detailed wires yet, so
+# they take their global-route estimate and every other net its extraction.
+# The estimate comes from a session of its own. Estimated in this session,
+# the parasitics stopped release run r8's first inserted buffer with EST-0104
+# (inconsistent parasitics state), and global-route parasitics here stop
+# repair_design on a net whose route misses a pin (RSZ-0074).
+exec env ESTIMATE_INPUT=$::env(ECO_INPUT) ESTIMATE_OUTPUT=${name}_estimate \
+  openroad -no_init -exit $::env(FLOW_DIR)/estimate.tcl > $build_dir/logs/${name}_estimate.log 2>@1
+extract_routed ${name}_before $build_dir/${name}_estimate
 report_corners routed
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -125,32 +135,57 @@ proc strengthen_macro_drivers {} {
   puts "eco: $count buffers into macro inputs made sg13g2_buf_4"
 }
 
+# Scan enable tree
+# Its cells are dont_touch from the scan enable stage on, and its nets are
+# held through the repairs. They are released before routing, since antenna
+# repair cannot connect a diode to a dont_touch net (ODB-0373). The net into
+# the root buffer stays open for a hold cell.
+set enable_open [[[$block findInst scan_enable_buffer_root] findITerm A] getNet]
+set enable_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_enable_(buffer|delay)_} [$inst getName]]} {
+    foreach pin {A X} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net != $enable_open && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend enable_nets $net
+      }
+    }
+  }
+}
+puts "eco: [llength $enable_nets] scan enable nets held, [$enable_open getName] open"
+
 remove_rebuffer_chains
 global_route -start_incremental
 set hold_margin 0.05
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
+set setup_margin 0.3
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
 strengthen_macro_drivers
 buffer_weak_drivers 0.8
-# Nets that a round adds or changes stay without wires until the last round
-# routes them, so the rounds in between read them as unloaded. In trial t3 an
-# sg13g2_buf_1 that this repair put in during the shift round drove 342.8 fF
-# against its 300 fF limit at sign-off, so this repair uses no sg13g2_buf_1.
-# Estimating such nets on the wire model ahead of the extraction, as the
-# release 1.3 ECO does, stopped this round's first inserted buffer with
-# EST-0104 (inconsistent parasitics state) in release run r8.
+# A buffer that this repair adds is judged on its estimate until the last
+# round routes it, and the route can run longer. In trial t3 an sg13g2_buf_1
+# of the shift round drove 342.8 fF against its 300 fF limit at sign-off, so
+# this repair uses no sg13g2_buf_1.
 set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use sg13g2_buf_1
 strengthen_gate_drivers
 foreach repair {
   {repair_timing -hold -hold_margin $hold_margin}
-  {repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal}
+  {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal}
 } {
   if {[catch $repair message]} {
     puts "eco: [lindex $repair 1] stopped: $message"
   }
+}
+
+foreach net $enable_nets {
+  $net setDoNotTouch 0
 }
 
 # The spare cells are locked already and stay so after the round.
@@ -207,9 +242,8 @@ puts "eco: $mode, $added cells added, $changed_nets nets lost their wires"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_$name.rpt
 
 # Routing
-# A round that is not the last leaves its changed nets unrouted. The next
-# round extracts the rest, so those nets count without wire there, which
-# shortens hold paths and errs on the safe side. The last round routes every
+# A round that is not the last leaves its changed nets unrouted, and the next
+# round times them on their global-route estimate. The last round routes every
 # net again on the global routes: detailed routing of the changed nets alone
 # stopped on kept wires that it read back as diagonal steps (DRT-1010), on
 # nets whose wiring type the repairs had cleared (DRT-0310) and on pins that

@@ -1,7 +1,7 @@
 # Final database and DEF
 
 source $::env(FLOW_DIR)/setup.tcl
-read_stage 9_eco
+read_stage 9_6_electrical
 read_constraints
 set_parasitics_model
 set block [ord::get_db_block]

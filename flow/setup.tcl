@@ -85,27 +85,109 @@ proc set_parasitics_model {} {
 # Routed parasitics
 # The kit's OpenRCX rules with the technology LEF's cut resistances, extracted
 # once at nominal and scaled per corner by the wire capacitance factors that
-# the model above carries.
+# the model above carries. OpenRCX writes no net that has no detailed wires
+# (a net that an ECO round added or changed), and OpenSTA would time such a
+# net on its pin loads alone. Given the prefix of a global-route estimate
+# (flow/estimate.tcl), every such net takes its estimate instead.
 
-proc extract_routed {name} {
+proc extract_routed {name {estimate ""}} {
   global build_dir flow_corners wire_scale
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   set nominal $build_dir/$name.spef
   write_spef $nominal
   foreach corner $flow_corners {
+    set scale [dict get $wire_scale $corner]
     set scaled $build_dir/${name}_$corner.spef
     set in [open $nominal]
     set out [open $scaled w]
     while {[gets $in line] >= 0} {
       if {[string match {\*C_UNIT *} $line]} {
-        set line "*C_UNIT [dict get $wire_scale $corner] PF"
+        set line "*C_UNIT $scale PF"
       }
       puts $out $line
     }
     close $in
+    if {$estimate != ""} {
+      append_estimate $out ${estimate}_$corner.spef $scale
+    }
     close $out
     read_spef -corner $corner $scaled
+  }
+}
+
+# Estimated nets into an extracted SPEF
+# The estimate counts in pF and kohm at the corner. The extracted file counts
+# in ohm, and its capacitance unit carries the corner's factor, so each value
+# is converted on the way. Routed nets in the estimate keep their extraction,
+# and a net without wires that the estimate lacks stops the stage. Port nets
+# meet their pads by abutment and have no wires.
+proc append_estimate {out file scale} {
+  set block [ord::get_db_block]
+  set in [open $file]
+  set section ""
+  set nets 0
+  set skipped 0
+  set keep 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*D_NET (\S+) (\S+)$} $line -> net_name total]} {
+      # The database keeps the backslash of an escaped bus bit but not of
+      # other characters, and SPEF escapes both.
+      set net NULL
+      foreach candidate [list $net_name [regsub -all {\\([^][])} $net_name {\1}] [string map {\\ {}} $net_name]] {
+        set net [$block findNet $candidate]
+        if {$net != "NULL"} {
+          break
+        }
+      }
+      if {$net == "NULL"} {
+        error "flow: net $net_name of [file tail $file] is not in the database"
+      }
+      set keep [expr {[$net getWire] == "NULL"}]
+      if {$keep} {
+        incr nets
+        puts $out ""
+        puts $out "*D_NET $net_name [expr {$total / $scale}]"
+      } else {
+        incr skipped
+      }
+      continue
+    }
+    if {!$keep} {
+      continue
+    }
+    switch -glob -- $line {
+      {\*CAP} - {\*RES} - {\*CONN} {
+        set section $line
+        puts $out $line
+      }
+      {\*END} {
+        puts $out $line
+        set keep 0
+      }
+      {} {}
+      default {
+        set fields [split $line]
+        set value [lindex $fields end]
+        switch -- $section {
+          *CAP { lset fields end [expr {$value / $scale}] }
+          *RES { lset fields end [expr {$value * 1000.0}] }
+        }
+        puts $out [join $fields]
+      }
+    }
+  }
+  close $in
+  puts "flow: $nets nets without detailed wires taken from [file tail $file], $skipped routed nets left to extraction"
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] == "NULL"
+        && [llength [$net getITerms]] > 1 && [llength [$net getBTerms]] == 0} {
+      incr unrouted
+    }
+  }
+  if {$unrouted != $nets} {
+    error "flow: $unrouted nets without detailed wires, [file tail $file] estimates $nets"
   }
 }
 

@@ -340,7 +340,127 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Scan enable tree, long scan hops and the new cells' slew
+# Scan enable tree
+# Leaves take at most seven SCE pins, because the clock tree stage later hangs
+# each clock gate copy on the leaf of its first flop. The tree's nets are held
+# through the repair below and marked dont_touch only after the clock tree,
+# since the tree stage must still connect the copies to them.
+set tree_halo [expr {12 * $dbu}]
+set core [$block getCoreArea]
+set tree_keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend tree_keepouts [list [expr {[$box xMin] - $tree_halo}] [expr {[$box yMin] - $tree_halo}] \
+      [expr {[$box xMax] + $tree_halo}] [expr {[$box yMax] + $tree_halo}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend tree_keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# A point on a macro, its halo or a hard blockage goes to the nearest edge
+# inside the core.
+proc free_point {x y} {
+  global tree_keepouts core
+  foreach keepout $tree_keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1] \
+        [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y]]
+      foreach move [lsort -integer -index 0 $moves] {
+        lassign $move distance new_x new_y
+        if {$new_x >= [$core xMin] && $new_x <= [$core xMax] && $new_y >= [$core yMin] && $new_y <= [$core yMax]} {
+          return [list $new_x $new_y]
+        }
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# Recursive split along the longer side, into as few groups as the capacity
+# allows, with the groups' sizes kept even
+proc split_by_location {items capacity} {
+  set count [llength $items]
+  if {$count <= $capacity} {
+    return [list $items]
+  }
+  set groups [expr {($count + $capacity - 1) / $capacity}]
+  set low_count [expr {$count * ($groups / 2) / $groups}]
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$low_count - 1}]] $capacity] \
+    [split_by_location [lrange $sorted $low_count end] $capacity]]
+}
+
+proc enable_buffer {name master x y} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign [free_point $x $y] x y
+  place_at $inst [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  return $inst
+}
+
+set enable_pins {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend enable_pins [list {*}[center [$iterm getInst]] $iterm]
+  }
+}
+set level_masters {1 sg13g2_buf_4 2 sg13g2_buf_8}
+set nodes $enable_pins
+set enable_nets {}
+set capacity 7
+set level 1
+while {$level == 1 || [llength $nodes] > 8} {
+  set master sg13g2_buf_16
+  if {[dict exists $level_masters $level]} {
+    set master [dict get $level_masters $level]
+  }
+  set next {}
+  foreach group [split_by_location $nodes $capacity] {
+    set index [llength $next]
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+    set buffer [enable_buffer scan_enable_buffer_${level}_$index $master $x $y]
+    set net [odb::dbNet_create $block scan_enable_${level}_$index]
+    lappend enable_nets $net
+    [$buffer findITerm X] connect $net
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend next [list {*}[center $buffer] [$buffer findITerm A]]
+  }
+  puts "scan: scan enable level $level, [llength $next] $master buffers over [llength $nodes] loads"
+  set nodes $next
+  set capacity 8
+  incr level
+}
+
+lassign [[pad_net u_pad_scan_en p2c] getAvgXY] found pad_x pad_y
+set root_x [expr {min(max($pad_x, [$core xMin] + 10 * $dbu), [$core xMax] - 10 * $dbu)}]
+set root_y [expr {min(max($pad_y, [$core yMin] + 10 * $dbu), [$core yMax] - 10 * $dbu)}]
+set root [enable_buffer scan_enable_buffer_root sg13g2_buf_16 $root_x $root_y]
+set root_net [odb::dbNet_create $block scan_enable_root]
+lappend enable_nets $root_net
+[$root findITerm X] connect $root_net
+foreach item $nodes {
+  [lindex $item 2] connect $root_net
+}
+[$root findITerm A] connect $scan_enable
+puts "scan: scan enable root at ([expr {$root_x / $dbu}], [expr {$root_y / $dbu}]) drives [llength $nodes] buffers,\
+  [llength $enable_pins] SCE pins in all"
+
+# Long scan hops and the new cells' slew
 # Placement repair has already sized the functional nets, and a second pass
 # over them would break its large buffers into chains again, so every net that
 # existed before stitching is held. The constraints are not read, because
@@ -350,8 +470,32 @@ set_parasitics_model
 set_routing_settings
 set_cell_restrictions
 dict unset existing [$scan_enable getName]
-dict unset existing [$test_mode getName]
+
+# test_mode's fan-out through buffers and inverters is repaired with the new
+# nets. It is constant in every mode, so the later repairs, which read the
+# constraints, never buffer it: in run r9 a synthesis inverter on it still
+# drove ten loads at sign-off.
+set pending [list $test_mode]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  dict unset existing [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
 set held {}
+foreach net $enable_nets {
+  $net setDoNotTouch 1
+  lappend held $net
+}
 foreach net [$block getNets] {
   if {[dict exists $existing [$net getName]] && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
