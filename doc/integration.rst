@@ -337,10 +337,15 @@ up.
    the test runs, and the other four lanes stay at 0. Done rises about 5,700 core cycles (48 us) after
    ``bist_en`` (5,650 in the netlist simulation). Fail rises during the test
    at the first mismatch and stays high. Both come from registers on
-   ``clk_link``, so they can be sampled with ``lnk_clk``.
-3. Lower ``bist_en``. The links go back to idle beats, and the result stays
-   in ``STATUS`` (bit 3 ``bist_done``, bit 4 ``bist_fail``) and in
-   ``BIST_FAIL`` (one bit a macro) until the next ``rst_n``. A register read
+   ``clk_link``, so they can be sampled with ``lnk_clk``. They show the
+   controller's result two or three core cycles late, through copies on
+   ``clk_core`` that change only between link edges (Waikato-DHP
+   specification, Crossings between clk_core and clk_link).
+3. Lower ``bist_en``. The links go back to idle beats, whose first symbol
+   leaves 22 or 41 core cycles after the hold ends (Waikato-DHP interface,
+   Resets), and the result stays in ``STATUS`` (bit 3 ``bist_done``, bit 4
+   ``bist_fail``) and in ``BIST_FAIL`` (one bit a macro) until the next
+   ``rst_n``. A register read
    packet on ``cmd_in`` returns them in a read-back frame.
 
 In release 1.2 the test runs once after each ``rst_n``, whole or stopped.

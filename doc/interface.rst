@@ -599,16 +599,16 @@ asynchronous event can be one edge longer.
      - After it
    * - ``rst_n`` low
      - The ADC bus, the command lane and ``bist_en`` are ignored, and ``lnk_data`` and ``lnk_clk`` are low.
-     - ``lnk_clk`` starts at the third rising edge of ``core_clk`` after ``rst_n`` rises. The lanes stay low until the first idle beat, which starts within 50 core cycles. The receiver captures from the ADC cycle that starts at the second rising edge of ``adc_clk`` after ``rst_n`` rises, and opens its first frame at the first frame marker from there. The command lane trains and then takes packets (Command lane).
+     - ``lnk_clk`` starts at the third rising edge of ``core_clk`` after ``rst_n`` rises. The lanes stay low until the first idle beat, whose first symbol starts at the rising edge of ``lnk_clk`` at the 41st core edge after ``rst_n`` rises (the 21st in a zero-delay simulation of release 2.0's RTL). The receiver captures from the ADC cycle that starts at the second rising edge of ``adc_clk`` after ``rst_n`` rises, and opens its first frame at the first frame marker from there. The command lane trains and then takes packets (Command lane).
    * - ``CONTROL.rx_reset``
      - From the core edge after the write acts, the ADC bus is ignored and ``STATUS.rx_in_reset`` is 1. Words received and not yet processed are dropped. The row in progress is recorded with the bad-length flag and counted in ``BAD_ROWS``, and the open frame is closed short and counted in ``SHORT_FRAMES``. The command lane and the links work on.
      - The receiver captures again from the ADC cycle that starts at the second rising edge of ``adc_clk`` after the core edge that follows the one at which the clearing write acts, and opens a frame at the next frame marker. Rows that start before that marker are dropped and counted in ``EXTRA_ROWS``. ``STATUS.rx_in_reset`` reads 0 from the third core edge after the next rising edge of ``adc_clk``.
    * - ``CONTROL.link_reset``
-     - From the core edge after the write acts every lane is low, and ``lnk_clk`` runs on. Every frame in the triggered-frame FIFO, being copied or being sent is discarded and counted in ``LINK_DISCARDS``, and so is every request waiting in the read-back queue. A frame is being sent until the receiver has sampled its last bit, at the rising edge of ``lnk_clk`` 32 core cycles after the edge T at which its last beat goes to the encoders. A write that acts at T+30 or earlier therefore cuts the frame and counts it, and one that acts at T+31 or later finds it whole and does not count it. When the next frame has started at T+20, a write that acts from T+20 to T+30 cuts both frames and counts two. Read requests that arrive are dropped and counted until the link leaves reset. Triggers are queued as usual and wait. Release 1.2 counted a frame only until its last beat had gone to the encoders and dropped the queued requests without a count.
+     - Every lane is low from the rising edge of ``lnk_clk`` at W+2 when a ``lnk_clk`` edge follows the edge W at which the write acts, and at W+3 when none does, and ``lnk_clk`` runs on. Every frame in the triggered-frame FIFO, being copied or being sent is discarded and counted in ``LINK_DISCARDS``, and so is every request waiting in the read-back queue. A frame is being sent until the receiver has sampled its last bit, at the rising edge of ``lnk_clk`` 32 core cycles after the edge T at which its last beat goes to the encoders. T has a ``lnk_clk`` edge, so a write that acts at T+28 or earlier stops the lanes at T+30 or earlier and cuts and counts the frame, and one that acts at T+29 or later stops them at T+32 or later and finds it whole. When the next frame has started at T+20, a write that acts from T+20 to T+28 cuts both frames and counts two. Read requests that arrive are dropped and counted until the link leaves reset. Triggers are queued as usual and wait. Release 1.2 counted a frame only until its last beat had gone to the encoders and dropped the queued requests without a count. Release 2.0 drove the lanes low through the asynchronous reset of the serializers from W+1, at a time after that edge that depended on the corner, so its boundary between T+30 and T+31 held only in a zero-delay simulation.
      - The link leaves reset 7 or 8 core edges after the clearing write acts. Beats keep their phase through the reset, and a read-back or data frame that waits starts after at least four idle beats (Link frames). Running disparity restarts negative, and queued triggers are served. Release 1.2 could send that frame's start beat as the first beat.
    * - ``bist_en`` high
-     - Lanes 0 and 1 show done and fail and the other four are low (Memory BIST). The ADC bus is ignored, and register writes act. Triggers, reads, fills and pedestal row packets that meet the hold are refused and counted in ``BIST_REFUSALS`` (BIST hold and commands), where release 1.2 lost them without a count. At H every frame in the triggered-frame FIFO, being copied or being sent is discarded and counted in ``LINK_DISCARDS``, and so is every request waiting in the read-back queue. The lanes go low right after H, so a frame is counted unless H is T+32 or later, when the receiver has already sampled its last bit. Every trigger in the trigger queue, one being looked up among them, a fill in progress and the frames in the hit ring, whose index the hold clears, are lost without a count. Release 1.2 counted none of these frames and requests.
-     - The units leave reset at F+2 (BIST hold and commands). The receiver and the lanes then start as after ``rst_n``, while ``lnk_clk`` has run throughout.
+     - Lanes 0 and 1 show done and fail from the rising edge of ``lnk_clk`` at H+2, or at H+3 when no ``lnk_clk`` edge follows H, and the other four are low (Memory BIST). The ADC bus is ignored, and register writes act. Triggers, reads, fills and pedestal row packets that meet the hold are refused and counted in ``BIST_REFUSALS`` (BIST hold and commands), where release 1.2 lost them without a count. At H every frame in the triggered-frame FIFO, being copied or being sent is discarded and counted in ``LINK_DISCARDS``, and so is every request waiting in the read-back queue. The lanes are forced low from the rising edge of ``lnk_clk`` at H+1 when no ``lnk_clk`` edge follows H, and at H+2 when one does, so a frame is counted when H is T+29 or earlier and is whole from T+30, when the receiver samples its last bit before the stop. Release 2.0 drove the lanes low through the asynchronous reset of the serializers right after H, at a time that depended on the corner, and counted the frame up to H = T+31. Every trigger in the trigger queue, one being looked up among them, a fill in progress and the frames in the hit ring, whose index the hold clears, are lost without a count. Release 1.2 counted none of these frames and requests.
+     - The units leave reset at F+2 (BIST hold and commands). Lanes 0 and 1 drop done and fail at the rising edge of ``lnk_clk`` at F+2, or F+3 when no ``lnk_clk`` edge follows F, and every lane stays low until the first idle symbol. Its bit ``a`` leaves at the rising edge of ``lnk_clk`` at F+22 (the eleventh after F), or at F+41 (the twenty-first) when no edge follows F. The receiver then starts as after ``rst_n``, while ``lnk_clk`` has run throughout. In a zero-delay simulation of release 2.0's RTL, done and fail followed at H and F when a ``lnk_clk`` edge followed them and at H+1 and F+1 otherwise, and the first idle symbol came at F+21 when no edge followed F. Static timing gives its layout the present edges for the idle symbol, and done and fail one ``lnk_clk`` period earlier than now when no edge follows H or F (Waikato-DHP specification, BIST hold).
 
 ``rst_n`` overrides the other resets, and a unit under several resets leaves
 reset after the last of them ends. In test mode every domain takes its reset

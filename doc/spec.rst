@@ -210,6 +210,87 @@ The core-to-link handoff is synchronous. The link's core side holds the six
 10-bit symbols for twenty core cycles and the serializers load them at a
 symbol boundary that the core side knows from its own phase counter.
 
+Crossings between clk_core and clk_link
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_link`` is the output of the divider flop ``divider_q``, so a rising
+edge of ``clk_link`` follows every core edge at which ``divider_q`` is low,
+and none follows the core edges at which it is high. Static timing checks
+every path from ``clk_core`` to ``clk_link`` for hold and removal at the
+coincident edge, so in the layout a link flop takes, at that edge, the value
+that the core flop held before it. A zero-delay simulation updates the
+divider and the core flops in one time step, and there a link flop could take
+the new value one ``lnk_clk`` period early. We therefore launch every value
+that crosses at a core edge that no link edge follows (``divider_q`` high
+before the edge), so that the link flops see it for a whole core cycle before
+they sample it, in simulation as in the layout. The assertion of ``rst_n``
+is the only exception. The table lists every crossing. The unit benches of
+``dhp_link`` and ``dhp_chip`` check the launching edges, what the link flops
+take, and that ``lnk_data`` never changes at a core edge that no link edge
+follows, outside test mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launching register
+     - Captured by
+     - Core edges at which it changes
+     - How it is met
+   * - ``u_link.load_q``
+     - the load enable of ``shift_q`` in each ``u_lane``
+     - without a link edge
+     - loads only while ``divider_q`` is high, and ``rst_func_n`` does not reach it
+   * - ``u_lane.symbol_q`` (six)
+     - ``u_lane.shift_q``
+     - without a link edge
+     - loads when ``encode_q`` is high, at the edge after a handoff, and a handoff edge has a link edge. ``rst_func_n`` does not reach it
+   * - ``u_link.stop_q``
+     - ``u_link.stop_link_q``, which forces the six lanes low
+     - without a link edge
+     - changes only while ``divider_q`` is high
+   * - ``u_link.hold_q``, clearing
+     - release of ``u_rst_link`` (recovery and removal)
+     - without a link edge
+     - clears only while ``divider_q`` is high
+   * - ``u_link.hold_q``, setting
+     - asynchronous clear of ``u_rst_link``, and through it ``shift_q``
+     - without a link edge, one core cycle after the link edge that sets ``stop_link_q``
+     - the clear drives the lanes low while ``stop_link_q`` already does, so it is never seen at the pads
+   * - ``u_mbist.bist_hold`` (``bist_active``)
+     - ``u_link.active_core_q``, then ``active_q`` on ``clk_link``
+     - any, into the core copy
+     - the core copy loads only while ``divider_q`` is high
+   * - ``u_mbist.bist_done``
+     - ``u_link.done_core_q``, then ``done_q``
+     - any, into the core copy
+     - as ``bist_active``
+   * - ``u_mbist.bist_fail_map`` (``bist_fail``, its OR)
+     - ``u_link.fail_core_q``, then ``fail_q``
+     - any, into the core copy
+     - as ``bist_active``
+   * - ``u_rst_link`` (``rst_link_n``), on ``clk_link``
+     - ``u_ready_sync`` on ``clk_core``
+     - launched by a link edge, first taken at the next core edge
+     - a link flop changes after the core edge that makes its clock edge, so the core side first samples it one edge later in simulation as in the layout, and the two flops of ``u_ready_sync`` add margin
+
+The other link flops (``shift_q``, ``stop_link_q``, ``done_q``, ``fail_q``,
+``active_q``) drive only the ``lnk_data`` pads. ``stop_q``, ``hold_q``,
+``load_q`` and the six ``symbol_q`` are reset by ``rst_divider_n`` and not by
+``rst_func_n``, because the BIST hold asserts ``rst_func_n`` at H, which can be
+an edge with a link edge. ``rst_n`` reaches ``u_rst_divider``,
+``u_rst_link`` and ``u_rst_status`` from the pin and is synchronized in each
+of them. In test mode ``clk_link`` is ``clk_core`` and nothing crosses.
+Release 2.0 launched the clearing of ``hold_q`` and the three status bits at
+any core edge. In a zero-delay simulation its serializers could then leave
+reset one ``lnk_clk`` period before the layout's, and its status flops take
+the new status one period early (BIST hold). Release 2.0 also set ``hold_q``
+at any core edge, and through ``rst_func_n`` right after H, and the lanes went
+low only through the asynchronous clear of the serializers. That path takes
+about 5 ns after the core edge at the fast corner and 12.8 to 13.5 ns at the
+slow one in a simulation with routed delays, so the first core edge that saw
+the lanes low differed by corner at four of the seven hold starts simulated. The lanes now
+stop at a stated ``lnk_clk`` edge (Link reset, BIST hold).
+
 Resets
 ------
 
@@ -244,15 +325,15 @@ sampling edge.
    * - ``rst_divider_n``
      - ``u_link.u_rst_divider``, ``clk_core``
      - ``rst_n``
-     - the divider that makes ``clk_link``
+     - the divider that makes ``clk_link``, the core copies of the BIST status, ``stop_q``, ``hold_q``, ``load_q`` and the six ``symbol_q``
    * - ``rst_link_n``
      - ``u_link.u_rst_link``, ``clk_link``
-     - ``rst_n``, ``hold_q`` (``link_reset`` or ``bist_hold``, registered)
+     - ``rst_n``, ``hold_q`` (``link_reset``, ``bist_hold`` or ``rst_func_n``, registered)
      - the six serializers
    * - ``rst_status_n``
      - ``u_link.u_rst_status``, ``clk_link``
      - ``rst_n``
-     - the BIST status flops at the link pads
+     - the BIST status flops and ``stop_link_q`` at the link pads
 
 A few registers have no reset. The receiver FIFO's storage is never read
 before it is written. The wrappers' BIST input registers take the controller's
@@ -297,8 +378,10 @@ at once and the synchronizers release them in turn. The core domain leaves
 reset at the second rising edge of ``clk_core`` after ``rst_n`` rises, and
 the divider starts at the third, so ``clk_link`` is low until then. The ADC
 domain leaves reset at the second rising edge of ``adc_clk`` after ``rst_n``
-rises. The serializers leave it at the second rising edge of ``clk_link`` after
-``hold_q`` falls, which is one core edge after the core domain's release.
+rises. ``hold_q`` falls at the fourth core edge, the first after the core
+domain's release that no ``clk_link`` edge follows, and the serializers leave
+reset at the second rising edge of ``clk_link`` after that (the seventh core
+edge).
 
 Two handshakes make the release order safe for any phase of the clocks. The
 receiver's core side waits in its ``WAKE`` state until the ADC side's alive
@@ -364,7 +447,19 @@ triggered-frame FIFO, the descriptor queue and the copy in progress, and the
 copy engine returns to idle with the trigger that it was looking up still
 queued. ``dhp_link`` stops its framer, clears the read-back queue and resets
 the running disparity of every lane. We call L the edge at which the bit
-rises. At L+1 ``hold_q`` rises and resets the serializers at once.
+rises, so L+1 is the first edge that takes it.
+
+The lanes stop at a ``lnk_clk`` edge. ``stop_q`` sets at the first core edge
+from L+1 on that no link edge follows, and ``stop_link_q`` takes it at the
+next link edge, from which the select drives every lane low. That is L+2 when
+a link edge follows L, and L+3 when none does. ``hold_q`` sets one core edge
+later (L+3 or L+4) and resets the serializers, whose asynchronous clear
+reaches the pads only while they are already forced low. For example, when a
+link edge follows L, ``stop_q`` sets at L+1, the lanes are low from the
+``lnk_clk`` edge at L+2 and the serializers are cleared from L+3 on. A bit
+that has fallen before ``hold_q`` sets still sets it for two core cycles, and
+``stop_q`` stays high until ``hold_q`` falls, so even the two-cycle minimum
+clears the serializers behind the forced-low lanes.
 
 In the first cycle of the reset (the cycle after L) ``dhp_frame`` gives
 ``discard_count`` and ``dhp_link`` gives ``frame_cut``, which count what the
@@ -372,15 +467,17 @@ reset stops (Counter pulses). ``frame_cut`` is the sum ``in_frame_q +
 (last_beat_q || last_beat_out_q) + rb_count_q``. ``in_frame_q`` covers a frame
 up to the handoff T (end of phase 7) at which its last beat goes to the
 encoders. ``last_beat_q`` is set at T and cleared at the next handoff (T+20),
-and ``last_beat_out_q`` copies it at every end of phase 18 (T+11 and T+31), so
-the middle term stays high in the cycles after T up to T+30. The beat's
-symbols load into the serializers at T+12 and their last bit is sampled one
-symbol later, so the frame is counted when, and only when, ``hold_q`` clears
-the lanes before that sample (Waikato-DHP interface, Resets).
+and ``last_beat_out_q`` copies it at every end of phase 16 (T+9 and T+29), so
+the middle term stays high in the cycles after T up to T+28. The beat's
+symbols load into the serializers at T+12 and their last bit is launched at
+T+30 and sampled at T+32. T is an edge with a link edge, so L = T+28 stops
+the lanes at T+30 and cuts the frame, and L = T+29 stops them at T+32, after
+the sample. The frame is therefore counted when, and only when, L is T+28 or
+earlier (Waikato-DHP interface, Resets).
 
 The two frame terms are added because the next frame, data or read-back, can
 start at T+20 while the tail of the last one is still on its way to the
-lanes. A reset from T+20 to T+30 then cuts both, and ``in_frame_q`` and
+lanes. A reset from T+20 to T+28 then cuts both, and ``in_frame_q`` and
 ``last_beat_out_q`` count one each. For a single frame the two terms are
 never both 1, since ``in_frame_q`` falls at the T at which ``last_beat_q``
 rises.
@@ -393,9 +490,11 @@ cycle before the BIST hold starts (BIST hold). Release 1.2 counted
 ``in_frame_q`` alone, so a frame reset in the 31 cycles after its last
 handoff, and the queued requests, were lost without a count.
 
-When the bit falls, ``hold_q`` falls at the next edge, the serializers leave
-reset at the second rising edge of ``clk_link`` after that, and the release
-comes back through ``u_ready_sync``. ``halt`` falls 7 or 8 core edges after
+When the bit falls, ``hold_q`` falls at the next core edge that no
+``clk_link`` edge follows, which is the first or second edge after the bit
+(Crossings between clk_core and clk_link). The serializers leave reset at the
+second rising edge of ``clk_link`` after that, and the release comes back
+through ``u_ready_sync``. ``halt`` falls 7 or 8 core edges after
 the bit. The divider and the beat counter are not reset, so beats keep their
 phase through the reset.
 
@@ -481,9 +580,13 @@ The hold also stops the frame manager and the link, and counts what they lose
 as a link reset does. In the cycle before H, in which ``hold_starting`` is
 high, ``dhp_frame`` gives ``discard_count`` (``dq_count + copy_active``) and
 ``dhp_link`` gives ``frame_cut`` as in the first cycle of a link reset (Link
-reset), and the sum reaches ``LINK_DISCARDS`` at H. ``rst_func_n`` sets
-``hold_q`` right after H and the lanes go low at once, so the hold cuts and
-counts a frame exactly as a link reset with L at H-1 would. A read whose
+reset), and the sum reaches ``LINK_DISCARDS`` at H. ``stop_q`` takes
+``hold_starting`` at H when no link edge follows H, and ``bist_hold`` at H+1
+otherwise, so the lanes are forced low from the first ``lnk_clk`` edge after
+H, and the hold cuts and counts a frame exactly as a link reset with L at H-1
+would. A frame is counted when H is T+29 or earlier, and is whole from T+30.
+The functional reset stops the serializer loads right after H, so the symbol
+on the lanes at H runs on until the stop. A read whose
 read-back reaches ``dhp_link`` at H is refused, and when the queue is full or
 the link is halted the ``rb_drop`` flop takes it at H as well. The hold clears
 that flop right after H, before ``dhp_regs`` samples it at H+1, so the read is
@@ -491,6 +594,60 @@ counted once. What the hold still clears without a count is every trigger in
 the trigger queue, the one being looked up among them, a fill in progress,
 and the ring index, so the frames in the hit ring can no longer be found.
 Release 1.2 counted nothing at the start of the hold.
+
+The lanes follow the hold as below, counted in core edges from H and F. A
+link edge follows H (or F) when ``divider_q`` is low before it, so the counts
+differ by one between the two divider phases. The table gives the core edge
+whose rising edge of ``lnk_clk`` makes the change, with the change on
+``lnk_data`` just after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event on the lanes
+     - Link edge follows H or F
+     - No link edge follows
+     - Cause
+   * - all six lanes low
+     - H+2
+     - H+1
+     - ``stop_link_q`` takes ``stop_q``. ``hold_q`` follows one core edge later (H+3 or H+2) and clears the serializers behind it
+   * - lanes 0 and 1 show done and fail
+     - H+2
+     - H+3
+     - ``active_core_q`` loads at the first edge without a link edge, and ``active_q`` takes it at the next
+   * - lanes 0 and 1 low again
+     - F+2
+     - F+3
+     - as above, with ``bist_hold`` falling
+   * - ``hold_q`` falls
+     - F+3
+     - F+4
+     - ``u_rst_func`` releases the link's core side at F+2
+   * - serializers leave reset
+     - F+6
+     - F+7
+     - ``u_rst_link``, two link edges
+   * - first idle symbol loaded, its bit ``a`` on the lanes
+     - F+22 (the eleventh rising edge of ``lnk_clk`` after F)
+     - F+41 (the twenty-first)
+     - ``link_count_q`` restarts at F+2. ``halt`` falls at F+9 or F+10, before the handoff at F+10 in the first case and after the one at F+9 in the second, so the first encoded beat is one beat later there
+
+Done and fail are 0 in a test that has not finished, so in a first test every
+lane stays low from the stop at H+1 or H+2 to the first idle symbol.
+
+Release 2.0 loaded the status flops on ``clk_link`` straight from the
+controller and cleared ``hold_q`` at any core edge. Static timing, which has
+a link flop take the value from before the coincident edge, gives its layout
+the edges of the table for the serializers and the first idle symbol, and
+done and fail from H+2 when a link edge follows H and from H+1 when none does
+(F+2 and F+1 at the end). A zero-delay simulation of its RTL showed done and
+fail from H and H+1 (F and F+1). When no link edge followed F, its ``hold_q``
+fell at F+3, an edge with a link edge, and the simulation released the
+serializers at F+5 and loaded the first idle symbol at F+21, one beat (20
+core cycles) early. The same happened after every ``rst_n``, where the first
+idle symbol is loaded at the 41st core edge after ``rst_n`` rises (the 21st
+in a simulation of release 2.0's RTL).
 
 Overlapping resets
 ~~~~~~~~~~~~~~~~~~

@@ -50,6 +50,9 @@ module dhp_link (
     logic        divider_q;
     logic        clk_link;
 
+    logic        stop_request;
+    logic        stop_q;
+    logic        stop_link_q;
     logic        hold_q;
     logic        rst_link_in_n;
     logic        rst_link_n;
@@ -105,6 +108,9 @@ module dhp_link (
     logic [7:0]  lane_byte [6];
     logic        lane_k [6];
     logic [5:0]  lane_bit;
+    logic        done_core_q;
+    logic        fail_core_q;
+    logic        active_core_q;
     logic        done_q;
     logic        fail_q;
     logic        active_q;
@@ -136,11 +142,34 @@ module dhp_link (
 
     // link domain resets
     // The hold flop toggles during scan shift, so test mode masks it before the synchronizer.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // stop_q and hold_q move only at core edges without a clk_link edge, so stop_link_q takes
+    // stop_q at the same link edge in a zero-delay simulation as in the layout. hold_q rises one
+    // core cycle after the link edge that sets stop_link_q, so the asynchronous clear of the
+    // serializers reaches the pads only while the lanes are already forced low. Both use the raw
+    // reset, since the functional reset of the BIST hold would set them asynchronously. A request
+    // that has ended by then still sets hold_q once, and stop_q stays with it, so the lanes are
+    // forced low for as long as the asynchronous clear can take to reach them.
+    assign stop_request = link_reset || bist_hold || hold_starting || !rst_n;
+
+    always_ff @(posedge clk or negedge rst_divider_n) begin
+        if (!rst_divider_n) begin
+            stop_q <= 1'b1;
             hold_q <= 1'b1;
+        end else if (divider_q) begin
+            stop_q <= stop_request || (stop_q && !hold_q);
+            if (stop_q && !hold_q) begin
+                hold_q <= 1'b1;
+            end else if (!stop_request) begin
+                hold_q <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_link or negedge rst_status_n) begin
+        if (!rst_status_n) begin
+            stop_link_q <= 1'b1;
         end else begin
-            hold_q <= link_reset || bist_hold;
+            stop_link_q <= stop_q;
         end
     end
 
@@ -186,7 +215,7 @@ module dhp_link (
         if (!rst_n) begin
             in_reset_q <= 1'b1;
         end else begin
-            in_reset_q <= link_reset || hold_q || !link_ready;
+            in_reset_q <= link_reset || stop_q || !link_ready;
         end
     end
 
@@ -217,9 +246,10 @@ module dhp_link (
 
     // last beat of a frame until its last bit has left the lanes
     // The beat goes to the encoders at the end of phase 7 and its last bit is sampled at the end of
-    // phase 19 of the next beat, 32 core cycles later. A reset whose hold_q rises at that edge or
-    // later leaves the frame whole. last_beat_q covers the beat up to the next handoff, and
-    // last_beat_out_q the symbols on the lanes up to the end of phase 18 of the next beat.
+    // phase 19 of the next beat, 32 core cycles later. The lanes go low at the first clk_link edge
+    // after the core edge that takes the reset, so a reset taken at the end of phase 17 of the next
+    // beat or later leaves the frame whole. last_beat_q covers the beat up to the next handoff, and
+    // last_beat_out_q the symbols on the lanes up to the end of phase 16 of the next beat.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             last_beat_q <= 1'b0;
@@ -233,7 +263,7 @@ module dhp_link (
             if (handoff) begin
                 last_beat_q <= in_frame_q && (stage_q == STAGE_FILL);
             end
-            if (divider_q && (link_count_q == 4'd9)) begin
+            if (divider_q && (link_count_q == 4'd8)) begin
                 last_beat_out_q <= last_beat_q;
             end
         end
@@ -258,7 +288,6 @@ module dhp_link (
         if (!rst_n) begin
             encode_q <= 1'b0;
             sending_q <= 1'b0;
-            load_q <= 1'b0;
         end else begin
             encode_q <= handoff;
             if (halt) begin
@@ -266,9 +295,15 @@ module dhp_link (
             end else if (encode_q) begin
                 sending_q <= 1'b1;
             end
-            if (divider_q) begin
-                load_q <= (link_count_q == 4'd9) && sending_q;
-            end
+        end
+    end
+
+    // load_q crosses to clk_link, so it stays out of the BIST hold's reset like symbol_q.
+    always_ff @(posedge clk or negedge rst_divider_n) begin
+        if (!rst_divider_n) begin
+            load_q <= 1'b0;
+        end else if (divider_q) begin
+            load_q <= (link_count_q == 4'd9) && sending_q;
         end
     end
 
@@ -469,6 +504,7 @@ module dhp_link (
         dhp_link_lane u_lane (
             .clk(clk),
             .rst_n(rst_n),
+            .rst_core_n(rst_divider_n),
             .clear(halt),
             .byte_load(handoff),
             .byte_data(lane_byte[i]),
@@ -481,6 +517,21 @@ module dhp_link (
         );
     end
 
+    // BIST status toward clk_link
+    // The controller changes these at any core edge. The core copies move only at edges without a
+    // clk_link edge, so the flops next to the pads never sample a value in the edge that changes it.
+    always_ff @(posedge clk or negedge rst_divider_n) begin
+        if (!rst_divider_n) begin
+            done_core_q <= 1'b0;
+            fail_core_q <= 1'b0;
+            active_core_q <= 1'b0;
+        end else if (divider_q) begin
+            done_core_q <= bist_done;
+            fail_core_q <= bist_fail;
+            active_core_q <= bist_active;
+        end
+    end
+
     // BIST status next to the pads
     always_ff @(posedge clk_link or negedge rst_status_n) begin
         if (!rst_status_n) begin
@@ -488,9 +539,9 @@ module dhp_link (
             fail_q <= 1'b0;
             active_q <= 1'b0;
         end else begin
-            done_q <= bist_done;
-            fail_q <= bist_fail;
-            active_q <= bist_active;
+            done_q <= done_core_q;
+            fail_q <= fail_core_q;
+            active_q <= active_core_q;
         end
     end
 
@@ -501,6 +552,8 @@ module dhp_link (
                 lnk_data[i] = scan_out[i];
             end else if (active_q) begin
                 lnk_data[i] = (i == 0) ? done_q : ((i == 1) ? fail_q : 1'b0);
+            end else if (stop_link_q) begin
+                lnk_data[i] = 1'b0;
             end else begin
                 lnk_data[i] = lane_bit[i];
             end

@@ -2,6 +2,7 @@
 module dhp_link_lane (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       rst_core_n,
     input  logic       clear,
     input  logic       byte_load,
     input  logic [7:0] byte_data,
@@ -44,11 +45,19 @@ module dhp_link_lane (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rd_q <= 1'b0;
-            symbol_q <= 10'd0;
         end else if (clear) begin
             rd_q <= 1'b0;
         end else if (encode) begin
             rd_q <= rd_next;
+        end
+    end
+
+    // symbol_q crosses to clk_link, so the BIST hold's reset, which can assert at an edge with a
+    // clk_link edge, does not reach it.
+    always_ff @(posedge clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            symbol_q <= 10'd0;
+        end else if (encode) begin
             symbol_q <= code;
         end
     end

@@ -244,12 +244,12 @@ module dhp_link_tb;
     bit         watched_done = 0;
     bit         watched_whole = 0;
 
-    // hold_q as it was before the edge: a reset acting at the sampling edge itself comes too late
-    logic hold_before = 1'b0;
-    always @(negedge clk) hold_before = dut.hold_q;
+    // lanes forced low before the edge: a stop launched at the sampling edge itself comes too late
+    logic stopped_before = 1'b0;
+    always @(negedge clk) stopped_before = dut.stop_link_q;
 
     always @(posedge lnk_clk) begin
-        if (!rst_n || hold_before) begin
+        if (!rst_n || stopped_before) begin
             seen_bits = -1;
             if (watch_symbol) begin
                 watch_symbol = 0;
@@ -291,6 +291,87 @@ module dhp_link_tb;
     // discards counted by the link
     int cut_total = 0;
     always @(posedge clk) cut_total += int'(frame_cut);
+
+    // clk_core to clk_link crossings
+    // Values are taken in the middle of each core cycle, so the edge between two samples had
+    // divider_before as its divider phase, and a clk_link edge follows it when that is 0.
+    logic       divider_before = 1'b0;
+    logic       hold_q_before = 1'b1;
+    logic       stop_before = 1'b1;
+    logic [5:0] lanes_before = 6'd0;
+    logic       test_mode_before = 1'b0;
+    logic       load_before = 1'b0;
+    logic [9:0] symbol_before [6];
+    logic [2:0] source_before = 3'd0;
+    logic [2:0] source_older = 3'd0;
+    bit         core_before = 0;
+    bit         status_reset_before = 0;
+
+    always @(negedge clk) begin
+        logic [9:0] symbol_now [6];
+        logic [2:0] status_now;
+        bit core_now;
+        bit status_reset_now;
+        core_now = rst_n;
+        status_reset_now = !dut.rst_status_n;
+        status_now = {dut.active_q, dut.done_q, dut.fail_q};
+        symbol_now[0] = dut.g_lane[0].u_lane.symbol_q;
+        symbol_now[1] = dut.g_lane[1].u_lane.symbol_q;
+        symbol_now[2] = dut.g_lane[2].u_lane.symbol_q;
+        symbol_now[3] = dut.g_lane[3].u_lane.symbol_q;
+        symbol_now[4] = dut.g_lane[4].u_lane.symbol_q;
+        symbol_now[5] = dut.g_lane[5].u_lane.symbol_q;
+        if (core_now && core_before && !test_mode && !divider_before) begin
+            if (hold_q_before != dut.hold_q) fail("hold_q changed at a core edge with a clk_link edge");
+            if (stop_before != dut.stop_q) fail("stop_q changed at a core edge with a clk_link edge");
+            if (dut.load_q != load_before) fail("load_q changed at a core edge with a clk_link edge");
+            for (int i = 0; i < 6; i++) begin
+                if (symbol_now[i] != symbol_before[i]) fail($sformatf("lane %0d symbol changed at a core edge with a clk_link edge", i));
+            end
+            // The status flops take what their inputs held before the coincident core edge, or one
+            // edge earlier through the core copies, never the value launched at that edge.
+            if (!status_reset_now && !status_reset_before) begin
+                for (int b = 0; b < 3; b++) begin
+                    if (status_now[b] != source_before[b] && status_now[b] != source_older[b]) begin
+                        fail($sformatf("status bit %0d on clk_link took the value launched at its own edge", b));
+                    end
+                end
+            end
+        end
+        // The pads change only after clk_link edges, at a stop as in normal operation, and the
+        // asynchronous clear of the serializers finds the lanes already forced low.
+        if (core_now && core_before && !test_mode && !test_mode_before && divider_before && lnk_data != lanes_before) begin
+            fail($sformatf("lnk_data changed from %b to %b at a core edge without a clk_link edge", lanes_before, lnk_data));
+        end
+        if (core_now && dut.rst_status_n && !test_mode && dut.hold_q && !dut.stop_link_q) fail("hold_q high while the lanes are not forced low");
+        divider_before = dut.divider_q;
+        hold_q_before = dut.hold_q;
+        stop_before = dut.stop_q;
+        lanes_before = lnk_data;
+        test_mode_before = test_mode;
+        load_before = dut.load_q;
+        symbol_before = symbol_now;
+        source_older = source_before;
+        source_before = {bist_active, bist_done, bist_fail};
+        core_before = core_now;
+        status_reset_before = status_reset_now;
+    end
+
+    // BIST status inputs launched at core edges of one divider phase, as the controller's flops
+    // launch them, each change held for `length` edges
+    task automatic status_at_phase(int phase, int length);
+        for (int step = 1; step < 8; step++) begin
+            while (dut.divider_q != phase[0]) @(negedge clk);
+            @(posedge clk);
+            bist_active <= step[0];
+            bist_done <= step[1];
+            bist_fail <= step[2];
+            repeat (length) @(negedge clk);
+            if (lnk_data != (step[0] ? {4'd0, step[2], step[1]} : 6'd0)) begin
+                fail($sformatf("status %03b launched at divider phase %0d: lanes %b", step[2:0], phase, lnk_data));
+            end
+        end
+    endtask
 
     // last beat of a frame: its handoff edge, then a link reset a given number of edges later
     task automatic reset_after_last_beat(int edges, int words, int readbacks, int expect_cut, bit expect_whole);
@@ -562,18 +643,36 @@ module dhp_link_tb;
         reset_after_last_beat(0, 1, 0, 1, 0);
         reset_after_last_beat(11, 1, 0, 1, 0);
         reset_after_last_beat(12, 1, 0, 1, 0);
-        reset_after_last_beat(29, 1, 0, 1, 0);
-        reset_after_last_beat(30, 1, 0, 1, 0);
-        reset_after_last_beat(31, 1, 0, 0, 1);
+        reset_after_last_beat(27, 1, 0, 1, 0);
+        reset_after_last_beat(28, 1, 0, 1, 0);
+        reset_after_last_beat(29, 1, 0, 0, 1);
+        reset_after_last_beat(30, 1, 0, 0, 1);
         reset_after_last_beat(40, 1, 0, 0, 1);
         reset_after_last_beat(0, 40, 3, 4, 0);
-        reset_after_last_beat(31, 40, 3, 3, 1);
+        reset_after_last_beat(28, 40, 3, 4, 0);
+        reset_after_last_beat(29, 40, 3, 3, 1);
         reset_then_hold(5, 5, 1);
         reset_then_hold(5, 20, 1);
         reset_then_hold(40, 5, 0);
         aligned = 0;
         in_frame = 0;
         receiver_off = 0;
+        repeat (400) @(negedge clk);
+
+        // BIST status launched at each divider phase, with the serializers in reset as in the hold
+        receiver_off = 1;
+        link_reset = 1'b1;
+        repeat (4) @(negedge clk);
+        status_at_phase(0, 5);
+        status_at_phase(1, 5);
+        status_at_phase(0, 6);
+        status_at_phase(1, 6);
+        bist_active <= 1'b0;
+        bist_done <= 1'b0;
+        bist_fail <= 1'b0;
+        @(negedge clk);
+        link_reset = 1'b0;
+        wait (!link_in_reset);
         repeat (400) @(negedge clk);
 
         // BIST status and scan outputs
