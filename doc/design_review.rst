@@ -621,3 +621,143 @@ status bit, the timing of a 200 um leg at 120 MHz (about 0.3 to 0.4 ns for
 two legs and a gate), the pedestal write data under ``rst_n`` and the BIST
 hold (release 1.3's RTL, unchanged), and the arithmetic of the census, the
 island geometry, the grid and the utilization.
+
+Release 2.1
+-----------
+
+The link crossings and lane stop (the specification's Crossings between
+clk_core and clk_link, Link reset and BIST hold, and the interface's Resets)
+and the scan enable tree (floorplan, Scan enable tree, with the stitching,
+scan enable, ECO and electrical stages and the shift constraints) were
+reviewed by working the cases below through the RTL and the scripts cycle by
+cycle. We also ran the unit benches ``dhp_link_tb`` and ``dhp_chip_tb`` on
+the RTL (both pass) and the equivalence proof of the link's surviving reset
+mutant (``tests/formal/link_next_valid.sby``: the mutant proves, the control
+fails as it must). No flow stage, extraction or timing run was made for the
+review, so every figure of the scan enable tree below is the floorplan
+document's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The last electrical stage buffers every driver that misses a slew,
+       capacitance or fanout limit, and it judges hold and setup not at all:
+       it prints the worst slack of each mode and corner and stops as soon as
+       no electrical miss is left. The tree's nets are free again at that
+       point (each ECO round releases them), and the repair neither skips a
+       dont_touch driver nor a ``scan_enable_`` net. A leaf that missed
+       would get an ``sg13g2_buf_4`` halfway, so its near pins see a faster
+       edge while the far ones gain a stage, and shift hold can fall below
+       the release's 0.05 ns unseen until sign-off. The stage's own note
+       records such a loss (a buffer behind ``hold7087`` took shift hold at
+       fast from +0.095 to +0.030 ns).
+     - medium
+     - The repair stops with an error on a tree driver or net, since the
+       tree must then be fixed at its own stage, and the stage fails when
+       the worst hold of any mode and corner falls below 0.05 ns or setup
+       below 0 after a repair.
+     - the release run's electrical stage log and sign-off's ``slack``; a
+       repair run on a copy with a planted miss on a leaf (not run)
+   * - The unit benches check the frame-cut boundary of the BIST hold only
+       through the link reset (L = T+28 cut, T+29 whole). No case starts the
+       hold itself at H = T+29 or T+30, where the stop comes from
+       ``hold_starting`` or from ``bist_hold`` depending on the divider
+       phase. By reading, H = T+29 forces the lanes low at T+30 and counts
+       the frame, and H = T+30 stops them at T+32 after the last sample, as
+       the specification states.
+     - low
+     - Add hold starts at T+28, T+29, T+30 and T+31 to ``dhp_link_tb``,
+       checking ``frame_cut`` and the whole frame at the receiver.
+     - unit bench ``dhp_link_tb``
+   * - ``rst_n`` falling during a hold is simulated only with ``bist_en``
+       still high at the release, where the test runs again. The release
+       after ``bist_en`` has fallen is checked by reading only (an ordinary
+       chip reset: ``hold_q`` falls at the fourth core edge and the first
+       idle symbol loads at the 41st).
+     - low
+     - Add that order to ``dhp_chip_tb``.
+     - unit bench ``dhp_chip_tb``
+   * - The scan enable stage takes the first path that
+       ``find_timing_paths`` returns, without ``-sort_by_slack``. That is
+       the worst only while shift mode has one path group, which it has
+       today.
+     - low
+     - Sort by slack, so that a second group (for example a gating check
+       group) cannot hide a worse pin.
+     - the scan enable stage's report in the release run
+   * - The change renumbers the mutant survivors (13, 16 and 29), while the
+       README and the test results still answer 13, 17 and 29.
+     - low
+     - Rename 17 to 16 in both. The proof itself still holds on the changed
+       RTL.
+     - ``make formal`` (run for this review), sign-off's mutant draw
+
+The first and fourth fixes are in the flow of release 2.1: the electrical
+stage stops on a miss at a ``scan_enable_`` driver and fails when a repair
+leaves setup below 0 or hold below 0.05 ns in any mode and corner, and the
+scan enable stage sorts the paths by slack. The fifth is in the README and the
+test results of release 2.1. The second and third cases are open: no unit
+case starts the hold at the boundary, and the release of ``rst_n`` after
+``bist_en`` has fallen is checked by reading only.
+
+The cases that held are the following.
+
+BIST hold at each divider phase, by reading and in ``dhp_chip_tb``. With
+``divider_q`` high before H, ``stop_q`` takes ``hold_starting`` at H, the
+lanes are low from the link edge at H+1, ``hold_q`` sets at H+2 and lanes 0
+and 1 show done and fail from H+3. With ``divider_q`` low before H,
+``stop_q`` takes ``bist_hold`` at H+1, the lanes are low from H+2, ``hold_q``
+sets at H+3 and the status shows from H+2. The bench printed done from H+2
+and H+3, lanes low from F+2 and F+3 and the first idle symbol at F+22 and
+F+41, which matches the table of the specification. ``stop_q`` and
+``hold_q`` can never be 0 and 1, so the serializers' asynchronous clear
+always finds the lanes forced low. ``LINK_DISCARDS`` takes ``frame_cut`` in
+the cycle before H, where ``last_beat_out_q`` is still 1 up to T+29, so the
+count and the stop agree at the boundary.
+
+``rst_n`` during a hold, by reading and in ``dhp_chip_tb``. The pin sets
+``stop_link_q`` and clears the status flops at once, so the lanes drop
+asynchronously, which is the one stated exception. When ``bist_en`` is still
+high at the release, ``hold_q`` falls at the fourth core edge and sets again
+at the eighth, so the serializers leave reset for one core cycle behind
+lanes that ``stop_link_q`` still forces low. Nothing is loaded in that
+cycle, since ``sending_q`` is clear.
+
+``test_mode`` entry with ``scan_en`` high, by reading. Under the integration
+notes' order ``rst_n`` is low across the change, so every synchronizer and
+its bypass give 0 on both inputs of the select, the new term of
+``rst_link_in_n`` is 0 as well, and a short pulse cut by a clock mux only
+reaches flops held in reset. ``scan_en`` then only opens the gates and
+selects the scan inputs, which the reset overrides. No flop sees a glitch
+or a reset that the tester did not ask for. Changing ``test_mode`` with
+``rst_n`` high stays forbidden, as before.
+
+Shift-mode hold from ``scan_en``, by reading. Liberty gives
+``sg13g2_slgcp_1`` a hold check on ``SCE`` against the rising ``CLK``, so
+the stage's timing covers the gate copies and the scan flops alike, after
+the copies have been moved to their final leaves. A copy's clock arrives one
+gate and leaf ahead of its flops' clock, so for the same enable arrival the
+worst pin is a flop, as the floorplan names it. At the fast corner that pin
+needs the enable after 1.14 + 0.05 - 0.10 = 1.09 ns, and pad, delay and tree
+give 0.13 + 0.57 + 0.59 = 1.29 ns, so +0.20 ns. Every pin, near the root or
+at the far end, passes the delay cells and all five buffer levels, so the
+nearest pin differs only in wire, and the stage takes the minimum over all
+of them. The final database's +0.17 ns at fast is well above the release's
+0.05 ns.
+
+A cell added by an ECO round, by reading. Every tree net but the one into
+the root is dont_touch through each round's repairs, so a hold cell can
+only go there, where it drives the root alone. The tree cells stay
+dont_touch, ``buffer_weak_drivers`` skips them, and
+``strengthen_gate_drivers`` acts only on ``sg13g2_buf_1`` and
+``sg13g2_buf_2``. The last electrical stage is the exception above.
+
+Not checked here: a layout of release 2.1's RTL and a simulation of it with
+routed delays. The new ``stop_link_q`` drives all six ``lnk_data`` selects,
+so its place next to the pads, the link tree and the output budget are first
+judged in that release run.

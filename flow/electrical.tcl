@@ -165,6 +165,10 @@ switch $task {
       if {$driver == ""} {
         error "electrical: $pin has no cell driving it"
       }
+      # The scan enable tree is sized and held at its own stage.
+      if {[string match scan_enable_* $driver]} {
+        error "electrical: $driver of the scan enable tree misses $kind in $mode at $corner"
+      }
       dict lappend drivers $driver $kind
     }
     close $in
@@ -390,6 +394,17 @@ switch $task {
         }
       }
       if {$misses == ""} {
+        # A repair of this stage must not cost the timing that the ECO
+        # rounds closed: a buffer behind a hold cell on release run r9's
+        # database took shift hold at fast to +0.030 ns.
+        if {$pass > 0} {
+          foreach result $results {
+            lassign $result mode corner setup hold
+            if {$setup < 0 || $hold < 0.05} {
+              error [format "electrical: %s %s after %d repairs: setup %.3f ns, hold %.3f ns" $mode $corner $pass $setup $hold]
+            }
+          }
+        }
         break
       }
       if {$pass == $repairs} {

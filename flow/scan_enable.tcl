@@ -118,7 +118,7 @@ set_parasitics_model
 estimate_parasitics -placement
 
 proc enable_slack {corner side} {
-  set ends [find_timing_paths -from [get_ports scan_en] -path_delay $side -corner $corner -group_path_count 1]
+  set ends [find_timing_paths -from [get_ports scan_en] -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} {
     error "scan enable: no $side path from scan_en at $corner"
   }
