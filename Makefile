@@ -316,6 +316,30 @@ check-bist-slow: $(SIM_SDF)/slow_1p08V_125C.sdf
 check-bist-fast: $(SIM_SDF)/fast_1p32V_m40C.sdf
 	$(PIN) python3 signoff/checks/mbist.py --netlist $(BUILD)/final.v --sdf $< --delay min
 
+# Port traces of the bist run and of the linkreset run on the final netlist with routed SDF, at
+# slow and at fast, against the RTL. Icarus cannot compile the locked testbench, so the inputs
+# that the RTL run of check-port-trace records are replayed at the pins. A whole run takes 1 to
+# 1.5 hours (linkreset at fast: 70 minutes), so make signoff leaves them out, and
+# make -j 2 check-port-trace-sdf with four CPUs takes about 1.5 hours.
+# PORT_TRACE_SDF_FLAGS="--until-us 50" ends every run early and compares it up to there.
+# port-trace-rtl and check-port-trace write the same folder, so they must not run side by side.
+PORT_TRACE_SDF_RUNS ?= bist linkreset
+PORT_TRACE_SDF_FLAGS ?=
+PORT_TRACE_SDF_CHECKS := check-port-trace-slow check-port-trace-fast
+.PHONY: check-port-trace-sdf port-trace-rtl $(PORT_TRACE_SDF_CHECKS)
+check-port-trace-sdf: $(PORT_TRACE_SDF_CHECKS)
+
+port-trace-rtl:
+	python3 signoff/checks/port_trace.py --rtl --label rtl --cpus $(FLOW_CPUS)
+
+check-port-trace-slow: $(SIM_SDF)/slow_1p08V_125C.sdf port-trace-rtl
+	python3 signoff/checks/port_trace_sdf.py --netlist $(BUILD)/final.v --sdf $< --delay max \
+	  --stimulus build/own/port_trace/rtl --runs $(PORT_TRACE_SDF_RUNS) --cpus $(FLOW_CPUS) $(PORT_TRACE_SDF_FLAGS)
+
+check-port-trace-fast: $(SIM_SDF)/fast_1p32V_m40C.sdf port-trace-rtl
+	python3 signoff/checks/port_trace_sdf.py --netlist $(BUILD)/final.v --sdf $< --delay min \
+	  --stimulus build/own/port_trace/rtl --runs $(PORT_TRACE_SDF_RUNS) --cpus $(FLOW_CPUS) $(PORT_TRACE_SDF_FLAGS)
+
 check-bist: $(BUILD)/final.odb
 	python3 signoff/checks/mbist.py --netlist $(BUILD)/final.v
 
@@ -350,13 +374,18 @@ check-clock-gates: $(BUILD)/final.odb
 	$(OPENROAD_PY) flow/check_clock_gates.py $(BUILD)/final.odb
 
 # Port traces of the final netlist in the twelve bench runs, cycle for cycle
-# against release 1.3's RTL, the first commit that holds it in rtl/ (the clock
-# gates and spare cells must not show at the ports)
-RELEASE_1_3 := 140bf16
+# against the RTL (the clock gates and spare cells must not show at the
+# ports), then the RTL's against release 2.0's, the first commit that holds
+# release 1.3's behaviour in rtl/, where only the differences that
+# tests/cases/port_trace_release_2_0.json predicts may occur.
+RELEASE_2_0 := 140bf16
 check-port-trace: $(BUILD)/final.odb
-	python3 signoff/checks/port_trace.py --rtl-commit $(RELEASE_1_3) --label release_1_3 --cpus $(FLOW_CPUS)
+	python3 signoff/checks/port_trace.py --rtl --label rtl --cpus $(FLOW_CPUS)
 	python3 signoff/checks/port_trace.py --netlist $(BUILD)/final.v --label final --cpus $(FLOW_CPUS) \
-	  --gate-duty build/own/port_trace/final_duty.csv --reference build/own/port_trace/release_1_3
+	  --gate-duty build/own/port_trace/final_duty.csv --reference build/own/port_trace/rtl
+	python3 signoff/checks/port_trace.py --rtl-commit $(RELEASE_2_0) --label release_2_0 --cpus $(FLOW_CPUS)
+	python3 signoff/checks/port_trace.py --compare build/own/port_trace/release_2_0 build/own/port_trace/rtl \
+	  --predicted tests/cases/port_trace_release_2_0.json
 
 # Long-wire buffers of the final database by the net that they repair
 .PHONY: wire-census

@@ -95,3 +95,39 @@ module gate_duty_monitor #(
     end
   end
 endmodule
+
+// Every change of the inputs of dhp_chip with its time, so that a timed netlist simulation in
+// another simulator can replay the stimulus of a run (port_trace_sdf.py)
+module port_stimulus_monitor (
+  input wire [31:0] adc_data,
+  input wire        adc_strobe,
+  input wire        adc_clk,
+  input wire        cmd_in,
+  input wire        core_clk,
+  input wire        rst_n,
+  input wire        test_mode,
+  input wire        scan_en,
+  input wire        bist_en
+);
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  int stimulus = 0;
+  string path;
+
+  initial begin
+    if ($value$plusargs("port_stimulus=%s", path)) begin
+      stimulus = $fopen(path, "w");
+      if (stimulus == 0) $fatal(1, "port stimulus: cannot open %s", path);
+      $fwrite(stimulus, "# time_ps adc_data adc_strobe adc_clk cmd_in core_clk rst_n test_mode scan_en bist_en\n");
+    end
+  end
+
+  always @(adc_data or adc_strobe or adc_clk or cmd_in or core_clk or rst_n or test_mode or scan_en or bist_en)
+    if (stimulus != 0)
+      $fwrite(stimulus, "%0d %h %b %b %b %b %b %b %b %b\n", $time, adc_data, adc_strobe, adc_clk, cmd_in,
+              core_clk, rst_n, test_mode, scan_en, bist_en);
+
+  final
+    if (stimulus != 0) $fclose(stimulus);
+endmodule
