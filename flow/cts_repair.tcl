@@ -23,7 +23,7 @@ report_tns
 # which the hold repair meets with delay cells.
 repair_design
 strengthen_gate_drivers
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
 

@@ -188,8 +188,12 @@ puts "placed cells: [expr {$cells_before + $extra_ties}] with a tie cell for eac
 
 # Setup repair
 # repair_design buffers long nets with small cells, which leaves the slow
-# corner several nanoseconds short until the drivers are sized.
-repair_timing -setup -repair_tns 100 -setup_margin 0.05
+# corner several nanoseconds short until the drivers are sized. Buffer removal
+# stays off in every setup repair of the flow: on release 2.1's netlist its
+# move aborted OpenSTA's required-time search (an assertion in
+# RequiredVisitor::visitFromToPath) at one thread and at seven, and without
+# it this repair ends at +0.059 ns.
+repair_timing -setup -repair_tns 100 -setup_margin 0.05 -skip_buffer_removal
 global_connect
 
 write_stage 5_place

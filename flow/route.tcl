@@ -87,7 +87,7 @@ report_tns
 # mode unit's paths in run p4, so setup is repaired here with 0.3 ns to spare.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.3 -repair_tns 100
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
