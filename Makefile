@@ -322,7 +322,8 @@ check-bist-fast: $(SIM_SDF)/fast_1p32V_m40C.sdf
 # 1.5 hours (linkreset at fast: 70 minutes), so make signoff leaves them out, and
 # make -j 2 check-port-trace-sdf with four CPUs takes about 1.5 hours.
 # PORT_TRACE_SDF_FLAGS="--until-us 50" ends every run early and compares it up to there.
-# port-trace-rtl and check-port-trace write the same folder, so they must not run side by side.
+# port-trace-rtl records the RTL's inputs in a folder of its own, so that the runs can go side by
+# side with check-port-trace.
 PORT_TRACE_SDF_RUNS ?= bist linkreset
 PORT_TRACE_SDF_FLAGS ?=
 PORT_TRACE_SDF_CHECKS := check-port-trace-slow check-port-trace-fast
@@ -330,15 +331,15 @@ PORT_TRACE_SDF_CHECKS := check-port-trace-slow check-port-trace-fast
 check-port-trace-sdf: $(PORT_TRACE_SDF_CHECKS)
 
 port-trace-rtl:
-	python3 signoff/checks/port_trace.py --rtl --label rtl --cpus $(FLOW_CPUS)
+	python3 signoff/checks/port_trace.py --rtl --label rtl_stimulus --cpus $(FLOW_CPUS)
 
 check-port-trace-slow: $(SIM_SDF)/slow_1p08V_125C.sdf port-trace-rtl
 	python3 signoff/checks/port_trace_sdf.py --netlist $(BUILD)/final.v --sdf $< --delay max \
-	  --stimulus build/own/port_trace/rtl --runs $(PORT_TRACE_SDF_RUNS) --cpus $(FLOW_CPUS) $(PORT_TRACE_SDF_FLAGS)
+	  --stimulus build/own/port_trace/rtl_stimulus --runs $(PORT_TRACE_SDF_RUNS) --cpus $(FLOW_CPUS) $(PORT_TRACE_SDF_FLAGS)
 
 check-port-trace-fast: $(SIM_SDF)/fast_1p32V_m40C.sdf port-trace-rtl
 	python3 signoff/checks/port_trace_sdf.py --netlist $(BUILD)/final.v --sdf $< --delay min \
-	  --stimulus build/own/port_trace/rtl --runs $(PORT_TRACE_SDF_RUNS) --cpus $(FLOW_CPUS) $(PORT_TRACE_SDF_FLAGS)
+	  --stimulus build/own/port_trace/rtl_stimulus --runs $(PORT_TRACE_SDF_RUNS) --cpus $(FLOW_CPUS) $(PORT_TRACE_SDF_FLAGS)
 
 check-bist: $(BUILD)/final.odb
 	python3 signoff/checks/mbist.py --netlist $(BUILD)/final.v

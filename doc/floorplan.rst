@@ -649,7 +649,12 @@ leave the link clock's captures out of hold repair, the functional
 constraints are then repaired at the typical, the fast and the slow corner
 alone, each in a session of its own. A second shift round follows, since
 the functional rounds can take shift-mode hold below the first round's
-margin. The last round routes the whole design again.
+margin. The last round keeps 0.5 ns of setup where the others keep 0.3 ns,
+because its full route took 0.15 to 0.27 ns from the histogram paths
+(``u_cm.px_data_q`` to ``u_hist.cum_count``) in four trials on release 2.0's
+database. It routes the whole design again. No setup repair of the flow
+removes buffers, since that move aborted OpenSTA's required-time search on
+release 2.1's netlist in placement.
 
 Only the last round routes, so the nets that an earlier round added or
 changed have no detailed wires in the rounds after it. Each round therefore
@@ -673,8 +678,21 @@ if it is a hold cell, and ``sg13g2_buf_4`` cells for groups of far loads
 when it drives more than eight. The new cells are legalized with every
 other cell locked, only the touched nets lose their wires, and they are
 routed again on incremental global routes. The stage then checks again and
-fails if a miss is left after two repairs. It prints setup and hold for
+fails if a miss is left after three repairs. It prints setup and hold for
 every mode and corner, and the final stage starts from its database.
+
+The last round's full route moves timing as well. In the first build of
+release 2.1 it took func setup at slow from +0.323 to +0.058 ns and hold of
+the status and serializer paths into ``clk_link`` to -0.118 ns, where the
+link's clock, 3 ns later than the core's at slow, leaves them short at the
+coincident edge. The stage therefore also repairs what the route took: every
+endpoint under 0.06 ns of hold in any mode and corner gets a delay cell of
+its own ahead of it (``sg13g2_dlygate4sd1_1``, or ``sg13g2_dlygate4sd3_1``
+where it lacks 0.2 ns or more), and func setup under 0.22 ns at slow is sized
+up by ``repair_timing`` with buffering, cloning and pin swaps off, at most
+twice. On that build's routed database the first repair took setup to +0.289
+ns and hold at slow to +0.272 ns with six delay cells, routed without a DRC
+violation.
 
 Scan enable tree
 ----------------
