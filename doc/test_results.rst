@@ -5,13 +5,14 @@ Three of the project's own checks simulate the chip from its pins: the scan
 shift check flushes the six scan chains, the memory BIST check runs the march
 test to done, and the reset check looks for unknown outputs after reset in a
 four-state simulation. A fourth compares the chip's port traces in the
-twelve bench runs with those of the reference release's RTL. They run in
-``make signoff`` after the sign-off command. The table gives their results
-on the final netlist of run ``r4`` (commit ``ddcbae8``), the run of release
-1.2 (run record Release 1.2 runs), and the sections after it those of
-release 2.0 (run ``r9``) and release 1.3,
-with the routed delays from that run's extracted parasitics where the
-simulator can use them (``make -j 4 check-sdf``).
+twelve bench runs with those of the RTL, and a fifth replays two of them into
+the final netlist with routed delays. They run in ``make signoff`` after the
+sign-off command, the timed ones in ``make check-sdf`` and ``make
+check-port-trace-sdf``. The table gives their results on the final netlist
+of run ``r4`` (commit ``ddcbae8``), the run of release 1.2 (run record
+Release 1.2 runs), and the sections after it those of release 2.1 (run
+``r12``), release 2.0 (run ``r9``) and release 1.3, with the routed delays
+from that run's extracted parasitics where the simulator can use them.
 
 Results
 -------
@@ -73,6 +74,96 @@ In ``linkreset`` the bench raises ``test_mode``, and the final netlist then
 drives the scan chains' last flops on ``lnk_data``, which the RTL does not
 have, so ``lnk_data`` is left out of exactly those lines.
 
+Release 2.1
+~~~~~~~~~~~
+
+The same checks ran on the final netlist of the release run ``r12`` (commit
+``823b8ea``), and the port traces are its one miss. The port traces of the final netlist are now compared with the
+working tree's RTL, and the RTL's with release 2.0's (``140bf16``), where only
+the classes of difference that ``tests/cases/port_trace_release_2_0.json``
+predicts, each with its reason, may occur. The ``bist`` and ``linkreset`` runs
+were also replayed into the final netlist with the routed SDF of the slow and
+the fast corner (``make check-port-trace-sdf``), each ended at 200 us, since
+a whole run takes 1 to 1.5 hours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Delays
+     - Result
+   * - Scan shift (Verilator)
+     - none
+     - PASS: six chains of 1,071 or 1,072 shift cycles, 0, 1, 0011 and random flushed with 0 mismatches in 4 x 2,176 cycles
+   * - Scan shift (Icarus)
+     - SDF, slow and fast
+     - PASS at slow and fast: random flush with 0 mismatches in 1,100 cycles, no SDF error
+   * - Memory BIST
+     - none; SDF, slow; SDF, fast
+     - PASS: done 5,652, 5,653 (slow) and 5,652 (fast) core cycles after ``bist_en`` rose, fail 0
+   * - Reset, four-state
+     - none
+     - PASS on the RTL and on the final netlist
+   * - Port traces, final netlist against the RTL
+     - none
+     - FAIL as committed: eleven of twelve runs identical; ``bist`` differs from 42,282,549 ps on, where the bench changes ``bist_en`` in the time step of a core edge and the zero-delay netlist takes it one edge later than the RTL (pending row ``port_trace``)
+   * - Port traces, RTL against release 2.0's RTL
+     - none
+     - PASS: 12 of 12 runs as predicted (run by hand in the release clone, since the failing step above ends the target before it)
+   * - Port traces, ``bist`` and ``linkreset`` to 200 us
+     - SDF, slow and fast
+     - FAIL: ``bist`` differs at slow from 579,213 ps (the lanes' first change after ``rst_n``, one core edge later at the core_clk edges where the comparison samples them) and at fast from 39,582,333 ps, after the first BIST hold; ``linkreset`` differs at slow from 579,213 ps, its fast run unfinished at landing; 0 SDF errors (pending row ``port_trace``)
+   * - Spare cells (``check-spares``)
+     - none
+     - PASS: 145 islands, every kind within 167.6 to 172.2 um of every logic cell, ties, open outputs and rows as planned
+
+Release 2.1's RTL moves the lanes' restart after ``rst_n`` and a link reset
+by one beat and the stop and the BIST status by one or two core cycles
+(Waikato-DHP specification, Crossings between clk_core and clk_link), so
+every run differs from release 2.0's RTL. The comparison sorts each differing
+line into a class (``port_trace.py``), and the classes that occur are these,
+in lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Runs
+     - Lines
+     - Reason
+   * - same symbols at the other running disparity
+     - all twelve
+     - 35,238 (``rxreset``) to 294,401 (``registers``)
+     - the first idle symbol after ``rst_n`` leaves one beat later, so one symbol fewer has been sent at every later time
+   * - lanes not aligned
+     - all twelve
+     - 17 to 231
+     - the lanes are still low where release 2.0's RTL sends its first idle beat, and after each link reset in ``linkreset``
+   * - lanes outside frames
+     - ``linkreset``, ``resets``, ``registers``, ``bist``
+     - 21 to 335
+     - the stop at a link edge and the later restart move idle beats
+   * - BIST status on the lanes
+     - ``registers``, ``bist``
+     - 6, 8
+     - done and fail pass the core copies that load only between link edges
+   * - data frame cut elsewhere, data frame with a bad CRC
+     - ``linkreset``, ``bist``
+     - 9 and 1; 1,528
+     - the lanes stop two or three core cycles after the reset is taken, so a frame in flight is cut at a later bit
+   * - read-back of ``LINK_DISCARDS`` value
+     - ``linkreset``, ``bist``
+     - 71, 836
+     - the frame-cut boundary moved from T+30 / T+31 to T+28 / T+29 (link reset) and T+29 / T+30 (BIST hold)
+   * - stimulus and frames after the lanes differ (eleven classes)
+     - ``bist``
+     - 292,553 lines of changed stimulus
+     - the bench reacts to BIST done on the lanes, one link period later, so its later commands, triggers and reads move
+
+In ``bist`` the first differing line is at 409,315 ps, the first idle beat
+after ``rst_n``. The comparison fails on a prediction with one class removed
+from ``peak`` and a must-class added to ``rate``.
+
 Release 2.0
 ~~~~~~~~~~~
 
@@ -100,7 +191,7 @@ can use them.
      - PASS on the RTL and on the final netlist
    * - Port traces
      - none
-     - FAIL: eleven of twelve runs identical to release 1.3's RTL (``140bf16``); ``bist`` differs from 42.27 ms on (one ``lnk_clk`` period late at each BIST hold start, one beat behind from about 300 ms). The synthesized netlist is identical in that run
+     - FAIL: eleven of twelve runs identical to release 1.3's RTL (``140bf16``); ``bist`` differs from 42.27 us on (the lanes low one core cycle late at BIST hold starts, one beat behind from about 300 us). The synthesized netlist is identical in that run
    * - Spare cells (``check-spares``)
      - none
      - PASS: 145 islands, every kind within 169.1 to 175.5 um of every logic cell, ties, open outputs and rows as planned
@@ -361,7 +452,10 @@ them at the chip's pins. Two change no output in any run that the
 specification allows, and the third changes only what the memory test can find in a faulty
 macro, while the bench's macro models have no faults. We therefore answer them
 with a unit bench and two proofs of our own. Sign-off's draw runs only the
-bench of ``design.json``, so it still lists all three.
+bench of ``design.json``, so it still lists all three. On release 2.1's RTL
+(run ``r12``) the draw again catches 27 of 30, and the same three survive,
+the second now numbered 16; the proof of ``link_next_valid`` was run again on
+the changed ``dhp_link`` (the mutant proves, the control fails).
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +474,7 @@ bench of ``design.json``, so it still lists all three.
        (macro 0, word 300, bit 7) must set bit 6 of ``BIST_FAIL``.
      - Mutant: ``faults: done after 5648 cycles, fail map 0100100010``, then
        ``BENCH FAIL: 2 errors``. RTL: fail map ``0101100010``, ``BENCH PASS``.
-   * - 17: ``u_rx.u_alive_sync.meta`` without reset (``dhp_rx``,
+   * - 16 (17 before release 2.1): ``u_rx.u_alive_sync.meta`` without reset (``dhp_rx``,
        ``dhp_sync``)
      - The flop keeps taking the ADC side's alive flag while the receiver's
        core side is in reset, where the RTL holds it at 0.

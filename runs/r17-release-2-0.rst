@@ -235,9 +235,10 @@ The own checks:
    run bist  DIFFERS, 247415 of 308829 lines, first at 42269315 ps adc_clk: lnk_data 00 / 2d (A / B)
    compare: 11 of 12 runs identical
 
-In the ``bist`` run the final netlist's lanes go low one ``lnk_clk`` period
-after the RTL's at each start of the BIST hold, and from about 300 ms on they
-run one beat behind. The bench passes on the netlist (``gatesim``, 24 of
+In the ``bist`` run the final netlist's lanes go low one core cycle after
+the RTL's at four BIST hold starts, and from about 300 us on they run one
+beat behind (first written here as one ``lnk_clk`` period and 300 ms; the
+timed simulations of release 2.1, runs/r18-release-2-1.rst, measured it). The bench passes on the netlist (``gatesim``, 24 of
 24). ``port_trace.py`` on ``r9``'s synthesized netlist (``--runs bist``) gave
 a trace identical to the RTL's, so the difference comes with the layout, most
 likely from the zero-delay simulation of its clock network, where the divided

@@ -550,3 +550,80 @@ column.
      -
      -
      - r17
+   * - se2 scan enable tree on r9's placement
+     - ``4b11f49`` (trial clone)
+     - sign-off ``timing``, ``electrical`` (no GDS): no electrical miss
+     - +0.331
+     - 0
+     - +0.099
+     - 0
+     -
+     -
+     -
+     - r18
+   * - eco b estimates and second shift round on r9's route
+     - ``4b11f49`` (trial clone)
+     - sign-off ``timing``, ``electrical``: no electrical miss, setup under the goal
+     - +0.137
+     - 0
+     - +0.084
+     - 0
+     -
+     -
+     -
+     - r18
+   * - t7 merged flow on r9's placement
+     - ``4b11f49``
+     - sign-off ``timing``, ``electrical`` (no GDS)
+     - +0.304
+     - 0
+     - +0.087
+     - 0
+     -
+     -
+     -
+     - r18
+   * - r11 release 2.1, first build
+     - ``687d6a0``
+     - placement, setup repair aborted in OpenSTA
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r18
+   * - r11 release 2.1, second build
+     - ``e8448fd``
+     - sign-off, ``SIGNOFF FAIL`` (``slack``, ``goals``)
+     - +0.058
+     - 0
+     - -0.118
+     - 0
+     - 0
+     - 778,480
+     -
+     - r18
+   * - t8 timing repair on r11's routed database
+     - ``823b8ea`` (trial clone)
+     - electrical stage, no miss after two repairs
+     - +0.289
+     - 0
+     - +0.071
+     - 0
+     - 0
+     -
+     -
+     - r18
+   * - r12 release 2.1 release run
+     - ``823b8ea``
+     - sign-off, ``SIGNOFF PASS``
+     - +0.247
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 778,624
+     - 35,574
+     - r18
