@@ -112,7 +112,7 @@ a whole run takes 1 to 1.5 hours.
      - PASS: 12 of 12 runs as predicted (run by hand in the release clone, since the failing step above ends the target before it)
    * - Port traces, ``bist`` and ``linkreset`` to 200 us
      - SDF, slow and fast
-     - FAIL: ``bist`` differs at slow from 579,213 ps (the lanes' first change after ``rst_n``, one core edge later at the core_clk edges where the comparison samples them) and at fast from 39,582,333 ps, after the first BIST hold; ``linkreset`` differs at slow from 579,213 ps, its fast run unfinished at landing; 0 SDF errors (pending row ``port_trace``)
+     - FAIL: ``bist`` differs at slow from 579,213 ps (the lanes' first change after ``rst_n``, one core edge later at the core_clk edges where the comparison samples them) and at fast from 39,582,333 ps, after the first BIST hold; ``linkreset`` differs at slow from 579,213 ps and at fast from 76,218,597 ps; 0 SDF errors (pending row ``port_trace``)
    * - Spare cells (``check-spares``)
      - none
      - PASS: 145 islands, every kind within 167.6 to 172.2 um of every logic cell, ties, open outputs and rows as planned

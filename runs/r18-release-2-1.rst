@@ -296,7 +296,7 @@ Own checks and the runs after sign-off, on ``r12``'s build:
    * - ``check-port-trace``
      - FAIL: 11 of 12 runs identical to the RTL; ``bist`` differs from 42,282,549 ps (``lnk_data 00 / 2d``), where the bench changes ``bist_en`` in the time step of a core edge and the zero-delay netlist takes it one edge later. The target stopped there; its last step, the RTL against release 2.0's RTL, ran by hand in the clone: 12 of 12 runs as predicted
    * - ``check-port-trace-sdf``, ``bist`` and ``linkreset`` to 200 us
-     - FAIL: at slow both differ from 579,213 ps (``lnk_data 3f / 00``: the lanes' first change after ``rst_n`` seen one core edge later); at fast ``bist`` differs from 39,582,333 ps (``3b / 04``), after the first BIST hold; the fast ``linkreset`` run had not finished at landing; 0 SDF errors; about 1,370 to 1,510 s a run
+     - FAIL: at slow both differ from 579,213 ps (``lnk_data 3f / 00``: the lanes' first change after ``rst_n`` seen one core edge later); at fast ``bist`` differs from 39,582,333 ps (``3b / 04``), after the first BIST hold; ``linkreset`` at fast differs from 76,218,597 ps (``13 / 23``), after a link reset; 0 SDF errors; about 1,370 to 1,510 s a run
    * - views, power report, wire census
      - 13 views read back; 50.222 mW (clock tree 17.55 mW, pads 12.03 mW, grid load 38.19 mW); 738 long-wire buffers on 484 nets, 249 of them on the pedestal write data
 

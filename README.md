@@ -73,7 +73,7 @@ commit `823b8ea`, against run `r9`.
 |---|---|---|---|
 | Sign-off | `SIGNOFF FAIL` (`electrical`, shift); own checks pass but the port traces | `SIGNOFF PASS`: 29 checks pass, `goals` 9 of 9; own checks pass but the port traces (pending); one commit, clean clone | `SIGNOFF PASS` with `signoff/dhp.toml` and the locked limits and bench; own checks pass; one commit, clean clone |
 | Port traces, zero delay | 11 of 12 runs identical to the RTL (`bist` differs) | 11 of 12 runs identical to the RTL; `bist` differs from 42,282,549 ps, where the bench changes `bist_en` in the time step of a core edge and the zero-delay netlist takes it one edge later (missed, pending) | 12 of 12 (a zero-delay artefact of the layout netlist judged with routed SDF) |
-| Port traces, routed SDF | not run | `bist` and `linkreset` to 200 us, 0 SDF errors: `bist` differs at slow from 579,213 ps (the lanes' first change after `rst_n` seen one core edge later at core_clk edges) and at fast from 39,582,333 ps, after the first BIST hold; `linkreset` differs at slow from 579,213 ps, its fast run had not finished at landing (missed, pending) | `bist` and one functional run identical to the RTL at slow and fast |
+| Port traces, routed SDF | not run | `bist` and `linkreset` to 200 us, 0 SDF errors: `bist` differs at slow from 579,213 ps (the lanes' first change after `rst_n` seen one core edge later at core_clk edges) and at fast from 39,582,333 ps, after the first BIST hold; `linkreset` differs at slow from 579,213 ps and at fast from 76,218,597 ps (missed, pending) | `bist` and one functional run identical to the RTL at slow and fast |
 | Differences against release 2.0's RTL (`140bf16`) |  | all twelve runs differ only in the predicted classes (`tests/cases/port_trace_release_2_0.json`, 12 of 12 as predicted): the restart one beat later after `rst_n` and link resets, the stop two or three core cycles after the reset is taken, the frame-cut boundary, and in `bist` the bench's reaction to the later status | only the listed cycles, each with its reason |
 | `electrical`, every mode and corner | one net at 390.1 fF (shift) | 28 of 28 items, no slew, capacitance or fanout miss (the last stage's own check agrees in 9 mode and corner pairs) | no item over its limit |
 | Setup, slow, func and bist / shift | +0.299 / +2.594 ns | +0.247 / +2.586 ns | at least +0.20 / +2.0 ns |
@@ -105,7 +105,7 @@ Every own check passes but the port traces, which are in `signoff/pending`.
 
 Open, or noticed and left:
 
-- Port traces (`check-port-trace`, `check-port-trace-sdf`, pending row `port_trace`). At zero delay the final netlist of `r12` is identical to the RTL in eleven of the twelve runs; in `bist` it takes `bist_en` one core edge later than the RTL at the hold starts where the bench changes `bist_en` in the time step of a core edge (first difference at 42,282,549 ps), and the target stopped there, so its comparison of the RTL with release 2.0's ran by hand in the release clone (12 of 12 as predicted). With routed SDF, `bist` differs at slow from 579,213 ps, the lanes' first change after `rst_n`, seen one core edge later at the core_clk edges where the comparison samples them (the lanes' clock-to-pin delay at slow is suspected to exceed a core period; the receiver samples them with `lnk_clk`, which the comparison does not), and at fast from 39,582,333 ps, after the first BIST hold, for a cause not traced; `linkreset` differs at slow from 579,213 ps, and its fast run had not finished at landing. The runs were ended at 200 us of about 1.8 ms, and the replay is open-loop, so a run is exact only up to its first difference.
+- Port traces (`check-port-trace`, `check-port-trace-sdf`, pending row `port_trace`). At zero delay the final netlist of `r12` is identical to the RTL in eleven of the twelve runs; in `bist` it takes `bist_en` one core edge later than the RTL at the hold starts where the bench changes `bist_en` in the time step of a core edge (first difference at 42,282,549 ps), and the target stopped there, so its comparison of the RTL with release 2.0's ran by hand in the release clone (12 of 12 as predicted). With routed SDF, `bist` differs at slow from 579,213 ps, the lanes' first change after `rst_n`, seen one core edge later at the core_clk edges where the comparison samples them (the lanes' clock-to-pin delay at slow is suspected to exceed a core period; the receiver samples them with `lnk_clk`, which the comparison does not), and at fast from 39,582,333 ps, after the first BIST hold, for a cause not traced; `linkreset` differs at slow from 579,213 ps and at fast from 76,218,597 ps, after a link reset. The runs were ended at 200 us of about 1.8 ms, and the replay is open-loop, so a run is exact only up to its first difference.
 - The last ECO round still routes the whole design again, and that route moved func setup at slow by -0.27 to -0.29 ns and hold into `clk_link` by -0.23 to -0.27 ns in `r11` and `r12`; the electrical stage repairs it afterwards (sizing and delay cells). Routing only the changed nets in a session of their own, as the electrical stage does, would avoid the loss and was not tried in the ECO rounds.
 - Unit cases for the BIST hold's frame-cut boundary (H = T+28 to T+31) and for `rst_n` released after `bist_en` has fallen are missing (design review, Release 2.1, low findings).
 - Sign-off's mutant draw lists survivors 13, 16 and 29 (16 was 17 before release 2.1). Mutant 13 is caught only by the unit bench, which the draw does not run; the proofs of 16 and 29 start from all zeros, and 16's holds under the specification's clocks only, not in shift mode. An equivalence proof of the queue mutant of `dhp_cm`, which survived one intermediate RTL, was written and passed outside the repository and not kept, since the release's draw catches that mutant.
