@@ -236,7 +236,7 @@ unit: $(addprefix $(UNIT_DIR)/,$(addsuffix .pass,$(UNIT_BENCHES)))
 
 $(UNIT_DIR)/%.pass: tb/unit/%.sv $(RTL)
 	@mkdir -p $(UNIT_DIR)/$*
-	verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --top-module $* -Mdir $(UNIT_DIR)/$* \
+	verilator --binary --timing --assert -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --top-module $* -Mdir $(UNIT_DIR)/$* \
 	  $(SRAM_MODELS) $(RTL) $< > $(UNIT_DIR)/$*.log 2>&1 || { tail -20 $(UNIT_DIR)/$*.log; exit 1; }
 	$(UNIT_DIR)/$*/V$* > $(UNIT_DIR)/$*.run 2>&1; grep -q "BENCH PASS" $(UNIT_DIR)/$*.run || { tail -20 $(UNIT_DIR)/$*.run; exit 1; }
 	@touch $@
@@ -251,7 +251,8 @@ bench:
 SIGNOFF_DIR ?= build/signoff/dhp
 OPENROAD_PY := $(PIN) openroad -no_init -python -exit
 OWN_CHECKS := check-reset check-reset-netlist check-scan check-bist check-current \
-  check-tm2 check-utilization check-port-skew check-clock-skew check-clock-gates check-port-trace check-spares
+  check-tm2 check-utilization check-port-skew check-clock-skew check-clock-gates check-async-clear \
+  check-port-trace check-spares
 .PHONY: signoff signoff-run own-checks $(OWN_CHECKS)
 
 signoff: $(BUILD)/final.gds
@@ -368,6 +369,11 @@ check-port-skew: $(BUILD)/7_cts.odb
 # one session per corner, the three corners side by side.
 check-clock-skew: $(BUILD)/final.odb
 	$(PIN) python3 signoff/checks/clock_skew.py --odb $(BUILD)/final.odb --signoff-dir $(SIGNOFF_DIR) --jobs 3
+
+# Paths through the asynchronous clears that clocked logic asserts (the BIST hold, the lanes' stop
+# and the receiver's soft reset), with sign-off's extracted parasitics, setup at slow and hold at fast.
+check-async-clear: $(BUILD)/final.odb
+	$(PIN) python3 signoff/checks/async_clear.py --odb $(BUILD)/final.odb --signoff-dir $(SIGNOFF_DIR) --jobs 4
 
 # The core tree's clock gates against the plan: one copy for each leaf of
 # gated flops, fed from a cluster buffer, with its test enable on scan_en.

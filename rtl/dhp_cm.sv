@@ -8,6 +8,8 @@ module dhp_cm #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        rst_core_n,
+    input  logic        macro_idle,
 
     input  logic        px_valid,
     input  logic [31:0] px_data,
@@ -180,7 +182,8 @@ module dhp_cm #(
 
     dhp_sram_rowbuf u_rowbuf (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (rst_core_n),
+        .idle       (macro_idle),
         .bist_en    (bist_en),
         .bist_a_men (bist_a_men),
         .bist_a_wen (bist_a_wen),

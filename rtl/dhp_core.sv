@@ -107,6 +107,17 @@ module dhp_core #(
     logic        ped_reject;
     logic        retrain;
 
+    // unit outputs as the registers on rst_core_n see them
+    logic        fill_busy_seen;
+    logic        in_frame_seen;
+    logic        rx_in_reset_seen;
+    logic        link_in_reset_seen;
+    logic [7:0]  last_median_seen;
+    logic [6:0]  unit_events;
+    logic [6:0]  unit_events_seen;
+    logic [3:0]  discard_seen;
+    logic        rb_drop_seen;
+
     // status and counter pulses
     logic        in_frame;
     logic        rx_in_reset;
@@ -123,7 +134,9 @@ module dhp_core #(
     logic        bist_req;
     logic        bist_hold;
     logic        units_held;
+    logic        units_reset;
     logic        hold_starting;
+    logic        macro_idle;
     logic        upload_lost;
     logic        bist_refusal;
     logic        bist_active;
@@ -217,6 +230,8 @@ module dhp_core #(
     dhp_ped u_ped (
         .clk              (clk_core),
         .rst_n            (rst_func_n),
+        .rst_core_n       (rst_core_n),
+        .macro_idle       (macro_idle),
         .rx_valid         (rx_valid),
         .rx_ready         (rx_ready),
         .rx_kind          (rx_kind),
@@ -264,6 +279,8 @@ module dhp_core #(
     ) u_cm (
         .clk               (clk_core),
         .rst_n             (rst_func_n),
+        .rst_core_n        (rst_core_n),
+        .macro_idle        (macro_idle),
         .px_valid          (px_valid),
         .px_data           (px_data),
         .px_half           (px_half),
@@ -298,6 +315,8 @@ module dhp_core #(
     dhp_frame u_frame (
         .clk              (clk_core),
         .rst_n            (rst_func_n),
+        .rst_core_n       (rst_core_n),
+        .macro_idle       (macro_idle),
         .rec_valid        (rec_valid),
         .rec_data         (rec_data),
         .rec_last         (rec_last),
@@ -344,6 +363,7 @@ module dhp_core #(
         .link_reset    (link_reset_masked),
         .bist_hold     (bist_hold),
         .hold_starting (hold_starting),
+        .units_reset   (units_reset),
         .rb_valid      (rb_valid),
         .rb_addr       (rb_addr),
         .rb_data       (rb_data),
@@ -386,7 +406,7 @@ module dhp_core #(
         .ped_wr_data    (ped_wr_data),
         .ped_fill_start (ped_fill_start),
         .ped_fill_value (ped_fill_value),
-        .ped_fill_busy  (ped_fill_busy),
+        .ped_fill_busy  (fill_busy_seen),
         .units_held     (units_held),
         .upload_lost    (upload_lost),
         .cmd_trained    (cmd_trained),
@@ -399,7 +419,7 @@ module dhp_core #(
     // Triggers, fills, read-backs and pedestal words all reach their unit one edge after the pulse,
     // so one window serves them all. A pedestal word also meets the hold while it waits in the
     // upload buffer of dhp_ped.
-    assign upload_lost = upload_pending && hold_starting;
+    assign upload_lost = upload_pending && hold_starting && !units_reset;
     assign bist_refusal = (units_held && (trig_valid || ped_fill_start || rb_valid || ped_wr_valid)) || upload_lost;
 
     // Packets act one at a time, so at most one command can be refused in a cycle.
@@ -408,6 +428,23 @@ module dhp_core #(
     // registers
     // frames lost to a link reset: queued, being copied or being sent, and queued read-backs
     assign discard_total = {1'b0, discard_count} + {1'b0, frame_cut};
+
+    // The BIST hold clears the units asynchronously after H, and the registers and the command lane
+    // sample them at H+1, before the clear has arrived at the slow corner. While units_reset is high
+    // they take the units' reset values instead.
+    assign fill_busy_seen = ped_fill_busy && !units_reset;
+    assign in_frame_seen = in_frame && !units_reset;
+    assign rx_in_reset_seen = rx_in_reset || units_reset;
+    assign link_in_reset_seen = link_in_reset || units_reset;
+    assign last_median_seen = units_reset ? 8'd0 : last_median;
+    assign unit_events = {trigger_overrun, trigger_miss, trigger_accepted, short_frame, extra_row, bad_row, frame_opened};
+    assign unit_events_seen = units_reset ? 7'd0 : unit_events;
+    assign discard_seen = units_reset ? 4'd0 : discard_total;
+    assign rb_drop_seen = rb_drop && !units_reset;
+    assign macro_idle = hold_starting || units_reset;
+
+    // The registers take the units' reset values exactly while the hold keeps the units in reset.
+    units_reset_window: assert property (@(posedge clk_core) disable iff (!rst_core_n || test_mode) units_reset == !rst_func_n);
 
     dhp_regs u_regs (
         .clk              (clk_core),
@@ -424,28 +461,28 @@ module dhp_core #(
         .rx_reset         (rx_reset),
         .link_reset       (link_reset),
         .retrain          (retrain),
-        .ped_fill_busy    (ped_fill_busy),
+        .ped_fill_busy    (fill_busy_seen),
         .cmd_trained      (cmd_trained),
         .cmd_phase        (cmd_phase),
-        .in_frame         (in_frame),
-        .rx_in_reset      (rx_in_reset),
-        .link_in_reset    (link_in_reset),
+        .in_frame         (in_frame_seen),
+        .rx_in_reset      (rx_in_reset_seen),
+        .link_in_reset    (link_in_reset_seen),
         .bist_done        (bist_done),
         .bist_fail        (bist_fail),
         .bist_fail_map    (bist_fail_map),
-        .last_median      (last_median),
-        .frame_opened     (frame_opened),
-        .bad_row          (bad_row),
-        .extra_row        (extra_row),
-        .short_frame      (short_frame),
-        .trigger_accepted (trigger_accepted),
-        .trigger_miss     (trigger_miss),
-        .trigger_overrun  (trigger_overrun),
+        .last_median      (last_median_seen),
+        .frame_opened     (unit_events_seen[0]),
+        .bad_row          (unit_events_seen[1]),
+        .extra_row        (unit_events_seen[2]),
+        .short_frame      (unit_events_seen[3]),
+        .trigger_accepted (unit_events_seen[4]),
+        .trigger_miss     (unit_events_seen[5]),
+        .trigger_overrun  (unit_events_seen[6]),
         .cmd_error        (cmd_error),
         .ped_reject       (ped_reject),
         .bist_refusal     (bist_refusal),
-        .discard_count    (discard_total),
-        .rb_drop          (rb_drop)
+        .discard_count    (discard_seen),
+        .rb_drop          (rb_drop_seen)
     );
 
     // memory BIST
@@ -455,6 +492,7 @@ module dhp_core #(
         .bist_req          (bist_req),
         .bist_hold         (bist_hold),
         .units_held        (units_held),
+        .units_reset       (units_reset),
         .hold_starting     (hold_starting),
         .bist_en           (bist_bus_en),
         .bist_a_men        (bist_a_men),

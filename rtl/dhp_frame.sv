@@ -7,6 +7,8 @@
 module dhp_frame (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        rst_core_n,
+    input  logic        macro_idle,
 
     input  logic        rec_valid,
     input  logic [63:0] rec_data,
@@ -420,7 +422,8 @@ module dhp_frame (
     // memories
     dhp_sram_ring u_ring (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (rst_core_n),
+        .idle       (macro_idle),
         .bist_en    (bist_en),
         .bist_a_men (bist_a_men),
         .bist_a_wen (bist_a_wen),
@@ -439,7 +442,8 @@ module dhp_frame (
 
     dhp_sram_ring u_fifo (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (rst_core_n),
+        .idle       (macro_idle),
         .bist_en    (bist_en),
         .bist_a_men (bist_a_men),
         .bist_a_wen (bist_a_wen),

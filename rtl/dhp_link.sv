@@ -10,6 +10,7 @@ module dhp_link (
     input  logic        link_reset,
     input  logic        bist_hold,
     input  logic        hold_starting,
+    input  logic        units_reset,
 
     input  logic        rb_valid,
     input  logic [7:0]  rb_addr,
@@ -64,6 +65,7 @@ module dhp_link (
     logic [3:0]  link_count_q;
     logic        handoff;
     logic        encode_q;
+    logic        symbol_encode;
     logic        sending_q;
     logic        load_q;
 
@@ -149,7 +151,9 @@ module dhp_link (
     // reset, since the functional reset of the BIST hold would set them asynchronously. A request
     // that has ended by then still sets hold_q once, and stop_q stays with it, so the lanes are
     // forced low for as long as the asynchronous clear can take to reach them.
-    assign stop_request = link_reset || bist_hold || hold_starting || !rst_n;
+    // units_reset stands in for !rst_n during the BIST hold, since the hold's clear of rst_n can
+    // arrive after the next edge.
+    assign stop_request = link_reset || bist_hold || hold_starting || !rst_n || units_reset;
 
     always_ff @(posedge clk or negedge rst_divider_n) begin
         if (!rst_divider_n) begin
@@ -298,14 +302,18 @@ module dhp_link (
         end
     end
 
-    // load_q crosses to clk_link, so it stays out of the BIST hold's reset like symbol_q.
+    // load_q and symbol_q cross to clk_link, so they stay out of the BIST hold's reset. While the
+    // hold's clear is on its way they take units_reset in place of the cleared sending_q and
+    // encode_q.
     always_ff @(posedge clk or negedge rst_divider_n) begin
         if (!rst_divider_n) begin
             load_q <= 1'b0;
         end else if (divider_q) begin
-            load_q <= (link_count_q == 4'd9) && sending_q;
+            load_q <= (link_count_q == 4'd9) && sending_q && !units_reset;
         end
     end
+
+    assign symbol_encode = encode_q && !units_reset;
 
     // read-back queue
     assign rb_push = rb_valid && !halt && (rb_count_q != 3'd4);
@@ -509,7 +517,7 @@ module dhp_link (
             .byte_load(handoff),
             .byte_data(lane_byte[i]),
             .byte_k(lane_k[i]),
-            .encode(encode_q),
+            .encode(symbol_encode),
             .clk_link(clk_link),
             .rst_link_n(rst_link_n),
             .symbol_load(load_q),

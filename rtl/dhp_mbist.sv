@@ -11,6 +11,7 @@ module dhp_mbist (
     input  logic        bist_req,
     output logic        bist_hold,
     output logic        units_held,
+    output logic        units_reset,
     output logic        hold_starting,
 
     output logic        bist_en,
@@ -326,6 +327,17 @@ module dhp_mbist (
 
     assign units_held = hold_next || bist_hold || (|hold_delayed);
     assign hold_starting = hold_next && !bist_hold;
+
+    // The registers that the hold does not clear take the units' reset values while this is high,
+    // from the edge at which bist_hold rises to the second edge after it falls. It loads with
+    // bist_hold, so they never sample a unit while the asynchronous clear is still on its way.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            units_reset <= 1'b0;
+        end else begin
+            units_reset <= hold_next || bist_hold || hold_delayed[0];
+        end
+    end
 
     // A run always leaves with the macro enables low.
     idle_enable_low: assert property (@(posedge clk) disable iff (!rst_n) !((state == IDLE) && (bist_en || bist_a_men || bist_b_men)));

@@ -6,6 +6,8 @@
 module dhp_ped (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        rst_core_n,
+    input  logic        macro_idle,
 
     input  logic        rx_valid,
     output logic        rx_ready,
@@ -156,7 +158,8 @@ module dhp_ped (
 
     dhp_sram_ped u_bank_0 (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (rst_core_n),
+        .idle       (macro_idle),
         .bist_en    (bist_en),
         .bist_a_men (bist_a_men),
         .bist_a_wen (bist_a_wen),
@@ -174,7 +177,8 @@ module dhp_ped (
 
     dhp_sram_ped u_bank_1 (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (rst_core_n),
+        .idle       (macro_idle),
         .bist_en    (bist_en),
         .bist_a_men (bist_a_men),
         .bist_a_wen (bist_a_wen),
@@ -192,7 +196,8 @@ module dhp_ped (
 
     dhp_sram_ped u_bank_2 (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (rst_core_n),
+        .idle       (macro_idle),
         .bist_en    (bist_en),
         .bist_a_men (bist_a_men),
         .bist_a_wen (bist_a_wen),
@@ -210,7 +215,8 @@ module dhp_ped (
 
     dhp_sram_ped u_bank_3 (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (rst_core_n),
+        .idle       (macro_idle),
         .bist_en    (bist_en),
         .bist_a_men (bist_a_men),
         .bist_a_wen (bist_a_wen),

@@ -2,6 +2,7 @@
 module dhp_sram_ped (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        idle,
 
     input  logic        bist_en,
     input  logic        bist_a_men,
@@ -35,8 +36,16 @@ module dhp_sram_ped (
     logic [63:0] dout;
 
     // functional inputs
+    // These are on the core reset and go idle at the BIST hold's first edge, because the hold's
+    // asynchronous clear of the units can reach them after the macros' next edge.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            men_q <= 1'b0;
+            wen_q <= 1'b0;
+            ren_q <= 1'b0;
+            addr_q <= '0;
+            wdata_q <= '0;
+        end else if (idle) begin
             men_q <= 1'b0;
             wen_q <= 1'b0;
             ren_q <= 1'b0;

@@ -6,6 +6,7 @@
 module dhp_sram_rowbuf (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        idle,
 
     input  logic        bist_en,
     input  logic        bist_a_men,
@@ -51,8 +52,16 @@ module dhp_sram_rowbuf (
     logic [7:0]  select_a;
 
     // Input registers
+    // These are on the core reset and go idle at the BIST hold's first edge, because the hold's
+    // asynchronous clear of the units can reach them after the macros' next edge.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            wr_en_q <= 1'b0;
+            wr_addr_q <= '0;
+            wr_data_q <= '0;
+            rd_en_q <= 1'b0;
+            rd_addr_q <= '0;
+        end else if (idle) begin
             wr_en_q <= 1'b0;
             wr_addr_q <= '0;
             wr_data_q <= '0;

@@ -64,6 +64,8 @@ module dhp_cm_tb #(
     ) u_dut (
         .clk               (clk),
         .rst_n             (rst_n),
+        .rst_core_n        (rst_n),
+        .macro_idle        (1'b0),
         .px_valid          (px_valid),
         .px_data           (px_data),
         .px_half           (px_half),

@@ -37,6 +37,8 @@ module dhp_frame_tb;
     dhp_frame dut (
         .clk              (clk),
         .rst_n            (rst_n),
+        .rst_core_n       (rst_n),
+        .macro_idle       (1'b0),
         .rec_valid        (rec_valid),
         .rec_data         (rec_data),
         .rec_last         (rec_last),

@@ -109,7 +109,7 @@ module dhp_link_tb;
 
     dhp_link dut (
         .clk(clk), .rst_n(rst_n), .rst_raw_n(rst_n), .test_mode(test_mode), .link_reset(link_reset),
-        .bist_hold(bist_hold), .hold_starting(hold_start), .rb_valid(rb_valid), .rb_addr(rb_addr), .rb_data(rb_data),
+        .bist_hold(bist_hold), .hold_starting(hold_start), .units_reset(1'b0), .rb_valid(rb_valid), .rb_addr(rb_addr), .rb_data(rb_data),
         .rb_drop(rb_drop), .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_frame(desc_frame),
         .desc_trigger(desc_trigger), .desc_miss(desc_miss), .desc_short(desc_short),
         .desc_words(desc_words), .word_valid(word_valid), .word_ready(word_ready),

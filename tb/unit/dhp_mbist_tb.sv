@@ -65,6 +65,7 @@ module dhp_mbist_tb;
         dhp_sram_ped u_bank (
             .clk        (clk),
             .rst_n      (func_rst_n),
+            .idle       (1'b0),
             .bist_en    (bist_en),
             .bist_a_men (bist_a_men),
             .bist_a_wen (bist_a_wen),
@@ -84,6 +85,7 @@ module dhp_mbist_tb;
     dhp_sram_rowbuf u_rowbuf (
         .clk        (clk),
         .rst_n      (func_rst_n),
+            .idle       (1'b0),
         .bist_en    (bist_en),
         .bist_a_men (bist_a_men),
         .bist_a_wen (bist_a_wen),
@@ -103,6 +105,7 @@ module dhp_mbist_tb;
     dhp_sram_ring u_ring (
         .clk        (clk),
         .rst_n      (func_rst_n),
+            .idle       (1'b0),
         .bist_en    (bist_en),
         .bist_a_men (bist_a_men),
         .bist_a_wen (bist_a_wen),
@@ -122,6 +125,7 @@ module dhp_mbist_tb;
     dhp_sram_ring u_fifo (
         .clk        (clk),
         .rst_n      (func_rst_n),
+            .idle       (1'b0),
         .bist_en    (bist_en),
         .bist_a_men (bist_a_men),
         .bist_a_wen (bist_a_wen),

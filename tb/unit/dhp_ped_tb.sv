@@ -33,7 +33,7 @@ module dhp_ped_tb;
     logic [63:0] rdata [4];
 
     dhp_ped dut (
-        .clk (clk), .rst_n (rst_n),
+        .clk (clk), .rst_n (rst_n), .rst_core_n (rst_n), .macro_idle (1'b0),
         .rx_valid (rx_valid), .rx_ready (rx_ready), .rx_kind (rx_kind), .rx_row (rx_row),
         .rx_col (rx_col), .rx_data (rx_data), .rx_flag (rx_flag), .rx_frame (rx_frame),
         .px_valid (px_valid), .px_data (px_data), .px_half (px_half), .px_col (px_col),
