@@ -172,6 +172,45 @@ unsigned 8-bit unless stated.
 4. Compaction: the first 12 hits in channel order are kept. The row header
    gives the total number of hits, and sets the overflow flag when it exceeds 12.
 
+A row's results come within fixed bounds of the ADC pins. The table counts
+them from the rising edge of ``adc_clk`` that launches the word named, in core
+cycles (T, 8.333 ns) and ``adc_clk`` periods (Ta), and gives them at 20 ns. They
+hold while ``adc_clk`` runs, since a word is written into the receiver only at
+the second rising edge after it and a row ends with the next ADC cycle, while
+rows start at least 32 ADC cycles apart, and while no reset acts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Counted from
+     - At most
+     - At 20 ns
+   * - the receiver has processed the word, so ``CONTROL.rx_reset`` no longer drops it
+     - that word
+     - 2Ta + 7T
+     - 11.8 T
+   * - ``FRAMES`` or ``EXTRA_ROWS`` includes the frame or row
+     - the frame marker, or the row's first word
+     - 2Ta + 7T
+     - 11.8 T
+   * - ``SHORT_FRAMES`` includes the frame
+     - the frame marker that closes it
+     - 2Ta + 6T
+     - 10.8 T
+   * - ``BAD_ROWS`` includes the row
+     - the row's last word
+     - 2Ta + 9T, or 3Ta + 5T where that is more
+     - 13.8 T
+   * - the row's record is in the hit ring, where a trigger can copy it
+     - the row's last word
+     - Ta + 97T
+     - 99.4 T
+   * - ``LAST_MEDIAN`` holds the row's median
+     - the row's last word
+     - 2Ta + 90T
+     - 94.8 T
+
 Row record
 ----------
 
@@ -235,8 +274,11 @@ first comma has aligned the symbol boundary. The chip ignores the line until
 then and takes packets from the first K27.7 after that comma.
 
 The chip aligns its symbol boundary to every K28.5 it sees in the bit stream.
-Symbols are sent bit ``a`` first (``abcdeifghj``). Running disparity starts
-negative at the sender and is checked by the chip.
+Symbols use the 8b/10b code of Widmer and Franaszek and are sent bit ``a``
+first (``abcdeifghj``). Running disparity starts negative at the sender and is
+checked by the chip. After a disparity error the chip continues from that
+code's ending disparity, and after a code valid at neither disparity it keeps
+its own.
 
 Packets
 ~~~~~~~
@@ -278,14 +320,14 @@ before its last payload byte, a payload of the wrong length, an unknown opcode,
 or a row index above 63. A data character outside a packet also counts one. A K28.5 inside a packet
 ends it and a K27.7 inside a packet discards it and starts a new one, each
 counting one. After an error the rest of the packet is ignored until the next
-K29.7, K28.5 or K27.7. Code violations between packets are not counted.
+K29.7, K28.5 or K27.7. Code violations and disparity errors between packets
+are not counted. ``CMD_ERRORS`` counts an error at the symbol that shows it,
+so every later read includes it.
 The words of a pedestal row packet that were complete before its error stay
 written. A pedestal row packet that meets the BIST hold is refused and counted
 once in ``BIST_REFUSALS`` rather than in ``CMD_ERRORS`` (Resets). From the
 edge at which it is counted the rest of it is ignored in the same way, and the
-words it wrote before the hold stay written. Release 1.2 went on with such a
-packet, lost its words during the hold without a count and wrote the words
-after it. A write to a read-only or unused address has no effect. A read of an
+words it wrote before the hold stay written. A write to a read-only or unused address has no effect. A read of an
 unused address returns 0.
 
 Packets act one at a time in the order they arrive. A packet acts at the fifth
@@ -314,8 +356,8 @@ on ``rst_n`` and on ``CONTROL.clear_counters``. The Reset column gives the
 value after ``rst_n``. The soft resets and the memory test leave every register
 and counter as it is, ``BIST_REFUSALS`` included, except ``LAST_MEDIAN``, which
 the memory test clears, ``BIST_FAIL``, which a test clears as it starts, and
-the ``STATUS`` bits that show the state of the units. Release 1.2 cleared
-``BIST_FAIL`` only on ``rst_n``.
+the ``STATUS`` bits that show the state of the units. Bits that the table
+does not list read 0, and writing them has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -349,12 +391,12 @@ the ``STATUS`` bits that show the state of the units. Release 1.2 cleared
      - ``STATUS``
      - read
      -
-     - bit 0 ``fill_busy``, bit 1 ``trained``, bit 2 ``in_frame``, bit 3 ``bist_done``, bit 4 ``bist_fail``, bit 5 ``rx_in_reset``, bit 6 ``link_in_reset``
+     - bit 0 ``fill_busy``, bit 1 ``trained``, bit 2 ``in_frame`` (the receiver has a frame open), bit 3 ``bist_done``, bit 4 ``bist_fail``, bit 5 ``rx_in_reset``, bit 6 ``link_in_reset``
    * - ``0x05``
      - ``CMD_PHASE``
      - read
      -
-     - bits 1:0 selected phase, bits 15:2 0
+     - bits 1:0 the selected phase, 0 to 2, in a numbering that is fixed from ``rst_n`` on and otherwise free
    * - ``0x06``
      - ``FRAMES``
      - read
@@ -369,7 +411,7 @@ the ``STATUS`` bits that show the state of the units. Release 1.2 cleared
      - ``EXTRA_ROWS``
      - read
      - 0
-     - rows dropped outside a frame
+     - rows dropped outside a frame, whatever their length (not counted in ``BAD_ROWS``), counted at their first word
    * - ``0x09``
      - ``SHORT_FRAMES``
      - read
@@ -384,7 +426,7 @@ the ``STATUS`` bits that show the state of the units. Release 1.2 cleared
      - ``MISSES``
      - read
      - 0
-     - triggers answered by a miss frame
+     - triggers answered by a miss frame, counted when the lookup finds no frame, also when a reset then discards the miss frame
    * - ``0x0C``
      - ``OVERRUNS``
      - read
@@ -425,11 +467,6 @@ the ``STATUS`` bits that show the state of the units. Release 1.2 cleared
      - read
      - 0
      - triggers, reads, fills and pedestal row packets refused because the BIST hold kept their unit in reset (Resets)
-
-Release 1.2 had no register at ``0x13`` (a read returned 0), and its
-``LINK_DISCARDS`` counted neither a frame whose last beat had gone to the
-encoders nor the requests waiting in the read-back queue, and it counted
-nothing at the start of the BIST hold.
 
 ``rx_reset`` and ``link_reset`` are soft resets (Resets). ``retrain`` and
 ``clear_counters`` act once when written with 1. A write to ``CONTROL`` writes
@@ -514,7 +551,9 @@ A read-back frame is sent at the next frame boundary ahead of any data frame.
 Read-back requests wait in a queue of four. A request that finds the queue
 full, or that arrives during a link reset, is dropped and counted in
 ``LINK_DISCARDS``, and so is every request still waiting when a link reset
-acts or the BIST hold starts (Resets). A data frame is never interrupted.
+acts or the BIST hold starts (Resets). A read arrives during a reset when
+``STATUS.link_in_reset`` is 1 just after the edge at which it acts. A data
+frame is never interrupted.
 
 A frame at the hit limit is 2,058 bytes and its start beat, 344 beats or 6,880
 core cycles (57.3 us).
@@ -524,8 +563,7 @@ valid after four K28.5 in a row on that lane. So after the link leaves any
 reset (``rst_n``, ``CONTROL.link_reset`` or the BIST hold) it sends at least
 four idle beats before the start beat of a frame. Beats keep their phase, and
 a read-back or data frame that waits starts no earlier than the fifth beat,
-80 core cycles after the first one. Release 1.2 could send a start beat as the
-first beat after a reset, with no K28.5 before it.
+80 core cycles after the first one.
 
 Requests that meet
 ------------------
@@ -578,7 +616,7 @@ outcomes are correct.
    * - a link reset and queued read-backs
      - Each request waiting in the read-back queue is counted once in ``LINK_DISCARDS``.
    * - the start of the BIST hold and frames, read-backs or triggers on their way
-     - Frames and read-back requests are counted in ``LINK_DISCARDS`` as at a link reset. Queued triggers, a running fill and the frames in the hit ring are lost without a count (Resets).
+     - Frames and read-back requests are counted in ``LINK_DISCARDS`` as at a link reset. Queued triggers, a running fill, the frames in the hit ring, and the row and frame that the receiver has open are lost without a count (Resets).
    * - a soft reset and traffic
      - As in Resets.
 
@@ -599,16 +637,16 @@ asynchronous event can be one edge longer.
      - After it
    * - ``rst_n`` low
      - The ADC bus, the command lane and ``bist_en`` are ignored, and ``lnk_data`` and ``lnk_clk`` are low.
-     - ``lnk_clk`` starts at the third rising edge of ``core_clk`` after ``rst_n`` rises. The lanes stay low until the first idle beat, whose first symbol starts at the rising edge of ``lnk_clk`` at the 41st core edge after ``rst_n`` rises (the 21st in a zero-delay simulation of release 2.0's RTL). The receiver captures from the ADC cycle that starts at the second rising edge of ``adc_clk`` after ``rst_n`` rises, and opens its first frame at the first frame marker from there. The command lane trains and then takes packets (Command lane).
+     - ``lnk_clk`` starts at the third rising edge of ``core_clk`` after ``rst_n`` rises. The lanes stay low until the first idle beat, whose first symbol starts at the rising edge of ``lnk_clk`` at the 41st core edge after ``rst_n`` rises. The receiver captures from the ADC cycle that starts at the second rising edge of ``adc_clk`` after ``rst_n`` rises, and opens its first frame at the first frame marker from there. The command lane trains and then takes packets (Command lane).
    * - ``CONTROL.rx_reset``
-     - From the core edge after the write acts, the ADC bus is ignored and ``STATUS.rx_in_reset`` is 1. Words received and not yet processed are dropped. The row in progress is recorded with the bad-length flag and counted in ``BAD_ROWS``, and the open frame is closed short and counted in ``SHORT_FRAMES``. The command lane and the links work on.
+     - From the core edge after the write acts, the ADC bus is ignored and ``STATUS.rx_in_reset`` is 1. Words received and not yet processed (Pixel processing) are dropped. The row in progress is recorded with the bad-length flag and counted in ``BAD_ROWS``, and the open frame is closed short and counted in ``SHORT_FRAMES``. The command lane and the links work on.
      - The receiver captures again from the ADC cycle that starts at the second rising edge of ``adc_clk`` after the core edge that follows the one at which the clearing write acts, and opens a frame at the next frame marker. Rows that start before that marker are dropped and counted in ``EXTRA_ROWS``. ``STATUS.rx_in_reset`` reads 0 from the third core edge after the next rising edge of ``adc_clk``.
    * - ``CONTROL.link_reset``
-     - Every lane is low from the rising edge of ``lnk_clk`` at W+2 when a ``lnk_clk`` edge follows the edge W at which the write acts, and at W+3 when none does, and ``lnk_clk`` runs on. Every frame in the triggered-frame FIFO, being copied or being sent is discarded and counted in ``LINK_DISCARDS``, and so is every request waiting in the read-back queue. A frame is being sent until the receiver has sampled its last bit, at the rising edge of ``lnk_clk`` 32 core cycles after the edge T at which its last beat goes to the encoders. T has a ``lnk_clk`` edge, so a write that acts at T+28 or earlier stops the lanes at T+30 or earlier and cuts and counts the frame, and one that acts at T+29 or later stops them at T+32 or later and finds it whole. When the next frame has started at T+20, a write that acts from T+20 to T+28 cuts both frames and counts two. Read requests that arrive are dropped and counted until the link leaves reset. Triggers are queued as usual and wait. Release 1.2 counted a frame only until its last beat had gone to the encoders and dropped the queued requests without a count. Release 2.0 drove the lanes low through the asynchronous reset of the serializers from W+1, at a time after that edge that depended on the corner, so its boundary between T+30 and T+31 held only in a zero-delay simulation.
-     - The link leaves reset 7 or 8 core edges after the clearing write acts. Beats keep their phase through the reset, and a read-back or data frame that waits starts after at least four idle beats (Link frames). Running disparity restarts negative, and queued triggers are served. Release 1.2 could send that frame's start beat as the first beat.
+     - Every lane is low from the rising edge of ``lnk_clk`` at W+2 when a ``lnk_clk`` edge follows the edge W at which the write acts, and at W+3 when none does, and ``lnk_clk`` runs on. Every frame in the triggered-frame FIFO, being copied or being sent is discarded and counted in ``LINK_DISCARDS``, and so is every request waiting in the read-back queue. A frame is being sent until the receiver has sampled its last bit, at the rising edge of ``lnk_clk`` 32 core cycles after the edge T at which its last beat goes to the encoders. T has a ``lnk_clk`` edge, so a write that acts at T+28 or earlier stops the lanes at T+30 or earlier and cuts and counts the frame, and one that acts at T+29 or later stops them at T+32 or later and finds it whole. When the next frame has started at T+20, a write that acts from T+20 to T+28 cuts both frames and counts two. Read requests that arrive are dropped and counted until the link leaves reset. Triggers are queued as usual and wait.
+     - The link leaves reset 7 or 8 core edges after the clearing write acts. Beats keep their phase through the reset. The first idle symbol's bit ``a`` leaves at the first symbol boundary of the kept phase (a rising edge of ``lnk_clk`` at which a symbol's bit ``a`` leaves, one every 20 core cycles) that lies 20 or more core edges after the clearing write acts, so 20 to 39 edges after it. A read-back or data frame that waits starts after at least four idle beats (Link frames). Running disparity restarts negative, and queued triggers are served.
    * - ``bist_en`` high
-     - Lanes 0 and 1 show done and fail from the rising edge of ``lnk_clk`` at H+2, or at H+3 when no ``lnk_clk`` edge follows H, and the other four are low (Memory BIST). The ADC bus is ignored, and register writes act. Triggers, reads, fills and pedestal row packets that meet the hold are refused and counted in ``BIST_REFUSALS`` (BIST hold and commands), where release 1.2 lost them without a count. At H every frame in the triggered-frame FIFO, being copied or being sent is discarded and counted in ``LINK_DISCARDS``, and so is every request waiting in the read-back queue. The lanes are forced low from the rising edge of ``lnk_clk`` at H+1 when no ``lnk_clk`` edge follows H, and at H+2 when one does, so a frame is counted when H is T+29 or earlier and is whole from T+30, when the receiver samples its last bit before the stop. Release 2.0 drove the lanes low through the asynchronous reset of the serializers right after H, at a time that depended on the corner, and counted the frame up to H = T+31. Every trigger in the trigger queue, one being looked up among them, a fill in progress and the frames in the hit ring, whose index the hold clears, are lost without a count. Release 1.2 counted none of these frames and requests.
-     - The units leave reset at F+2 (BIST hold and commands). Lanes 0 and 1 drop done and fail at the rising edge of ``lnk_clk`` at F+2, or F+3 when no ``lnk_clk`` edge follows F, and every lane stays low until the first idle symbol. Its bit ``a`` leaves at the rising edge of ``lnk_clk`` at F+22 (the eleventh after F), or at F+41 (the twenty-first) when no edge follows F. The receiver then starts as after ``rst_n``, while ``lnk_clk`` has run throughout. In a zero-delay simulation of release 2.0's RTL, done and fail followed at H and F when a ``lnk_clk`` edge followed them and at H+1 and F+1 otherwise, and the first idle symbol came at F+21 when no edge followed F. Static timing gives its layout the present edges for the idle symbol, and done and fail one ``lnk_clk`` period earlier than now when no edge follows H or F (Waikato-DHP specification, BIST hold).
+     - Lanes 0 and 1 show done and fail from the rising edge of ``lnk_clk`` at H+2, or at H+3 when no ``lnk_clk`` edge follows H, and the other four are low (Memory BIST). The ADC bus is ignored, and register writes act. Triggers, reads, fills and pedestal row packets that meet the hold are refused and counted in ``BIST_REFUSALS`` (BIST hold and commands). At H every frame in the triggered-frame FIFO, being copied or being sent is discarded and counted in ``LINK_DISCARDS``, and so is every request waiting in the read-back queue. The lanes are forced low from the rising edge of ``lnk_clk`` at H+1 when no ``lnk_clk`` edge follows H, and at H+2 when one does, so a frame is counted when H is T+29 or earlier and is whole from T+30, when the receiver samples its last bit before the stop. Every trigger in the trigger queue, one being looked up among them, a fill in progress and the frames in the hit ring, whose index the hold clears, are lost without a count. So are the row and the frame that the receiver has open at H. They end without a row end or a frame end, so the row leaves no record and neither is counted in ``BAD_ROWS`` or ``SHORT_FRAMES``. A count that the receiver or the frame manager takes in the last cycle before H (in ``FRAMES``, ``BAD_ROWS``, ``EXTRA_ROWS``, ``SHORT_FRAMES``, ``TRIGGERS``, ``MISSES`` or ``OVERRUNS``) is lost as well.
+     - The units leave reset at F+2 (BIST hold and commands). Lanes 0 and 1 drop done and fail at the rising edge of ``lnk_clk`` at F+2, or F+3 when no ``lnk_clk`` edge follows F, and every lane stays low until the first idle symbol. Its bit ``a`` leaves at the rising edge of ``lnk_clk`` at F+22 (the eleventh after F), or at F+41 (the twenty-first) when no edge follows F. The receiver then starts as after ``rst_n``, while ``lnk_clk`` has run throughout.
 
 ``rst_n`` overrides the other resets, and a unit under several resets leaves
 reset after the last of them ends. In test mode every domain takes its reset
@@ -644,8 +682,7 @@ pedestal unit takes a word of a row packet (Packets).
      - W, or H for a word taken before H
 
 A read that acts at F+2 or later while the link is still in reset
-(``STATUS.link_in_reset``) is dropped and counted in ``LINK_DISCARDS``, as in
-release 1.2. A refused row packet is ignored to its end (Packets). The
+(``STATUS.link_in_reset``) is dropped and counted in ``LINK_DISCARDS``. A refused row packet is ignored to its end (Packets). The
 command lane gives every word its row and position, so a row packet whose
 words all fall outside these edges is written whole, even when its opcode
 arrived during the hold. Every trigger, fill and pedestal row packet therefore
@@ -678,5 +715,4 @@ contents when the test stopped before the controller raised the BIST enables,
 at the fifth core edge after H, and are unknown otherwise, so the pedestal
 table must then be loaded again. The next time ``bist_en`` is high a whole
 test starts from the beginning and clears ``BIST_FAIL``, and with it
-``STATUS.bist_fail``, as it starts. Release 1.2 used up the run with a stopped
-test as well, so ``bist_en`` could start another test only after ``rst_n``.
+``STATUS.bist_fail``, as it starts.

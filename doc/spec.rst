@@ -313,11 +313,11 @@ sampling edge.
    * - ``rst_core_n``
      - ``u_rst_core``, ``clk_core``
      - ``rst_n``
-     - command lane, registers, BIST controller, the ``bist_en`` synchronizer
+     - command lane, registers, BIST controller, the ``bist_en`` synchronizer, the SRAM wrappers' input registers
    * - ``rst_func_n``
      - ``u_rst_func``, ``clk_core``
      - ``rst_n``, ``bist_hold``
-     - core side of the receiver, pedestal unit, common-mode unit, frame manager, core side of the link
+     - core side of the receiver, pedestal unit, common-mode unit, frame manager (all but the SRAM wrappers' input registers), core side of the link
    * - ``adc_rst_n``
      - ``u_rx.u_rst_adc``, ``clk_adc``
      - ``rst_n``, ``adc_reset_req``, ``bist_hold``
@@ -364,10 +364,7 @@ edge, while the units that use them are still held.
      - registers and counters (``BIST_REFUSALS`` among them), the command lane and its training, the BIST controller and its result until the next test starts, the link clock
      - four core cycles, set by the controller
 
-In release 1.2 a link reset counted a frame only until its last beat had gone
-to the encoders and counted no queued read-back, the BIST hold counted
-nothing that it cleared, and only ``rst_n`` cleared the BIST result. What the
-pins show during each reset, and when they take the first transfer after it,
+What the pins show during each reset, and when they take the first transfer after it,
 is in the interface document (Waikato-DHP interface, Resets).
 
 Chip reset
@@ -532,8 +529,8 @@ port B read of the last word with ``bist_req`` high, and only then does
 ``TAIL_GUARD`` go to ``FINISHED``, where the controller sets ``bist_done`` and
 stays until ``rst_n``. A test stopped earlier goes back to ``IDLE``, from
 ``HOLD`` if ``bist_req`` falls there and otherwise from ``TAIL_GUARD`` after
-its guard cycles. ``bist_hold`` itself is unchanged, so a stopped test holds the units
-for the same hold and guard cycles as in release 1.2. The compare pipeline
+its guard cycles. A stopped test holds the units for the same hold and guard
+cycles as a whole one. The compare pipeline
 drains in the tail, and ``bist_fail_map`` keeps the faults found before the
 stop. When ``IDLE`` sees ``bist_req`` high it clears ``bist_fail_map`` and
 ``wait_count`` as it enters ``HOLD``. The second clear is needed because a test
@@ -541,8 +538,6 @@ stopped in ``HOLD`` or ``GAP`` leaves ``wait_count`` non-zero, and the next
 test would then leave ``HOLD`` early and raise ``BIST_EN`` sooner than a first
 test does. A ``bist_en`` pulse that the synchronizer catches for one cycle
 holds the units for four core cycles and leaves the controller in ``IDLE``.
-Release 1.2 sent every stopped test to ``FINISHED``, so such a pulse ended the
-one test run that each ``rst_n`` allowed.
 
 A trigger, fill, read-back or pedestal word is taken by its unit at the edge
 R that ends its pulse (``trig_valid``, ``ped_fill_start``, ``rb_valid`` or
@@ -561,9 +556,10 @@ cycle (assertion ``one_refusal``) and one increment is enough.
 
 A pedestal word can also meet the hold in the one-word upload buffer of
 ``dhp_ped``. A word taken at H-1, or at H-2 when a pixel read of its bank made
-it wait a cycle, is written to the wrapper's enable register at H and cleared
-right after. ``dhp_ped`` brings out ``upload_pending`` for this, and
-``upload_lost`` (``upload_pending && hold_starting``, where ``hold_starting``
+it wait a cycle, would reach the wrapper's input registers at H, which go
+idle at that edge instead (Registers that the hold does not clear).
+``dhp_ped`` brings out ``upload_pending`` for this, and ``upload_lost``
+(``upload_pending && hold_starting && !units_reset``, where ``hold_starting``
 is ``hold_next && !bist_hold``) counts such a word at H. An upload
 waits at most one cycle, because a row packet is refused while a fill is busy
 and a fill cannot start inside a row packet. ``dhp_cmd`` forms ``row_refused``
@@ -573,8 +569,7 @@ ignored as after a packet error, without a ``cmd_error`` pulse. Words come
 eight symbols apart, so a refusal never meets a decoded symbol (assertion
 ``refusal_between_symbols``). Register writes are not held and act as before.
 The windows in packet terms are in the interface document (Waikato-DHP
-interface, Resets). Release 1.2 had neither ``units_held`` nor
-``bist_refusal``, and these commands were lost without a count.
+interface, Resets).
 
 The hold also stops the frame manager and the link, and counts what they lose
 as a link reset does. In the cycle before H, in which ``hold_starting`` is
@@ -585,15 +580,47 @@ reset), and the sum reaches ``LINK_DISCARDS`` at H. ``stop_q`` takes
 otherwise, so the lanes are forced low from the first ``lnk_clk`` edge after
 H, and the hold cuts and counts a frame exactly as a link reset with L at H-1
 would. A frame is counted when H is T+29 or earlier, and is whole from T+30.
-The functional reset stops the serializer loads right after H, so the symbol
-on the lanes at H runs on until the stop. A read whose
+``units_reset`` stops the serializer loads from the first core edge after H,
+so the symbol on the lanes at H runs on until the stop. A read whose
 read-back reaches ``dhp_link`` at H is refused, and when the queue is full or
-the link is halted the ``rb_drop`` flop takes it at H as well. The hold clears
-that flop right after H, before ``dhp_regs`` samples it at H+1, so the read is
-counted once. What the hold still clears without a count is every trigger in
-the trigger queue, the one being looked up among them, a fill in progress,
-and the ring index, so the frames in the hit ring can no longer be found.
-Release 1.2 counted nothing at the start of the hold.
+the link is halted the ``rb_drop`` flop takes it at H as well. ``dhp_regs``
+sees that flop through ``units_reset`` from H+1, so the read is counted once,
+in ``BIST_REFUSALS``. What the hold still clears without a count is every
+trigger in the trigger queue, the one being looked up among them, a fill in
+progress, the ring index, so the frames in the hit ring can no longer be
+found, the row and frame that the receiver has open, and the counter pulses
+that the receiver and the frame manager raised at H.
+
+Registers that the hold does not clear
+''''''''''''''''''''''''''''''''''''''
+
+The hold clears the units on ``rst_func_n`` through ``u_rst_func`` and a
+buffer tree to about 4,300 flops, so the clear reaches the last of them
+several nanoseconds after H, at the slow corner more than a core period after
+it. The registers on ``rst_core_n`` and ``rst_divider_n`` and the macros
+sample the units at H+1, so none of them may depend on when the clear
+arrives. ``units_reset`` in ``dhp_mbist`` loads with ``bist_hold`` at H and
+falls at F+2, when ``u_rst_func`` releases the units, so it is high exactly
+while ``rst_func_n`` is low (assertion ``units_reset_window`` in
+``dhp_core``). While it is high the units' reset values take the place of
+their outputs:
+
+- ``dhp_core`` gives ``dhp_regs`` and ``dhp_cmd`` ``fill_busy`` and
+  ``in_frame`` at 0, ``rx_in_reset`` and ``link_in_reset`` at 1,
+  ``LAST_MEDIAN`` at 0, and no counter pulse, discard count, ``rb_drop`` or
+  ``upload_lost``.
+- ``dhp_link`` holds ``load_q``, the lanes' ``symbol_q`` and ``stop_q``,
+  whose terms ``sending_q``, ``encode_q`` and ``!rst_n`` come from the units.
+- The SRAM wrappers' input registers are on ``rst_core_n`` and load their
+  idle values while ``macro_idle`` (``hold_starting || units_reset``) is
+  high, so they are idle from H on, and the macros never see the clear.
+
+At zero delay these are the values that the clear itself gives, so the pins
+behave as before. ``make check-async-clear`` times every path that a clocked
+register starts through a clear, with OpenSTA's preset and clear arcs on. For
+the hold it holds ``units_reset`` at 1, which the assertion justifies, and it
+fails on any endpoint that still depends on the clear's arrival and misses
+setup at slow or hold at fast (Waikato-DHP test results, Asynchronous clears).
 
 The lanes follow the hold as below, counted in core edges from H and F. A
 link edge follows H (or F) when ``divider_q`` is low before it, so the counts
@@ -635,19 +662,6 @@ whose rising edge of ``lnk_clk`` makes the change, with the change on
 
 Done and fail are 0 in a test that has not finished, so in a first test every
 lane stays low from the stop at H+1 or H+2 to the first idle symbol.
-
-Release 2.0 loaded the status flops on ``clk_link`` straight from the
-controller and cleared ``hold_q`` at any core edge. Static timing, which has
-a link flop take the value from before the coincident edge, gives its layout
-the edges of the table for the serializers and the first idle symbol, and
-done and fail from H+2 when a link edge follows H and from H+1 when none does
-(F+2 and F+1 at the end). A zero-delay simulation of its RTL showed done and
-fail from H and H+1 (F and F+1). When no link edge followed F, its ``hold_q``
-fell at F+3, an edge with a link edge, and the simulation released the
-serializers at F+5 and loaded the first idle symbol at F+21, one beat (20
-core cycles) early. The same happened after every ``rst_n``, where the first
-idle symbol is loaded at the 41st core edge after ``rst_n`` rises (the 21st
-in a simulation of release 2.0's RTL).
 
 Overlapping resets
 ~~~~~~~~~~~~~~~~~~
@@ -1001,4 +1015,4 @@ meet).
      - A push that finds four entries, or comes while the link is halted, is dropped with ``rb_drop``. The link pops at a frame boundary ahead of any descriptor, from the fifth beat after ``halt`` falls. ``halt`` empties the queue. A link reset and the start of the BIST hold count the requests in it (Link reset, BIST hold). Release 1.2 counted them in neither case.
    * - every macro
      - BIST controller, functional units
-     - The functional units are held from the cycle in which ``bist_hold`` rises, which clears the wrappers' enable registers. The controller's registered ``BIST_EN`` reaches the macros six cycles later, and it leaves at least one cycle with ``MEN`` low on each side of every change. The units leave reset only after ``BIST_EN`` has fallen.
+     - The functional units are held from the cycle in which ``bist_hold`` rises, and the wrappers' input registers go idle at the same edge (``macro_idle``). The controller's registered ``BIST_EN`` reaches the macros six cycles later, and it leaves at least one cycle with ``MEN`` low on each side of every change. The units leave reset only after ``BIST_EN`` has fallen.
