@@ -595,15 +595,20 @@ Registers that the hold does not clear
 ''''''''''''''''''''''''''''''''''''''
 
 The hold clears the units on ``rst_func_n`` through ``u_rst_func`` and a
-buffer tree to about 4,300 flops, so the clear reaches the last of them
+buffer tree to about 4,000 flops, so the clear reaches the last of them
 several nanoseconds after H, at the slow corner more than a core period after
 it. The registers on ``rst_core_n`` and ``rst_divider_n`` and the macros
 sample the units at H+1, so none of them may depend on when the clear
 arrives. ``units_reset`` in ``dhp_mbist`` loads with ``bist_hold`` at H and
-falls at F+2, when ``u_rst_func`` releases the units, so it is high exactly
-while ``rst_func_n`` is low (assertion ``units_reset_window`` in
-``dhp_core``). While it is high the units' reset values take the place of
-their outputs:
+falls at F+2, when ``u_rst_func`` releases the units, so in a zero-delay
+simulation it is high exactly while ``rst_func_n`` is low (assertion
+``units_reset_window`` in ``dhp_core``). Two cases differ with delays, and
+neither reaches a register. When ``bist_hold`` rises again at F+2,
+``u_rst_func`` releases and is cleared again a few nanoseconds later, while
+``units_reset`` stays high throughout. When ``rst_n`` rises close to a core
+edge, ``u_rst_core`` and ``u_rst_func`` can resolve one edge apart, and the
+assertion can fire in a timed simulation. While ``units_reset`` is high the
+units' reset values take the place of their outputs:
 
 - ``dhp_core`` gives ``dhp_regs`` and ``dhp_cmd`` ``fill_busy`` and
   ``in_frame`` at 0, ``rx_in_reset`` and ``link_in_reset`` at 1,
@@ -616,11 +621,16 @@ their outputs:
   high, so they are idle from H on, and the macros never see the clear.
 
 At zero delay these are the values that the clear itself gives, so the pins
-behave as before. ``make check-async-clear`` times every path that a clocked
-register starts through a clear, with OpenSTA's preset and clear arcs on. For
-the hold it holds ``units_reset`` at 1, which the assertion justifies, and it
-fails on any endpoint that still depends on the clear's arrival and misses
-setup at slow or hold at fast (Waikato-DHP test results, Asynchronous clears).
+behave as before. The shortest hold, from a ``bist_en`` pulse that the
+synchronizer catches for one cycle, has F at H+2, so ``units_reset`` covers
+every capture from H+1 to H+4, and the clear must have settled everywhere for
+the capture at H+5. ``make check-async-clear`` times every path that a
+clocked register starts through a clear, with OpenSTA's preset and clear arcs
+on. For the hold it times the paths as built against H+5 and for hold at H,
+then holds ``units_reset`` at 1, which the assertion justifies, and fails on
+any endpoint that still depends on the clear's arrival and misses setup at
+slow or hold at fast (Test simulations on the final netlist, Asynchronous
+clears).
 
 The lanes follow the hold as below, counted in core edges from H and F. A
 link edge follows H (or F) when ``divider_q`` is low before it, so the counts

@@ -24,8 +24,15 @@ JUDGED = {("slow_1p08V_125C", "max"), ("fast_1p32V_m40C", "min")}
 HOLD_SOURCE = "u_core.u_mbist.bist_active"
 HOLD_ENDPOINTS = [r"u_core\.u_regs\.link_discards\[\d+\]", r"u_core\.u_cmd\.state_q",
                   r"u_core\.u_regs\.rb_data\[\d+\]", r"u_core\.u_link\.symbol_q|u_lane\.symbol_q"]
-MACRO_INPUTS = ("A_MEN", "A_WEN", "A_ADDR", "A_DIN")
-MACRO_COUNT = 10
+# The SRAM wrappers' input registers, which the clear must reach and the case must block
+WRAPPER_INPUTS = [rf"u_core\.u_ped\.u_bank_{bank}\.(men|wen|ren|addr|wdata)_q" for bank in range(4)] + \
+    [rf"u_core\.{unit}\.(wr_en|wr_addr|wr_data|rd_en|rd_addr)_q"
+     for unit in (r"u_cm\.u_rowbuf", r"u_frame\.u_ring", r"u_frame\.u_fifo")]
+MACRO = re.compile(r"\.u_macro(_\d)?$")
+
+# The units stay held until F+2, and F is H+2 at the earliest, so every capture from H+1 to
+# H+4 sees units_reset high. The clear must have settled everywhere for the capture at H+5.
+HOLD_GATED_CYCLES = 4
 
 # The lanes' clear from hold_q reaches the pads only through the serializers, while stop_link_q
 # forces every lane low: hold_q rises at a core edge E, stop_q can fall at E+2 at the earliest and
@@ -209,10 +216,11 @@ foreach source $sources {
 # path that the clear starts meets it at 1.
 if {[info exists first($hold_source)] && $first($hold_source) != {}} {
   time_source $hold_source free
-  set case_pins [get_pins -quiet -of_objects [get_cells -quiet $case_cells] -filter "direction == output"]
-  foreach pin $case_pins {
-    set_case_analysis 1 $pin
-    puts $out "case\t[name $pin]"
+  reach_source $hold_source
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet $case_cells] -filter "direction == output"] {
+    set value [dict get {Q 1 Q_N 0} [get_property $pin lib_pin_name]]
+    set_case_analysis $value $pin
+    puts $out "case\t[name $pin]=$value"
   }
   foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_*" *] {
     set enable [sta::pin_sim_logic_value [get_pins -of_objects $gate -filter "name == GATE"]]
@@ -220,7 +228,6 @@ if {[info exists first($hold_source)] && $first($hold_source) != {}} {
     puts $out "gate_enable\t[name $gate]\t$enable$test"
   }
   time_source $hold_source end
-  reach_source $hold_source
 }
 
 # clears of the lanes: the whole path to each pad, with the arrival at every pin
@@ -329,6 +336,8 @@ def classify(end, data, lane_source, stopped):
         if source == lane_source and re.fullmatch(LANE_PORTS, end["pin"]):
             return "lane"
         return "timed"
+    if MACRO.search(owner):
+        return "macro"
     if owner in data["cleared"][source]:
         return "cleared"
     if owner in data["gates"] and data["gates"][owner] and data["gates"][owner] <= data["cleared"][source]:
@@ -433,7 +442,7 @@ for (mode, corner), data in sorted(results.items()):
                 failures.append(f"{mode} at {corner}: {pin} is reached from {cell_name(source)} through its "
                                 f"clears and has no timed path")
             classes[kind, "untimed"] += 1
-        case = f", case {' '.join(data['case'])} = 1" if is_hold and data["case"] else ""
+        case = f", case {' '.join(data['case'])}" if is_hold and data["case"] else ""
         line = (f"{mode:<5} {corner:<16} {cell_name(source):<28} clears {len(first):2d}, "
                 f"cleared registers {data['cleared_count'].get(source, 0):5d}{case}; endpoints by class: "
                 + ", ".join(f"{kind} {delay} {count}" for (kind, delay), count in sorted(classes.items())))
@@ -452,20 +461,41 @@ for (mode, corner), data in sorted(results.items()):
                 failures.append(f"{mode} at {corner}: {len(negative)} {side} endpoints after the clears of "
                                 f"{cell_name(source)} are negative, worst {negative[0]['slack']:+.3f} ns at "
                                 f"{negative[0]['pin']}")
-        # The hold's clear must reach the registers and macros that the specification names.
+        # The hold's clear must reach the registers that the specification names, and no macro pin.
         if is_hold:
             names = [end["pin"] for end in free if end["delay"] == "max"]
-            for pattern in HOLD_ENDPOINTS:
+            for pattern in HOLD_ENDPOINTS + WRAPPER_INPUTS:
                 if not any(re.search(pattern, name) for name in names):
                     failures.append(f"{mode} at {corner}: the hold's clear reaches no endpoint matching {pattern}")
-            macro_pins = collections.defaultdict(set)
-            for name in names:
-                for pin in MACRO_INPUTS:
-                    if re.search(rf"/{pin}(\[\d+\])?$", name):
-                        macro_pins[name.rsplit("/", 1)[0]].add(pin)
-            if len(macro_pins) != MACRO_COUNT:
-                failures.append(f"{mode} at {corner}: the hold's clear reaches the inputs of {len(macro_pins)} "
-                                f"macros, {MACRO_COUNT} expected")
+            for end in ends + free:
+                if classify(end, data, args.lane_cell, stopped) == "macro":
+                    failures.append(f"{mode} at {corner}: the hold's clear reaches the macro pin {end['pin']}")
+                    break
+            for pattern in WRAPPER_INPUTS:
+                if any(re.search(pattern, end["pin"]) for end in ends
+                       if classify(end, data, args.lane_cell, stopped) != "scan"):
+                    failures.append(f"{mode} at {corner}: {pattern} still depends on the clear under the case")
+            # The clear must have settled for the first capture that units_reset no longer covers.
+            settled = [end for end in free if end["delay"] == "max"
+                       and classify(end, data, args.lane_cell, stopped) in ("cleared", "gate", "stopped", "timed")]
+            if settled:
+                worst = min(settled, key=lambda end: end["slack"])
+                margin = worst["slack"] + HOLD_GATED_CYCLES * data["period"]
+                summary[mode, corner, source, "settle"] = margin
+                report.append(f"    settle {margin:+8.3f} ns  before H+{HOLD_GATED_CYCLES + 1}: {worst['pin']}")
+                if margin < 0 and corner == "slow_1p08V_125C":
+                    failures.append(f"{mode} at {corner}: the hold's clear settles at {worst['pin']} "
+                                    f"{-margin:.3f} ns after the capture at H+{HOLD_GATED_CYCLES + 1}")
+            # At H itself units_reset is still low, so hold is judged on the paths as built.
+            early = [end for end in free if end["delay"] == "min"
+                     and classify(end, data, args.lane_cell, stopped) in ("stopped", "timed")]
+            if early:
+                worst = min(early, key=lambda end: end["slack"])
+                summary[mode, corner, source, "hold"] = min(worst["slack"],
+                                                            summary.get((mode, corner, source, "hold"), 1e9))
+                report.append(f"    hold at H {worst['slack']:+8.3f} ns  {worst['pin']}")
+                if worst["slack"] < 0 and corner == "fast_1p32V_m40C":
+                    failures.append(f"{mode} at {corner}: hold {worst['slack']:+.3f} ns at H on {worst['pin']}")
     # lanes at slow: the serializers must be clear before stop_link_q can let them through
     if corner == "slow_1p08V_125C":
         if len(data["lanes"]) != 6:
@@ -489,12 +519,17 @@ setup = [value for (mode, corner, source, side), value in summary.items()
 hold = [value for (mode, corner, source, side), value in summary.items()
         if side == "hold" and corner == "fast_1p32V_m40C"]
 mask = [value for (mode, corner, source, side), value in summary.items() if side == "mask"]
+settle = [value for (mode, corner, source, side), value in summary.items()
+          if side == "settle" and corner == "slow_1p08V_125C"]
 if not mask:
     failures.append("no lane mask figure")
 worst_setup = f"{min(setup):+.3f} ns" if setup else "none timed"
 worst_hold = f"{min(hold):+.3f} ns" if hold else "none timed"
+if not settle:
+    failures.append("no settling figure for the hold's clear")
 report.append(f"worst setup at slow {worst_setup}, worst hold at fast {worst_hold}, "
-              f"lane mask margin {min(mask):+.3f} ns" if mask else "no lane mask figure")
+              f"hold's clear settled {min(settle):+.3f} ns before H+{HOLD_GATED_CYCLES + 1} at slow, "
+              f"lane mask margin {min(mask):+.3f} ns" if mask and settle else "no lane mask or settling figure")
 wires = "the flow's wire model" if args.estimate else f"parasitics of {args.signoff_dir}"
 report.append(f"{args.odb}, {wires}, extra inputs {[str(f) for f in args.extra]}, "
               f"{time.time() - started:.0f} s")
