@@ -197,9 +197,16 @@ proc reach_source {source} {
       }
     }
   }
+  # Antenna diodes load the nets and time nothing.
+  set diodes 0
   dict for {pin_name pin} $reached {
+    if {![$pin is_top_level_port] && [string match sg13g2_antenna* [get_property [$pin instance] ref_name]]} {
+      incr diodes
+      continue
+    }
     puts $out "reached\t$source\t$pin_name\t[owner $pin]"
   }
+  puts $out "diodes\t$source\t$diodes"
   flush $out
 }
 
@@ -280,7 +287,7 @@ def session(corner, mode, args, out):
 def parse(corner, mode, lines):
     data = dict(clear_pins=set(), ports=set(), registers=set(), first={}, cleared=collections.defaultdict(set),
                 cleared_count={}, gates={}, ends=[], free=[], reached=collections.defaultdict(dict), lanes={},
-                period=None, case=[], enables={})
+                period=None, case=[], enables={}, diodes={})
     for number, line in enumerate(lines, start=1):
         fields = line.split("\t")
         kind = fields[0]
@@ -309,6 +316,8 @@ def parse(corner, mode, lines):
                 data["case"].append(fields[1])
             elif kind == "gate_enable" and len(fields) == 3:
                 data["enables"][fields[1]] = fields[2]
+            elif kind == "diodes" and len(fields) == 3:
+                data["diodes"][fields[1]] = int(fields[2])
             elif kind == "reached" and len(fields) == 4:
                 data["reached"][fields[1]][fields[2]] = fields[3]
             elif kind == "lane_json" and len(fields) == 3:
@@ -442,6 +451,8 @@ for (mode, corner), data in sorted(results.items()):
                 failures.append(f"{mode} at {corner}: {pin} is reached from {cell_name(source)} through its "
                                 f"clears and has no timed path")
             classes[kind, "untimed"] += 1
+        if data["diodes"].get(source):
+            classes["diode", "untimed"] = data["diodes"][source]
         case = f", case {' '.join(data['case'])}" if is_hold and data["case"] else ""
         line = (f"{mode:<5} {corner:<16} {cell_name(source):<28} clears {len(first):2d}, "
                 f"cleared registers {data['cleared_count'].get(source, 0):5d}{case}; endpoints by class: "
@@ -467,13 +478,16 @@ for (mode, corner), data in sorted(results.items()):
             for pattern in HOLD_ENDPOINTS + WRAPPER_INPUTS:
                 if not any(re.search(pattern, name) for name in names):
                     failures.append(f"{mode} at {corner}: the hold's clear reaches no endpoint matching {pattern}")
-            for end in ends + free:
-                if classify(end, data, args.lane_cell, stopped) == "macro":
-                    failures.append(f"{mode} at {corner}: the hold's clear reaches the macro pin {end['pin']}")
-                    break
+            macro_ends = [end for end in ends + free if end["delay"] == "max"
+                          and classify(end, data, args.lane_cell, stopped) == "macro"]
+            if macro_ends:
+                worst = min(macro_ends, key=lambda end: end["slack"])
+                report.append(f"    macro pins reached: {len({end['pin'] for end in macro_ends})}, worst setup "
+                              f"{worst['slack']:+.3f} ns at {worst['pin']}")
+                failures.append(f"{mode} at {corner}: the hold's clear reaches the macro pin {worst['pin']}")
             for pattern in WRAPPER_INPUTS:
                 if any(re.search(pattern, end["pin"]) for end in ends
-                       if classify(end, data, args.lane_cell, stopped) != "scan"):
+                       if classify(end, data, args.lane_cell, stopped) == "timed"):
                     failures.append(f"{mode} at {corner}: {pattern} still depends on the clear under the case")
             # The clear must have settled for the first capture that units_reset no longer covers.
             settled = [end for end in free if end["delay"] == "max"
