@@ -761,3 +761,69 @@ Not checked here: a layout of release 2.1's RTL and a simulation of it with
 routed delays. The new ``stop_link_q`` drives all six ``lnk_data`` selects,
 so its place next to the pads, the link tree and the output budget are first
 judged in that release run.
+
+Release 2.2
+-----------
+
+The BIST hold's gate for the registers that the hold does not clear (the
+specification's Registers that the hold does not clear, ``units_reset`` in
+``dhp_mbist``, the gating in ``dhp_core`` and ``dhp_link``, and the SRAM
+wrappers' idle input) and the new timing check ``make check-async-clear``
+were reviewed by working the cases below through the RTL cycle by cycle at
+H, H+1, F+2 and F+3, and by running the check on a placed database of the
+changed RTL with the flow's wire model and probing single paths in OpenSTA.
+The cases worked through without a fault: a ``bist_en`` pulse of one cycle
+(F at H+2, ``units_reset`` high from H to H+4), ``bist_hold`` rising again at
+F+1 or F+2, ``rst_n`` during the hold, a pedestal word at H-1 or H-2, reads
+acting at H+1 and at F+2, a link reset write acting at H, the lanes' stop and
+restart, test mode and the BIST guard cycles. Every gate gives the value that
+the clear gave at zero delay, and the only registers outside ``rst_func_n``
+whose input or enable comes from a unit are ``load_q`` and ``symbol_q``, both
+gated. No zero-delay simulation was made for the review. The port traces of
+all twelve bench runs were compared with release 2.1's RTL separately (12 of
+12 identical).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The check set both outputs of ``units_reset`` to 1, so ``Q_N`` at 1
+       stood for ``units_reset`` at 0. ``macro_idle`` and part of the gating
+       saw 0, and the placed database failed with 301 false setup misses,
+       worst -9.855 ns at ``u_ped.u_bank_2.addr_q[5]``.
+     - high
+     - Each output pin gets its own value from its Liberty name, ``Q`` 1 and
+       ``Q_N`` 0.
+     - ``make check-async-clear`` on run ``r13``
+   * - The check required the hold's clear to reach the inputs of all ten
+       macros, which the change had moved off ``rst_func_n``, so it could
+       never pass.
+     - medium
+     - The clear must reach the D pins of every wrapper's input registers,
+       the case must leave none of them timed, and any macro pin that the
+       clear reaches fails the check.
+     - ``make check-async-clear`` on run ``r13``, and on release 2.1's layout,
+       where it fails on the macro pins
+   * - The reach pass ran under the case, so a gate input held by a
+       constant (``_41181_/B``) was reported as reached and untimed.
+     - low
+     - The reach pass runs before the case is set.
+     - ``make check-async-clear`` on run ``r13``
+   * - Nothing bounded the clear's own arrival. The case holds only for
+       captures from H+1 to F+2, F is H+2 at the earliest, and the hold
+       checks at H, where ``units_reset`` is still low, were hidden by it.
+     - low
+     - The paths as built are timed against the capture at H+5 and for hold
+       at H before the case is set.
+     - ``make check-async-clear`` on run ``r13``
+   * - The specification gave about 4,300 cleared flops (3,960 after the
+       change) and said that ``units_reset`` is high exactly while
+       ``rst_func_n`` is low, which fails with delays when ``bist_hold``
+       rises again at F+2 or ``rst_n`` rises close to a core edge.
+     - low
+     - Both cases are described, with why neither reaches a register.
+     - the specification, Registers that the hold does not clear

@@ -675,9 +675,11 @@ fanout, and the link pads' outside pins, which face the board, are left to
 sign-off's own rule for them. A driver that misses gets a repeater: halfway
 to its farthest load for capacitance or slew, a delay cell of its own kind
 if it is a hold cell, and ``sg13g2_buf_4`` cells for groups of far loads
-when it drives more than eight. The new cells are legalized with every
-other cell locked, only the touched nets lose their wires, and they are
-routed again on incremental global routes. The stage then checks again and
+when it drives more than eight. The new cells and the cells that sizing
+made larger are legalized with every other cell locked, only the touched nets
+lose their wires, and they are routed again on incremental global routes. The
+incremental route starts before the first change, since a net that the router
+has not seen change gets no guide and is left without wires. The stage then checks again and
 fails if a miss is left after three repairs. It prints setup and hold for
 every mode and corner, and the final stage starts from its database.
 

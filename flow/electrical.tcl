@@ -174,6 +174,12 @@ switch $task {
     global_route -congestion_iterations 50
     remove_fillers
 
+    # The incremental route starts before any change, since a net that the
+    # router has not seen change gets no guide and stays unrouted: three hold
+    # cells inserted ahead of it, and not moved by legalisation, kept their
+    # output nets without wires.
+    global_route -start_incremental
+
     # Drivers to repair, with the kinds of their misses
     set drivers {}
     set hold_pins {}
@@ -283,7 +289,6 @@ switch $task {
       return [lmap value $best {expr {$value / double($dbu)}}]
     }
 
-    global_route -start_incremental
     set added 0
     dict for {driver kinds} $drivers {
       set iterm [find_iterm $driver]
@@ -364,10 +369,14 @@ switch $task {
 
     # Legalisation
     # Every cell present before stays where it is, so that only the new
-    # buffers move and no other net loses its wires.
+    # buffers and the cells that sizing made larger move and no other net
+    # loses its wires. A sized cell kept in place overlapped its neighbour
+    # (DPL-0033).
     set locked {}
     foreach inst [$block getInsts] {
-      if {[dict exists $before_insts [$inst getName]] && [$inst getPlacementStatus] == "PLACED"} {
+      set name [$inst getName]
+      if {[dict exists $before_insts $name] && [$inst getPlacementStatus] == "PLACED"
+          && [[$inst getMaster] getName] == [lindex [dict get $before_insts $name] 0]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
