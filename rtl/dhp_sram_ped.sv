@@ -36,25 +36,30 @@ module dhp_sram_ped (
     logic [63:0] dout;
 
     // functional inputs
-    // These are on the core reset and go idle at the BIST hold's first edge, because the hold's
-    // asynchronous clear of the units can reach them after the macros' next edge.
+    // These are on the core reset, and the enables go low at the BIST hold's first edge, because
+    // the hold's asynchronous clear of the units can reach them after the macros' next edge.
+    // Address and data hold meanwhile, since the macro ignores them while its enables are low.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             men_q <= 1'b0;
             wen_q <= 1'b0;
             ren_q <= 1'b0;
-            addr_q <= '0;
-            wdata_q <= '0;
         end else if (idle) begin
             men_q <= 1'b0;
             wen_q <= 1'b0;
             ren_q <= 1'b0;
-            addr_q <= '0;
-            wdata_q <= '0;
         end else begin
             men_q <= men;
             wen_q <= men & wen;
             ren_q <= men & ~wen;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            addr_q <= '0;
+            wdata_q <= '0;
+        end else if (!idle) begin
             addr_q <= addr;
             wdata_q <= wdata;
         end

@@ -52,26 +52,30 @@ module dhp_sram_rowbuf (
     logic [7:0]  select_a;
 
     // Input registers
-    // These are on the core reset and go idle at the BIST hold's first edge, because the hold's
-    // asynchronous clear of the units can reach them after the macros' next edge.
+    // These are on the core reset, and the enables go low at the BIST hold's first edge, because
+    // the hold's asynchronous clear of the units can reach them after the macros' next edge.
+    // Address and data hold meanwhile, since the macro ignores them while its enables are low.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             wr_en_q <= 1'b0;
-            wr_addr_q <= '0;
-            wr_data_q <= '0;
             rd_en_q <= 1'b0;
-            rd_addr_q <= '0;
         end else if (idle) begin
             wr_en_q <= 1'b0;
-            wr_addr_q <= '0;
-            wr_data_q <= '0;
             rd_en_q <= 1'b0;
-            rd_addr_q <= '0;
         end else begin
             wr_en_q <= wr_en;
+            rd_en_q <= rd_en;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wr_addr_q <= '0;
+            wr_data_q <= '0;
+            rd_addr_q <= '0;
+        end else if (!idle) begin
             wr_addr_q <= wr_addr;
             wr_data_q <= wr_data;
-            rd_en_q <= rd_en;
             rd_addr_q <= rd_addr;
         end
     end
