@@ -616,9 +616,13 @@ units' reset values take the place of their outputs:
   ``upload_lost``.
 - ``dhp_link`` holds ``load_q``, the lanes' ``symbol_q`` and ``stop_q``,
   whose terms ``sending_q``, ``encode_q`` and ``!rst_n`` come from the units.
-- The SRAM wrappers' input registers are on ``rst_core_n`` and load their
-  idle values while ``macro_idle`` (``hold_starting || units_reset``) is
-  high, so they are idle from H on, and the macros never see the clear.
+- The SRAM wrappers' input registers are on ``rst_core_n``. While
+  ``macro_idle`` (``hold_starting || units_reset``) is high their enables
+  load 0 and their address and data hold, so the macros are idle from H on
+  and never see the clear. Address and data need no value then, since a
+  macro ignores them while its enables are low, and holding them costs a
+  clock gate per register group where clearing them cost a gate on every
+  bit.
 
 At zero delay these are the values that the clear itself gives, so the pins
 behave as before. The shortest hold, from a ``bist_en`` pulse that the

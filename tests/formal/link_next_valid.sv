@@ -6,6 +6,7 @@ module link_next_valid (
     input logic        link_reset,
     input logic        bist_hold,
     input logic        hold_starting,
+    input logic        units_reset,
     input logic        rb_valid,
     input logic [7:0]  rb_addr,
     input logic [15:0] rb_data,
@@ -37,7 +38,7 @@ module link_next_valid (
 
     dhp_link u_reference (
         .clk(clk), .rst_n(rst_n), .rst_raw_n(rst_raw_n), .test_mode(test_mode), .link_reset(link_reset),
-        .bist_hold(bist_hold), .hold_starting(hold_starting), .rb_valid(rb_valid), .rb_addr(rb_addr),
+        .bist_hold(bist_hold), .hold_starting(hold_starting), .units_reset(units_reset), .rb_valid(rb_valid), .rb_addr(rb_addr),
         .rb_data(rb_data), .rb_drop(rb_drop[0]), .desc_valid(desc_valid), .desc_ready(desc_ready[0]),
         .desc_frame(desc_frame), .desc_trigger(desc_trigger), .desc_miss(desc_miss), .desc_short(desc_short),
         .desc_words(desc_words), .word_valid(word_valid), .word_ready(word_ready[0]), .word_data(word_data),
@@ -48,7 +49,7 @@ module link_next_valid (
 
     dhp_link_mutant u_mutant (
         .clk(clk), .rst_n(rst_n), .rst_raw_n(rst_raw_n), .test_mode(test_mode), .link_reset(link_reset),
-        .bist_hold(bist_hold), .hold_starting(hold_starting), .rb_valid(rb_valid), .rb_addr(rb_addr),
+        .bist_hold(bist_hold), .hold_starting(hold_starting), .units_reset(units_reset), .rb_valid(rb_valid), .rb_addr(rb_addr),
         .rb_data(rb_data), .rb_drop(rb_drop[1]), .desc_valid(desc_valid), .desc_ready(desc_ready[1]),
         .desc_frame(desc_frame), .desc_trigger(desc_trigger), .desc_miss(desc_miss), .desc_short(desc_short),
         .desc_words(desc_words), .word_valid(word_valid), .word_ready(word_ready[1]), .word_data(word_data),
