@@ -798,7 +798,7 @@ all twelve bench runs were compared with release 2.1's RTL separately (12 of
      - high
      - Each output pin gets its own value from its Liberty name, ``Q`` 1 and
        ``Q_N`` 0.
-     - ``make check-async-clear`` on run ``r13``
+     - ``make check-async-clear`` on run ``r15``
    * - The check required the hold's clear to reach the inputs of all ten
        macros, which the change had moved off ``rst_func_n``, so it could
        never pass.
@@ -806,20 +806,20 @@ all twelve bench runs were compared with release 2.1's RTL separately (12 of
      - The clear must reach the D pins of every wrapper's input registers,
        the case must leave none of them timed, and any macro pin that the
        clear reaches fails the check.
-     - ``make check-async-clear`` on run ``r13``, and on release 2.1's layout,
+     - ``make check-async-clear`` on run ``r15``, and on release 2.1's layout,
        where it fails on the macro pins
    * - The reach pass ran under the case, so a gate input held by a
        constant (``_41181_/B``) was reported as reached and untimed.
      - low
      - The reach pass runs before the case is set.
-     - ``make check-async-clear`` on run ``r13``
+     - ``make check-async-clear`` on run ``r15``
    * - Nothing bounded the clear's own arrival. The case holds only for
        captures from H+1 to F+2, F is H+2 at the earliest, and the hold
        checks at H, where ``units_reset`` is still low, were hidden by it.
      - low
      - The paths as built are timed against the capture at H+5 and for hold
        at H before the case is set.
-     - ``make check-async-clear`` on run ``r13``
+     - ``make check-async-clear`` on run ``r15``
    * - The specification gave about 4,300 cleared flops (3,960 after the
        change) and said that ``units_reset`` is high exactly while
        ``rst_func_n`` is low, which fails with delays when ``bist_hold``

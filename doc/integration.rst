@@ -8,18 +8,15 @@ clock use the north edge. The pins and their protocols are specified in the
 Waikato-DHP interface, and the bond pads with their positions are listed in
 the pad order table (Pad order).
 
-The figures here are from run ``r9`` (commit ``7cb3d1e``), the release
-run of release 2.0, unless a table or sentence names another run. It ended in
-``SIGNOFF FAIL`` on one capacitance item in shift mode, with the port traces
-of one bench run open (Open items). Release 2.0 has release 1.3's behaviour
-in its RTL and adds spare cells, and its pins, pads and constraints are those
-of release 1.0. Release 1.2 gates the
-core clock and balances the link clock against the core tree. Like release
-1.1, which moved the upper macros into data-flow order and built its own core
-clock tree, it keeps the pins, the pads and the constraints of release 1.0.
-Release 1.3 keeps the pins and pads as well, and changes four reset
-behaviours that host software and the link receivers see (Release 1.3).
-How the run was built, and what is still open, is listed at the end.
+The chip handed over is release 2.2, built by run ``r15`` from commit
+``0e07ecd`` in a clean clone with an empty build folder. The figures here are
+from that run unless a table or sentence names another. It ended in
+``SIGNOFF FAIL`` on one of the release's own goals, a wire length of
+3.2248e6 um against 3.20e6, with every other sign-off check passed. What is
+still open is listed at the end (Open items). The pins, pads and
+constraints have been the same since the first release, and the behaviour at
+the pins is the interface document's (Waikato-DHP interface). Host software
+should follow the rules in Host software below.
 
 Supplies
 --------
@@ -31,21 +28,19 @@ each of the north, east and west edges, and none on the south. Every edge
 carries one ``IOVDD`` and one ``IOVSS`` pad.
 
 At the peak workload (ADC at full rate, every row at the hit limit, triggers
-paced by the links) the chip draws 50.30 mW at the typical corner (run
-``r9``; release 1.2, run ``r4``, 50.35 mW). The core grid carries
-38.26 mW of it, or 31.9 mA at 1.2 V. Release 1.1 (run ``s13``)
-drew 69.76 mW and release 1.0 (run ``s11``) 79.67 mW. With the clock gates
+paced by the links) the chip draws 50.81 mW at the typical corner. The core
+grid carries 38.78 mW of it, or 32.3 mA at 1.2 V. With the clock gates
 the current follows the activity, so it steps when gated units start and
 stop, and the bench's peak run is about half idle after its six frames.
 
 The table gives each core supply pad's share from sign-off's static IR
 analysis of run ``s3`` (67.24 mW on the grid), as the current through the
 pad's connection to the grid, and the same at the specification's design
-point of 1.25 times the peak power. The split was not computed again for
-releases 1.1 and 1.2. The grid load of release 1.2 is 43% lower, and its
-upper macros and core clock tree stand elsewhere, so the table shows how the
-pads share the load but does not give the release's currents. The analysis is described in the power
-document (Power and IR drop).
+point of 1.25 times the peak power. The split has not been computed for a
+later run. The grid load is now about 43% lower, and the upper macros and
+the core clock tree stand elsewhere, so the table shows how the pads share
+the load but does not give the present currents. The analysis is described
+in the power document (Power and IR drop).
 
 .. list-table:: Core supply pad currents, run ``s3``
    :header-rows: 1
@@ -129,14 +124,13 @@ document (Power and IR drop).
      - 8.13
      - 10.16
 
-In run ``s3`` each net totals 56.0 mA (70.0 mA at 1.25 times), where run
-``r4`` needs 39.9 mA at 1.25 times. The ``VDD`` pads on the north edge and the
-lower pads of the east and west edges, nearest the receiver and the pedestal
-banks, carry 11 to 12 mA each, and the upper ``VDD`` pads of the east and
-west edges about 5 mA. The ``VSS`` pads share more evenly. In run ``r4`` the
-static drop on the chip at the peak workload is 3.84 mV on ``VDD`` and
-3.73 mV on ``VSS`` (0.32% and 0.31% of 1.2 V). The specification's 2% covers
-the chip's grid alone, so any drop on the module comes on top of it.
+In run ``s3`` each net totals 56.0 mA (70.0 mA at 1.25 times). The ``VDD``
+pads on the north edge and the lower pads of the east and west edges, nearest
+the receiver and the pedestal banks, carry 11 to 12 mA each, and the upper
+``VDD`` pads of the east and west edges about 5 mA. The ``VSS`` pads share
+more evenly. The static drop on the chip at the peak workload is 3.85 mV on
+``VDD`` (0.32% of 1.2 V), so about 0.40% at 1.25 times that power. The specification's 2% covers the
+chip's grid alone, so any drop on the module comes on top of it.
 
 The currents are split by the solver from a static load, so they say nothing
 about transients, and a module's decoupling should allow for the clock's
@@ -179,12 +173,11 @@ through the same kind of output pad as the data. Every lane changes after a
 rising edge of ``lnk_clk`` and is sampled by the receiving end at the next
 rising edge, a full period later. The constraints time the lanes for 7.5 ns of
 set-up before that edge (the specification's link output budget) and for zero
-hold after it, with the board's 5 pF on every output. From release 1.2 on,
-each lane passes two delay cells before its pad, so the lanes change at least
-0.22 ns after ``lnk_clk``'s rising edge at the pins at the fast corner (0.011
-ns in release 1.1), with at least 5 ns of the set-up budget left at slow
-(run ``r4``). The board and the receiving end may use that margin for their
-own skew and hold time. The divider restarts
+hold after it, with the board's 5 pF on every output. Each lane passes two
+delay cells before its pad, so the lanes change at least 0.21 ns after
+``lnk_clk``'s rising edge at the pins at the fast corner, with at least
+5.4 ns of the set-up budget left at slow. The board and the receiving
+end may use that margin for their own skew and hold time. The divider restarts
 when ``rst_n`` is released, so the phase of ``lnk_clk`` against ``core_clk``
 is fixed after reset: its rising edges follow the core edges at which the
 divider is low.
@@ -250,7 +243,7 @@ Scan uses six chains that share the ADC and link pads. The tester drives
 ``core_clk`` at 25 MHz at most, and ``test_mode`` puts the ADC and link clock
 domains on ``core_clk`` and passes ``rst_n`` around every reset synchronizer.
 
-.. list-table:: Scan chains of run ``r4``
+.. list-table:: Scan chains
    :header-rows: 1
 
    * - Chain
@@ -262,39 +255,39 @@ domains on ``core_clk`` and passes ``rst_n`` around every reset synchronizer.
    * - 0
      - ``adc_data[0]``
      - ``lnk_data[0]``
-     - 1,068
+     - 1,073
      - 1
-     - 1,067
+     - 1,072
    * - 1
      - ``adc_data[1]``
      - ``lnk_data[1]``
-     - 1,068
+     - 1,073
      - 2
-     - 1,067
+     - 1,072
    * - 2
      - ``adc_data[2]``
      - ``lnk_data[2]``
-     - 1,068
+     - 1,073
      - 1
-     - 1,067
+     - 1,072
    * - 3
      - ``adc_data[3]``
      - ``lnk_data[3]``
-     - 1,068
+     - 1,073
      - 1
-     - 1,067
+     - 1,072
    * - 4
      - ``adc_data[4]``
      - ``lnk_data[4]``
-     - 1,067
+     - 1,073
      - 1
-     - 1,066
+     - 1,072
    * - 5
      - ``adc_data[5]``
      - ``lnk_data[5]``
-     - 1,067
+     - 1,072
      - 1
-     - 1,066
+     - 1,071
 
 Every chain starts with falling-edge flops of the receiver's capture stage.
 The first of them takes a bit on the falling edge of the cycle in which the
@@ -309,9 +302,9 @@ clock can release a domain without recovery timing or cut a short clock
 pulse. To shift, the tester sets ``scan_en`` to 1 and clocks ``core_clk``. It
 drives the scan inputs after a rising edge and reads the scan outputs before
 the next one. The shift constraints give the tester 10 ns of the 40 ns period
-at the inputs and 10 ns at the outputs. From release 1.2 on, 3,665 of the
-core flops sit behind clock gates (``sg13g2_slgcp_1``) whose test enable is
-``scan_en``, so every gate passes the clock while the chains shift. A
+at the inputs and 10 ns at the outputs. 4,025 of the core flops sit behind
+clock gates (``sg13g2_slgcp_1``) whose test enable is ``scan_en``, so every
+gate passes the clock while the chains shift. A
 capture cycle is one ``core_clk`` period with ``scan_en`` low and
 ``test_mode`` still high. In that cycle a gated flop loads only if its
 gate's enable is true, as in functional operation, so a pattern generator
@@ -335,7 +328,7 @@ up.
    reset while ``bist_en`` is high.
 2. Watch ``lnk_data[0]`` (done) and ``lnk_data[1]`` (fail). Both read 0 while
    the test runs, and the other four lanes stay at 0. Done rises about 5,700 core cycles (48 us) after
-   ``bist_en`` (5,650 in the netlist simulation). Fail rises during the test
+   ``bist_en`` (5,652 in the netlist simulation). Fail rises during the test
    at the first mismatch and stays high. Both come from registers on
    ``clk_link``, so they can be sampled with ``lnk_clk``. They show the
    controller's result two or three core cycles late, through copies on
@@ -348,61 +341,36 @@ up.
    ``rst_n``. A register read
    packet on ``cmd_in`` returns them in a read-back frame.
 
-In release 1.2 the test runs once after each ``rst_n``, whole or stopped.
-Raising ``bist_en`` again only holds the units and shows the kept result, and
-if ``bist_en`` falls before done, the test stops and ``bist_done`` stays 0.
-Release 1.3 keeps the run after a stopped test (Release 1.3). ``test_mode``
-and ``bist_en`` must never be high together.
+A whole test runs once after each ``rst_n``, and raising ``bist_en`` again
+only holds the units and shows the kept result. If ``bist_en`` falls before
+done, the test stops, ``bist_done`` stays 0 and the run is not used up (Host
+software). ``test_mode`` and ``bist_en`` must never be high together.
 
-Release 1.3
------------
+Host software
+-------------
 
-Release 1.3 is a functional ECO of release 1.2, and release 2.0 has the same
-behaviour in its RTL and is built from it. The pins, the pads and the
-register map stay as they are, apart from the new counter ``BIST_REFUSALS`` at
-``0x13``, and four reset behaviours change as the interface document
-specifies (Waikato-DHP interface, Resets, Link frames and Memory BIST).
+Every read gives a read-back frame or exactly one count: in
+``BIST_REFUSALS`` when it meets the BIST hold, and in ``LINK_DISCARDS`` when
+a full queue, a link reset or the start of a memory test stops it. Triggers,
+fills and pedestal row packets that meet the hold are refused and counted in
+``BIST_REFUSALS`` too. Read it after each test and send the refused commands
+again, a pedestal row packet whole. ``LINK_DISCARDS`` also counts a frame
+whose tail a link reset or a memory test cuts, and every read-back waiting
+in the queue at either.
 
-.. list-table::
-   :header-rows: 1
+The start of a memory test still loses some work without a count: a trigger
+that ``TRIGGERS`` has counted and that still waits in the trigger queue or is
+being looked up, a fill that is still running, the frames in the hit ring
+(the test clears the ring's index), and the row and frame that the receiver
+has open. To let triggers and a fill finish, wait before raising ``bist_en``
+until every trigger has been answered by a data or miss frame and
+``STATUS.fill_busy`` reads 0.
 
-   * - Behaviour
-     - Release 1.2
-     - Release 1.3
-     - Change for the host or the board
-   * - Commands during a memory test
-     - Triggers, reads, fills and pedestal row packets that meet the BIST hold are lost without a count.
-     - They are refused and counted once in ``BIST_REFUSALS``. A refused pedestal row packet is ignored to its end.
-     - Read ``BIST_REFUSALS`` after each test and send the refused commands again, a pedestal row packet whole.
-   * - Link reset at the end of a frame or with read-backs queued, and the start of a memory test
-     - A link reset loses a frame whose last beat has gone to the encoders, and the read-backs waiting in the queue, without a count. The start of a memory test loses every frame and read-back on its way without a count.
-     - ``LINK_DISCARDS`` counts each of them once. The start of a memory test still loses queued triggers, a running fill and the frames in the hit ring without a count.
-     - Expect ``LINK_DISCARDS`` to include cut frame tails, queued read-backs and the frames that a memory test stops. Let triggers and a fill finish before raising ``bist_en``.
-   * - First beats after a reset
-     - A frame's start beat can be the first beat.
-     - At least four idle beats come before the first start beat.
-     - Receivers align each lane on four K28.5 after every reset and can rely on them.
-   * - Short ``bist_en`` pulse
-     - It uses up the one test run of that ``rst_n``.
-     - A stopped test leaves the run unused, keeps its faults in ``BIST_FAIL`` and leaves ``bist_done`` at 0.
-     - Raise ``bist_en`` again for a whole test.
+After every reset each lane sends at least four idle beats (80 core cycles)
+before the first start beat, so receivers can align on them, and a host that
+times out on a read-back must allow for them.
 
-Host software can now account for every read. Each read gives a read-back
-frame or exactly one count, in ``BIST_REFUSALS`` when it meets the BIST hold
-and in ``LINK_DISCARDS`` when a full queue, a link reset or the start of a
-memory test stops it. Triggers and fills are not covered in the same way. A
-trigger that ``TRIGGERS`` has counted and that still waits in the trigger
-queue, or is being looked up, when a test starts is lost without a count, and
-so is a fill that is still running. The frames in the hit ring are lost too,
-since the test clears the ring's index. To let triggers and a fill finish,
-wait before raising ``bist_en`` until every trigger has been answered by a
-data or miss frame and ``STATUS.fill_busy`` reads 0.
-
-After a reset the first frame can come up to four beats (80 core cycles)
-later than in release 1.2, so a host that times out on a read-back must allow
-for them.
-
-The memory test sequence changes in four places:
+A memory test is run as follows:
 
 1. Keep ``bist_en`` high until done rises on ``lnk_data[0]``. Only a whole
    test sets ``bist_done``, and only a whole test uses up the run of that
@@ -422,7 +390,7 @@ Hand-off views
 
 ``make views`` builds the views from the final database and sign-off's
 parasitics into ``views/`` in the build folder, and reads each back with the
-tool that would use it. Nothing of it is committed. For run ``r4`` all 13
+tool that would use it. Nothing of it is committed. For run ``r15`` all 13
 files were written and read back, and the pad order matched the committed
 table.
 
@@ -464,10 +432,7 @@ netlist and parasitics.
 Open items
 ----------
 
-Run ``r9`` passed every sign-off check but ``electrical`` (one hold cell on
-the scan enable pad's net at 390.1 fF against 300, in shift mode only) and
-every own check but the port-trace comparison in the ``bist`` run. Both are
-on the pending list (README). What it leaves for integration:
+Run ``r15`` passed every sign-off check but ``goals``, where its wire length misses release 2.0's target by 0.8%, and every own check but the clock gate plan (one leaf buffer 42.8 um from its gate, 40 allowed) and the port traces. All three are on the pending list (README). What it leaves for integration:
 
 .. list-table::
    :header-rows: 1
@@ -475,20 +440,25 @@ on the pending list (README). What it leaves for integration:
    * - Item
      - State
      - Effect for integration
-   * - Build
-     - ``r9`` built commit ``7cb3d1e`` in a clean clone with an empty
-       build folder, every stage from synthesis. Releases 1.0 to 1.3 remain
-       buildable from their own commits (README, Releases)
-     - none at the pins: the three releases have the same pins, pads and
-       constraints, and release 1.2's final netlist gives the same port
-       traces as release 1.1's RTL in all twelve bench runs
    * - Margins
-     - setup +0.299 ns at slow (func and bist), hold +0.095 ns at fast in every mode,
-       ``lnk_data`` hold at fast +0.221 ns, clock slew 108 ps at typ
-       (run ``r9``)
+     - setup +0.402 ns at slow (func and bist), hold +0.062 ns at fast in
+       every mode, ``lnk_data`` hold at fast 0.21 ns, clock slew
+       85.9 ps
      - none beyond the constraints
+   * - BIST hold
+     - the registers and macros that the hold does not clear no longer
+       depend on when its clear arrives; the clear settles 27.6 ns before
+       the first capture that relies on it (``make check-async-clear``)
+     - none
+   * - Port traces
+     - at zero delay the final netlist differs from the RTL in the ``bist``
+       run, where the bench changes ``bist_en`` in the time step of a core
+       edge; with routed SDF the ``bist`` and ``linkreset`` runs differ
+       after a reset or a BIST hold (pending row ``port_trace``)
+     - a timed gate-level simulation of the link after a reset or a hold
+       may differ from the RTL by a core edge until the causes are settled
    * - Power
-     - 50.35 mW at the peak workload, measured over the bench's ``peak``
+     - 50.81 mW at the peak workload, measured over the bench's ``peak``
        run, which is about half idle after its six frames
      - with clock gates the supply current follows the activity; at a
        sustained full rate expect about 1.3 mW more, and steps of current
@@ -500,8 +470,7 @@ on the pending list (README). What it leaves for integration:
        must keep that order
    * - Pad currents
      - split by pad only for run ``s3``
-     - an estimate for release 1.2, whose grid load is 19 mW lower than
-       release 1.1's (see Supplies)
+     - an estimate, since the grid load is now about 43% lower (Supplies)
    * - Test patterns
      - none generated; the chains are flushed only
      - the tester needs ATPG patterns

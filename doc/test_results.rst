@@ -74,6 +74,126 @@ In ``linkreset`` the bench raises ``test_mode``, and the final netlist then
 drives the scan chains' last flops on ``lnk_data``, which the RTL does not
 have, so ``lnk_data`` is left out of exactly those lines.
 
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 changes what the registers and the macros take while the BIST
+hold's clear is on its way (Waikato-DHP specification, Registers that the
+hold does not clear). At zero delay the chip behaves as before: the port
+traces of the new RTL and of release 2.1's (``29d2571``) are identical in all
+twelve bench runs. The same checks as for release 2.1 ran on the final
+netlist of the release run ``r15`` (commit ``0e07ecd``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Delays
+     - Result
+   * - Scan shift (Verilator)
+     - none
+     - PASS: six chains of 1,071 or 1,072 shift cycles, 0, 1, 0011 and random flushed with 0 mismatches
+   * - Scan shift (Icarus)
+     - SDF, slow and fast
+     - PASS at slow and fast: random flush with 0 mismatches in 1,100 cycles, no SDF error
+   * - Memory BIST
+     - none; SDF, slow; SDF, fast
+     - PASS: done 5,652, 5,653 (slow) and 5,652 (fast) core cycles after ``bist_en`` rose, fail 0
+   * - Reset, four-state
+     - none
+     - PASS on the RTL and on the final netlist
+   * - Port traces, RTL against release 2.1's RTL
+     - none
+     - PASS: 12 of 12 runs identical (run by hand, not a make target)
+   * - Port traces, final netlist against the RTL
+     - none
+     - FAIL as in release 2.1: eleven of twelve runs identical; ``bist`` differs from 42,282,549 ps, where the bench changes ``bist_en`` in the time step of a core edge (pending row ``port_trace``)
+   * - Port traces, RTL against release 2.0's RTL
+     - none
+     - PASS: 12 of 12 runs as predicted by ``tests/cases/port_trace_release_2_0.json`` (run by hand in the release clone, since the failing step above ends the target before it)
+   * - Port traces, ``bist`` and ``linkreset`` to 200 us
+     - SDF, slow and fast
+     - FAIL as in release 2.1: at slow both differ from 579,213 ps; at fast ``bist`` from 39,582,333 ps and ``linkreset`` from 76,218,597 ps; 0 SDF errors (pending row ``port_trace``)
+   * - Spare cells (``check-spares``)
+     - none
+     - PASS: 145 islands, every kind within 168.2 to 176.2 um of every logic cell, ties, open outputs and rows as planned
+   * - Asynchronous clears (``check-async-clear``)
+     - sign-off's parasitics, slow and fast
+     - PASS (below)
+
+Late clear
+''''''''''
+
+The unit bench ``dhp_hold_clear_tb`` holds ``rst_func_n`` high from before H
+until 2 ns after H+1, as a slow clear tree would, and runs four cases once
+with the clear on time and once late. The pins' counters (read through the
+registers) and a pedestal word in its macro must be the same both ways and as
+the interface document gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+     - Release 2.1's RTL, late clear
+     - Release 2.2's RTL
+   * - a read at H-1 meets a full read-back queue at H
+     - ``BIST_REFUSALS`` 1, ``LINK_DISCARDS`` 4 (the waiting requests)
+     - ``LINK_DISCARDS`` 5: the read is counted twice
+     - as expected, both ways
+   * - a pedestal word taken at H-1, test stopped before the BIST enables
+     - the macro keeps its old word, ``BIST_REFUSALS`` 1
+     - the new word is written
+     - as expected, both ways
+   * - a trigger at H
+     - ``TRIGGERS`` 0, ``BIST_REFUSALS`` 1
+     - ``TRIGGERS`` 1
+     - as expected, both ways
+   * - a frame marker opens a frame at H
+     - ``FRAMES`` 0
+     - ``FRAMES`` 1
+     - as expected, both ways
+
+On release 2.1's RTL the bench ends in ``BENCH FAIL: 8 errors``, all with
+the late clear. It runs in ``make unit`` with the RTL's assertions on.
+
+Asynchronous clears
+'''''''''''''''''''
+
+``make check-async-clear`` (``signoff/checks/async_clear.py``) times every
+path that a clocked register starts through an asynchronous clear. It finds
+the clear and preset pins by their Liberty arcs and the registers that drive
+them through gates alone: ``u_mbist.bist_active`` (the BIST hold, into
+``u_rst_func`` and the receiver's ``u_rst_adc``), ``u_link.hold_q`` (the
+serializers' stop, into ``u_rst_link``) and ``u_rx.adc_reset_req`` (the
+receiver's soft reset, into ``u_rst_adc``). With OpenSTA's preset and clear
+arcs on, it times every endpoint behind them with sign-off's parasitics and
+constraints, in func and bist mode at slow and fast, and sorts them:
+
+- registers that the same clear clears, clock gates that feed only such
+  registers, synchronizer first stages, scan data pins (``scan_en`` is 0 in
+  these modes), captures on ``clk_adc`` (asynchronous to the source) and
+  antenna diodes are not judged;
+- the lanes' outputs after ``hold_q`` are judged by their mask: the
+  serializers must be clear before ``stop_link_q`` can let them through, three
+  core periods after the edge at which ``hold_q`` rises;
+- for the BIST hold, the paths as built must settle before the capture at
+  H+5 and meet hold at H, then ``units_reset`` is held at 1 and any endpoint
+  still timed must meet setup at slow and hold at fast. The clear must reach
+  the input registers of every SRAM wrapper and no macro pin;
+- every endpoint that the clears reach must fall in one of these classes or
+  have a timed path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Result
+   * - release 2.1, rebuilt here as trial ``t9`` (``29d2571``, seven threads, sign-off's parasitics)
+     - FAIL: 71 setup endpoints negative at slow, worst -3.790 ns at ``u_regs.link_discards[2]``; the clear reaches 624 macro pins, worst -0.094 ns at ``u_ped.u_bank_0.u_macro/A_DIN[34]``; settled 28.2 ns before H+5; hold at H +0.820 ns at fast; lanes' mask margin +15.4 ns
+   * - release 2.2, run ``r15`` (``0e07ecd``)
+     - PASS: under the case no endpoint is left to time (81 blocked, 340 behind clock gates held off, 7,017 cleared, 512 gates of cleared registers, 347 scan pins, 756 on ``clk_adc``); the clear settles 27.6 ns before H+5 at slow; hold at H +1.368 ns at fast; the lanes' serializers clear 9.655 ns after the core edge, 15.1 ns before their mask ends; no macro pin reached
+
 Release 2.1
 ~~~~~~~~~~~
 
@@ -414,6 +534,12 @@ see it fail. These runs were not repeated for run ``r4``.
    * - Port traces
      - trial ``g1``'s synthesized netlist with the enable of the gate of ``u_cm.u_median.fine_count`` (144 flops) tied low
      - FAIL: 11 of 12 runs differ (``cmdlane`` sends no pixels), first in ``peak`` at 75,885,237 ps on ``lnk_data``
+   * - Asynchronous clears
+     - release 2.1's routed layout (trial ``t9``), whose registers and macros sample the units while the hold's clear is on its way
+     - FAIL: 71 setup endpoints negative at slow, worst -3.790 ns at ``u_regs.link_discards[2]``, and 624 macro pins reached
+   * - Late clear unit bench
+     - release 2.1's RTL (``29d2571``)
+     - FAIL: ``BENCH FAIL: 8 errors`` (the read counted twice, the macro word written, ``TRIGGERS`` and ``FRAMES`` counted)
 
 What the runs do not cover
 --------------------------
@@ -455,7 +581,11 @@ with a unit bench and two proofs of our own. Sign-off's draw runs only the
 bench of ``design.json``, so it still lists all three. On release 2.1's RTL
 (run ``r12``) the draw again catches 27 of 30, and the same three survive,
 the second now numbered 16; the proof of ``link_next_valid`` was run again on
-the changed ``dhp_link`` (the mutant proves, the control fails).
+the changed ``dhp_link`` (the mutant proves, the control fails). On release
+2.2's RTL (run ``r15``) the draw catches 27 of 30, and the survivors are 13,
+16 and 28, the last being the link's ``next_valid_q`` again. Its proof drives
+the new ``units_reset`` input of ``dhp_link`` as a free input shared by both
+copies, and it proves, with the control failing.
 
 .. list-table::
    :header-rows: 1

@@ -627,3 +627,58 @@ column.
      - 778,624
      - 35,574
      - r18
+   * - t9 release 2.1 rebuilt for the clear check
+     - ``29d2571``
+     - sign-off timing and routing only; ``check-async-clear`` fails
+     - +0.311
+     - 0
+     - +0.081
+     - 0
+     - not run
+     -
+     -
+     - r19
+   * - t10 release 2.2 RTL, trial
+     - ``288f0e9``
+     - electrical stage (unrouted hold cell nets); with ``81bb0ec``'s stage, sign-off, ``SIGNOFF FAIL`` (``goals``: wire length)
+     - +0.305
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 786,372
+     - 36,223
+     - r19
+   * - r13 release 2.2, first build
+     - ``97ce161``
+     - electrical stage, DPL-0033
+     - +0.306
+     -
+     - +0.055
+     - 0
+     -
+     -
+     -
+     - r19
+   * - r14 release 2.2, second build
+     - ``81bb0ec``
+     - GDS, stopped
+     - +0.315
+     - 0
+     - +0.063
+     - 0
+     -
+     -
+     -
+     - r19
+   * - r15 release 2.2 release run
+     - ``0e07ecd``
+     - sign-off, ``SIGNOFF FAIL`` (``goals``: wire length 3.2248e6 um)
+     - +0.402
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 782,210
+     - 35,805
+     - r19
