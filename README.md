@@ -35,7 +35,7 @@ the review in `doc/design_review.rst` (Release 2.2).
 
 | Release | Commit built | Records | Run | Result |
 |---|---|---|---|---|
-| 2.2 | `0e07ecd` | the commits after it (documents and records only) | `r15` | `SIGNOFF FAIL`: `goals` (wire length 3.2248e6 um against 3.2e6), 28 checks pass; own checks pass but `check-clock-gates` (one leaf buffer 42.8 um from its gate) and the port traces (pending) |
+| 2.2 | `0e07ecd` | the commits after it (the link mutant's formal harness, documents and records) | `r15` | `SIGNOFF FAIL`: `goals` (wire length 3.2248e6 um against 3.2e6), 28 checks pass; own checks pass but `check-clock-gates` (one leaf buffer 42.8 um from its gate) and the port traces (pending) |
 | 2.2, second build | `81bb0ec` | | `r14` | stopped in the GDS stage: trial `t10` of the same RTL had failed `goals` on wire length (3.2317e6 um), and `0e07ecd` holds the SRAM wrappers' address and data instead of clearing them |
 | 2.2, first build | `97ce161` | | `r13` | stopped in the electrical stage (DPL-0033 on a cell that sizing enlarged); `81bb0ec` legalizes such cells and starts the incremental route before the first change |
 | 2.1 | `823b8ea` | the commits after it (documents and records only) | `r12` | `SIGNOFF PASS`: 29 checks pass, `goals` 9 of 9; own checks pass but `check-port-trace` (`bist` at zero delay) and `check-port-trace-sdf` (pending) |
