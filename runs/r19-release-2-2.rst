@@ -12,7 +12,7 @@ core edge. The RTL now gives those registers the units' reset values while
 hold's clear. Two flow faults of the electrical stage showed up on the way.
 
 Release 2.1 with the clears timed (t9)
--------------------------------------
+--------------------------------------
 
 ``t9`` rebuilt release 2.1 (``29d2571``) in a clean clone at seven threads,
 and ``signoff run --only timing`` gave its parasitics (setup +0.311 ns, hold
