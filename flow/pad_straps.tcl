@@ -203,4 +203,53 @@ define_pdn_grid -name pad_straps -existing
 add_pdn_connect -grid pad_straps -layers {TopMetal1 TopMetal2}
 pdngen
 
+# pdngen also joins TopMetal1 and TopMetal2 where both belong to a cell, in the
+# bond pads and under the VDD pads' TopMetal2 pin. Those cells carry TopVia2
+# arrays of their own there, and the extra cuts merge with them or stand too
+# close (TV2.a, TV2.b). Only vias between two of our own shapes are kept.
+proc own_boxes {net layer} {
+  global block
+  set boxes {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] == $layer} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc covered {box boxes} {
+  foreach other $boxes {
+    lassign $other x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed 0
+foreach net {VDD VSS} {
+  set lower [own_boxes $net TopMetal1]
+  set upper [own_boxes $net TopMetal2]
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via == "NULL" || [[$via getBottomLayer] getName] != "TopMetal1"} {
+        continue
+      }
+      if {![covered $box $lower] || ![covered $box $upper]} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "pad straps: $removed TopVia2 arrays on cell shapes removed"
+
 write_stage 4_pdn
