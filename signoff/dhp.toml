@@ -133,3 +133,11 @@ max = 50.9
 [[goal]]
 figure = "wire_length_um"
 max = 3200000
+
+# Faults that the own tests must show
+# STATUS.rx_in_reset read through the links (interface, STATUS register)
+[[fault]]
+patch = "tests/faults/rx_in_reset_seen.patch"
+command = "rm -f build/unit/dhp_status_tb.pass && make build/unit/dhp_status_tb.pass"
+says = "register 04 reads 0002, expected 0022"
+
