@@ -255,7 +255,7 @@ bench:
 SIGNOFF_DIR ?= build/signoff/dhp
 OPENROAD_PY := $(PIN) openroad -no_init -python -exit
 OWN_CHECKS := check-reset check-reset-netlist check-scan check-bist check-current \
-  check-tm2 check-utilization check-port-skew check-clock-skew check-clock-gates check-async-clear \
+  check-tm2 check-pad-ring-drc check-utilization check-port-skew check-clock-skew check-clock-gates check-async-clear \
   check-port-trace check-spares
 .PHONY: signoff signoff-run own-checks $(OWN_CHECKS)
 
@@ -354,6 +354,10 @@ check-current: $(BUILD)/final.odb
 
 check-tm2: $(BUILD)/final.gds
 	$(PYTHON_EXE) signoff/checks/tm2_spacing.py $(BUILD)/final.gds
+
+# The kit's main and extra rules on the pad ring, inside whose cells sign-off's drc reads no cut
+check-pad-ring-drc: $(BUILD)/final.gds
+	$(PIN) $(PYTHON_EXE) signoff/checks/pad_ring_drc.py $(BUILD)/final.gds dhp_chip $(BUILD)/pad_ring_drc $(FLOW_THREADS)
 
 # The target is the specification's 52% for the frozen netlist on its floorplan,
 # scan flops included and spare cells left out, which are shown beside it; the

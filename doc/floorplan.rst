@@ -269,6 +269,18 @@ that runs beside them for more than 50 um (TM2.bR). The straps are 5 um wide so
 that the rule does not apply between them, and the report stage measures it
 on the whole grid.
 
+The pad strap stage keeps a TopVia2 array only where both the TopMetal1 and
+the TopMetal2 shape are the flow's own, as at the eight VSS patches of the
+east and west rings. The bond pads and the VDD pads' TopMetal2 pins
+carry TopVia2 arrays of their own, and a second array over them merges with
+their cuts (TV2.a) or stands closer than 1.06 um to them (TV2.b), so
+``flow/pad_straps.tcl`` removes every via that the grid generator places on a
+cell's shapes (18 on the grid of run ``r16``: twelve bond pads and six VDD
+pins). Sign-off's drc reads no cut inside the pad cells, so ``make
+check-pad-ring-drc`` runs the kit's main and extra rules on the pad ring cut
+out of the GDS (Test simulations on the final netlist, Faults that sign-off
+does not show).
+
 Scan
 ----
 

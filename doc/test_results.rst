@@ -676,6 +676,92 @@ two CPUs with other jobs.
    tests/formal/prove.sh                  # both proofs with their controls, about 25 s
    make build/unit/dhp_mbist_tb.pass      # the unit bench with the planted faults
 
+Faults that sign-off does not show
+---------------------------------
+
+Two one-line faults passed every test in CI: a changed operator in the RTL
+that the locked bench cannot see at the pins, and TopVia2 cuts that the flow
+placed inside the kit's pad cells, where sign-off's drc reads no cut. Each now
+has a test of its own, and each test has a ``[[fault]]`` entry in
+``signoff/dhp.toml`` that plants the fault in a copy and must see the test
+fail.
+
+STATUS.rx_in_reset at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.rx_in_reset`` (bit 5) is ``rx_in_reset || units_reset`` in
+``dhp_core``. With ``&&`` the bit reads 1 only during a BIST hold, when no
+read is answered, so it always reads 0 at the pins. The locked bench expects
+0 in bits 5 and 6 wherever it reads STATUS, so it passes either way.
+
+The unit bench ``dhp_status_tb`` drives ``dhp_chip`` at its ports alone, with
+the top-level bench's ADC, command and link models, and reads STATUS back
+over the links (Waikato-DHP interface, Registers and Resets):
+
+- ``rst_n`` released with ``adc_clk`` stopped: STATUS reads ``0022``
+  (``trained``, ``rx_in_reset``), again after 2,000 core cycles, and
+  ``0002`` once ``adc_clk`` runs;
+- ``CONTROL.rx_reset`` set with ``adc_clk`` running: ``0022``; cleared:
+  ``0002`` from the third core edge after the next ``adc_clk`` rise;
+- ``CONTROL.rx_reset`` set and cleared while ``adc_clk`` is stopped: ``0022``
+  until the clock runs again, then ``0002``;
+- ``STATUS.link_in_reset`` (bit 6): a read of STATUS is answered only if the
+  link is out of reset at the edge at which it acts, so the bench places one
+  read on each core edge from 4 before to 14 after the end of a BIST hold, in
+  two passes of opposite parity. It expects refused reads, then dropped ones,
+  then one read-back with bit 6 set and the rest with it clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - as committed
+     - ``BENCH PASS``; the hold sweep reads ``RRRRDDDDDDD10000000`` (offsets -4 to 14), bit 6 read back as 1 at offset 7
+   * - line 437 with ``&&`` (``tests/faults/rx_in_reset_seen.patch``)
+     - ``BENCH FAIL: 4 errors``, each ``register 04 reads 0002, expected 0022``
+   * - line 438 (``link_in_reset_seen``) with ``&&``, applied by hand to a copy
+     - ``BENCH FAIL: 1 errors``, the read after the last dropped one shows ``link_in_reset`` 0
+
+The bench simulates 424 us in under a second after a 40 s Verilator build,
+and runs in ``make unit`` and so in CI.
+
+TopVia2 inside the pad cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's pad strap stage had joined TopMetal1 and TopMetal2 wherever both
+met, including inside the twelve supply pads' bond pads and under the six VDD
+pads' TopMetal2 pins, which carry TopVia2 arrays of their own. The extra cuts
+merge with the cells' own or stand closer than 1.06 um to them (TV2.a,
+TV2.b). The stage now keeps only vias between the flow's own shapes
+(Waikato-DHP floorplan, Power grid).
+
+``make check-pad-ring-drc`` (``signoff/checks/pad_ring_drc.py``) cuts the pad
+ring out of the GDS: every pad cell, I/O filler, corner and bond pad, and
+10 um beyond them, in 75 boxes of 2.474 mm2 in all. It runs the kit's
+``run_drc.py`` on it with the main rules and the extra rules (density left
+out), and again on the same cut with the ring cells alone. A marker on a ring
+cell that the ring cells alone do not give is counted, and the check fails on
+any. The kit's cells break some recommended rules by themselves, among them
+Pad.fR (exit length of the metal under the bond pad's edge), Pad.d1R (pad
+opening to Activ) and Pad.kR (TopVia2 under the opening); they are listed
+with their counts. Markers that touch no ring cell lie where the cut ends
+shapes; sign-off's drc judges that area on the whole die, and they are listed
+apart. The check fails when a deck's log does not end complete or the merged
+report is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Result
+   * - grid stage of ``687db15`` (the flow before the change), streamed with fill and seal ring
+     - FAIL: 39,156 markers, TV2.a 4,584, TV2.b 19,824, Pad.kR 13,068 and Pad.gR 1,680
+   * - grid stage of ``c6465aa``, streamed the same way
+     - PASS: no marker counted
+   * - the same with ``tests/faults/bond_pad_vias.py`` (35 x 35 cuts over the lowest west bond pad)
+     - FAIL: 2,039 markers, TV2.a 200, TV2.b 610, Pad.kR 1,089 and Pad.gR 140
+
 Commands
 --------
 

@@ -135,9 +135,16 @@ figure = "wire_length_um"
 max = 3200000
 
 # Faults that the own tests must show
-# STATUS.rx_in_reset read through the links (interface, STATUS register)
+# STATUS.rx_in_reset read through the links (Waikato-DHP interface, Registers)
 [[fault]]
 patch = "tests/faults/rx_in_reset_seen.patch"
 command = "rm -f build/unit/dhp_status_tb.pass && make build/unit/dhp_status_tb.pass"
 says = "register 04 reads 0002, expected 0022"
 
+# Extra TopVia2 cuts over a bond pad, inside the kit's cells where sign-off's drc reads no cut
+[[fault]]
+name = "bond_pad_topvia2"
+build = "python3 tests/faults/bond_pad_vias.py build/dhp/final.gds dhp_chip"
+command = "python3 signoff/checks/pad_ring_drc.py build/dhp/final.gds dhp_chip build/dhp/pad_ring_drc_fault 4"
+says = "TV2.a"
+needs = ["build/dhp/final.gds"]
