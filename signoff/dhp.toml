@@ -139,12 +139,12 @@ max = 3200000
 [[fault]]
 patch = "tests/faults/rx_in_reset_seen.patch"
 command = "rm -f build/unit/dhp_status_tb.pass && make build/unit/dhp_status_tb.pass"
-says = "register 04 reads 0002, expected 0022"
+says = "the first: rst_n released, adc_clk stopped: register 04 reads 0002, expected 0022"
 
 # Extra TopVia2 cuts over a bond pad, inside the kit's cells where sign-off's drc reads no cut
 [[fault]]
 name = "bond_pad_topvia2"
 build = "python3 tests/faults/bond_pad_vias.py build/dhp/final.gds dhp_chip"
 command = "python3 signoff/checks/pad_ring_drc.py build/dhp/final.gds dhp_chip build/dhp/pad_ring_drc_fault 4"
-says = "TV2.a"
+says = "counted: TV2.a"
 needs = ["build/dhp/final.gds"]

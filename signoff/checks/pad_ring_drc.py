@@ -267,9 +267,8 @@ for rule, key, shape in built.markers():
         counted[rule] = counted.get(rule, 0) + 1
         places.setdefault(rule, []).append(shape.bbox())
 
-print(f"{'rule':<24} {'markers':>8}")
 for rule in sorted(counted):
-    print(f"{rule:<24} {counted[rule]:8d}")
+    print(f"counted: {rule} {counted[rule]} markers")
     for box in places[rule][:5]:
         print(f"  at ({box.left * built.dbu:.3f}, {box.bottom * built.dbu:.3f}) "
               f"to ({box.right * built.dbu:.3f}, {box.top * built.dbu:.3f})")

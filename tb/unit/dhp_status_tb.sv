@@ -35,6 +35,7 @@ module dhp_status_tb;
   wire  [5:0]  lnk_data;
   wire         lnk_clk;
   int          errors = 0;
+  string       first_error = "";
 
   always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
 
@@ -70,6 +71,7 @@ module dhp_status_tb;
 
   function automatic void fail(input string message);
     errors++;
+    if (errors == 1) first_error = message;
     if (errors <= 30) $display("BENCH ERROR %0t: %s", $realtime, message);
   endfunction
 
@@ -415,7 +417,7 @@ module dhp_status_tb;
     if (cmd.bench_errors != 0) fail("command sender errors");
     if (link.data_frames.size() != 0 || link.readback_frames.size() != 0) fail("link frames that no request asked for");
     if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", errors);
+    else $display("BENCH FAIL: %0d errors, the first: %s", errors, first_error);
     $finish;
   end
 
