@@ -12,6 +12,7 @@
 # Usage: $PYTHON_EXE signoff/checks/pad_ring_drc.py LAYOUT.gds TOPCELL RUN_DIR [THREADS]
 import functools
 import os
+import signal
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -27,7 +28,10 @@ RING_CELLS = ("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad_")
 # drc judges that area on the whole die, and they are listed apart.
 HALO_UM = 10.0
 
-TIMEOUT_S = 7200
+# One run takes 8 to 10 minutes at four threads here. KLayout has hung once in the extra rules
+# (over an hour in one thread) and crashed once on exit, so a run that ends without a complete
+# report within this time runs once more.
+TIMEOUT_S = 1800
 
 
 def fail(message):
@@ -117,13 +121,16 @@ class Cut:
                 for old in self.run_dir.glob(pattern):
                     old.unlink()
             with open(self.run_dir / f"run_drc_{attempt}.log", "w") as log:
+                # The runner starts KLayout in processes of its own; a time-out ends them all.
+                process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=self.run_dir,
+                                           start_new_session=True)
                 try:
-                    result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=self.run_dir,
-                                            timeout=TIMEOUT_S)
+                    returncode = process.wait(timeout=TIMEOUT_S)
                     problem = self.problem()
-                    lines.append(f"  attempt {attempt}: exit code {result.returncode}, "
-                                 + (problem or "report complete"))
+                    lines.append(f"  attempt {attempt}: exit code {returncode}, " + (problem or "report complete"))
                 except subprocess.TimeoutExpired:
+                    os.killpg(process.pid, signal.SIGKILL)
+                    process.wait()
                     problem = f"timed out after {TIMEOUT_S} s"
                     lines.append(f"  attempt {attempt}: {problem}")
             if problem is None:
