@@ -747,20 +747,26 @@ Pad.fR (exit length of the metal under the bond pad's edge), Pad.d1R (pad
 opening to Activ) and Pad.kR (TopVia2 under the opening); they are listed
 with their counts. Markers that touch no ring cell lie where the cut ends
 shapes; sign-off's drc judges that area on the whole die, and they are listed
-apart. The check fails when a deck's log does not end complete or the merged
-report is missing.
+apart. A run whose decks do not all log their end, whose merged report is
+missing, or which takes over 30 minutes is run once more, and the check fails
+if the second run is no better (with the time-out set to 20 s it did).
 
 .. list-table::
    :header-rows: 1
 
    * - Layout
      - Result
-   * - grid stage of ``687db15`` (the flow before the change), streamed with fill and seal ring
-     - FAIL: 39,156 markers, TV2.a 4,584, TV2.b 19,824, Pad.kR 13,068 and Pad.gR 1,680
-   * - grid stage of ``c6465aa``, streamed the same way
+   * - trial ``t11``: grid stage of ``687db15`` (the flow before the change), streamed with fill and seal ring
+     - FAIL: 39,156 markers, TV2.a 4,584, TV2.b 19,824, Pad.kR 13,068 and Pad.gR 1,680, among them the places where the fault was reported
+   * - trial ``t12``: grid stage of ``c6465aa``, streamed the same way
      - PASS: no marker counted
-   * - the same with ``tests/faults/bond_pad_vias.py`` (35 x 35 cuts over the lowest west bond pad)
+   * - ``t12`` with ``tests/faults/bond_pad_vias.py`` (35 x 35 cuts over the lowest west bond pad)
      - FAIL: 2,039 markers, TV2.a 200, TV2.b 610, Pad.kR 1,089 and Pad.gR 140
+   * - final GDS of the release run ``r16`` (``c6465aa``)
+     - PASS: no marker counted; the ring cells alone give Pad.kR 9,648, Pad.fR 807 over six layers and Pad.d1R 91, listed
+
+The main deck and the extra rules both hold TV2.a and TV2.b, so one place can
+count in each.
 
 Commands
 --------

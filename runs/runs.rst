@@ -682,3 +682,36 @@ column.
      - 782,210
      - 35,805
      - r19
+   * - t11 grid stage of release 2.2's flow, streamed
+     - ``687db15``
+     - pad straps, GDS of that stage; ``check-pad-ring-drc`` fails (TV2.a, TV2.b)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r20
+   * - t12 grid stage with the pad strap fix, streamed
+     - ``c6465aa``
+     - pad straps, GDS of that stage; ``check-pad-ring-drc`` passes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r20
+   * - r16 release 2.3 release run
+     - ``c6465aa``
+     - sign-off, ``SIGNOFF OPEN`` at ``6a8fa0b`` (``goals``: wire length 3.2250e6 um); at ``9896eab`` ``SIGNOFF FAIL`` (``faults``: expected text)
+     - +0.275
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 782,384
+     - 35,805
+     - r20

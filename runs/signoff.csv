@@ -1,19 +1,19 @@
 name,figure,value
 dhp,bench_row_cycles,76
-dhp,cell_area_um2,782210
+dhp,cell_area_um2,782384
 dhp,core_area_um2,3.88231e+06
 dhp,die_area_um2,7.67703e+06
 dhp,excepted_endpoints,704
 dhp,exceptions,15
-dhp,hold_slack_ns,0.062205
+dhp,hold_slack_ns,0.092692
 dhp,max_delays_ns,6
 dhp,multicycles,3
 dhp,period_ns,8.333
-dhp,power_mw,50.8141
-dhp,setup_slack_ns,0.401571
+dhp,power_mw,50.8215
+dhp,setup_slack_ns,0.27456
 dhp,synth_cells,24247
 dhp,timed_endpoints,61828
-dhp,wire_length_um,3.2248e+06
+dhp,wire_length_um,3.22498e+06
 dhp_eco,bench_row_cycles,76
 dhp_eco,cell_area_um2,786856
 dhp_eco,core_area_um2,3.88231e+06

@@ -11,30 +11,30 @@ pad ring with seal ring and fill (die 4240 x 1810.62 um, core 3529.44 x
 
 ![layout](doc/images/layout.png)
 
-The routed layout of run `r15`, release 2.2 (supply wiring hidden; seal
+The routed layout of run `r16`, release 2.3 (supply wiring hidden; seal
 ring and fill are in the GDS only; the small squares in the open rows are the
 spare-cell islands), made by `flow/picture.tcl`.
 
-**Release 2.2, run `r15`: `SIGNOFF FAIL` on one of the release's own goals.** Sign-off passes 28 of the 29 checks that apply on a clean clone of commit `0e07ecd` with an empty build folder at seven flow threads, and `goals` fails on wire length: 3.2248e6 um against the 3.20e6 that release 2.0 set, where release 2.1 rebuilt on this machine has 3.1777e6. The new timing of the asynchronous clears passes, and so does every own check but two: the clock gate plan (one gate 42.8 um from its leaf buffer, 40 allowed) and the port traces. All three stand in `signoff/pending`. Release 2.1 (run `r12`) is the last release that sign-off passed, and its layout has the timing hole that release 2.2 closes.
+**Release 2.3, run `r16`: `SIGNOFF OPEN`, not signed off.** The flow built commit `c6465aa` in a clean clone with an empty build folder at seven flow threads, and sign-off at `6a8fa0b`, whose flow inputs are `c6465aa`'s, passes 29 checks with `goals` open on wire length: 3.2250e6 um against the 3.20e6 that release 2.0 set, as in release 2.2 (pending). Both new fault entries pass, and every own check passes but the clock gate plan (one gate 42.8 um from its leaf buffer, 40 allowed) and the port traces, both pending as in release 2.2. A first sign-off of the same layout at `9896eab` failed `faults`, because both entries expected text that their tests did not print. Release 2.1 (run `r12`) is the last release that sign-off passed.
 
-Release 2.2 is release 2.1 with the BIST hold made independent of when its
-asynchronous clear arrives. The hold clears the functional units through
-`u_rst_func`, and on release 2.1's layout that clear reached registers on
-the core reset after the next core edge (`LINK_DISCARDS` 3.8 ns late at
-slow) and the inputs of all ten macros, which no timing check saw. Those registers now take
-the units' reset values while `units_reset` is high, the SRAM wrappers' input
-registers go idle at the hold's first edge without the clear, and
-`make check-async-clear` times every path through a clear that clocked logic
-asserts (specification, Registers that the hold does not clear). The pins
-behave as before: the port traces of all twelve bench runs are identical to
-release 2.1's RTL. The interface and integration notes now state the chip's
-behaviour without its history. The runs are in `runs/r19-release-2-2.rst`,
-the review in `doc/design_review.rst` (Release 2.2).
+Release 2.3 is release 2.2 with two faults answered that passed every test,
+and no RTL change. The pad strap stage had placed TopVia2 arrays inside the
+twelve supply pads' bond pads and under the six VDD pads' TopMetal2 pins,
+over the cells' own arrays (TV2.a, TV2.b). Sign-off's drc reads no cut inside
+the kit's pad cells, so `flow/pad_straps.tcl` now keeps only vias between the
+flow's own shapes, and `make check-pad-ring-drc` runs the kit's main and
+extra rules on the pad ring cut out of the GDS. STATUS.rx_in_reset with `&&`
+for `||` (rtl/dhp_core.sv, line 437) passed the locked bench, which expects 0
+wherever it reads the bit; the unit bench `dhp_status_tb` reads STATUS bits 5
+and 6 back over the links at the chip's ports. Each has a `[[fault]]` entry
+in `signoff/dhp.toml` that plants it and must see its test fail. The runs are
+in the run record Release 2.3 runs (`runs/`).
 
 ## Releases
 
 | Release | Commit built | Records | Run | Result |
 |---|---|---|---|---|
+| 2.3 | `c6465aa` (flow), sign-off at `6a8fa0b` | the commits after it (the fault entries' expected text, the check's time-out, documents and records) | `r16` | `SIGNOFF OPEN`: 29 checks pass, `goals` open (wire length 3.2250e6 um, pending); own checks pass but `check-clock-gates` and the port traces (pending); the first sign-off at `9896eab` failed `faults` on the entries' expected text |
 | 2.2 | `0e07ecd` | the commits after it (the link mutant's formal harness, documents and records) | `r15` | `SIGNOFF FAIL`: `goals` (wire length 3.2248e6 um against 3.2e6), 28 checks pass; own checks pass but `check-clock-gates` (one leaf buffer 42.8 um from its gate) and the port traces (pending) |
 | 2.2, second build | `81bb0ec` | | `r14` | stopped in the GDS stage: trial `t10` of the same RTL had failed `goals` on wire length (3.2317e6 um), and `0e07ecd` holds the SRAM wrappers' address and data instead of clearing them |
 | 2.2, first build | `97ce161` | | `r13` | stopped in the electrical stage (DPL-0033 on a cell that sizing enlarged); `81bb0ec` legalizes such cells and starts the incremental route before the first change |
@@ -57,28 +57,28 @@ database first). Release 2.1 was rebuilt for release 2.2 as trial `t9`, to
 run the new clear check on its layout, and the others were not. Each
 release's run record in `runs/` says what it answered.
 
-## Release 2.2 against release 2.1
+## Release 2.3 against release 2.2
 
-Figures of run `r15` (`runs/signoff.csv`, `runs/r19-release-2-2.rst`) at
-commit `0e07ecd`, against run `r12`.
+Figures of run `r16` (`runs/signoff.csv`, run record Release 2.3 runs) at
+commit `c6465aa`, signed off at `6a8fa0b`, against run `r15`.
 
-| Item | Release 2.1 (`r12`) | Release 2.2 (`r15`) | Target |
+| Item | Release 2.2 (`r15`) | Release 2.3 (`r16`) | Target |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS`: 29 checks pass, `goals` 9 of 9; own checks pass but the port traces (pending) | `SIGNOFF FAIL`: 28 checks pass, `goals` 8 of 9 (wire length); own checks pass but `check-clock-gates` and the port traces (pending); one commit, clean clone | `SIGNOFF PASS` with `signoff/dhp.toml` and the locked limits and bench; own checks pass; one commit, clean clone |
-| Paths through asynchronous clears (`check-async-clear`, own check) | not checked; on release 2.1 rebuilt here (trial `t9`) the BIST hold's clear misses setup at slow by up to 3.790 ns (`u_regs.link_discards`) and reaches 624 macro pins | no endpoint left to time once `units_reset` holds the gates; the clear settles 27.6 ns before the capture at H+5 at slow; hold at H +1.368 ns at fast; the lanes' serializers clear 15.1 ns before their mask ends; fails on release 2.1's layout | no register or macro pin that the hold does not clear depends on the clear's arrival; every path still timed meets setup at slow and hold at fast, and the clear settles before the first capture that relies on it |
-| Late clear in simulation (`dhp_hold_clear_tb`) | fails: the read counted twice, the macro word written, `TRIGGERS` and `FRAMES` counted | pass, four cases with the clear on time and late | the pins' counters and the macros the same both ways |
-| Port traces, zero delay | 11 of 12 runs identical to the RTL; `bist` differs from 42,282,549 ps | 11 of 12 runs identical to the RTL; `bist` differs from 42,282,549 ps, as in release 2.1 (missed, pending) | 12 of 12 |
-| Port traces, RTL against release 2.1's RTL | | 12 of 12 runs identical | identical at the pins |
-| Setup, slow, func and bist / shift | +0.247 / +2.586 ns | +0.402 / +2.591 ns | at least +0.20 / +2.0 ns |
-| Hold, fast, every mode; `lnk_data` against `lnk_clk` | +0.091 (func, bist), +0.086 (shift); +0.221 ns | +0.085 (func, bist), +0.062 (shift); +0.208 ns | at least +0.05; at least +0.105 ns |
-| `clk_core` skew (own check); clock slew | 0.327 ns slow; 89.6 ps | 0.333 ns slow, 0.224 typ, 0.156 fast; 85.9 ps | at most 0.5 ns; at most 125 ps |
-| Peak-workload power, typ | 50.22 mW | 50.81 mW | at most 50.9 mW |
-| Long-wire buffers (`wire*`); wire length | 738; 3.18e6 um | 748; 3.22e6 um (missed; release 2.1 rebuilt here 3.18e6) | at most 1,933; below 3.20e6 um |
-| Spare cells | worst distance 167.6 um (flop) to 172.2 um (AND-OR) | 145 islands, 1,160 cells; worst distance 168.2 um (flop) to 176.2 um (inverter) | every kind within 200 um (`check-spares`) |
-| Utilization; placed cells and cell area (sign-off) | 51.1% / 51.7%; 35,574; 778,624 um2 | 51.1% / 51.7% (56.1% as placed); 35,805; 782,210 um2 | about 52% |
+| Sign-off | `SIGNOFF FAIL`: 28 checks pass, `goals` 8 of 9 (wire length); own checks pass but `check-clock-gates` and the port traces (pending); one commit, clean clone | `SIGNOFF OPEN`: 29 checks pass, `goals` 8 of 9 (wire length, pending); own checks pass but `check-clock-gates` and the port traces (pending); flow of one commit in a clean clone, sign-off after a fast-forward that changed no flow input | `SIGNOFF PASS` with `signoff/dhp.toml` and the locked limits and bench; own checks pass; one commit, clean clone |
+| TopVia2 inside the pad cells (`check-pad-ring-drc`, own check) | not checked; TopVia2 arrays over the cells' own in 12 bond pads and 6 VDD pad pins (on its grid stage, trial `t11`: 39,156 markers, TV2.a and TV2.b among them) | no marker counted, main and extra rules; fails on `tests/faults/bond_pad_vias.py` | no marker that the ring cells alone do not give |
+| STATUS bits 5 and 6 at the pins (`dhp_status_tb`) | not tested: the locked bench expects 0 wherever it reads them | pass; fails on the line 437 fault (4 errors) and on the same change in line 438 (1 error) | each bit read back as 1 and as 0 where the interface says |
+| Paths through asynchronous clears (`check-async-clear`, own check) | no endpoint left to time; the clear settles 27.6 ns before H+5 at slow; hold at H +1.368 ns at fast; lanes' margin 15.1 ns | no endpoint left to time; 27.9 ns before H+5; hold at H +1.356 ns; lanes' margin 15.1 ns | every path still timed meets setup at slow and hold at fast, and the clear settles before the first capture that relies on it |
+| Port traces, zero delay | 11 of 12 runs identical to the RTL; `bist` differs from 42,282,549 ps (missed, pending) | 11 of 12 runs identical to the RTL; `bist` differs from 42,282,549 ps, as in release 2.2 (missed, pending) | 12 of 12 |
+| Setup, slow, func and bist / shift | +0.402 / +2.591 ns | +0.275 / +2.592 ns | at least +0.20 / +2.0 ns |
+| Hold, fast, every mode; `lnk_data` against `lnk_clk` | +0.085 (func, bist), +0.062 (shift); +0.208 ns | +0.096 (func, bist), +0.093 (shift); +0.207 ns | at least +0.05; at least +0.105 ns |
+| `clk_core` skew (own check); clock slew | 0.333 ns slow, 0.224 typ, 0.156 fast; 85.9 ps | 0.329 ns slow, 0.222 typ, 0.154 fast; 82.7 ps | at most 0.5 ns; at most 125 ps |
+| Peak-workload power, typ | 50.81 mW | 50.82 mW | at most 50.9 mW |
+| Long-wire buffers (`wire*`); wire length | 748; 3.2248e6 um (missed) | 748; 3.2250e6 um (missed, pending) | at most 1,933; below 3.20e6 um |
+| Spare cells | 145 islands, 1,160 cells; worst distance 168.2 um (flop) to 176.2 um (inverter) | 145 islands, 1,160 cells; worst distance 168.2 um (flop) to 176.2 um (inverter) | every kind within 200 um (`check-spares`) |
+| Utilization; placed cells and cell area (sign-off) | 51.1% / 51.7% (56.1% as placed); 35,805; 782,210 um2 | 51.1% / 51.7% (56.1% as placed); 35,805; 782,384 um2 | about 52% |
 | `electrical`, every mode and corner | 28 of 28 items | 28 of 28 items | no item over its limit |
-| Mutant survivors of sign-off's draw | 13, 16, 29 answered | 27 of 30 caught; 13 caught by `dhp_mbist_tb`, 16 and 28 proved equivalent (`make formal`) | none without a better test or a recorded proof |
-| IR drop, current density, TM2 spacing, DRC, LVS | 0.32%, 22.2%, 5.00 um, 0 markers, clean | 0.32% (3.85 mV), 22.4% (Metal1 rail), 5.00 um, 0 markers, clean | met |
+| Mutant survivors of sign-off's draw | 27 of 30 caught; 13 caught by `dhp_mbist_tb`, 16 and 28 proved equivalent (`make formal`) | the same | none without a better test or a recorded proof |
+| IR drop, current density, TM2 spacing, DRC, LVS | 0.32% (3.85 mV), 22.4% (Metal1 rail), 5.00 um, 0 markers, clean | 0.32% (3.85 mV), 22.4% (Metal1 rail), 5.00 um, 0 markers with the extra rules, clean | met |
 
 ## What is closed and what is open
 
@@ -88,23 +88,42 @@ model, the RTL, the unit benches and the top-level bench (the lock's release
 answered, the constraints of the three modes, the flow from synthesis to a
 GDS with pad ring, seal ring, fill, spare cells and the scan enable tree, the
 hand-off views, the power and IR report, the integration notes, the scan and
-BIST simulations on the final netlist with routed SDF at slow and fast, and
-the timing of every path through an asynchronous clear that clocked logic
-asserts, all on run `r15`'s build. Sign-off passes every check of `r15` but `goals`, where the wire length misses release 2.0's target, and every own check passes but the clock gate plan and the port traces. The three misses are in `signoff/pending`.
+BIST simulations on the final netlist with routed SDF at slow and fast, the
+timing of every path through an asynchronous clear that clocked logic
+asserts, and the kit's rules on the pad ring, all on run `r16`'s build.
+Sign-off returns `SIGNOFF OPEN` on `r16`: every check passes and `goals` is
+open on the wire length; every own check passes but the clock gate plan and
+the port traces. The three misses and sign-off's gap at the pad cells are in
+`signoff/pending`.
 
 Open, or noticed and left:
 
+- Sign-off's drc reads no cut inside the kit's pad cells (pending row
+  `pad_ring_drc`, a `tool:` row), so `make check-pad-ring-drc` stands in for
+  the pad ring. It counts no marker that the ring cells alone give: Pad.kR
+  (TopVia2 under the bond pad's opening, 9,648), Pad.fR (metal exit length
+  at the bond pad's edge, 807 over six layers) and Pad.d1R (opening to
+  Activ, 91) are the kit's bond pad and I/O cells as the flow abuts them and
+  are listed, not counted; whether to change the bond pad for them is not
+  settled. Markers within 10 um beyond the ring cells, where the cut ends
+  shapes, are listed and left to sign-off's drc of the whole die. KLayout
+  crashed once on exit and hung once in the extra rules during these runs;
+  the check runs such a run once more and fails if it is still incomplete.
+- Setup at slow is +0.275 ns against release 2.2's +0.402 ns on the same RTL
+  and a change that only removes vias inside the pad cells; not traced
+  beyond the flow's known lack of repeatability (below).
 - Port traces (`check-port-trace`, `check-port-trace-sdf`, pending row
   `port_trace`), unchanged from release 2.1. At zero delay the final netlist
-  of `r15` takes `bist_en` one core edge later than the RTL where the bench
+  of `r16`, as of `r15`, takes `bist_en` one core edge later than the RTL where the bench
   changes it in the time step of a core edge (`bist`, from 42,282,549 ps),
   and the target stops there, so its comparison of the RTL with release
-  2.0's ran by hand (12 of 12 as predicted). With routed SDF to 200 us both
+  2.0's ran by hand on `r15` (12 of 12 as predicted; the RTL is unchanged
+  since). On `r15` with routed SDF to 200 us both
   runs differ at slow from 579,213 ps, the lanes' first change after `rst_n`
   seen one core edge later at the core_clk edges where the comparison samples
   them (the receiver samples with `lnk_clk`, which the comparison does not),
   and at fast `bist` from 39,582,333 ps and `linkreset` from 76,218,597 ps,
-  for causes not traced.
+  for causes not traced; `make check-port-trace-sdf` was not run on `r16`.
 - Wire length misses release 2.0's goal by 0.8% (pending row
   `dhp:goals:wire_length_um`), and one clock gate stands 42.8 um from its
   leaf buffer against the floorplan's 40 um (pending row `clock_gates`);
@@ -179,10 +198,15 @@ It takes about 12 minutes.
   GDS with fill and seal ring.
 - `make signoff` builds it, runs the sign-off command on it and then every own
   check in `signoff/checks/` and `flow/check_clock_gates.py`, among them
-  `make check-async-clear`, and fails if any of them fails. From an empty
-  build folder the flow takes 47 minutes at seven threads on this
-  machine and sign-off about 26 more, and the port trace comparison
-  adds three Verilator builds. `SIGNOFF_FLAGS=--record`
+  `make check-async-clear` and `make check-pad-ring-drc` (the kit's main and
+  extra rules on the pad ring, where sign-off's drc reads no cut inside the
+  pad cells; about 15 minutes at eight threads), and fails if any of them
+  fails. From an empty
+  build folder the flow took 47 minutes at seven threads on this
+  machine in run `r15` and 80 in run `r16`, which shared the machine with
+  other runs; sign-off with the extra rules and the two faults takes about
+  51 minutes, and the own checks about 50 more, the port trace comparison
+  with its three Verilator builds the longest. `SIGNOFF_FLAGS=--record`
   writes the run's figures to `runs/signoff.csv`.
 - `make views` writes the hand-off views into `build/dhp/views/` and reads
   each back; `make power-report` splits the sign-off power by unit and draws
