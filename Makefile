@@ -234,14 +234,15 @@ UNIT_DIR := build/unit
 .PHONY: unit
 unit: $(addprefix $(UNIT_DIR)/,$(addsuffix .pass,$(UNIT_BENCHES)))
 
-# Top-level bench helpers that a unit bench drives the pins with, compiled ahead of it
-UNIT_HELPERS_dhp_status_tb := tb/dhp_tb_pkg.sv tb/dhp_tb_adc.sv tb/dhp_tb_cmd.sv tb/dhp_tb_link.sv
-$(UNIT_DIR)/dhp_status_tb.pass: $(UNIT_HELPERS_dhp_status_tb)
+# The top-level bench's package and its ADC, command and link models, compiled ahead of a
+# unit bench that drives the chip's pins with them
+UNIT_MODELS_dhp_status_tb := tb/dhp_tb_pkg.sv tb/dhp_tb_adc.sv tb/dhp_tb_cmd.sv tb/dhp_tb_link.sv
+$(UNIT_DIR)/dhp_status_tb.pass: $(UNIT_MODELS_dhp_status_tb)
 
 $(UNIT_DIR)/%.pass: tb/unit/%.sv $(RTL)
 	@mkdir -p $(UNIT_DIR)/$*
 	verilator --binary --timing --assert -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --top-module $* -Mdir $(UNIT_DIR)/$* \
-	  $(SRAM_MODELS) $(RTL) $(UNIT_HELPERS_$*) $< > $(UNIT_DIR)/$*.log 2>&1 || { tail -20 $(UNIT_DIR)/$*.log; exit 1; }
+	  $(SRAM_MODELS) $(RTL) $(UNIT_MODELS_$*) $< > $(UNIT_DIR)/$*.log 2>&1 || { tail -20 $(UNIT_DIR)/$*.log; exit 1; }
 	$(UNIT_DIR)/$*/V$* > $(UNIT_DIR)/$*.run 2>&1; grep -q "BENCH PASS" $(UNIT_DIR)/$*.run || { tail -20 $(UNIT_DIR)/$*.run; exit 1; }
 	@touch $@
 
