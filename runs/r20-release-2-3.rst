@@ -136,7 +136,13 @@ cells pass (145 islands, worst distance 168.2 um for a flop to 176.2 um for
 an inverter). The port traces are as in release 2.2: at zero delay 11 of 12
 runs are identical to the RTL, and ``bist`` differs from 42,282,549 ps
 (``lnk_data`` 00 against 2d), which ends the target; the comparison with
-release 2.0's RTL and ``make check-port-trace-sdf`` were not run on ``r16``,
-nor were ``make check-sdf``, ``make views`` and ``make power-report``.
+release 2.0's RTL and ``make check-port-trace-sdf`` were not run on ``r16``.
 
-CI (``.ci/run`` with an empty home on a clean clone of ``6a8fa0b``) passed.
+After sign-off ``make check-sdf`` passed (scan flush at slow and fast with 0
+SDF errors, BIST done 5,652 core cycles after ``bist_en`` at fast and 5,653
+at slow), ``make views`` wrote and read back all 13 views, and ``make
+power-report`` matched sign-off's 50.821 mW (grid load 38.789 mW); its IR map
+was not committed.
+
+CI (``.ci/run`` with an empty home) passed on clean clones of ``6a8fa0b`` and
+``1f9d1f1``; ``make unit`` runs ``dhp_status_tb`` in it.
