@@ -8,12 +8,14 @@ clock use the north edge. The pins and their protocols are specified in the
 Waikato-DHP interface, and the bond pads with their positions are listed in
 the pad order table (Pad order).
 
-The chip handed over is release 2.2, built by run ``r15`` from commit
-``0e07ecd`` in a clean clone with an empty build folder. The figures here are
-from that run unless a table or sentence names another. It ended in
-``SIGNOFF FAIL`` on one of the release's own goals, a wire length of
-3.2248e6 um against 3.20e6, with every other sign-off check passed. What is
-still open is listed at the end (Open items). The pins, pads and
+The chip handed over is release 2.3, built by run ``r16`` from commit
+``c6465aa`` in a clean clone with an empty build folder, and signed off at
+commit ``6a8fa0b``, whose flow inputs are those of ``c6465aa``. The figures
+here are from that run unless a table or sentence names another. Sign-off
+returns ``SIGNOFF OPEN``: 29 checks pass and ``goals`` is open, where the
+wire length of 3.2250e6 um misses release 2.0's 3.20e6, a miss that is on
+the pending list. The chip is therefore not signed off. What is still open is
+listed at the end (Open items). The pins, pads and
 constraints have been the same since the first release, and the behaviour at
 the pins is the interface document's (Waikato-DHP interface). Host software
 should follow the rules in Host software below.
@@ -28,8 +30,8 @@ each of the north, east and west edges, and none on the south. Every edge
 carries one ``IOVDD`` and one ``IOVSS`` pad.
 
 At the peak workload (ADC at full rate, every row at the hit limit, triggers
-paced by the links) the chip draws 50.81 mW at the typical corner. The core
-grid carries 38.78 mW of it, or 32.3 mA at 1.2 V. With the clock gates
+paced by the links) the chip draws 50.82 mW at the typical corner. The core
+grid carries 38.79 mW of it, or 32.3 mA at 1.2 V. With the clock gates
 the current follows the activity, so it steps when gated units start and
 stop, and the bench's peak run is about half idle after its six frames.
 
@@ -37,7 +39,7 @@ The table gives each core supply pad's share from sign-off's static IR
 analysis of run ``s3`` (67.24 mW on the grid), as the current through the
 pad's connection to the grid, and the same at the specification's design
 point of 1.25 times the peak power. The split has not been computed for a
-later run. The grid load is now about 43% lower, and the upper macros and
+later run. The grid load is now about 42% lower, and the upper macros and
 the core clock tree stand elsewhere, so the table shows how the pads share
 the load but does not give the present currents. The analysis is described
 in the power document (Power and IR drop).
@@ -134,9 +136,10 @@ chip's grid alone, so any drop on the module comes on top of it.
 
 The currents are split by the solver from a static load, so they say nothing
 about transients, and a module's decoupling should allow for the clock's
-edges. The pad ring's own 12.04 mW (9.11 mW of it switching power, nearly
-all into the seven link outputs' 5 pF each) is drawn from the pad supplies and
-is not split by pad. Neither
+edges. The pad ring's own 12.03 mW is drawn from the pad supplies and is not
+split by pad. It was split by kind only for run ``r15``, where 9.11 mW of its
+12.04 mW was switching power, nearly all into the seven link outputs' 5 pF
+each. Neither
 ``IOVDD`` nor ``IOVSS`` was analysed for drop.
 
 Clocks at the ports
@@ -175,8 +178,9 @@ rising edge, a full period later. The constraints time the lanes for 7.5 ns of
 set-up before that edge (the specification's link output budget) and for zero
 hold after it, with the board's 5 pF on every output. Each lane passes two
 delay cells before its pad, so the lanes change at least 0.21 ns after
-``lnk_clk``'s rising edge at the pins at the fast corner, with at least
-5.4 ns of the set-up budget left at slow. The board and the receiving
+``lnk_clk``'s rising edge at the pins at the fast corner. Run ``r15`` left
+at least 5.4 ns of the set-up budget at slow; that margin was not read for
+run ``r16``. The board and the receiving
 end may use that margin for their own skew and hold time. The divider restarts
 when ``rst_n`` is released, so the phase of ``lnk_clk`` against ``core_clk``
 is fixed after reset: its rising edges follow the core edges at which the
@@ -390,7 +394,7 @@ Hand-off views
 
 ``make views`` builds the views from the final database and sign-off's
 parasitics into ``views/`` in the build folder, and reads each back with the
-tool that would use it. Nothing of it is committed. For run ``r15`` all 13
+tool that would use it. Nothing of it is committed. For run ``r16`` all 13
 files were written and read back, and the pad order matched the committed
 table.
 
@@ -432,7 +436,14 @@ netlist and parasitics.
 Open items
 ----------
 
-Run ``r15`` passed every sign-off check but ``goals``, where its wire length misses release 2.0's target by 0.8%, and every own check but the clock gate plan (one leaf buffer 42.8 um from its gate, 40 allowed) and the port traces. All three are on the pending list (README). What it leaves for integration:
+On run ``r16`` sign-off passes 29 checks and leaves ``goals`` open, where
+the wire length misses release 2.0's target by 0.8%, and every own check
+passes but the clock gate plan (one leaf buffer 42.8 um from its gate, 40
+allowed) and the port traces. The pending list (README) holds these three misses and one row on
+sign-off itself: its drc reads no cut inside the kit's pad cells, so the
+project's ``make check-pad-ring-drc`` stands in there, with the kit's main
+and extra rules on the pad ring cut out of the GDS. What the release leaves
+for integration:
 
 .. list-table::
    :header-rows: 1
@@ -441,24 +452,41 @@ Run ``r15`` passed every sign-off check but ``goals``, where its wire length mis
      - State
      - Effect for integration
    * - Margins
-     - setup +0.402 ns at slow (func and bist), hold +0.062 ns at fast in
-       every mode, ``lnk_data`` hold at fast 0.21 ns, clock slew
-       85.9 ps
+     - setup +0.275 ns at slow (func and bist), hold +0.096 ns (func and
+       bist) and +0.093 ns (shift) at fast, ``lnk_data`` hold at fast
+       +0.207 ns, clock slew 82.7 ps
      - none beyond the constraints
    * - BIST hold
      - the registers and macros that the hold does not clear no longer
-       depend on when its clear arrives; the clear settles 27.6 ns before
+       depend on when its clear arrives; the clear settles 27.9 ns before
        the first capture that relies on it (``make check-async-clear``)
      - none
+   * - Pad cells
+     - sign-off's drc does not see inside them (pending row
+       ``pad_ring_drc``); ``make check-pad-ring-drc`` counts no marker that
+       the ring cells alone do not give. The kit's bond pad and I/O cells
+       as the flow abuts them give Pad.kR (TopVia2 under the bond pad's
+       opening, 9,648 markers), Pad.fR (metal exit length at the bond pad's
+       edge, 807 over six layers) and Pad.d1R (opening to Activ, 91) by
+       themselves; the check lists them and does not count them
+     - the ring comes with these markers; a rule check of the whole die
+       inside the pad cells will report them, and whether to change the
+       bond pad for them is not settled
    * - Port traces
      - at zero delay the final netlist differs from the RTL in the ``bist``
        run, where the bench changes ``bist_en`` in the time step of a core
-       edge; with routed SDF the ``bist`` and ``linkreset`` runs differ
-       after a reset or a BIST hold (pending row ``port_trace``)
+       edge; with routed SDF, compared on run ``r15`` only, the ``bist`` and
+       ``linkreset`` runs differ after a reset or a BIST hold (pending row
+       ``port_trace``)
      - a timed gate-level simulation of the link after a reset or a hold
        may differ from the RTL by a core edge until the causes are settled
+   * - Clock gate plan
+     - one gate stands 42.8 um from its leaf buffer, 40 allowed (pending
+       row ``clock_gates``); sign-off times the gate and its registers with
+       the rest, in the margins above
+     - none beyond the margins
    * - Power
-     - 50.81 mW at the peak workload, measured over the bench's ``peak``
+     - 50.82 mW at the peak workload, measured over the bench's ``peak``
        run, which is about half idle after its six frames
      - with clock gates the supply current follows the activity; at a
        sustained full rate expect about 1.3 mW more, and steps of current
@@ -470,7 +498,7 @@ Run ``r15`` passed every sign-off check but ``goals``, where its wire length mis
        must keep that order
    * - Pad currents
      - split by pad only for run ``s3``
-     - an estimate, since the grid load is now about 43% lower (Supplies)
+     - an estimate, since the grid load is now about 42% lower (Supplies)
    * - Test patterns
      - none generated; the chains are flushed only
      - the tester needs ATPG patterns
