@@ -146,3 +146,22 @@ was not committed.
 
 CI (``.ci/run`` with an empty home) passed on clean clones of ``6a8fa0b`` and
 ``1f9d1f1``; ``make unit`` runs ``dhp_status_tb`` in it.
+
+Sign-off's drc at the pad cells, again (t13)
+--------------------------------------------
+
+Trial ``t13`` is ``make gds`` of ``43a2914``, whose flow inputs are those of
+``c6465aa``, in the main checkout with an empty build folder and seven flow
+threads (GDS 1,142 s). ``tests/faults/bond_pad_vias.py`` drew its 1,225
+TopVia2 cuts over the lowest bond pad of the west edge on a copy of the GDS,
+and ``signoff run --only drc`` of signoff 1.6d, with the copy and the trial's
+database as its layout, passed it::
+
+    PASS  drc          3 of 3 items passed, 2136 s
+            note: black boxes, not checked inside: ..., bondpad_70x70, ..., sg13g2_IOPadVdd, sg13g2_IOPadVss (the kit's)
+    figures: drc_violations=0
+
+So sign-off's drc still reads no cut inside the kit's pad cells, and the
+pending row ``pad_ring_drc`` stands, with ``make check-pad-ring-drc`` in its
+place, which fails on the same fault (2,039 markers counted on ``t12``).
+

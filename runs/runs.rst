@@ -715,3 +715,14 @@ column.
      - 782,384
      - 35,805
      - r20
+   * - t13 flow build for sign-off's drc at the pad cells
+     - ``43a2914`` (flow inputs of ``c6465aa``)
+     - GDS; sign-off's drc alone on it with ``tests/faults/bond_pad_vias.py`` planted: passes, 0 markers
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r20

@@ -99,8 +99,9 @@ the port traces. The three misses and sign-off's gap at the pad cells are in
 Open, or noticed and left:
 
 - Sign-off's drc reads no cut inside the kit's pad cells (pending row
-  `pad_ring_drc`, a `tool:` row), so `make check-pad-ring-drc` stands in for
-  the pad ring. It counts no marker that the ring cells alone give: Pad.kR
+  `pad_ring_drc`, a `tool:` row; tried again with signoff 1.6d on trial
+  `t13`, where it passed a bond pad with 1,225 TopVia2 cuts planted over it),
+  so `make check-pad-ring-drc` stands in for the pad ring. It counts no marker that the ring cells alone give: Pad.kR
   (TopVia2 under the bond pad's opening, 9,648), Pad.fR (metal exit length
   at the bond pad's edge, 807 over six layers) and Pad.d1R (opening to
   Activ, 91) are the kit's bond pad and I/O cells as the flow abuts them and
